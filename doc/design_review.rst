@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who read only the requirements and the plan. Each row below is a case
+that broke the first plan, with the fix that the plan and the interface now
+carry and the test or run that covers it. A second set of cases, found by
+reading the plan and the requirements, follows in the same form.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A key compared against the active boundaries in the cycle before a
+       commit read its root from the other set two stages later. An index
+       write right after the commit changed entries that keys in flight
+       still read.
+     - high
+     - A commit copies the shadow set into the active set field by field as
+       the first key behind it reaches each stage. The engine starts no
+       index write until the copy is complete.
+     - Bench run ``test=commit``: keys in every cycle around a commit, and a
+       commit followed at once by an index write to the matched entry.
+   * - R2
+     - A /24 with three /32 host routes below it needed five leaf runs in a
+       level 6 node that held four, and key 10.1.2.4 selected a leaf that
+       did not exist.
+     - high
+     - Level 6 has its own format with five leaves. Run bit 0 is taken as
+       set, an index past the last leaf is a miss, and the route compiler
+       rejects a table that needs more than five runs in a level 6 node.
+     - Bench run ``test=routes`` and the model's tests: nodes with one to
+       five runs and an index past the last leaf at every level.
+   * - R3
+     - A host reset alone cleared the command FIFO's write pointer while the
+       lookup side still read it, so a stale node write was broadcast into
+       live tables. A lookup reset did the same to the response FIFO.
+     - high
+     - Either reset flushes both FIFOs with a handshake: neither side acts
+       on the other's pointer until both have cleared and the cleared values
+       have crossed. The minimum reset length of 16 ns covers it.
+     - Bench runs ``test=lookup_reset``, ``test=host_reset`` and
+       ``test=resets``: each reset alone with nonzero pointers, in each
+       cycle of a transfer, at the minimum length.
+   * - R4
+     - After a swap-only commit, the shadow held the image from two commits
+       back, so an incremental update left every other entry invalid, and a
+       repeated commit swapped the old set back.
+     - medium
+     - The commit copies and the shadow keeps the latest image.
+     - Bench run ``test=commit``: two incremental commits in a row, and a
+       repeated commit.
+   * - R5
+     - The decoder answered a bad packet itself while a 64-word move's
+       response was still pending, so the host took the error for the move's
+       answer.
+     - medium
+     - A bad packet crosses as a no-op that returns only its status, and
+       every response carries the request's sequence number.
+     - Bench run ``test=packets``: a bad packet right behind a long move.
+   * - R6
+     - A stage packet announcing 16 words ended on its 10th data beat after
+       its first beats had already overwritten staged words.
+     - medium
+     - Beats become visible to the engine only after a good ``tlast``. The
+       longest packet is 17 beats and the command FIFO holds 32.
+     - Bench run ``test=packets``: short, long and missing ``tlast`` on
+       every command.
+   * - R7
+     - A key below every valid boundary, or any key with no valid entry, gave
+       root 0 and a hit from level 1 node 0.
+     - medium
+     - A no-match bit travels with the key and forces a miss. Valid bits
+       reset to zero.
+     - Bench run ``test=commit``: keys 0x000000 and 0xFFFFFF, no valid
+       entry, and the first lookup after reset.
+   * - R8
+     - The last update register for three slices stood in a plain channel,
+       where no register may stand, and so did the reset distribution.
+     - medium
+     - Every top register stands in the north band. The slices' own input
+       registers are the common last stage, and the one-cycle hop from the
+       band sets the slices' ``upd_*`` budget.
+     - Placed timing of the band-to-slice paths at every slice.
+   * - R9
+     - The clock entered at the south middle but the trunk was drawn from the
+       band down, so it reached ``u_slice3`` after about 480 um.
+     - medium
+     - The trunk runs north from the south port along the centre line and
+       taps each slice from the channel north of it.
+     - Clock latency and skew at each slice pin and in the band after the
+       clock tree.
+   * - R10
+     - Hold repair on the 1,480 timed macro inputs of a slice, at about five
+       buffers each, pushed the 70,000-cell plan over the 80,000-cell limit.
+     - medium
+     - The layout counts hold repair in the placed cells, and the macro
+       clock arrival is set to spare it.
+     - Placed and routed cell count of ``lpm_slice`` against 80,000.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A lookup reset cut a stage packet after 7 of its 16 data beats. The
+       host, not in reset, sent the other 9, and a decoder that took them as
+       a new packet published packet data as a command.
+     - high
+     - If a flush finds a request packet open, the decoder reads and drops
+       its remaining beats through ``tlast`` and answers it with the aborted
+       status. Nothing of it is executed.
+     - Bench run ``test=lookup_reset``: reset after 7 of 16 data beats.
+   * - S2
+     - A node write was flushed by a lookup reset, and the index write and
+       commit that the host sent after it made an incomplete table live.
+     - high
+     - A lookup reset halts the engine. Every command is answered with the
+       halted status and not executed until a restart, after which the host
+       reloads the tables.
+     - Bench run ``test=lookup_reset``: node write, index write and commit
+       across a lookup reset.
+   * - S3
+     - A lookup reset flushed the response FIFO while a response was offered
+       with ``host_tx_tready`` low, so ``host_tx_tvalid`` fell without a
+       transfer.
+     - medium
+     - A host-domain output register holds the offered beat. A lookup-reset
+       flush clears only the entries behind it.
+     - Bench run ``test=lookup_reset``: response offered with
+       ``host_tx_tready`` low through the reset.
