@@ -1,0 +1,68 @@
+# lpm_slice functional constraints
+
+set_units -time ps -capacitance fF
+
+# Lookup clock
+create_clock -name lookup_clk -period 690 [get_ports lookup_clk]
+set_clock_uncertainty -setup 20 [get_clocks lookup_clk]
+set_clock_uncertainty -hold 8 [get_clocks lookup_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its delays carry 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Scan enable is held low in functional mode, so the scan muxes and the
+# gated scan outputs take their functional values.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port delays count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival lookup_clk]
+
+# Key interface, west edge
+# The parser takes 275 ps of the period at the top. The top's port buffer
+# and its 5 um margin take 20 ps more, so the slice's input registers get
+# 395 ps. key_ready leaves the slice with the same 295 ps outside.
+set key_inputs [get_ports {key_valid key_data[*] key_tag[*]}]
+set_input_delay {*}$outside -max 295 $key_inputs
+set_input_delay {*}$outside -min 0 $key_inputs
+set_output_delay {*}$outside -max 295 [get_ports key_ready]
+set_output_delay {*}$outside -min 0 [get_ports key_ready]
+
+# Result interface, east edge
+# The next-hop block takes 345 ps at the top, and the channel and the top's
+# port buffer 20 ps more. That leaves 325 ps from the output registers.
+set result_outputs [get_ports {result_valid result_hit result_next_hop[*] result_tag[*]}]
+set_output_delay {*}$outside -max 365 $result_outputs
+set_output_delay {*}$outside -min 0 $result_outputs
+
+# Update interface and reset, north edge
+# The top launches upd_* and rst_n from one register stage in its north band
+# and reaches u_slice3 in one cycle over about 210 um of M7. Its clock to
+# output takes about 50 ps at SS, three repeated segments of about 70 um take
+# about 35 ps each, and the skew between the band and the slice about 30 ps,
+# which adds to about 185 ps. The top is given 400 ps to keep margin for its
+# routing around the keep-out. The slice keeps 270 ps after uncertainty, and
+# its upd_* and rst_n registers stand at the pins.
+set update_inputs [get_ports {upd_valid upd_op[*] upd_level[*] upd_addr[*] upd_data[*] rst_n}]
+set_input_delay {*}$outside -max 400 $update_inputs
+set_input_delay {*}$outside -min 0 $update_inputs
+
+# Scan inputs, north edge
+# scan_in comes from the top's band like upd_*, and keeps that budget here
+# so that every chain head is timed in both modes.
+set_input_delay {*}$outside -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]

@@ -1,0 +1,101 @@
+# lpm_top scan shift constraints
+
+set_units -time ps -capacitance fF
+
+# Shift clock on the lookup clock port
+create_clock -name lookup_clk -period 5000 [get_ports lookup_clk]
+set_clock_uncertainty -setup 20 [get_clocks lookup_clk]
+set_clock_uncertainty -hold 8 [get_clocks lookup_clk]
+
+# Shift clock on the host clock port
+create_clock -name host_clk -period 5000 [get_ports host_clk]
+set_clock_uncertainty -setup 30 [get_clocks host_clk]
+set_clock_uncertainty -hold 8 [get_clocks host_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its delays carry 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Scan enable is held high in shift, so the scan muxes take the chain and the
+# scan outputs pass the chain ends.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port delays count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set lookup_outside [at_mean_arrival lookup_clk]
+set host_outside [at_mean_arrival host_clk]
+
+# Key interface, west edge
+set key_inputs [get_ports {key_valid[*] key_data[*] key_tag[*]}]
+set_input_delay {*}$lookup_outside -max 275 $key_inputs
+set_input_delay {*}$lookup_outside -min 0 $key_inputs
+set_output_delay {*}$lookup_outside -max 275 [get_ports {key_ready[*]}]
+set_output_delay {*}$lookup_outside -min 0 [get_ports {key_ready[*]}]
+
+# Result interface, east edge
+set result_outputs [get_ports {result_valid[*] result_hit[*] result_next_hop[*] result_tag[*]}]
+set_output_delay {*}$lookup_outside -max 345 $result_outputs
+set_output_delay {*}$lookup_outside -min 0 $result_outputs
+
+# Host stream, north edge
+set host_inputs [get_ports {host_rx_tdata[*] host_rx_tvalid host_rx_tlast host_tx_tready}]
+set host_outputs [get_ports {host_rx_tready host_tx_tdata[*] host_tx_tvalid host_tx_tlast}]
+set_input_delay {*}$host_outside -max 500 $host_inputs
+set_input_delay {*}$host_outside -min 0 $host_inputs
+set_output_delay {*}$host_outside -max 500 $host_outputs
+set_output_delay {*}$host_outside -min 0 $host_outputs
+
+# Scan chains 0 to 15 on the lookup clock, 16 and 17 on the host clock
+set lookup_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set lookup_scan_in [get_ports [lmap chain $lookup_chains { format {scan_in[%d]} $chain }]]
+set lookup_scan_out [get_ports [lmap chain $lookup_chains { format {scan_out[%d]} $chain }]]
+set host_scan_in [get_ports {scan_in[16] scan_in[17]}]
+set host_scan_out [get_ports {scan_out[16] scan_out[17]}]
+set_input_delay {*}$lookup_outside -max 1500 $lookup_scan_in
+set_input_delay {*}$lookup_outside -min 0 $lookup_scan_in
+set_output_delay {*}$lookup_outside -max 1500 $lookup_scan_out
+set_output_delay {*}$lookup_outside -min 0 $lookup_scan_out
+set_input_delay {*}$host_outside -max 1500 $host_scan_in
+set_input_delay {*}$host_outside -min 0 $host_scan_in
+set_output_delay {*}$host_outside -max 1500 $host_scan_out
+set_output_delay {*}$host_outside -min 0 $host_scan_out
+
+# Resets
+# Both raw resets are asynchronous and enter two-flop synchronizers in the
+# north band. They keep the functional bound of one lookup period in shift,
+# because the route is the same.
+set_max_delay 690 -from [get_ports {lookup_rst_n host_rst_n}]
+
+# Clock crossings
+# The Gray pointers, the reset levels of each side and the flush indications
+# cross through the first stage of an lpm_sync. They keep the functional
+# bound of one lookup period in shift, so that both modes time the same
+# routes. Their hold check against an unrelated clock has no meaning.
+set sync_inputs [get_pins -of_objects [get_cells -regexp {.*\.stage1([^A-Za-z0-9_].*)?}] -filter "name == D"]
+set_max_delay 690 -ignore_clock_latency -from [get_clocks host_clk] -to $sync_inputs
+set_max_delay 690 -ignore_clock_latency -from [get_clocks lookup_clk] -to $sync_inputs
+set_false_path -hold -from [get_clocks host_clk] -to $sync_inputs
+set_false_path -hold -from [get_clocks lookup_clk] -to $sync_inputs
+
+# The FIFO storage is written on one clock and read on the other under a
+# synchronized pointer. Its read paths keep the functional bound of one
+# lookup period in shift, and their hold check has no meaning either.
+set storage_outputs [get_pins -of_objects [get_cells -regexp {.*_fifo\.g_entry.*\.entry_value([^A-Za-z0-9_].*)?}] -filter "direction == output"]
+set_max_delay 690 -ignore_clock_latency -from [get_clocks host_clk] -through $storage_outputs -to [get_clocks lookup_clk]
+set_max_delay 690 -ignore_clock_latency -from [get_clocks lookup_clk] -through $storage_outputs -to [get_clocks host_clk]
+set_false_path -hold -from [get_clocks host_clk] -through $storage_outputs -to [get_clocks lookup_clk]
+set_false_path -hold -from [get_clocks lookup_clk] -through $storage_outputs -to [get_clocks host_clk]

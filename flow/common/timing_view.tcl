@@ -1,0 +1,28 @@
+# Timing view
+
+source flow/common/session.tcl
+regexp {^views_(\w+)$} $flow_stage -> corner
+open_design $corner
+
+# Read the constraints without their driving cells
+# A driving cell on the clock port would be counted into every arc of the
+# view, so the view is written from a copy of the constraints without them.
+file mkdir $level_dir/views
+set source [open [lindex $::env(FLOW_SDC) 0]]
+set copy [open $level_dir/views/${flow_level}_$corner.sdc w]
+while {[gets $source line] >= 0} {
+    if {![string match set_driving_cell* [string trim $line]]} {
+        puts $copy $line
+    }
+}
+close $source
+close $copy
+set ::clock_tree_built 0
+read_sdc $level_dir/views/${flow_level}_$corner.sdc
+source $tech(rc_tcl)
+estimate_parasitics -placement
+
+# Write the view of this corner alone
+write_timing_model -library_name ${flow_level}_$corner -cell_name $flow_level \
+    $level_dir/views/${flow_level}_$corner.lib
+flow_log "wrote $level_dir/views/${flow_level}_$corner.lib"
