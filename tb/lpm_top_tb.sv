@@ -1,0 +1,2074 @@
+// Top-level testbench of lpm_top
+
+`timescale 1ns/1ps
+
+module lpm_top_tb;
+
+  import lpm_pkg::*;
+
+  localparam int SLICES = 4;
+  localparam int LATENCY = 25;
+  localparam real HOST_PERIOD = 1.0;
+  localparam real RESET_NS = 16.0;
+  localparam int MAX_EPOCHS = 1024;
+  localparam int CANDIDATES = 4;
+  localparam int POOL_SIZE = 1024;
+  localparam int FILE_BEATS = 4096;
+  localparam int MAX_ERRORS = 20;
+
+  // scratch space that no table of the bench uses
+  localparam int SCRATCH_NODE = 500;
+  localparam int SCRATCH_STAGING = 480;
+  localparam int SCRATCH_ENTRY = RANGE_COUNT - 4;
+
+  // DUT ports
+  logic                 lookup_clk;
+  logic                 host_clk;
+  logic                 lookup_rst_n;
+  logic                 host_rst_n;
+  logic [3:0]           key_valid;
+  logic [191:0]         key_data;
+  logic [63:0]          key_tag;
+  logic [3:0]           key_ready;
+  logic [3:0]           result_valid;
+  logic [3:0]           result_hit;
+  logic [71:0]          result_next_hop;
+  logic [63:0]          result_tag;
+  logic [127:0]         host_rx_tdata;
+  logic                 host_rx_tvalid;
+  logic                 host_rx_tlast;
+  logic                 host_rx_tready;
+  logic [63:0]          host_tx_tdata;
+  logic                 host_tx_tvalid;
+  logic                 host_tx_tlast;
+  logic                 host_tx_tready;
+  logic                 scan_en;
+  logic [17:0]          scan_in;
+  logic [17:0]          scan_out;
+
+  lpm_top dut (
+    .lookup_clk     (lookup_clk),
+    .host_clk       (host_clk),
+    .lookup_rst_n   (lookup_rst_n),
+    .host_rst_n     (host_rst_n),
+    .key_valid      (key_valid),
+    .key_data       (key_data),
+    .key_tag        (key_tag),
+    .key_ready      (key_ready),
+    .result_valid   (result_valid),
+    .result_hit     (result_hit),
+    .result_next_hop(result_next_hop),
+    .result_tag     (result_tag),
+    .host_rx_tdata  (host_rx_tdata),
+    .host_rx_tvalid (host_rx_tvalid),
+    .host_rx_tlast  (host_rx_tlast),
+    .host_rx_tready (host_rx_tready),
+    .host_tx_tdata  (host_tx_tdata),
+    .host_tx_tvalid (host_tx_tvalid),
+    .host_tx_tlast  (host_tx_tlast),
+    .host_tx_tready (host_tx_tready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run settings and reporting
+  string test_name;
+  int unsigned seed;
+  real lookup_period;
+  int errors;
+  logic allow_unknown;
+
+  function automatic void fail(input string message);
+    errors = errors + 1;
+    $display("BENCH ERROR at %0.3f ns [%s] %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%s] %s", test_name, message);
+  endfunction
+
+  // own generator, so that every simulator draws the same sequence
+  int unsigned random_state;
+
+  function automatic int unsigned draw();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int unsigned draw_below(input int unsigned limit);
+    return draw() % limit;
+  endfunction
+
+  // clocks
+  initial begin
+    lookup_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", lookup_period))
+      lookup_period = 0.69;
+    forever begin
+      #(lookup_period / 2.0);
+      lookup_clk = ~lookup_clk;
+    end
+  end
+
+  // host clock starts off the lookup clock's edges
+  initial begin
+    host_clk = 1'b0;
+    #0.2;
+    forever begin
+      #(HOST_PERIOD / 2.0);
+      host_clk = ~host_clk;
+    end
+  end
+
+  // reference state
+
+  // node memories and staging buffer as written by the bench's packets
+  logic [127:0] node_word [1:6][0:511];
+  logic         node_known [1:6][0:511];
+  logic [127:0] staging_word [0:511];
+  logic         staging_known [0:511];
+
+  // index sets: every commit and every lookup reset opens an epoch
+  logic [23:0]  epoch_boundary [0:MAX_EPOCHS-1][0:RANGE_COUNT-1];
+  logic [7:0]   epoch_root [0:MAX_EPOCHS-1][0:RANGE_COUNT-1];
+  logic         epoch_valid [0:MAX_EPOCHS-1][0:RANGE_COUNT-1];
+  logic [23:0]  shadow_boundary [0:RANGE_COUNT-1];
+  logic [7:0]   shadow_root [0:RANGE_COUNT-1];
+  logic         shadow_valid [0:RANGE_COUNT-1];
+  int           epoch_count;
+  int           epoch_confirmed;
+  int           epoch_started;
+  logic         halted;
+
+  function automatic int level_size(input int level);
+    return (level <= 2) ? 256 : 512;
+  endfunction
+
+  function automatic int leaf_count(input int level);
+    return (level == 6) ? 5 : 4;
+  endfunction
+
+  function automatic int popcount16(input logic [15:0] bits);
+    int count = 0;
+    for (int i = 0; i < 16; i++)
+      count = count + int'(bits[i]);
+    return count;
+  endfunction
+
+  function automatic logic [18:0] node_leaf(input int level, input logic [127:0] word, input int leaf);
+    if (level == 6)
+      return word[16 + 19 * leaf +: 19];
+    case (leaf)
+      0: return word[59:41];
+      1: return word[82:64];
+      2: return word[101:83];
+      default: return word[120:102];
+    endcase
+  endfunction
+
+  // expected result as {unknown, hit, next hop}
+  function automatic logic [19:0] model_lookup(input logic [47:0] key, input int epoch);
+    int entry = -1;
+    int address;
+    int value;
+    int leaf;
+    logic [127:0] word;
+    logic [15:0] runs;
+    logic [18:0] selected;
+    for (int e = RANGE_COUNT - 1; e >= 0; e--) begin
+      if (entry < 0 && epoch_valid[epoch][e] && epoch_boundary[epoch][e] <= key[47:24])
+        entry = e;
+    end
+    if (entry < 0)
+      return 20'h0;
+    address = int'(epoch_root[epoch][entry]);
+    for (int level = 1; level <= 6; level++) begin
+      value = int'(key[23 - 4 * (level - 1) -: 4]);
+      if (!node_known[level][address])
+        return {1'b1, 19'h0};
+      word = node_word[level][address];
+      if (level < 6 && word[value]) begin
+        address = (int'(word[24:16]) + popcount16(word[15:0] & ((16'h1 << value) - 16'h1))) % level_size(level + 1);
+      end else begin
+        runs = (level < 6) ? word[40:25] : word[15:0];
+        runs[0] = 1'b1;
+        leaf = popcount16(runs & 16'((32'h2 << value) - 32'h1)) - 1;
+        if (leaf >= leaf_count(level))
+          return 20'h0;
+        selected = node_leaf(level, word, leaf);
+        return selected[18] ? {1'b0, 1'b1, selected[17:0]} : 20'h0;
+      end
+    end
+    return 20'h0;
+  endfunction
+
+  function automatic void open_epoch_from_shadow();
+    if (epoch_count >= MAX_EPOCHS) begin
+      fail("bench limit: too many commits in one run");
+      return;
+    end
+    for (int e = 0; e < RANGE_COUNT; e++) begin
+      epoch_boundary[epoch_count][e] = shadow_boundary[e];
+      epoch_root[epoch_count][e] = shadow_root[e];
+      epoch_valid[epoch_count][e] = shadow_valid[e];
+    end
+    epoch_count = epoch_count + 1;
+  endfunction
+
+  // node writes waiting for their write slot
+
+  typedef struct packed {
+    logic [2:0]   level;
+    logic [8:0]   address;
+    logic [127:0] word;
+    logic         known;
+    logic         sure;
+    logic [31:0]  command;
+  } node_write_t;
+
+  node_write_t pending_writes [$];
+  int writes_pushed;
+  int writes_retired;
+  int command_count;
+
+  // recent slots, to mark words that a lookup reset may have cut
+  int          recent_slot_cycle [0:7];
+  logic [2:0]  recent_slot_level [0:7];
+  logic [8:0]  recent_slot_address [0:7];
+  int          recent_slot_next;
+
+  // lookup side
+
+  typedef struct packed {
+    logic [63:0] accept_cycle;
+    logic [47:0] key;
+    logic [15:0] tag;
+    logic [15:0] epoch_low;
+    logic [2:0]  candidates;
+    logic [19:0] expect0;
+    logic [19:0] expect1;
+    logic [19:0] expect2;
+    logic [19:0] expect3;
+  } key_record_t;
+
+  key_record_t in_flight [SLICES][$];
+
+  longint lookup_cycle;
+  logic   lookup_rst_sampled;
+  longint lookup_reset_edge;
+  longint lookup_release_edge;
+  real    lookup_reset_acts_time;
+  real    lookup_reset_ends_time;
+  logic   lookup_in_reset;
+  logic   lookup_judging;
+  real    lookup_assert_time;
+  real    lookup_release_time;
+
+  // key stimulus
+  int     key_mode;
+  logic [3:0] key_enable;
+  int     key_source;
+  logic [47:0] key_pool [0:POOL_SIZE-1];
+  logic [19:0] key_pool_expect [0:POOL_SIZE-1];
+  int     key_pool_size;
+  int     key_sequence;
+
+  localparam int KEYS_OFF = 0;
+  localparam int KEYS_EVERY_CYCLE = 1;
+  localparam int KEYS_RANDOM = 2;
+  localparam int SOURCE_POOL = 0;
+  localparam int SOURCE_MIXED = 1;
+  localparam int SOURCE_SEQUENCE = 2;
+  localparam int SOURCE_FOCUS = 3;
+
+  // measurements
+  int     latency_min;
+  int     latency_max;
+  int     spacing_min;
+  longint last_slot_cycle;
+  int     last_slot_command;
+  int     slots_observed;
+  longint keys_accepted;
+  longint results_checked;
+  longint results_hit;
+  longint unknown_results;
+  int     running_epoch;
+  longint first_accept_after_release;
+
+  // throughput window
+  logic   window_open;
+  longint window_cycles;
+  longint window_keys;
+  longint window_slots;
+  longint window_length;
+  logic   window_done;
+
+  function automatic logic [47:0] pick_key(input int slice);
+    logic [47:0] key;
+    int choice;
+    if (key_pool_size == 0)
+      return {draw(), draw()};
+    case (key_source)
+      SOURCE_SEQUENCE: begin
+        key = key_pool[key_sequence % key_pool_size];
+        if (slice == SLICES - 1)
+          key_sequence = key_sequence + 1;
+      end
+      SOURCE_FOCUS: begin
+        // VRF 1, 10.1.2.0/28 of the small table, and some of the pool
+        if (draw_below(4) != 0)
+          key = {16'h0001, 8'd10, 8'd1, 8'd2, 4'h0, 4'(draw_below(16))};
+        else
+          key = key_pool[draw_below(key_pool_size)];
+      end
+      SOURCE_MIXED: begin
+        key = key_pool[draw_below(key_pool_size)];
+        choice = int'(draw_below(8));
+        if (choice == 0)
+          key[7:0] = 8'(draw());
+        else if (choice == 1)
+          key[23:0] = 24'(draw());
+        else if (choice == 2)
+          key = {16'(draw_below(4)), 32'(draw())};
+      end
+      default:
+        key = key_pool[draw_below(key_pool_size)];
+    endcase
+    return key;
+  endfunction
+
+  // drive keys away from the rising edge
+  always @(negedge lookup_clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (key_enable[s] && (key_mode == KEYS_EVERY_CYCLE || (key_mode == KEYS_RANDOM && draw_below(4) != 0))) begin
+        key_valid[s] = 1'b1;
+        key_data[48 * s +: 48] = pick_key(s);
+      end else begin
+        key_valid[s] = 1'b0;
+        key_data[48 * s +: 48] = {draw(), draw()};
+      end
+      key_tag[16 * s +: 16] = 16'(draw());
+    end
+  end
+
+  function automatic void record_key(input int slice);
+    key_record_t record;
+    int count;
+    logic [19:0] expect_value [0:CANDIDATES-1];
+    record.accept_cycle = 64'(lookup_cycle);
+    record.key = key_data[48 * slice +: 48];
+    record.tag = key_tag[16 * slice +: 16];
+    count = epoch_started - epoch_confirmed + 1;
+    if (count > CANDIDATES) begin
+      fail($sformatf("bench limit: %0d commits in flight", count - 1));
+      count = CANDIDATES;
+    end
+    record.epoch_low = 16'(epoch_confirmed);
+    record.candidates = 3'(count);
+    for (int i = 0; i < CANDIDATES; i++)
+      expect_value[i] = (i < count) ? model_lookup(record.key, epoch_confirmed + i) : 20'h0;
+    record.expect0 = expect_value[0];
+    record.expect1 = expect_value[1];
+    record.expect2 = expect_value[2];
+    record.expect3 = expect_value[3];
+    in_flight[slice].push_back(record);
+    keys_accepted = keys_accepted + 1;
+  endfunction
+
+  function automatic logic [19:0] record_expect(input key_record_t record, input int i);
+    case (i)
+      0: return record.expect0;
+      1: return record.expect1;
+      2: return record.expect2;
+      default: return record.expect3;
+    endcase
+  endfunction
+
+  // compare the results of one acceptance cycle, all slices together
+  function automatic void check_results();
+    logic [3:0] due;
+    key_record_t record [0:SLICES-1];
+    int low;
+    int count;
+    logic [CANDIDATES-1:0] common;
+    logic [19:0] expected;
+    logic got_hit;
+    logic [17:0] got_hop;
+    logic [15:0] got_tag;
+    int chosen;
+    string detail;
+    due = 4'h0;
+    low = 0;
+    count = 0;
+    common = '1;
+    for (int s = 0; s < SLICES; s++) begin
+      // drop keys whose result is overdue
+      while (in_flight[s].size() > 0 && in_flight[s][0].accept_cycle + LATENCY < 64'(lookup_cycle)) begin
+        fail($sformatf("slice %0d: no result for key %012h accepted at cycle %0d", s,
+                       in_flight[s][0].key, in_flight[s][0].accept_cycle));
+        void'(in_flight[s].pop_front());
+      end
+      if (in_flight[s].size() > 0 && in_flight[s][0].accept_cycle + LATENCY == 64'(lookup_cycle)) begin
+        due[s] = 1'b1;
+        record[s] = in_flight[s].pop_front();
+      end
+      if (result_valid[s]) begin
+        if (in_flight[s].size() > 0 || due[s]) begin
+          int latency;
+          latency = due[s] ? LATENCY : int'(64'(lookup_cycle) - in_flight[s][0].accept_cycle);
+          if (latency < latency_min)
+            latency_min = latency;
+          if (latency > latency_max)
+            latency_max = latency;
+        end
+        if (!due[s])
+          fail($sformatf("slice %0d: result_valid with no key due", s));
+      end else if (due[s]) begin
+        fail($sformatf("slice %0d: result missing for key %012h accepted at cycle %0d", s,
+                       record[s].key, record[s].accept_cycle));
+      end
+    end
+
+    for (int s = 0; s < SLICES; s++) begin
+      if (due[s] && result_valid[s]) begin
+        logic [CANDIDATES-1:0] match;
+        got_hit = result_hit[s];
+        got_hop = result_next_hop[18 * s +: 18];
+        got_tag = result_tag[16 * s +: 16];
+        if (got_tag !== record[s].tag)
+          fail($sformatf("slice %0d: tag %04h, expected %04h", s, got_tag, record[s].tag));
+        low = int'(record[s].epoch_low);
+        count = int'(record[s].candidates);
+        match = '0;
+        for (int i = 0; i < CANDIDATES; i++) begin
+          expected = record_expect(record[s], i);
+          if (i < count && (expected[19] || (got_hit === expected[18] && got_hop === expected[17:0])))
+            match[i] = 1'b1;
+          if (i < count && expected[19])
+            unknown_results = unknown_results + 1;
+        end
+        common = common & match;
+        results_checked = results_checked + 1;
+        if (got_hit === 1'b1)
+          results_hit = results_hit + 1;
+        if (match == '0) begin
+          detail = "";
+          for (int i = 0; i < count; i++) begin
+            expected = record_expect(record[s], i);
+            detail = {detail, $sformatf(" epoch %0d: hit %0d hop %05h;", low + i, expected[18], expected[17:0])};
+          end
+          fail($sformatf("slice %0d: key %012h accepted at cycle %0d gave hit %0d hop %05h, expected%s",
+                         s, record[s].key, record[s].accept_cycle, got_hit, got_hop, detail));
+        end
+      end
+    end
+
+    // one index set for the whole cycle, never older than the last cycle's
+    if (due != 4'h0 && count > 0) begin
+      chosen = -1;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (chosen < 0 && i < count && common[i] && low + i >= running_epoch)
+          chosen = low + i;
+      end
+      if (chosen < 0) begin
+        if (common != '0)
+          fail($sformatf("keys accepted at cycle %0d went back to an older index set", lookup_cycle - LATENCY));
+        else if (due == 4'hF)
+          fail($sformatf("slices used different index sets for keys accepted at cycle %0d", lookup_cycle - LATENCY));
+      end else begin
+        running_epoch = chosen;
+      end
+    end
+  endfunction
+
+  // mark words that a cut move or a cut slot may have left half done
+  function automatic void forget_unfinished_writes();
+    node_write_t write;
+    while (pending_writes.size() > 0) begin
+      write = pending_writes.pop_front();
+      node_known[write.level][write.address] = 1'b0;
+      writes_retired = writes_retired + 1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (recent_slot_cycle[i] > 0 && longint'(recent_slot_cycle[i]) + 30 > lookup_cycle)
+        node_known[recent_slot_level[i]][recent_slot_address[i]] = 1'b0;
+    end
+  endfunction
+
+  function automatic void lookup_model_reset();
+    for (int s = 0; s < SLICES; s++) begin
+      while (in_flight[s].size() > 0 && in_flight[s][in_flight[s].size() - 1].accept_cycle + LATENCY > 64'(lookup_cycle))
+        void'(in_flight[s].pop_back());
+    end
+    for (int e = 0; e < RANGE_COUNT; e++) begin
+      shadow_valid[e] = 1'b0;
+      shadow_boundary[e] = '0;
+      shadow_root[e] = '0;
+    end
+    open_epoch_from_shadow();
+    epoch_confirmed = epoch_count - 1;
+    epoch_started = epoch_count - 1;
+    forget_unfinished_writes();
+    last_slot_cycle = -1;
+  endfunction
+
+  function automatic void observe_slot();
+    node_write_t write;
+    int spacing;
+    slots_observed = slots_observed + 1;
+    if (last_slot_cycle >= 0) begin
+      spacing = int'(lookup_cycle - last_slot_cycle);
+      if (spacing < spacing_min)
+        spacing_min = spacing;
+      if (spacing < WRITE_SPACING)
+        fail($sformatf("write slots %0d cycles apart", spacing));
+    end
+    if (pending_writes.size() == 0) begin
+      fail("write slot with no node write pending");
+      last_slot_cycle = lookup_cycle;
+      return;
+    end
+    write = pending_writes.pop_front();
+    writes_retired = writes_retired + 1;
+    if (last_slot_cycle >= 0 && int'(write.command) == last_slot_command && lookup_cycle - last_slot_cycle != WRITE_SPACING)
+      fail($sformatf("move slots %0d cycles apart, expected exactly %0d", lookup_cycle - last_slot_cycle, WRITE_SPACING));
+    node_word[write.level][write.address] = write.word;
+    node_known[write.level][write.address] = write.known;
+    recent_slot_cycle[recent_slot_next] = int'(lookup_cycle);
+    recent_slot_level[recent_slot_next] = write.level;
+    recent_slot_address[recent_slot_next] = write.address;
+    recent_slot_next = (recent_slot_next + 1) % 8;
+    last_slot_cycle = lookup_cycle;
+    last_slot_command = int'(write.command);
+  endfunction
+
+  // slot deadlines: a write command's response comes after its slots
+  int slot_deadline_needed [$];
+  longint slot_deadline_cycle [$];
+
+  always @(posedge lookup_clk) begin
+    logic slot;
+    lookup_cycle = lookup_cycle + 1;
+
+    // reset edges as the first synchronizer flop sees them
+    if (!lookup_rst_n && lookup_rst_sampled) begin
+      lookup_reset_edge = lookup_cycle;
+      lookup_release_edge = -1;
+      lookup_in_reset = 1'b1;
+    end
+    if (lookup_rst_n && !lookup_rst_sampled)
+      lookup_release_edge = lookup_cycle;
+    lookup_rst_sampled = lookup_rst_n;
+
+    if (lookup_in_reset && lookup_release_edge >= 0 && lookup_cycle == lookup_release_edge + 4)
+      lookup_reset_ends_time = $realtime;
+
+    if (lookup_judging) begin
+      slot = 1'b0;
+      if (lookup_in_reset && lookup_cycle >= lookup_reset_edge + 5 &&
+          (lookup_release_edge < 0 || lookup_cycle <= lookup_release_edge + 4)) begin
+        if (key_ready !== 4'h0)
+          fail($sformatf("key_ready %b in lookup reset", key_ready));
+        if (result_valid !== 4'h0)
+          fail($sformatf("result_valid %b in lookup reset", result_valid));
+      end else begin
+        if (lookup_in_reset && lookup_release_edge >= 0 && lookup_cycle == lookup_release_edge + 5) begin
+          lookup_in_reset = 1'b0;
+          first_accept_after_release = -1;
+          if (key_ready !== 4'hF)
+            fail($sformatf("key_ready %b in the first cycle after lookup reset", key_ready));
+        end
+        if (key_ready === 4'h0)
+          slot = 1'b1;
+        else if (key_ready !== 4'hF)
+          fail($sformatf("key_ready %b differs between slices", key_ready));
+        if (slot && !lookup_in_reset)
+          observe_slot();
+        else if (slot && lookup_cycle <= lookup_reset_edge + 4)
+          observe_slot();
+        check_results();
+        for (int s = 0; s < SLICES; s++) begin
+          if (key_valid[s] && key_ready[s] === 1'b1) begin
+            record_key(s);
+            if (first_accept_after_release < 0)
+              first_accept_after_release = lookup_cycle;
+          end
+        end
+      end
+
+      if (scan_out !== 18'h0)
+        fail($sformatf("scan_out %h in functional mode", scan_out));
+
+      // throughput window
+      if (window_open) begin
+        window_cycles = window_cycles + 1;
+        for (int s = 0; s < SLICES; s++)
+          window_keys = window_keys + longint'(key_valid[s] && key_ready[s] === 1'b1);
+        window_slots = window_slots + longint'(key_ready[0] === 1'b0);
+        if (window_cycles == window_length) begin
+          window_open = 1'b0;
+          window_done = 1'b1;
+        end
+      end
+
+      while (slot_deadline_needed.size() > 0 && writes_retired >= slot_deadline_needed[0]) begin
+        void'(slot_deadline_needed.pop_front());
+        void'(slot_deadline_cycle.pop_front());
+      end
+      if (slot_deadline_needed.size() > 0 && lookup_cycle > slot_deadline_cycle[0]) begin
+        fail($sformatf("response came %0d write slots early", slot_deadline_needed[0] - writes_retired));
+        void'(slot_deadline_needed.pop_front());
+        void'(slot_deadline_cycle.pop_front());
+      end
+    end
+
+    // the slices reset at edge E+4, after the keys accepted there
+    if (lookup_in_reset && lookup_cycle == lookup_reset_edge + 4) begin
+      lookup_reset_acts_time = $realtime;
+      lookup_reset_ends_time = -1.0;
+      lookup_model_reset();
+      lookup_judging = 1'b1;
+    end
+  end
+
+  // host side
+
+  typedef struct packed {
+    logic [15:0] seq;
+    logic [3:0]  opcode;
+    logic [7:0]  allowed;
+    logic        optional;
+    logic        definite;
+    logic [31:0] writes_needed;
+    logic [15:0] epoch;
+    logic        commit;
+    logic [9:0]  stage_address;
+    logic [4:0]  stage_count;
+  } response_t;
+
+  response_t   expected_responses [$];
+  logic [128:0] send_queue [$];
+  logic        response_seen [0:65535];
+  logic [7:0]  response_status [0:65535];
+  int          next_seq;
+  int          responses_received;
+
+  longint host_cycle;
+  logic   host_rst_sampled;
+  longint host_reset_edge;
+  longint host_release_edge;
+  logic   host_in_reset;
+  logic   host_judging;
+  logic   host_uncertain;
+  real    host_release_time;
+  logic   rx_taken;
+  int     tx_ready_mode;
+  logic   tx_hold_active;
+  logic [63:0] tx_hold_data;
+  logic   tx_hold_reset;
+  logic   lookup_uncertain;
+  int     lookup_flush_count;
+  int     rise_wait;
+  logic   rise_armed;
+  logic   saw_rx_backpressure;
+
+  localparam int TX_ALWAYS = 0;
+  localparam int TX_RANDOM = 1;
+  localparam int TX_HOLD = 2;
+
+  // request packet being received
+  logic         packet_open;
+  logic [127:0] packet_head;
+  int           packet_count;
+  logic [127:0] packet_data [0:16];
+  int           packet_flush_count;
+  logic         packet_head_uncertain;
+
+  function automatic logic [127:0] make_header(
+      input logic [3:0] opcode, input int beats, input int level, input int address,
+      input int source, input int count, input logic valid, input logic [23:0] boundary,
+      input logic [7:0] root);
+    logic [127:0] head;
+    head = '0;
+    head[3:0] = opcode;
+    head[8:4] = 5'(beats);
+    head[34:32] = 3'(level);
+    head[56:48] = 9'(address);
+    head[72:64] = 9'(source);
+    head[89:80] = 10'(count);
+    head[95] = valid;
+    head[119:96] = boundary;
+    head[127:120] = root;
+    return head;
+  endfunction
+
+  // beats of the next packet: header, then words, tlast on the last one
+  logic [127:0] build_beat [0:31];
+  int           build_length;
+
+  function automatic int push_built(input int first, input int last);
+    int seq;
+    seq = int'(build_beat[0][31:16]);
+    for (int i = first; i <= last; i++)
+      send_queue.push_back({i == build_length - 1, build_beat[i]});
+    return seq;
+  endfunction
+
+  function automatic int new_packet(input logic [127:0] head, input int length);
+    int seq;
+    seq = next_seq;
+    next_seq = (next_seq + 1) % 65536;
+    head[31:16] = 16'(seq);
+    build_beat[0] = head;
+    build_length = length;
+    response_seen[seq] = 1'b0;
+    return seq;
+  endfunction
+
+  function automatic int send_command(input logic [127:0] head);
+    int seq;
+    seq = new_packet(head, 1);
+    return push_built(0, 0);
+  endfunction
+
+  function automatic int send_node_write(input int level, input int address, input logic [127:0] word);
+    int seq;
+    seq = new_packet(make_header(OP_NODE_WRITE, 1, level, address, 0, 0, 0, 0, 0), 2);
+    build_beat[1] = word;
+    return push_built(0, 1);
+  endfunction
+
+  function automatic int send_move(input int level, input int address, input int source, input int count);
+    return send_command(make_header(OP_MOVE, 0, level, address, source, count, 0, 0, 0));
+  endfunction
+
+  function automatic int send_index_write(input int entry, input logic [23:0] boundary, input logic [7:0] root,
+                                          input logic valid);
+    return send_command(make_header(OP_INDEX_WRITE, 0, 0, entry, 0, 0, valid, boundary, root));
+  endfunction
+
+  function automatic int send_commit();
+    return send_command(make_header(OP_COMMIT, 0, 0, 0, 0, 0, 0, 0, 0));
+  endfunction
+
+  function automatic int send_restart();
+    return send_command(make_header(OP_RESTART, 0, 0, 0, 0, 0, 0, 0, 0));
+  endfunction
+
+  // stage words from stage_source into staging addresses from address
+  logic [127:0] stage_source [0:511];
+
+  function automatic int send_stage(input int address, input int count, input int from);
+    int seq;
+    seq = new_packet(make_header(OP_STAGE, count, 0, address, 0, 0, 0, 0, 0), count + 1);
+    for (int i = 0; i < count; i++)
+      build_beat[i + 1] = stage_source[from + i];
+    return push_built(0, count);
+  endfunction
+
+  function automatic logic status_ok_range(input logic [127:0] head, input int beats);
+    int opcode = int'(head[3:0]);
+    int level = int'(head[34:32]);
+    int address = int'(head[56:48]);
+    int source = int'(head[72:64]);
+    int count = int'(head[89:80]);
+    case (opcode)
+      1: return address + beats <= STAGING_WORDS;
+      2: return level >= 1 && level <= 6 && address < level_size(level);
+      3: return level >= 1 && level <= 6 && count >= 1 && count <= 512 && source + count <= STAGING_WORDS &&
+                address + count <= level_size(level);
+      4: return address < RANGE_COUNT;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] decode_status(input logic [127:0] head, input int data_beats);
+    int opcode = int'(head[3:0]);
+    int field = int'(head[8:4]);
+    int wanted;
+    if (opcode < 1 || opcode > 6)
+      return ST_BAD_OPCODE;
+    if (opcode == 1) begin
+      if (field < 1 || field > MAX_DATA_BEATS || data_beats != field)
+        return ST_BAD_LENGTH;
+    end else begin
+      wanted = (opcode == 2) ? 1 : 0;
+      if (field != wanted || data_beats != wanted)
+        return ST_BAD_LENGTH;
+    end
+    if (!status_ok_range(head, data_beats))
+      return ST_BAD_RANGE;
+    return ST_OK;
+  endfunction
+
+  // effect of an executed packet on the reference state
+  function automatic void execute_packet(input logic [127:0] head, input logic sure, output int needed,
+                                         output int epoch);
+    int opcode = int'(head[3:0]);
+    int level = int'(head[34:32]);
+    int address = int'(head[56:48]);
+    int source = int'(head[72:64]);
+    int count = int'(head[89:80]);
+    node_write_t write;
+    needed = 0;
+    epoch = 0;
+    command_count = command_count + 1;
+    case (opcode)
+      1: begin
+        for (int i = 0; i < packet_count; i++) begin
+          staging_word[address + i] = packet_data[i];
+          staging_known[address + i] = sure;
+        end
+      end
+      2, 3: begin
+        for (int i = 0; i < ((opcode == 2) ? 1 : count); i++) begin
+          write.level = 3'(level);
+          write.address = 9'(address + i);
+          write.word = (opcode == 2) ? packet_data[0] : staging_word[source + i];
+          write.known = (opcode == 2) ? 1'b1 : staging_known[source + i];
+          write.sure = sure;
+          write.command = 32'(command_count);
+          pending_writes.push_back(write);
+          writes_pushed = writes_pushed + 1;
+        end
+        needed = writes_pushed;
+      end
+      4: begin
+        shadow_valid[address] = head[95];
+        shadow_boundary[address] = head[119:96];
+        shadow_root[address] = head[127:120];
+      end
+      5: begin
+        open_epoch_from_shadow();
+        epoch_started = epoch_count - 1;
+        epoch = epoch_count - 1;
+      end
+      6: halted = 1'b0;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void finish_packet();
+    response_t expect_record;
+    logic [7:0] status;
+    logic cut;
+    logic uncertain;
+    int needed;
+    int epoch;
+    status = decode_status(packet_head, packet_count);
+    cut = (packet_flush_count != lookup_flush_count);
+    uncertain = lookup_uncertain || host_uncertain;
+    expect_record.seq = packet_head[31:16];
+    expect_record.opcode = packet_head[3:0];
+    expect_record.allowed = '0;
+    expect_record.optional = uncertain;
+    expect_record.definite = !uncertain;
+    expect_record.writes_needed = '0;
+    expect_record.epoch = '0;
+    expect_record.commit = 1'b0;
+    needed = 0;
+    epoch = 0;
+    if (cut && !uncertain) begin
+      expect_record.allowed[ST_ABORTED] = 1'b1;
+    end else if (uncertain) begin
+      // a reset is on its way: the packet may run, be halted or be cut
+      expect_record.allowed[status] = 1'b1;
+      expect_record.allowed[ST_HALTED] = 1'b1;
+      expect_record.allowed[ST_ABORTED] = 1'b1;
+      if (status == ST_OK) begin
+        if (!lookup_uncertain && !halted)
+          execute_packet(packet_head, 1'b0, needed, epoch);
+        else if (lookup_uncertain && packet_head[3:0] inside {OP_STAGE, OP_NODE_WRITE, OP_MOVE})
+          execute_packet(packet_head, 1'b0, needed, epoch);
+      end
+    end else if (halted && packet_head[3:0] != OP_RESTART) begin
+      // a packet that fails a check while halted may give either status
+      expect_record.allowed[ST_HALTED] = 1'b1;
+      if (status != ST_OK)
+        expect_record.allowed[status] = 1'b1;
+    end else begin
+      expect_record.allowed[status] = 1'b1;
+      if (status == ST_OK)
+        execute_packet(packet_head, 1'b1, needed, epoch);
+    end
+    expect_record.writes_needed = 32'(needed);
+    expect_record.epoch = 16'(epoch);
+    expect_record.commit = (epoch != 0);
+    expect_record.stage_address = 10'(packet_head[56:48]);
+    expect_record.stage_count = (packet_head[3:0] == OP_STAGE && status == ST_OK) ? 5'(packet_count) : 5'd0;
+    expected_responses.push_back(expect_record);
+    packet_open = 1'b0;
+  endfunction
+
+  function automatic void accept_beat(input logic [127:0] data, input logic last);
+    if (!packet_open) begin
+      packet_open = 1'b1;
+      packet_head = data;
+      packet_count = 0;
+      packet_flush_count = lookup_flush_count;
+      packet_head_uncertain = lookup_uncertain;
+    end else begin
+      if (packet_count <= 16)
+        packet_data[packet_count] = data;
+      packet_count = packet_count + 1;
+    end
+    if (last)
+      finish_packet();
+  endfunction
+
+  function automatic void purge_unsure_writes();
+    node_write_t kept [$];
+    node_write_t write;
+    while (pending_writes.size() > 0) begin
+      write = pending_writes.pop_front();
+      if (write.sure)
+        kept.push_back(write);
+      else
+        writes_retired = writes_retired + 1;
+    end
+    pending_writes = kept;
+  endfunction
+
+  function automatic void receive_response(input logic [63:0] data, input logic last);
+    int seq = int'(data[15:0]);
+    logic [7:0] status = data[31:24];
+    response_t record;
+    logic found = 1'b0;
+    responses_received = responses_received + 1;
+    if (last !== 1'b1)
+      fail("response beat without tlast");
+    if (data[23:20] !== 4'h0 || data[63:32] !== 32'h0)
+      fail($sformatf("response %016h has nonzero reserved bits", data));
+    response_seen[seq] = 1'b1;
+    response_status[seq] = status;
+    while (expected_responses.size() > 0 && !found) begin
+      if (int'(expected_responses[0].seq) == seq) begin
+        found = 1'b1;
+      end else if (expected_responses[0].optional) begin
+        void'(expected_responses.pop_front());
+      end else begin
+        fail($sformatf("response seq %04h came before the response of seq %04h", seq, expected_responses[0].seq));
+        void'(expected_responses.pop_front());
+      end
+    end
+    if (!found) begin
+      fail($sformatf("unexpected response %016h", data));
+      return;
+    end
+    record = expected_responses.pop_front();
+    if (data[19:16] !== record.opcode)
+      fail($sformatf("response seq %04h opcode %h, expected %h", seq, data[19:16], record.opcode));
+    if (status > 8'h07 || !record.allowed[status[2:0]])
+      fail($sformatf("response seq %04h opcode %h status %02h, allowed mask %b", seq, record.opcode, status,
+                     record.allowed));
+    if (record.commit && status == ST_OK && int'(record.epoch) > epoch_confirmed)
+      epoch_confirmed = int'(record.epoch);
+    if (record.definite)
+      purge_unsure_writes();
+    if (record.writes_needed != 0 && status == ST_OK) begin
+      slot_deadline_needed.push_back(int'(record.writes_needed));
+      slot_deadline_cycle.push_back(lookup_cycle + 8);
+    end
+  endfunction
+
+  // drive the host stream away from the rising edge
+  always @(negedge host_clk) begin
+    logic [128:0] beat;
+    if (!host_rst_n) begin
+      host_rx_tvalid = 1'b0;
+    end else if (!host_rx_tvalid || rx_taken) begin
+      if (send_queue.size() > 0) begin
+        beat = send_queue.pop_front();
+        host_rx_tdata = beat[127:0];
+        host_rx_tlast = beat[128];
+        host_rx_tvalid = 1'b1;
+      end else begin
+        host_rx_tvalid = 1'b0;
+        host_rx_tdata = {draw(), draw(), draw(), draw()};
+        host_rx_tlast = 1'(draw());
+      end
+    end
+    rx_taken = 1'b0;
+    case (tx_ready_mode)
+      TX_ALWAYS: host_tx_tready = 1'b1;
+      TX_RANDOM: host_tx_tready = 1'(draw_below(2));
+      default: host_tx_tready = 1'b0;
+    endcase
+  end
+
+  always @(posedge host_clk) begin
+    host_cycle = host_cycle + 1;
+
+    if (!host_rst_n && host_rst_sampled) begin
+      host_reset_edge = host_cycle;
+      host_release_edge = -1;
+      host_in_reset = 1'b1;
+      tx_hold_reset = 1'b1;
+    end
+    if (host_rst_n && !host_rst_sampled)
+      host_release_edge = host_cycle;
+    host_rst_sampled = host_rst_n;
+
+    // the host side is in reset from edge H+2: drop what it held
+    if (host_in_reset && host_cycle == host_reset_edge + 2) begin
+      expected_responses.delete();
+      packet_open = 1'b0;
+      host_uncertain = 1'b0;
+      host_judging = 1'b1;
+    end
+
+    if (host_judging) begin
+      if (host_in_reset && host_cycle >= host_reset_edge + 3 &&
+          (host_release_edge < 0 || host_cycle <= host_release_edge + 2)) begin
+        if (host_rx_tready !== 1'b0 || host_tx_tvalid !== 1'b0)
+          fail($sformatf("host_rx_tready %b host_tx_tvalid %b in host reset", host_rx_tready, host_tx_tvalid));
+      end else begin
+        if (host_in_reset && host_release_edge >= 0 && host_cycle > host_release_edge + 2)
+          host_in_reset = 1'b0;
+
+        // the lookup reset closes the host stream too
+        if (lookup_in_reset && lookup_reset_acts_time > 0.0 && lookup_reset_ends_time < 0.0 &&
+            $realtime > lookup_reset_acts_time + 4.0 * HOST_PERIOD && host_rx_tready !== 1'b0)
+          fail("host_rx_tready high in lookup reset");
+
+        if (lookup_uncertain && lookup_reset_acts_time > 0.0 && $realtime > lookup_reset_acts_time &&
+            host_rx_tready === 1'b0) begin
+          lookup_uncertain = 1'b0;
+          lookup_flush_count = lookup_flush_count + 1;
+        end
+
+        if (host_rx_tvalid && host_rx_tready === 1'b1) begin
+          rx_taken = 1'b1;
+          accept_beat(host_rx_tdata, host_rx_tlast);
+        end
+        if (host_rx_tready === 1'b0 && !host_in_reset && !lookup_in_reset && rise_wait < 0)
+          saw_rx_backpressure = 1'b1;
+
+        // an offered response stays until taken, or until a host reset
+        if (tx_hold_active && !tx_hold_reset && !host_in_reset) begin
+          if (host_tx_tvalid !== 1'b1 || host_tx_tdata !== tx_hold_data)
+            fail($sformatf("offered response %016h changed to valid %b data %016h before it was taken",
+                           tx_hold_data, host_tx_tvalid, host_tx_tdata));
+        end
+        if (host_tx_tvalid === 1'b1 && host_tx_tready)
+          receive_response(host_tx_tdata, host_tx_tlast);
+        tx_hold_active = (host_tx_tvalid === 1'b1) && !host_tx_tready;
+        tx_hold_data = host_tx_tdata;
+        tx_hold_reset = 1'b0;
+
+        // host_rx_tready rises within 24 cycles of the later release
+        if (rise_armed && $realtime > host_release_time) begin
+          if (host_rx_tready === 1'b1) begin
+            rise_armed = 1'b0;
+            rise_wait = -1;
+          end else begin
+            rise_wait = rise_wait + 1;
+            if (rise_wait > 25) begin
+              fail("host_rx_tready still low 24 host_clk cycles after the resets ended");
+              rise_armed = 1'b0;
+              rise_wait = -1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // resets
+
+  function automatic void mark_outstanding_optional();
+    // a stage still queued may be dropped
+    for (int i = 0; i < expected_responses.size(); i++) begin
+      expected_responses[i].optional = 1'b1;
+      expected_responses[i].definite = 1'b0;
+      for (int j = 0; j < int'(expected_responses[i].stage_count); j++)
+        staging_known[(int'(expected_responses[i].stage_address) + j) % STAGING_WORDS] = 1'b0;
+    end
+    for (int i = 0; i < pending_writes.size(); i++)
+      pending_writes[i].sure = 1'b0;
+  endfunction
+
+  function automatic void begin_lookup_reset();
+    lookup_rst_n = 1'b0;
+    lookup_assert_time = $realtime;
+    lookup_reset_acts_time = -1.0;
+    halted = 1'b1;
+    lookup_uncertain = 1'b1;
+    mark_outstanding_optional();
+  endfunction
+
+  function automatic void begin_host_reset();
+    host_rst_n = 1'b0;
+    host_uncertain = 1'b1;
+    send_queue.delete();
+    mark_outstanding_optional();
+  endfunction
+
+  function automatic void arm_rise_check();
+    host_release_time = $realtime;
+    rise_armed = 1'b1;
+    rise_wait = 0;
+  endfunction
+
+  task automatic reset_pulse(input logic lookup_side, input logic host_side, input real length);
+    if (lookup_side)
+      begin_lookup_reset();
+    if (host_side)
+      begin_host_reset();
+    #(length);
+    if (lookup_side)
+      lookup_rst_n = 1'b1;
+    if (host_side)
+      host_rst_n = 1'b1;
+    if (lookup_rst_n && host_rst_n)
+      arm_rise_check();
+  endtask
+
+  // End the run in a clocked process. Verilator 5.046 read the counters as
+  // their time-0 values in the initial process once the test had returned.
+  logic run_finished;
+  logic run_closing;
+
+  always @(posedge lookup_clk) begin
+    if (run_finished && !run_closing) begin
+      run_closing = 1'b1;
+      finish_run();
+    end
+  end
+
+  task automatic stop_run();
+    run_finished = 1'b1;
+    forever @(posedge host_clk);
+  endtask
+
+  // test steps
+
+  function automatic int definite_outstanding();
+    int count = 0;
+    for (int i = 0; i < expected_responses.size(); i++)
+      count = count + int'(!expected_responses[i].optional);
+    return count;
+  endfunction
+
+  task automatic wait_responses(input string what);
+    int guard = 0;
+    while (send_queue.size() != 0 || host_rx_tvalid || packet_open || definite_outstanding() != 0) begin
+      @(posedge host_clk);
+      guard = guard + 1;
+      if (guard > 400000) begin
+        fail($sformatf("timed out waiting for %s", what));
+        stop_run();
+      end
+    end
+  endtask
+
+  task automatic wait_writes(input string what);
+    int guard = 0;
+    wait_responses(what);
+    while (pending_writes.size() != 0 || slot_deadline_needed.size() != 0) begin
+      @(posedge lookup_clk);
+      guard = guard + 1;
+      if (guard > 400000) begin
+        fail($sformatf("timed out waiting for the write slots of %s", what));
+        stop_run();
+      end
+    end
+  endtask
+
+  task automatic lookup_cycles(input int count);
+    repeat (count) @(posedge lookup_clk);
+  endtask
+
+  task automatic host_cycles(input int count);
+    repeat (count) @(posedge host_clk);
+  endtask
+
+  task automatic wait_status(input int seq, input logic [7:0] status, input string what);
+    int guard = 0;
+    while (!response_seen[seq]) begin
+      @(posedge host_clk);
+      guard = guard + 1;
+      if (guard > 100000) begin
+        fail($sformatf("no response to %s (seq %04h)", what, seq));
+        return;
+      end
+    end
+    if (response_status[seq] !== status)
+      fail($sformatf("%s answered status %02h, expected %02h", what, response_status[seq], status));
+  endtask
+
+  task automatic wait_rx_ready();
+    int guard = 0;
+    while (host_rx_tready !== 1'b1) begin
+      @(posedge host_clk);
+      guard = guard + 1;
+      if (guard > 100000) begin
+        fail("host_rx_tready never rose");
+        stop_run();
+      end
+    end
+  endtask
+
+  // files from the route compiler
+  logic [131:0] file_beat [0:FILE_BEATS-1];
+  logic [75:0]  file_key [0:POOL_SIZE-1];
+
+  // stream a packet file, numbering the packets with the bench's own seq
+  task automatic send_file(input string path, input logic skip_stage);
+    int count = 0;
+    int packets = 0;
+    logic at_head = 1'b1;
+    logic skip = 1'b0;
+    logic [127:0] data;
+    for (int i = 0; i < FILE_BEATS; i++)
+      file_beat[i] = '0;
+    $readmemh(path, file_beat);
+    for (int i = 0; i < FILE_BEATS && !file_beat[i][131]; i++) begin
+      data = file_beat[i][127:0];
+      if (at_head) begin
+        skip = skip_stage && data[3:0] == OP_STAGE;
+        if (!skip) begin
+          data[31:16] = 16'(next_seq);
+          response_seen[next_seq] = 1'b0;
+          next_seq = (next_seq + 1) % 65536;
+          packets = packets + 1;
+        end
+      end
+      if (!skip)
+        send_queue.push_back({file_beat[i][128], data});
+      at_head = file_beat[i][128];
+      count = count + 1;
+      // keep the queue short so that resets find little in it
+      while (send_queue.size() > 64)
+        @(posedge host_clk);
+    end
+    if (count == 0)
+      fail($sformatf("no beats in %s", path));
+    note($sformatf("%s: %0d packets queued", path, packets));
+  endtask
+
+  task automatic load_keys(input string path);
+    key_pool_size = 0;
+    for (int i = 0; i < POOL_SIZE; i++)
+      file_key[i] = '0;
+    $readmemh(path, file_key);
+    for (int i = 0; i < POOL_SIZE && file_key[i][72] == 1'b0; i++) begin
+      key_pool[i] = file_key[i][47:0];
+      key_pool_expect[i] = {1'b0, file_key[i][68], file_key[i][65:48]};
+      key_pool_size = i + 1;
+    end
+    if (key_pool_size == 0)
+      fail($sformatf("no keys in %s", path));
+    note($sformatf("%s: %0d keys", path, key_pool_size));
+  endtask
+
+  // the bench's model must agree with the route compiler's results
+  task automatic check_model_against_file();
+    logic [19:0] expected;
+    int wrong = 0;
+    for (int i = 0; i < key_pool_size; i++) begin
+      expected = model_lookup(key_pool[i], epoch_confirmed);
+      if (expected !== key_pool_expect[i]) begin
+        wrong = wrong + 1;
+        if (wrong < 5)
+          fail($sformatf("bench model gives %05h for key %012h, the route compiler %05h", expected, key_pool[i],
+                         key_pool_expect[i]));
+      end
+    end
+    if (wrong != 0)
+      fail($sformatf("bench model and route compiler disagree on %0d keys", wrong));
+    else
+      note($sformatf("model agrees with the route compiler on %0d keys", key_pool_size));
+  endtask
+
+  task automatic restart_engine();
+    int seq;
+    wait_rx_ready();
+    seq = send_restart();
+    wait_status(seq, ST_OK, "restart");
+  endtask
+
+  task automatic load_table(input string name, input logic skip_stage);
+    int seq;
+    send_file({"tests/cases/", name, "_packets.hex"}, skip_stage);
+    seq = send_commit();
+    wait_writes({name, " table"});
+    wait_status(seq, ST_OK, {name, " commit"});
+    note($sformatf("%s table live after %0d write slots", name, slots_observed));
+  endtask
+
+  task automatic power_on();
+    lookup_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    lookup_assert_time = 0.0;
+    #(RESET_NS);
+    lookup_rst_n = 1'b1;
+    host_rst_n = 1'b1;
+    arm_rise_check();
+    wait_rx_ready();
+    note("out of reset");
+  endtask
+
+  // a copy of a node word with different next hops in its leaves
+  function automatic logic [127:0] altered(input int level, input logic [127:0] word, input logic [17:0] pattern);
+    logic [127:0] result = word;
+    for (int leaf = 0; leaf < leaf_count(level); leaf++) begin
+      if (level == 6)
+        result[16 + 19 * leaf +: 18] = result[16 + 19 * leaf +: 18] ^ pattern;
+      else if (leaf == 0)
+        result[58:41] = result[58:41] ^ pattern;
+      else
+        result[64 + 19 * (leaf - 1) +: 18] = result[64 + 19 * (leaf - 1) +: 18] ^ pattern;
+    end
+    return result;
+  endfunction
+
+  function automatic logic [127:0] random_word();
+    return {draw(), draw(), draw(), draw()};
+  endfunction
+
+  // stage copies of nodes first..first+count-1 of a level, altered where known
+  task automatic stage_altered(input int level, input int first, input int count, input int staging,
+                               input logic [17:0] pattern);
+    int seq;
+    for (int i = 0; i < count; i++) begin
+      if (node_known[level][first + i])
+        stage_source[i] = altered(level, node_word[level][first + i], pattern);
+      else
+        stage_source[i] = random_word();
+    end
+    for (int i = 0; i < count; i += MAX_DATA_BEATS)
+      seq = send_stage(staging + i, (count - i < MAX_DATA_BEATS) ? count - i : MAX_DATA_BEATS, i);
+    wait_responses("stage");
+  endtask
+
+  task automatic wait_slots(input int count);
+    int target = slots_observed + count;
+    int guard = 0;
+    while (slots_observed < target) begin
+      @(posedge lookup_clk);
+      guard = guard + 1;
+      if (guard > 100000) begin
+        fail("timed out waiting for write slots");
+        return;
+      end
+    end
+  endtask
+
+  // tests
+
+  task automatic test_smoke();
+    int seq;
+    power_on();
+    restart_engine();
+    load_keys("tests/cases/small_keys.hex");
+    load_table("small", 1'b0);
+    check_model_against_file();
+    key_source = SOURCE_POOL;
+    key_mode = KEYS_RANDOM;
+    lookup_cycles(400);
+    key_mode = KEYS_OFF;
+    lookup_cycles(LATENCY + 2);
+    seq = send_restart();
+    wait_status(seq, ST_OK, "second restart");
+    note($sformatf("%0d results checked, %0d hits", results_checked, results_hit));
+    if (results_hit == 0)
+      fail("no key hit the small table");
+  endtask
+
+  task automatic test_workload();
+    int move_first;
+    int move_second;
+    power_on();
+    restart_engine();
+    load_keys("tests/cases/small_keys.hex");
+    load_table("small", 1'b0);
+
+    // two sets of altered words, for level 1 and level 6
+    stage_altered(1, 0, 64, 0, 18'h15555);
+    stage_altered(6, 0, 32, 64, 18'h0AAAA);
+    key_source = SOURCE_MIXED;
+    key_mode = KEYS_EVERY_CYCLE;
+    lookup_cycles(40);
+    move_first = send_move(1, 0, 0, 64);
+    move_second = send_move(6, 0, 64, 32);
+
+    // measure from just after the first slot of the long move
+    wait_slots(1);
+    @(negedge lookup_clk);
+    window_length = 48 * WRITE_SPACING;
+    window_cycles = 0;
+    window_keys = 0;
+    window_slots = 0;
+    window_open = 1'b1;
+    while (!window_done)
+      @(posedge lookup_clk);
+    note($sformatf("window of %0d cycles: %0d keys, %0d write slots", window_cycles, window_keys, window_slots));
+    wait_status(move_first, ST_OK, "first move");
+    wait_status(move_second, ST_OK, "second move");
+    wait_writes("moves");
+    note($sformatf("%0d keys checked", results_checked));
+    key_mode = KEYS_OFF;
+    lookup_cycles(LATENCY + 2);
+  endtask
+
+  task automatic test_routes();
+    power_on();
+    restart_engine();
+    load_keys("tests/cases/routes_keys.hex");
+    load_table("routes", 1'b0);
+    check_model_against_file();
+
+    // every key once in every slice
+    key_source = SOURCE_SEQUENCE;
+    key_sequence = 0;
+    key_mode = KEYS_EVERY_CYCLE;
+    while (key_sequence < key_pool_size)
+      @(posedge lookup_clk);
+    key_mode = KEYS_OFF;
+    lookup_cycles(LATENCY + 2);
+    note($sformatf("%0d keys checked, %0d hits", results_checked, results_hit));
+  endtask
+
+  task automatic test_commit();
+    int seq;
+    int hits_before;
+    // R7: the first key after reset and the index corners miss
+    key_source = SOURCE_POOL;
+    key_pool_size = 4;
+    key_pool[0] = 48'h000000_000000;
+    key_pool[1] = 48'hFFFFFF_FFFFFF;
+    key_pool[2] = 48'h000000_FFFFFF;
+    key_pool[3] = 48'hFFFFFF_000000;
+    key_enable = 4'hF;
+    key_mode = KEYS_EVERY_CYCLE;
+    power_on();
+    if (first_accept_after_release != lookup_release_edge + 5)
+      fail($sformatf("first key accepted at cycle %0d, release at %0d", first_accept_after_release,
+                     lookup_release_edge));
+    restart_engine();
+    lookup_cycles(40);
+    if (results_hit != 0)
+      fail("a key hit before any commit");
+
+    // keys in every cycle around the first commit
+    load_keys("tests/cases/small_keys.hex");
+    key_source = SOURCE_MIXED;
+    send_file("tests/cases/small_packets.hex", 1'b0);
+    wait_writes("small table");
+    lookup_cycles(30);
+    if (results_hit != 0)
+      fail("shadow writes reached the lookups before the commit");
+    seq = send_commit();
+    wait_status(seq, ST_OK, "first commit");
+    lookup_cycles(40);
+    note($sformatf("first commit: %0d hits of %0d", results_hit, results_checked));
+
+    // R1: an index write at once behind a commit to the matched entry
+    seq = send_index_write(2, 24'h01000A, 8'd1, 1'b1);
+    seq = send_commit();
+    seq = send_index_write(2, 24'h010000, 8'd0, 1'b1);
+    wait_responses("commit with index write behind it");
+    lookup_cycles(40);
+    seq = send_commit();
+    wait_responses("commit of the second write");
+    lookup_cycles(40);
+
+    // R4: two incremental commits in a row, then a repeated commit
+    seq = send_index_write(2, 24'h01000A, 8'd2, 1'b1);
+    seq = send_commit();
+    seq = send_index_write(5, 24'h0200C1, 8'd1, 1'b1);
+    seq = send_commit();
+    wait_responses("incremental commits");
+    lookup_cycles(40);
+    seq = send_commit();
+    seq = send_commit();
+    wait_responses("repeated commit");
+    lookup_cycles(40);
+
+    // R7: entry numbers give the priority, boundaries 0 and FFFFFF
+    key_source = SOURCE_MIXED;
+    key_pool[0] = 48'h000000_000000;
+    key_pool[1] = 48'hFFFFFF_FFFFFF;
+    hits_before = int'(results_hit);
+    seq = send_index_write(RANGE_COUNT - 2, 24'hFFFFFF, 8'd2, 1'b1);
+    seq = send_index_write(RANGE_COUNT - 3, 24'h000000, 8'd0, 1'b1);
+    seq = send_commit();
+    wait_responses("corner entries");
+    lookup_cycles(60);
+    seq = send_index_write(RANGE_COUNT - 3, 24'h000000, 8'd0, 1'b0);
+    seq = send_commit();
+    wait_responses("corner entry removed");
+    lookup_cycles(60);
+
+    // no valid entry at all
+    for (int e = 0; e < 8; e++)
+      seq = send_index_write(e, 24'h0, 8'd0, 1'b0);
+    seq = send_index_write(RANGE_COUNT - 2, 24'h0, 8'd0, 1'b0);
+    seq = send_commit();
+    wait_responses("empty index");
+    hits_before = int'(results_hit);
+    lookup_cycles(60);
+    if (results_hit != hits_before)
+      fail("a key hit with no valid index entry");
+    key_mode = KEYS_OFF;
+    lookup_cycles(LATENCY + 2);
+    note($sformatf("%0d keys checked across %0d index sets", results_checked, epoch_count));
+  endtask
+
+  // total is the correct number of beats for the announced field
+  task automatic send_bad_lengths(input logic [3:0] opcode, input int field, input int total);
+    int seq;
+    logic [127:0] head;
+    head = make_header(opcode, field, 2, 4, 0, 1, 1'b0, 24'h0, 8'h0);
+
+    // tlast too early
+    if (total > 1) begin
+      seq = new_packet(head, total - 1);
+      for (int i = 1; i < total - 1; i++)
+        build_beat[i] = random_word();
+      seq = push_built(0, total - 2);
+    end
+
+    // tlast too late
+    seq = new_packet(head, total + 2);
+    for (int i = 1; i < total + 2; i++)
+      build_beat[i] = random_word();
+    seq = push_built(0, total + 1);
+
+    // no tlast within the longest packet
+    seq = new_packet(head, 20);
+    for (int i = 1; i < 20; i++)
+      build_beat[i] = random_word();
+    seq = push_built(0, 19);
+
+    // announced count differs from the command's
+    if (opcode != OP_STAGE) begin
+      seq = new_packet(make_header(opcode, field + 1, 2, 4, 0, 1, 1'b0, 24'h0, 8'h0), total + 1);
+      for (int i = 1; i < total + 1; i++)
+        build_beat[i] = random_word();
+      seq = push_built(0, total);
+    end
+  endtask
+
+  task automatic test_packets();
+    int seq;
+    int move_seq;
+    int bad_seq;
+    int slots_before;
+    power_on();
+    restart_engine();
+    load_keys("tests/cases/small_keys.hex");
+    load_table("small", 1'b0);
+    key_source = SOURCE_FOCUS;
+    key_mode = KEYS_RANDOM;
+
+    // R5: a bad packet right behind a long move
+    stage_altered(2, 0, 64, 0, 18'h00001);
+    move_seq = send_move(2, 0, 0, 64);
+    bad_seq = send_command(make_header(4'h7, 0, 0, 0, 0, 0, 0, 0, 0));
+    seq = send_command(make_header(4'h0, 0, 0, 0, 0, 0, 0, 0, 0));
+    wait_writes("long move");
+    if (!response_seen[bad_seq])
+      fail("no response to the bad packet");
+    note("bad packet answered after the long move");
+
+    // R6: short, long and missing tlast on every command, with the shadow
+    // ahead of the active set so that a wrong commit shows
+    seq = send_index_write(2, 24'h01000A, 8'd0, 1'b1);
+    slots_before = slots_observed;
+    send_bad_lengths(OP_STAGE, 16, 17);
+    send_bad_lengths(OP_STAGE, 0, 1);
+    send_bad_lengths(OP_NODE_WRITE, 1, 2);
+    send_bad_lengths(OP_MOVE, 0, 1);
+    send_bad_lengths(OP_INDEX_WRITE, 0, 1);
+    send_bad_lengths(OP_COMMIT, 0, 1);
+    send_bad_lengths(OP_RESTART, 0, 1);
+    wait_responses("bad lengths");
+
+    // bad opcodes, with and without data
+    seq = send_command(make_header(4'h0, 0, 0, 0, 0, 0, 0, 0, 0));
+    seq = send_command(make_header(4'hF, 0, 0, 0, 0, 0, 0, 0, 0));
+    seq = new_packet(make_header(4'h8, 2, 1, 0, 0, 0, 0, 0, 0), 3);
+    build_beat[1] = random_word();
+    build_beat[2] = random_word();
+    seq = push_built(0, 2);
+
+    // bad ranges, one for each check
+    for (int i = 0; i < 16; i++)
+      stage_source[i] = random_word();
+    seq = send_stage(500, 13, 0);
+    seq = send_stage(511, 2, 0);
+    seq = send_node_write(0, 0, random_word());
+    seq = send_node_write(7, 0, random_word());
+    seq = send_node_write(1, 256, random_word());
+    seq = send_node_write(2, 300, random_word());
+    seq = send_move(0, 0, 0, 1);
+    seq = send_move(7, 0, 0, 1);
+    seq = send_move(3, 0, 0, 0);
+    seq = send_move(3, 0, 0, 513);
+    seq = send_move(3, 0, 500, 13);
+    seq = send_move(1, 250, 0, 7);
+    seq = send_move(4, 500, 0, 13);
+    seq = send_index_write(RANGE_COUNT, 24'h0, 8'd0, 1'b1);
+    seq = send_index_write(511, 24'h0, 8'd0, 1'b1);
+    wait_responses("bad ranges");
+    lookup_cycles(60);
+    if (slots_observed != slots_before)
+      fail($sformatf("bad packets took %0d write slots", slots_observed - slots_before));
+
+    // the legal edges of each range pass
+    seq = send_stage(496, 16, 0);
+    seq = send_node_write(1, 255, random_word());
+    seq = send_node_write(6, 511, random_word());
+    seq = send_move(6, 511, 511, 1);
+    seq = send_index_write(RANGE_COUNT - 1, 24'h0, 8'd0, 1'b0);
+    seq = send_commit();
+    wait_writes("range edges");
+    lookup_cycles(40);
+
+    // full command FIFO: responses held back until host_rx_tready falls
+    tx_ready_mode = TX_HOLD;
+    saw_rx_backpressure = 1'b0;
+    for (int i = 0; i < 120; i++)
+      seq = send_index_write(SCRATCH_ENTRY + (i % 4), 24'(i), 8'(i), 1'b0);
+    for (int i = 0; i < 4000 && !saw_rx_backpressure; i++)
+      @(posedge host_clk);
+    if (!saw_rx_backpressure)
+      fail("host_rx_tready never fell with responses held back");
+    else
+      note("command FIFO filled and host_rx_tready fell");
+    host_cycles(50);
+    tx_ready_mode = TX_RANDOM;
+    wait_responses("queued index writes");
+    tx_ready_mode = TX_ALWAYS;
+
+    // stage and move of the same staging words, in arrival order
+    stage_source[0] = altered(6, node_word[6][0], 18'h00100);
+    stage_source[1] = altered(6, node_word[6][0], 18'h00200);
+    seq = send_stage(SCRATCH_STAGING, 1, 0);
+    seq = send_move(6, 0, SCRATCH_STAGING, 1);
+    seq = send_stage(SCRATCH_STAGING, 1, 1);
+    wait_writes("stage, move, stage");
+    lookup_cycles(60);
+    seq = send_move(6, 0, SCRATCH_STAGING, 1);
+    wait_writes("second move");
+    lookup_cycles(60);
+
+    // node writes against lookups of the same node
+    for (int i = 0; i < 4; i++) begin
+      seq = send_node_write(6, 0, altered(6, node_word[6][0], 18'(i + 1)));
+      seq = send_node_write(5, 0, altered(5, node_word[5][0], 18'(i + 1)));
+    end
+    wait_writes("node writes");
+    key_mode = KEYS_OFF;
+    lookup_cycles(LATENCY + 2);
+    note($sformatf("%0d responses, %0d keys checked", responses_received, results_checked));
+  endtask
+
+  task automatic test_lookup_reset();
+    int held_seq;
+    int move_seq;
+    int queued_seq;
+    int stage_seq;
+    int seq;
+    int hits;
+    longint release_edge;
+    power_on();
+    restart_engine();
+    load_keys("tests/cases/small_keys.hex");
+    load_table("small", 1'b0);
+    key_source = SOURCE_MIXED;
+    key_mode = KEYS_EVERY_CYCLE;
+
+    // case 3: a response offered and held back
+    tx_ready_mode = TX_HOLD;
+    held_seq = send_node_write(6, SCRATCH_NODE, random_word());
+    while (host_tx_tvalid !== 1'b1)
+      @(posedge host_clk);
+
+    // a move in progress and a packet half sent
+    for (int i = 0; i < 40; i++)
+      stage_source[i] = random_word();
+    seq = send_stage(SCRATCH_STAGING - 32, 16, 0);
+    seq = send_stage(SCRATCH_STAGING - 16, 16, 16);
+    move_seq = send_move(6, SCRATCH_NODE - 40, SCRATCH_STAGING - 32, 32);
+    wait_slots(3);
+    queued_seq = send_node_write(6, SCRATCH_NODE + 1, random_word());
+    stage_seq = new_packet(make_header(OP_STAGE, 16, 0, 0, 0, 0, 0, 0, 0), 17);
+    for (int i = 1; i < 17; i++)
+      build_beat[i] = random_word();
+    seq = push_built(0, 7);
+    while (send_queue.size() != 0 || host_rx_tvalid)
+      @(posedge host_clk);
+
+    // case 1: the reset cuts the stage packet after 7 of 16 data beats
+    @(negedge lookup_clk);
+    note("lookup reset with a move, a held response and an open packet");
+    reset_pulse(1'b1, 1'b0, RESET_NS);
+    release_edge = lookup_release_edge;
+    seq = push_built(8, 16);
+    wait_rx_ready();
+    lookup_cycles(10);
+    if (first_accept_after_release != lookup_release_edge + 5)
+      fail($sformatf("first key after reset accepted at cycle %0d, release seen at %0d", first_accept_after_release,
+                     lookup_release_edge));
+
+    // the held response is still there and goes out first
+    if (host_tx_tvalid !== 1'b1)
+      fail("held response withdrawn by the lookup reset");
+    tx_ready_mode = TX_ALWAYS;
+    wait_status(held_seq, ST_OK, "held node write");
+    wait_status(stage_seq, ST_ABORTED, "cut stage packet");
+    host_cycles(40);
+    if (response_seen[move_seq])
+      fail("the cut move was answered");
+    if (response_seen[queued_seq])
+      fail("a queued command was answered after the lookup reset");
+
+    // case 2: halted until a restart, and a commit makes nothing live
+    seq = send_commit();
+    wait_status(seq, ST_HALTED, "commit after lookup reset");
+    seq = send_node_write(6, SCRATCH_NODE, random_word());
+    wait_status(seq, ST_HALTED, "node write after lookup reset");
+    seq = send_index_write(0, 24'h0, 8'd0, 1'b1);
+    wait_status(seq, ST_HALTED, "index write after lookup reset");
+    seq = send_stage(0, 1, 0);
+    wait_status(seq, ST_HALTED, "stage after lookup reset");
+    restart_engine();
+    seq = send_commit();
+    wait_status(seq, ST_OK, "commit after restart");
+    hits = int'(results_hit);
+    lookup_cycles(60);
+    if (results_hit != hits)
+      fail("keys hit after a lookup reset before the table was reloaded");
+
+    // moves from the staging words that the cut stage must not have touched
+    load_table("small", 1'b1);
+    hits = int'(results_hit);
+    lookup_cycles(100);
+    if (results_hit == hits)
+      fail("no hits after the reload");
+    key_mode = KEYS_OFF;
+    lookup_cycles(LATENCY + 2);
+    note($sformatf("%0d keys checked", results_checked));
+  endtask
+
+  task automatic test_host_reset();
+    int move_seq;
+    int queued_seq;
+    int seq;
+    int slots_before;
+    power_on();
+    restart_engine();
+    load_keys("tests/cases/small_keys.hex");
+    load_table("small", 1'b0);
+    key_source = SOURCE_MIXED;
+    key_mode = KEYS_EVERY_CYCLE;
+    tx_ready_mode = TX_RANDOM;
+
+    // a move over the level 1 roots, cut by the host reset after one slot
+    stage_altered(1, 0, 24, 0, 18'h12345);
+    slots_before = slots_observed;
+    move_seq = send_move(1, 0, 0, 24);
+    queued_seq = send_node_write(1, 0, random_word());
+    seq = send_index_write(SCRATCH_ENTRY, 24'h0, 8'd0, 1'b0);
+    seq = new_packet(make_header(OP_STAGE, 16, 0, 0, 0, 0, 0, 0, 0), 17);
+    for (int i = 1; i < 17; i++)
+      build_beat[i] = random_word();
+    seq = push_built(0, 5);
+    wait_slots(1);
+    @(negedge host_clk);
+    note("host reset with a move in progress, two queued commands and an open packet");
+    reset_pulse(1'b0, 1'b1, RESET_NS);
+
+    // access in the first cycle host_rx_tready is high
+    seq = send_restart();
+    wait_status(seq, ST_OK, "restart after host reset");
+    wait_writes("rest of the move");
+    if (slots_observed - slots_before != 24)
+      fail($sformatf("%0d write slots after the host reset, expected the move's 24", slots_observed - slots_before));
+    if (response_seen[move_seq])
+      fail("the move's response survived the host reset");
+    if (response_seen[queued_seq])
+      fail("a queued command was answered after the host reset");
+    lookup_cycles(60);
+
+    // the tables still work
+    seq = send_node_write(6, 0, altered(6, node_word[6][0], 18'h00F0F));
+    wait_writes("node write after host reset");
+    lookup_cycles(60);
+    key_mode = KEYS_OFF;
+    lookup_cycles(LATENCY + 2);
+    note($sformatf("%0d keys checked", results_checked));
+  endtask
+
+  // one reset at a given offset behind a transfer, then recovery
+  task automatic reset_case(input int kind, input int offset, input int transfer);
+    int seq;
+    real start;
+    real moment;
+    real phase;
+    logic lookup_side;
+    logic host_side;
+    lookup_side = (kind != 1);
+    host_side = (kind != 0);
+
+    // a transfer that crosses between the clocks
+    case (transfer)
+      0: seq = send_node_write(6, SCRATCH_NODE + 2, random_word());
+      1: begin
+        for (int i = 0; i < 16; i++)
+          stage_source[i] = random_word();
+        seq = send_stage(SCRATCH_STAGING, 16, 0);
+      end
+      2: seq = send_commit();
+      default: seq = send_move(6, SCRATCH_NODE + 3, SCRATCH_STAGING, 2);
+    endcase
+    while (send_queue.size() != 0)
+      @(posedge host_clk);
+    start = $realtime;
+
+    // step the moment over the crossing, off both clocks' edges
+    moment = start + 0.25 + 0.5 * offset;
+    phase = moment - lookup_period * $floor(moment / lookup_period);
+    if (phase < 0.05 || phase > lookup_period - 0.05 || (phase > lookup_period / 2.0 - 0.05 && phase < lookup_period / 2.0 + 0.05))
+      moment = moment + 0.1;
+    #(moment - $realtime);
+    reset_pulse(lookup_side, host_side, RESET_NS);
+
+    // first access the moment host_rx_tready rises
+    if (lookup_side)
+      seq = send_node_write(6, SCRATCH_NODE, random_word());
+    seq = send_restart();
+    wait_status(seq, ST_OK, "restart after reset");
+    send_file("tests/cases/tiny_packets.hex", 1'b0);
+    seq = send_commit();
+    wait_writes("tiny table");
+    wait_status(seq, ST_OK, "tiny table commit");
+    lookup_cycles(LATENCY + 10);
+  endtask
+
+  task automatic test_resets();
+    int kinds = 0;
+    int hits;
+    power_on();
+    restart_engine();
+    load_keys("tests/cases/tiny_keys.hex");
+    load_table("tiny", 1'b0);
+    key_source = SOURCE_MIXED;
+    key_mode = KEYS_RANDOM;
+    tx_ready_mode = TX_RANDOM;
+    allow_unknown = 1'b1;
+    for (int step = 0; step < 12; step++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        int offset = int'(seed % 3) + 3 * step;
+        reset_case(kind, offset, int'(draw_below(4)));
+        kinds = kinds + 1;
+      end
+      note($sformatf("%0d resets done, %0d keys checked", kinds, results_checked));
+    end
+    hits = int'(results_hit);
+    lookup_cycles(60);
+    if (results_hit == hits)
+      fail("no hits after the last reload");
+    key_mode = KEYS_OFF;
+    lookup_cycles(LATENCY + 2);
+  endtask
+
+  // run control
+
+  function automatic void finish_run();
+    if (pending_writes.size() != 0 && !allow_unknown)
+      fail($sformatf("%0d node writes never got their write slot", pending_writes.size()));
+    if (unknown_results != 0 && !allow_unknown)
+      fail($sformatf("%0d results walked words that the bench never wrote", unknown_results));
+    if (results_checked > 0) begin
+      if (latency_min != latency_max || latency_max != LATENCY)
+        fail($sformatf("lookup latency from %0d to %0d cycles", latency_min, latency_max));
+      $display("FIGURE lookup_latency_cycles %0d", latency_max);
+    end
+    if (slots_observed >= 2)
+      $display("FIGURE write_spacing_cycles %0d", spacing_min);
+    if (window_done) begin
+      real per_cycle;
+      real share;
+      per_cycle = real'(window_keys) / real'(window_cycles);
+      share = real'(window_slots) / real'(window_cycles);
+      $display("FIGURE lookups_per_cycle %0.4f", per_cycle);
+      $display("FIGURE table_write_share %0.4f", share);
+      if (per_cycle < 3.875)
+        fail("lookups per cycle below 3.875");
+      if (share < 0.028)
+        fail("table write share below 0.028");
+    end
+    note($sformatf("%0d keys accepted, %0d results checked, %0d responses, %0d write slots", keys_accepted,
+                   results_checked, responses_received, slots_observed));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d errors", errors);
+    end
+  endfunction
+
+  // every variable starts defined, because gate-level runs start at random
+  function automatic void clear_state();
+    errors = 0;
+    run_finished = 1'b0;
+    run_closing = 1'b0;
+    allow_unknown = 1'b0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "smoke";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
+    if (random_state == 0)
+      random_state = 1;
+
+    lookup_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    key_valid = '0;
+    key_data = '0;
+    key_tag = '0;
+    host_rx_tdata = '0;
+    host_rx_tvalid = 1'b0;
+    host_rx_tlast = 1'b0;
+    host_tx_tready = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    for (int level = 1; level <= 6; level++)
+      for (int address = 0; address < 512; address++) begin
+        node_word[level][address] = '0;
+        node_known[level][address] = 1'b0;
+      end
+    for (int address = 0; address < 512; address++) begin
+      staging_word[address] = '0;
+      staging_known[address] = 1'b0;
+      stage_source[address] = '0;
+    end
+    for (int e = 0; e < RANGE_COUNT; e++) begin
+      shadow_boundary[e] = '0;
+      shadow_root[e] = '0;
+      shadow_valid[e] = 1'b0;
+      epoch_boundary[0][e] = '0;
+      epoch_root[0][e] = '0;
+      epoch_valid[0][e] = 1'b0;
+    end
+    for (int i = 0; i < 65536; i++) begin
+      response_seen[i] = 1'b0;
+      response_status[i] = '0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      recent_slot_cycle[i] = 0;
+      recent_slot_level[i] = 3'd1;
+      recent_slot_address[i] = '0;
+    end
+    for (int i = 0; i < 32; i++)
+      build_beat[i] = '0;
+    for (int i = 0; i < 17; i++)
+      packet_data[i] = '0;
+    epoch_count = 1;
+    epoch_confirmed = 0;
+    epoch_started = 0;
+    halted = 1'b1;
+    writes_pushed = 0;
+    writes_retired = 0;
+    command_count = 0;
+    recent_slot_next = 0;
+    lookup_cycle = 0;
+    lookup_rst_sampled = 1'b1;
+    lookup_reset_edge = -100;
+    lookup_release_edge = -1;
+    lookup_reset_acts_time = -1.0;
+    lookup_reset_ends_time = -1.0;
+    lookup_in_reset = 1'b0;
+    lookup_judging = 1'b0;
+    lookup_assert_time = 0.0;
+    lookup_release_time = 0.0;
+    key_mode = KEYS_OFF;
+    key_enable = 4'hF;
+    key_source = SOURCE_POOL;
+    key_pool_size = 0;
+    key_sequence = 0;
+    latency_min = 1000;
+    latency_max = 0;
+    spacing_min = 1000000;
+    last_slot_cycle = -1;
+    last_slot_command = -1;
+    slots_observed = 0;
+    keys_accepted = 0;
+    results_checked = 0;
+    results_hit = 0;
+    unknown_results = 0;
+    running_epoch = 0;
+    first_accept_after_release = -1;
+    window_open = 1'b0;
+    window_cycles = 0;
+    window_keys = 0;
+    window_slots = 0;
+    window_length = 0;
+    window_done = 1'b0;
+    next_seq = int'(16'h1000 + (seed % 256) * 16);
+    responses_received = 0;
+    host_cycle = 0;
+    host_rst_sampled = 1'b1;
+    host_reset_edge = -100;
+    host_release_edge = -1;
+    host_in_reset = 1'b0;
+    host_judging = 1'b0;
+    host_uncertain = 1'b1;
+    host_release_time = 0.0;
+    rx_taken = 1'b0;
+    tx_ready_mode = TX_ALWAYS;
+    tx_hold_active = 1'b0;
+    tx_hold_data = '0;
+    tx_hold_reset = 1'b0;
+    lookup_uncertain = 1'b1;
+    lookup_flush_count = 0;
+    rise_wait = -1;
+    rise_armed = 1'b0;
+    saw_rx_backpressure = 1'b0;
+    packet_open = 1'b0;
+    packet_head = '0;
+    packet_count = 0;
+    packet_flush_count = 0;
+    packet_head_uncertain = 1'b0;
+
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "smoke": test_smoke();
+      "workload": test_workload();
+      "routes": test_routes();
+      "commit": test_commit();
+      "packets": test_packets();
+      "lookup_reset": test_lookup_reset();
+      "host_reset": test_host_reset();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    run_finished = 1'b1;
+  endtask
+
+  initial begin
+    clear_state();
+    note($sformatf("seed %0d, lookup_clk %0.3f ns", seed, lookup_period));
+    run_test();
+  end
+
+  // watchdog
+  initial begin
+    #50000.0;
+    fail("watchdog: the run took more than 50 us");
+    $display("BENCH FAIL");
+    $fatal(1, "watchdog");
+  end
+
+endmodule
