@@ -19,15 +19,18 @@ XCHECK_FILES ?= tb/lpm_xcheck_tb.sv
 
 .PHONY: sim sim-verilator xcheck
 
-# $(call bench_verdict,LOG): the run passes on a last line of BENCH PASS alone
+# $(call bench_verdict,LOG): the run passes on a last line of BENCH PASS alone.
+# Lines that begin with "- " are the simulator's own closing report.
 define bench_verdict
-	{ last=$$(grep -v '^\s*$$' $1 | tail -n 1); \
+	{ last=$$(grep -v -e '^\s*$$' -e '^- ' $1 | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $1; then echo "  pass"; \
 	  else echo "  FAIL: $1"; grep -m 5 -e 'BENCH ERROR' -e 'ERROR' -e 'Error' $1; false; fi; }
 endef
 
 # Every run in the four-state simulator. The reset runs also start once from
-# a random two-state state of lpm_top.
+# a random two-state state of lpm_top. The design's own assertions are off in
+# those runs, because internal invariants do not hold before reset has acted;
+# the bench's checks at the ports stay on.
 sim:
 	@mkdir -p $(SIM_DIR)/poppy
 	@for file in $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES); do echo $$file; done > $(SIM_DIR)/poppy/files.f
@@ -41,7 +44,7 @@ sim:
 	  for start in $$starts; do \
 	    log=$(SIM_DIR)/poppy/$$name.$$start.log; \
 	    extra=""; \
-	    if [ $$start = two ]; then extra="--two-state=random:$$seed --two-state-module lpm_top"; fi; \
+	    if [ $$start = two ]; then extra="--two-state=random:$$seed --two-state-module lpm_top --two-state-no-assert"; fi; \
 	    echo "simulator: $$args ($$start-state start)"; \
 	    start_time=$$(date +%s%N); \
 	    poppy sim -f $(SIM_DIR)/poppy/files.f --top $(BENCH_TOP) --seed $$seed --timescale $(SIM_TIMESCALE) \
