@@ -32,7 +32,7 @@ Clocks and resets
        synchronizer on ``host_clk``.
 
 Both clocks must run while either reset is low. Hold each reset low for at
-least 16 ns, which is 16 ``host_clk`` cycles and 24 ``lookup_clk`` cycles.
+least 16 ns, which is 16 ``host_clk`` cycles and 23 ``lookup_clk`` cycles.
 That length covers the synchronizers, the reset distribution to the slices
 and the flush handshake of both FIFOs described under `Resets`_. You can
 assert and release the two resets independently, in any order and at any
@@ -70,14 +70,15 @@ Lookup ports
      - Result of slice s is valid, for exactly one cycle.
    * - ``result_hit[3:0]``
      - out
-     - The key matched a route.
+     - The key matched a route. Low while ``result_valid`` is low.
    * - ``result_next_hop[71:0]``
      - out
      - Next-hop index of slice s in ``result_next_hop[18s+17:18s]``. Zero on
-       a miss.
+       a miss and while ``result_valid`` is low.
    * - ``result_tag[63:0]``
      - out
-     - Tag of slice s in ``result_tag[16s+15:16s]``.
+     - Tag of slice s in ``result_tag[16s+15:16s]``. Zero while
+       ``result_valid`` is low.
 
 A key of slice s is accepted at a rising edge of ``lookup_clk`` at which
 ``key_valid[s]`` and ``key_ready[s]`` are both high. Its result is on the
@@ -462,10 +463,11 @@ Lookup reset
 If ``lookup_rst_n`` is sampled low at ``lookup_clk`` edge E, every slice
 register is reset at edge E+4 (two synchronizer stages, one register in the
 north band and the slice's own reset register), in all four slices on the
-same edge. From E+4 on, ``key_ready`` and ``result_valid`` are low. Every key
-whose result would fall due at edge E+5 or later returns no result. If
+same edge. ``key_ready`` and ``result_valid`` are therefore low when sampled
+at edge E+5 and later, so a key can still be accepted at edge E+4, and every
+key whose result would fall due at edge E+5 or later returns no result. If
 ``lookup_rst_n`` is sampled high at edge E', the slices leave reset at edge
-E'+4, and ``key_ready`` is high from edge E'+4 on, so that the first key can
+E'+4. ``key_ready`` is loaded high at that edge, so that the first key can
 be accepted at edge E'+5.
 
 A lookup reset alone:
@@ -482,8 +484,9 @@ A lookup reset alone:
   flush starts, the decoder reads and drops its remaining beats through
   ``tlast`` and then answers it with the aborted status;
 - halts the engine. Every later command is answered with the halted status
-  and not executed, until a restart command. After the restart, you must
-  reload the node words and the index, and commit.
+  and not executed, until a restart command. A packet that fails a check
+  still returns its own status. After the restart, you must reload the node
+  words and the index, and commit.
 
 The staging buffer keeps its words through a lookup reset, but a stage that
 was in progress may be incomplete, so restage before you move.
@@ -492,7 +495,9 @@ Host reset
 ~~~~~~~~~~
 
 If ``host_rst_n`` is sampled low at ``host_clk`` edge H, the host side is in
-reset from edge H+2 on: ``host_rx_tready`` and ``host_tx_tvalid`` are low.
+reset from edge H+2 on. ``host_rx_tready`` and ``host_tx_tvalid`` are gated
+by the synchronized reset, so they are low when sampled at edge H+2 and
+later, and no beat transfers then.
 A host reset alone:
 
 - resets the decoder, so an open request packet is dropped without

@@ -1,0 +1,81 @@
+{
+  "top": "lpm_slice",
+  "files": [
+    "rtl/lpm_pkg.sv",
+    "rtl/lpm_clock_gate.sv",
+    "rtl/lpm_sram_256x64.sv",
+    "rtl/lpm_popcount.sv",
+    "rtl/lpm_next_address.sv",
+    "rtl/lpm_leaf_select.sv",
+    "rtl/lpm_index.sv",
+    "rtl/lpm_level.sv",
+    "rtl/lpm_result_stage.sv",
+    "rtl/lpm_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "lookup_clk",
+      "period_ns": 0.69,
+      "target_ns": 0.69
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lpm_top_tb",
+    "files": [
+      "rtl/lpm_sync.sv",
+      "rtl/lpm_host_decoder.sv",
+      "rtl/lpm_command_fifo.sv",
+      "rtl/lpm_response_fifo.sv",
+      "rtl/lpm_flush_control.sv",
+      "rtl/lpm_update_engine.sv",
+      "rtl/lpm_staging_buffer.sv",
+      "rtl/lpm_top.sv",
+      "tb/lpm_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=routes",
+      "+test=commit",
+      "+test=packets",
+      "+test=lookup_reset",
+      "+test=host_reset",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lpm_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lpm_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "placed_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
