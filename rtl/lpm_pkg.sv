@@ -3,7 +3,7 @@
 package lpm_pkg;
 
   // sizing parameter, 8 to 80
-  localparam int RANGE_COUNT = 64;
+  localparam int RANGE_COUNT = 80;
   localparam int ENTRY_BITS = 7;
 
   // key, tag and result

@@ -1,0 +1,455 @@
+// Lookup slice
+
+module lpm_slice
+  import lpm_pkg::*;
+(
+  input  logic                      lookup_clk,
+  input  logic                      rst_n,
+  input  logic                      key_valid,
+  input  logic [KEY_BITS-1:0]       key_data,
+  input  logic [TAG_BITS-1:0]       key_tag,
+  output logic                      key_ready,
+  output logic                      result_valid,
+  output logic                      result_hit,
+  output logic [HOP_BITS-1:0]       result_next_hop,
+  output logic [TAG_BITS-1:0]       result_tag,
+  input  logic                      upd_valid,
+  input  logic [1:0]                upd_op,
+  input  logic [2:0]                upd_level,
+  input  logic [NODE_ADDR_BITS-1:0] upd_addr,
+  input  logic [WORD_BITS-1:0]      upd_data,
+  input  logic                      scan_en,
+  // Scan chains are stitched in the layout.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]               scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [15:0]               scan_out
+);
+
+  localparam int TRIE_KEY_BITS = KEY_BITS - INDEX_KEY_BITS;
+  localparam int COPY_FANOUT = 16;
+  localparam int KEY_COPIES = (RANGE_COUNT + COPY_FANOUT - 1) / COPY_FANOUT;
+
+  assign scan_out = '0;
+
+  // slice reset register
+  logic rst_q;
+
+  always_ff @(posedge lookup_clk) begin
+    rst_q <= rst_n;
+  end
+
+  // update input registers
+  logic                      upd_valid_q;
+  logic [1:0]                upd_op_q;
+  logic [2:0]                upd_level_q;
+  logic [NODE_ADDR_BITS-1:0] upd_addr_q;
+  logic [WORD_BITS-1:0]      upd_data_q;
+  logic                      node_write;
+  logic                      index_write;
+  logic                      commit;
+
+  always_ff @(posedge lookup_clk) begin
+    if (!rst_q) begin
+      upd_valid_q <= 1'b0;
+    end else begin
+      upd_valid_q <= upd_valid;
+    end
+  end
+
+  always_ff @(posedge lookup_clk) begin
+    upd_op_q <= upd_op;
+    upd_level_q <= upd_level;
+    upd_addr_q <= upd_addr;
+    upd_data_q <= upd_data;
+  end
+
+  assign node_write = upd_valid_q && upd_op_q == UPD_NODE;
+  assign index_write = upd_valid_q && upd_op_q == UPD_INDEX;
+  assign commit = upd_valid_q && upd_op_q == UPD_COMMIT;
+
+  // write slot
+  logic write_slot;
+
+  always_ff @(posedge lookup_clk) begin
+    if (!rst_q) begin
+      key_ready <= 1'b0;
+      write_slot <= 1'b0;
+    end else begin
+      key_ready <= !node_write;
+      write_slot <= node_write;
+    end
+  end
+
+  // holding register
+  logic                      hold_clk;
+  logic [2:0]                hold_level;
+  logic [NODE_ADDR_BITS-1:0] hold_addr;
+  logic [WORD_BITS-1:0]      hold_word;
+
+  lpm_clock_gate u_hold_gate (
+    .clk        (lookup_clk),
+    .enable     (node_write),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_level <= upd_level_q;
+    hold_addr <= upd_addr_q;
+    hold_word <= upd_data_q;
+  end
+
+  // stage 1: key input registers
+  logic                                      valid_s1;
+  logic                                      token_s1;
+  logic [KEY_COPIES-1:0][INDEX_KEY_BITS-1:0] index_key_s1;
+  logic [TRIE_KEY_BITS-1:0]                  trie_key_s1;
+  logic [TAG_BITS-1:0]                       tag_s1;
+
+  always_ff @(posedge lookup_clk) begin
+    if (!rst_q) begin
+      valid_s1 <= 1'b0;
+      token_s1 <= 1'b0;
+    end else begin
+      valid_s1 <= key_valid && key_ready;
+      token_s1 <= write_slot;
+    end
+  end
+
+  // Each copy of the index key drives its own group of comparators, to
+  // keep the fanout of the input registers low.
+  always_ff @(posedge lookup_clk) begin
+    index_key_s1 <= {KEY_COPIES{key_data[KEY_BITS-1:TRIE_KEY_BITS]}};
+    trie_key_s1 <= key_data[TRIE_KEY_BITS-1:0];
+    tag_s1 <= key_tag;
+  end
+
+  // stages 2 to 4: range index
+  logic [ROOT_BITS-1:0] root_s4;
+  logic                 no_match_s4;
+
+  lpm_index #(
+    .COPY_FANOUT(COPY_FANOUT),
+    .KEY_COPIES (KEY_COPIES)
+  ) u_index (
+    .lookup_clk    (lookup_clk),
+    .rst_n         (rst_q),
+    .scan_en       (scan_en),
+    .index_key     (index_key_s1),
+    .index_write   (index_write),
+    .write_entry   (upd_addr_q[ENTRY_BITS-1:0]),
+    .write_boundary(upd_data_q[23:0]),
+    .write_root    (upd_data_q[31:24]),
+    .write_valid   (upd_data_q[32]),
+    .commit        (commit),
+    .root          (root_s4),
+    .no_match      (no_match_s4)
+  );
+
+  // stages 2 to 4: key and tag beside the index
+  logic                     valid_s2;
+  logic                     valid_s3;
+  logic                     valid_s4;
+  logic                     token_s2;
+  logic                     token_s3;
+  logic                     token_s4;
+  logic [TRIE_KEY_BITS-1:0] trie_key_s2;
+  logic [TRIE_KEY_BITS-1:0] trie_key_s3;
+  logic [TRIE_KEY_BITS-1:0] trie_key_s4;
+  logic [TAG_BITS-1:0]      tag_s2;
+  logic [TAG_BITS-1:0]      tag_s3;
+  logic [TAG_BITS-1:0]      tag_s4;
+
+  always_ff @(posedge lookup_clk) begin
+    if (!rst_q) begin
+      valid_s2 <= 1'b0;
+      valid_s3 <= 1'b0;
+      valid_s4 <= 1'b0;
+      token_s2 <= 1'b0;
+      token_s3 <= 1'b0;
+      token_s4 <= 1'b0;
+    end else begin
+      valid_s2 <= valid_s1;
+      valid_s3 <= valid_s2;
+      valid_s4 <= valid_s3;
+      token_s2 <= token_s1;
+      token_s3 <= token_s2;
+      token_s4 <= token_s3;
+    end
+  end
+
+  always_ff @(posedge lookup_clk) begin
+    trie_key_s2 <= trie_key_s1;
+    trie_key_s3 <= trie_key_s2;
+    trie_key_s4 <= trie_key_s3;
+    tag_s2 <= tag_s1;
+    tag_s3 <= tag_s2;
+    tag_s4 <= tag_s3;
+  end
+
+  // A key without a matching entry reads no level and leaves as a miss.
+  logic root_live;
+
+  assign root_live = valid_s4 && !no_match_s4;
+
+  // stages 5 to 7: level 1
+  logic                  level1_valid;
+  logic                  level1_live;
+  logic                  level1_token;
+  logic [7:0]            level1_addr;
+  logic [19:0]           level1_key;
+  logic [TAG_BITS-1:0]   level1_tag;
+  logic                  level1_hit;
+  logic [HOP_BITS-1:0]   level1_next_hop;
+  logic                  level1_token_busy;
+
+  lpm_level #(
+    .LEVEL(1)
+  ) u_level1 (
+    .lookup_clk  (lookup_clk),
+    .rst_n       (rst_q),
+    .scan_en     (scan_en),
+    .hold_level  (hold_level),
+    .hold_addr   (hold_addr),
+    .hold_word   (hold_word),
+    .in_valid    (valid_s4),
+    .in_live     (root_live),
+    .in_token    (token_s4),
+    .in_addr     (root_s4),
+    .in_key      (trie_key_s4),
+    .in_tag      (tag_s4),
+    .in_hit      (1'b0),
+    .in_next_hop ('0),
+    .out_valid   (level1_valid),
+    .out_live    (level1_live),
+    .out_token   (level1_token),
+    .out_addr    (level1_addr),
+    .out_key     (level1_key),
+    .out_tag     (level1_tag),
+    .out_hit     (level1_hit),
+    .out_next_hop(level1_next_hop),
+    .token_busy  (level1_token_busy)
+  );
+
+  // stages 8 to 10: level 2
+  logic                  level2_valid;
+  logic                  level2_live;
+  logic                  level2_token;
+  logic [8:0]            level2_addr;
+  logic [15:0]           level2_key;
+  logic [TAG_BITS-1:0]   level2_tag;
+  logic                  level2_hit;
+  logic [HOP_BITS-1:0]   level2_next_hop;
+  logic                  level2_token_busy;
+
+  lpm_level #(
+    .LEVEL(2)
+  ) u_level2 (
+    .lookup_clk  (lookup_clk),
+    .rst_n       (rst_q),
+    .scan_en     (scan_en),
+    .hold_level  (hold_level),
+    .hold_addr   (hold_addr),
+    .hold_word   (hold_word),
+    .in_valid    (level1_valid),
+    .in_live     (level1_live),
+    .in_token    (level1_token),
+    .in_addr     (level1_addr),
+    .in_key      (level1_key),
+    .in_tag      (level1_tag),
+    .in_hit      (level1_hit),
+    .in_next_hop (level1_next_hop),
+    .out_valid   (level2_valid),
+    .out_live    (level2_live),
+    .out_token   (level2_token),
+    .out_addr    (level2_addr),
+    .out_key     (level2_key),
+    .out_tag     (level2_tag),
+    .out_hit     (level2_hit),
+    .out_next_hop(level2_next_hop),
+    .token_busy  (level2_token_busy)
+  );
+
+  // stages 11 to 13: level 3
+  logic                  level3_valid;
+  logic                  level3_live;
+  logic                  level3_token;
+  logic [8:0]            level3_addr;
+  logic [11:0]           level3_key;
+  logic [TAG_BITS-1:0]   level3_tag;
+  logic                  level3_hit;
+  logic [HOP_BITS-1:0]   level3_next_hop;
+  logic                  level3_token_busy;
+
+  lpm_level #(
+    .LEVEL(3)
+  ) u_level3 (
+    .lookup_clk  (lookup_clk),
+    .rst_n       (rst_q),
+    .scan_en     (scan_en),
+    .hold_level  (hold_level),
+    .hold_addr   (hold_addr),
+    .hold_word   (hold_word),
+    .in_valid    (level2_valid),
+    .in_live     (level2_live),
+    .in_token    (level2_token),
+    .in_addr     (level2_addr),
+    .in_key      (level2_key),
+    .in_tag      (level2_tag),
+    .in_hit      (level2_hit),
+    .in_next_hop (level2_next_hop),
+    .out_valid   (level3_valid),
+    .out_live    (level3_live),
+    .out_token   (level3_token),
+    .out_addr    (level3_addr),
+    .out_key     (level3_key),
+    .out_tag     (level3_tag),
+    .out_hit     (level3_hit),
+    .out_next_hop(level3_next_hop),
+    .token_busy  (level3_token_busy)
+  );
+
+  // stages 14 to 16: level 4
+  logic                  level4_valid;
+  logic                  level4_live;
+  logic                  level4_token;
+  logic [8:0]            level4_addr;
+  logic [7:0]            level4_key;
+  logic [TAG_BITS-1:0]   level4_tag;
+  logic                  level4_hit;
+  logic [HOP_BITS-1:0]   level4_next_hop;
+  logic                  level4_token_busy;
+
+  lpm_level #(
+    .LEVEL(4)
+  ) u_level4 (
+    .lookup_clk  (lookup_clk),
+    .rst_n       (rst_q),
+    .scan_en     (scan_en),
+    .hold_level  (hold_level),
+    .hold_addr   (hold_addr),
+    .hold_word   (hold_word),
+    .in_valid    (level3_valid),
+    .in_live     (level3_live),
+    .in_token    (level3_token),
+    .in_addr     (level3_addr),
+    .in_key      (level3_key),
+    .in_tag      (level3_tag),
+    .in_hit      (level3_hit),
+    .in_next_hop (level3_next_hop),
+    .out_valid   (level4_valid),
+    .out_live    (level4_live),
+    .out_token   (level4_token),
+    .out_addr    (level4_addr),
+    .out_key     (level4_key),
+    .out_tag     (level4_tag),
+    .out_hit     (level4_hit),
+    .out_next_hop(level4_next_hop),
+    .token_busy  (level4_token_busy)
+  );
+
+  // stages 17 to 19: level 5
+  logic                  level5_valid;
+  logic                  level5_live;
+  logic                  level5_token;
+  logic [8:0]            level5_addr;
+  logic [3:0]            level5_key;
+  logic [TAG_BITS-1:0]   level5_tag;
+  logic                  level5_hit;
+  logic [HOP_BITS-1:0]   level5_next_hop;
+  logic                  level5_token_busy;
+
+  lpm_level #(
+    .LEVEL(5)
+  ) u_level5 (
+    .lookup_clk  (lookup_clk),
+    .rst_n       (rst_q),
+    .scan_en     (scan_en),
+    .hold_level  (hold_level),
+    .hold_addr   (hold_addr),
+    .hold_word   (hold_word),
+    .in_valid    (level4_valid),
+    .in_live     (level4_live),
+    .in_token    (level4_token),
+    .in_addr     (level4_addr),
+    .in_key      (level4_key),
+    .in_tag      (level4_tag),
+    .in_hit      (level4_hit),
+    .in_next_hop (level4_next_hop),
+    .out_valid   (level5_valid),
+    .out_live    (level5_live),
+    .out_token   (level5_token),
+    .out_addr    (level5_addr),
+    .out_key     (level5_key),
+    .out_tag     (level5_tag),
+    .out_hit     (level5_hit),
+    .out_next_hop(level5_next_hop),
+    .token_busy  (level5_token_busy)
+  );
+
+  // stages 20 to 22: level 6
+  logic                  level6_valid;
+  logic [TAG_BITS-1:0]   level6_tag;
+  logic                  level6_hit;
+  logic [HOP_BITS-1:0]   level6_next_hop;
+
+  // Level 6 ends every walk, so its walk outputs stay open.
+  /* verilator lint_off PINCONNECTEMPTY */
+  lpm_level #(
+    .LEVEL(6)
+  ) u_level6 (
+    .lookup_clk  (lookup_clk),
+    .rst_n       (rst_q),
+    .scan_en     (scan_en),
+    .hold_level  (hold_level),
+    .hold_addr   (hold_addr),
+    .hold_word   (hold_word),
+    .in_valid    (level5_valid),
+    .in_live     (level5_live),
+    .in_token    (level5_token),
+    .in_addr     (level5_addr),
+    .in_key      (level5_key),
+    .in_tag      (level5_tag),
+    .in_hit      (level5_hit),
+    .in_next_hop (level5_next_hop),
+    .out_valid   (level6_valid),
+    .out_live    (),
+    .out_token   (),
+    .out_addr    (),
+    .out_key     (),
+    .out_tag     (level6_tag),
+    .out_hit     (level6_hit),
+    .out_next_hop(level6_next_hop),
+    .token_busy  ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // stages 23 to 25: result
+  lpm_result_stage u_result (
+    .lookup_clk     (lookup_clk),
+    .rst_n          (rst_q),
+    .in_valid       (level6_valid),
+    .in_hit         (level6_hit),
+    .in_next_hop    (level6_next_hop),
+    .in_tag         (level6_tag),
+    .result_valid   (result_valid),
+    .result_hit     (result_hit),
+    .result_next_hop(result_next_hop),
+    .result_tag     (result_tag)
+  );
+
+  // A node write must not replace the holding register while the previous
+  // token is still on its way to its level.
+  logic token_busy;
+
+  assign token_busy = write_slot || token_s1 || token_s2 || token_s3 || token_s4
+                   || level1_token_busy || level2_token_busy || level3_token_busy
+                   || level4_token_busy || level5_token_busy;
+
+  // The check waits for a known reset register, so that an unknown start
+  // state before the first reset does not trip it.
+  node_write_spacing: assert property (@(posedge lookup_clk) disable iff (rst_q !== 1'b1)
+    !(node_write && token_busy));
+
+endmodule
