@@ -233,8 +233,8 @@ Budgets
      - output delay 365 ps
    * - ``upd_*``, ``rst_n`` in
      - band register, one cycle
-     - 240 ps to the input registers
-     - input delay 450 ps
+     - 290 ps to the input registers
+     - input delay 400 ps
    * - ``host_rx_*``, ``host_tx_*``
      - 500 ps
      - 470 ps (top only)
@@ -247,10 +247,12 @@ Budgets
 The top's key and result paths are port buffers and wire only, and the 20 ps
 between the outside budget and the slice's share is theirs (5 um margin and
 a buffer at each port). The band-to-slice hop of the update bus is about
-210 um on M7 to ``u_slice3``, with repeaters in the channels: clock to output
-of the band register (about 50 ps), four repeaters (about 25 ps each) and
-wire give about 450 ps at SS, which leaves the slice 240 ps less setup for
-its input registers.
+210 um on M7 to ``u_slice3``, with repeaters in the channels. The band
+register's clock to output (about 50 ps at SS), three repeated segments of
+about 70 um (about 35 ps each) and the clock skew between band and slice
+(about 30 ps) add to about 185 ps. The top is given 400 ps, which keeps
+margin for its routing around the keep-out, and the slice's input registers
+stand at its pins with the remaining 290 ps less uncertainty.
 
 Every input is driven by ``BUFx4_ASAP7_75t_L``, clocks included, and every
 output sees 10 fF.
