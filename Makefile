@@ -14,7 +14,7 @@ OPENROAD ?= openroad
 export FLOW_HOME
 
 .PHONY: all help memories tech synth-slice synth-top floorplan-slice pdn-slice scan-slice \
-        place-slice slice-views flow-slice picture-slice check-macros equiv-slice clean-slice FORCE
+        place-slice cts-slice slice-views flow-slice check-floorplan-slice check-macros equiv-slice clean-slice FORCE
 
 all: flow-slice
 
@@ -26,7 +26,9 @@ help:
 	@echo "make pdn-slice       slice power grid"
 	@echo "make scan-slice      scan swap, first placement and chain stitching"
 	@echo "make place-slice     slice placement and its picture"
-	@echo "make slice-views     slice LEF and Liberty views for the top"
+	@echo "make check-floorplan-slice  floorplan and scan targets of the placed slice"
+	@echo "make cts-slice       slice clock tree, with setup and hold repair"
+	@echo "make slice-views     slice LEF and Liberty views for the top, from the clock tree"
 	@echo "make flow-slice      all of the above for the slice"
 	@echo "make check-macros    no withdrawn or unlisted macro in any netlist or DEF"
 	@echo "make equiv-slice     slice netlist against its RTL"
@@ -130,39 +132,53 @@ $(eval $(call layout_stage,lpm_slice,03_scan_swap,flow/common/scan_swap.tcl,$(SL
 $(eval $(call layout_stage,lpm_slice,04_global_place,flow/common/global_place.tcl,$(SLICE_DIR)/03_scan_swap.odb,$(SLICE_SDC),$(SLICE_SETTINGS)))
 $(eval $(call layout_stage,lpm_slice,05_scan_stitch,flow/common/scan_stitch.tcl,$(SLICE_DIR)/04_global_place.odb,$(SLICE_SDC),$(SLICE_SETTINGS)))
 $(eval $(call layout_stage,lpm_slice,06_place,flow/common/place.tcl,$(SLICE_DIR)/05_scan_stitch.odb,$(SLICE_SDC),$(SLICE_SETTINGS)))
+$(eval $(call layout_stage,lpm_slice,07_cts,flow/common/cts.tcl,$(SLICE_DIR)/06_place.odb,$(SLICE_SDC),$(SLICE_SETTINGS)))
 
 floorplan-slice: $(SLICE_DIR)/01_floorplan.odb
 pdn-slice: $(SLICE_DIR)/02_pdn.odb
 scan-slice: $(SLICE_DIR)/05_scan_stitch.odb
 place-slice: $(SLICE_DIR)/06_place.odb runs/lpm_slice_placed.png
+cts-slice: $(SLICE_DIR)/07_cts.odb
 
-# Picture of the placed slice
+# Layout pictures
 # The layout is drawn four times wider than the picture, since cells under
 # a pixel are not drawn, and then scaled down.
-runs/lpm_slice_placed.png: $(SLICE_DIR)/hash/picture
-	@echo "picture: $@"
-	@mkdir -p runs $(SLICE_DIR)/pictures
-	@set -o pipefail; QT_QPA_PLATFORM=offscreen FLOW_DEF=$(SLICE_DIR)/06_place.def \
-	FLOW_IMAGE=$(SLICE_DIR)/pictures/06_place.png FLOW_IMAGE_WIDTH=4800 FLOW_BUILD=$(BUILD) \
+# $(call draw_picture,LEVEL,DEF,PICTURE)
+define draw_picture
+	@echo "picture: $3"
+	@mkdir -p $(dir $3) $(BUILD)/$1/pictures $(BUILD)/$1/logs
+	@set -o pipefail; QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$1 FLOW_STAGE=picture FLOW_BUILD=$(BUILD) FLOW_DEF=$2 \
+	FLOW_IMAGE=$(BUILD)/$1/pictures/$(notdir $3) FLOW_IMAGE_WIDTH=4800 \
 	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl 2>&1 \
-	  | tee $(SLICE_DIR)/logs/picture.log | sed -n '/^flow:/p'
-	convert $(SLICE_DIR)/pictures/06_place.png -resize 1200x $@
+	  | tee $(BUILD)/$1/logs/picture.log | sed -n '/^flow:/p'
+	convert $(BUILD)/$1/pictures/$(notdir $3) -resize 1200x $3
+endef
+
+runs/lpm_slice_placed.png: $(SLICE_DIR)/hash/picture
+	$(call draw_picture,lpm_slice,$(SLICE_DIR)/06_place.def,$@)
 
 $(SLICE_DIR)/hash/picture: $(SLICE_DIR)/06_place.odb FORCE
 	$(call content_stamp,$@,$(SLICE_DIR)/06_place.def flow/common/picture.tcl,1200)
 
 # Slice views for the top
-# Each corner is written in a session of its own, so that no corner's clock
-# to output leaks into another's view.
+# They are written from the clock tree's checkpoint, each corner in a session
+# of its own, so that no corner's clock to output leaks into another's view.
 VIEW_CORNERS := slow typical fast
 SLICE_VIEWS := $(SLICE_DIR)/views/lpm_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_DIR)/views/lpm_slice_$(corner).lib)
 
-$(eval $(call layout_step,lpm_slice,views_lef,flow/common/abstract.tcl,$(SLICE_DIR)/06_place.odb,$(SLICE_FUNC_SDC),$(SLICE_SETTINGS),$(SLICE_DIR)/views/lpm_slice.lef))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_step,lpm_slice,views_$(corner),flow/common/timing_view.tcl,$(SLICE_DIR)/06_place.odb,$(SLICE_FUNC_SDC),$(SLICE_SETTINGS),$(SLICE_DIR)/views/lpm_slice_$(corner).lib)))
+$(eval $(call layout_step,lpm_slice,views_lef,flow/common/abstract.tcl,$(SLICE_DIR)/07_cts.odb,$(SLICE_FUNC_SDC),$(SLICE_SETTINGS),$(SLICE_DIR)/views/lpm_slice.lef))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_step,lpm_slice,views_$(corner),flow/common/timing_view.tcl,$(SLICE_DIR)/07_cts.odb,$(SLICE_FUNC_SDC),$(SLICE_SETTINGS),$(SLICE_DIR)/views/lpm_slice_$(corner).lib)))
 
 slice-views: $(SLICE_VIEWS)
 
-flow-slice: memories synth-slice floorplan-slice pdn-slice scan-slice place-slice slice-views check-macros
+# Floorplan and scan targets of the placed slice
+check-floorplan-slice: $(SLICE_DIR)/06_place.odb
+	$(PYTHON) checks/floorplan_check.py lpm_slice --def $(SLICE_DIR)/06_place.def \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)) \
+	  --settings $(SLICE_SETTINGS) --chains $(SLICE_DIR)/scan_chains.txt
+
+flow-slice: memories synth-slice floorplan-slice pdn-slice scan-slice place-slice check-floorplan-slice cts-slice \
+            slice-views check-macros
 
 # Equivalence of the slice netlist with the RTL
 equiv-slice: $(SYNTH_DIR)/lpm_slice.v
@@ -177,3 +193,7 @@ clean-slice:
 	rm -rf $(SLICE_DIR) $(SYNTH_DIR)/lpm_slice $(SYNTH_DIR)/lpm_slice.v $(BUILD)/hash/synth_lpm_slice
 
 -include flow/lpm_top.mk
+
+-include tools/checks.mk
+-include checks/ci.mk
+-include flow/route.mk

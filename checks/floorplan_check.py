@@ -2,6 +2,7 @@
 """Floorplan and scan targets of a placed level"""
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -355,7 +356,7 @@ def check_layers(design, order, signal_top, supply_top, report):
     report.item(not high, "layers:pins", f"{len(design['pins'])} pins within their layers" if not high else ", ".join(high[:4]))
 
 
-def check_chains(path, design, expected, groups, report):
+def check_chains(path, design, expected, groups, first_stage, report):
     if path is None or not Path(path).is_file():
         report.item(False, "chains:file", f"chain file {path} is missing")
         return
@@ -366,6 +367,11 @@ def check_chains(path, design, expected, groups, report):
                 f"{len(chains)} chains, {expected} expected" + (f", missing {missing}" if missing else ""))
     unknown = [cell for cells in chains.values() for cell in cells if cell.replace("\\", "") not in names]
     report.item(not unknown, "chains:cells", "every chained flop is placed" if not unknown else f"{len(unknown)} not in the DEF: {unknown[:3]}")
+    # A chain may not end on a synchronizer's first stage, whose output must
+    # reach nothing but its second stage.
+    if first_stage is not None:
+        ends = [cells[-1] for cells in chains.values() if cells and fnmatch.fnmatchcase(cells[-1].replace("\\", ""), first_stage)]
+        report.item(not ends, "chains:ends", f"no chain ends on a {first_stage} flop" if not ends else f"{len(ends)} end on one: {ends[:3]}")
     for group, members in groups.items():
         lengths = [len(chains[chain]) for chain in members if chain in chains]
         if not lengths:
@@ -522,7 +528,7 @@ def main():
             lookup = setting(settings, "scan(lookup_chains)", report)
             lookup = int(lookup) if lookup is not None else chains
             groups = {"lookup_clk": list(range(lookup)), "host_clk": list(range(lookup, chains))}
-        check_chains(options.chains, design, chains, groups, report)
+        check_chains(options.chains, design, chains, groups, setting(settings, "scan(sync_first_stage)", report), report)
 
     print(f"floorplan check of {options.level}: {'FAIL' if report.failed else 'PASS'}, {report.failed} items failed")
     return 1 if report.failed else 0

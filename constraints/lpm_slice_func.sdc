@@ -38,7 +38,12 @@ set outside [at_mean_arrival lookup_clk]
 # 395 ps. key_ready leaves the slice with the same 295 ps outside.
 set key_inputs [get_ports {key_valid key_data[*] key_tag[*]}]
 set_input_delay {*}$outside -max 295 $key_inputs
-set_input_delay {*}$outside -min 0 $key_inputs
+
+# The top counts its key budget from its band registers' mean clock, which
+# the trunk reaches by another branch than this slice's pin. A minimum of
+# -25 ps keeps that much hold in hand inside the slice for the skew and the
+# derates between the two branches.
+set_input_delay {*}$outside -min -25 $key_inputs
 set_output_delay {*}$outside -max 295 [get_ports key_ready]
 set_output_delay {*}$outside -min 0 [get_ports key_ready]
 

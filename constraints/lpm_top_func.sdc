@@ -60,24 +60,21 @@ set_output_delay {*}$host_outside -max 500 $host_outputs
 set_output_delay {*}$host_outside -min 0 $host_outputs
 
 # Scan chains 0 to 15 on the lookup clock, 16 and 17 on the host clock
+# In functional mode the scan inputs still reach the scan flops' SI pins,
+# whose arcs are timed, so they get 400 ps outside, as at the slice. The
+# scan outputs are held low by scan_en and get no delay, as at the slice.
 set lookup_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
 set lookup_scan_in [get_ports [lmap chain $lookup_chains { format {scan_in[%d]} $chain }]]
-set lookup_scan_out [get_ports [lmap chain $lookup_chains { format {scan_out[%d]} $chain }]]
 set host_scan_in [get_ports {scan_in[16] scan_in[17]}]
-set host_scan_out [get_ports {scan_out[16] scan_out[17]}]
-set_input_delay {*}$lookup_outside -max 1500 $lookup_scan_in
+set_input_delay {*}$lookup_outside -max 400 $lookup_scan_in
 set_input_delay {*}$lookup_outside -min 0 $lookup_scan_in
-set_output_delay {*}$lookup_outside -max 1500 $lookup_scan_out
-set_output_delay {*}$lookup_outside -min 0 $lookup_scan_out
-set_input_delay {*}$host_outside -max 1500 $host_scan_in
+set_input_delay {*}$host_outside -max 400 $host_scan_in
 set_input_delay {*}$host_outside -min 0 $host_scan_in
-set_output_delay {*}$host_outside -max 1500 $host_scan_out
-set_output_delay {*}$host_outside -min 0 $host_scan_out
 
-# The chains carry no data in functional mode. With scan_en low the scan
-# inputs reach only deselected scan mux inputs, which the cell's timing
-# arcs still time, and the scan outputs are held low.
-set_false_path -from [get_ports {scan_in[*]}]
+# The partitions gate their scan outputs with scan_en, which is held low
+# here, but their timing views keep the scan output arcs for shift. Their
+# scan outputs are held low to match.
+set_case_analysis 0 [get_pins {u_slice*/scan_out[*]}]
 
 # Resets
 # Both raw resets are asynchronous and enter two-flop synchronizers in the
@@ -86,22 +83,30 @@ set_false_path -from [get_ports {scan_in[*]}]
 set_max_delay 690 -from [get_ports {lookup_rst_n host_rst_n}]
 
 # Clock crossings
-# The Gray pointers, the reset levels of each side and the flush indications
-# cross through the first stage of an lpm_sync. They are bounded to one
-# lookup period, so that a Gray pointer moves at most one step within a
-# sampling cycle. Their hold check against an unrelated clock has no meaning.
+# The Gray pointers and the reset levels of each side enter the first stage
+# of an lpm_sync. The flush handshake needs the reset levels and the
+# pointers to arrive within 0.3 ns of each other, so every such path is
+# bounded to 250 ps whatever the clock latencies. That also keeps a Gray
+# pointer to one step within a sampling cycle.
 set sync_inputs [get_pins -of_objects [get_cells -regexp {.*\.stage1([^A-Za-z0-9_].*)?}] -filter "name == D"]
-set_max_delay 690 -ignore_clock_latency -from [get_clocks host_clk] -to $sync_inputs
-set_max_delay 690 -ignore_clock_latency -from [get_clocks lookup_clk] -to $sync_inputs
+set_max_delay 250 -ignore_clock_latency -from [get_clocks host_clk] -to $sync_inputs
+set_max_delay 250 -ignore_clock_latency -from [get_clocks lookup_clk] -to $sync_inputs
+
+# A synchronizer input has no hold check against an unrelated clock.
 set_false_path -hold -from [get_clocks host_clk] -to $sync_inputs
 set_false_path -hold -from [get_clocks lookup_clk] -to $sync_inputs
 
 # The FIFO storage is written on one clock and read on the other under a
 # synchronized pointer, which lags the write by two cycles or more. Its read
-# paths are bounded to one lookup period, so that a word is stable before the
-# pointer that exposes it arrives. Their hold check has no meaning either.
-set storage_outputs [get_pins -of_objects [get_cells -regexp {.*_fifo\.g_entry.*\.entry_value([^A-Za-z0-9_].*)?}] -filter "direction == output"]
-set_max_delay 690 -ignore_clock_latency -from [get_clocks host_clk] -through $storage_outputs -to [get_clocks lookup_clk]
-set_max_delay 690 -ignore_clock_latency -from [get_clocks lookup_clk] -through $storage_outputs -to [get_clocks host_clk]
-set_false_path -hold -from [get_clocks host_clk] -through $storage_outputs -to [get_clocks lookup_clk]
-set_false_path -hold -from [get_clocks lookup_clk] -through $storage_outputs -to [get_clocks host_clk]
+# paths, which end at the read register of each FIFO, get the same 250 ps
+# bound as the pointers, so that a word is stable before the pointer that
+# exposes it arrives.
+set command_reads [get_pins -of_objects [get_cells -regexp {u_command_fifo\.head_entry.*}] -filter "name == D"]
+set response_reads [get_pins -of_objects [get_cells -regexp {u_response_fifo\.out_entry.*}] -filter "name == D"]
+set_max_delay 250 -ignore_clock_latency -from [get_clocks host_clk] -to $command_reads
+set_max_delay 250 -ignore_clock_latency -from [get_clocks lookup_clk] -to $response_reads
+
+# The storage read has no hold check either, since the word is written two
+# or more cycles of the reading clock before the pointer exposes it.
+set_false_path -hold -from [get_clocks host_clk] -to $command_reads
+set_false_path -hold -from [get_clocks lookup_clk] -to $response_reads

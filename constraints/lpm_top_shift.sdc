@@ -81,21 +81,24 @@ set_output_delay {*}$host_outside -min 0 $host_scan_out
 set_max_delay 690 -from [get_ports {lookup_rst_n host_rst_n}]
 
 # Clock crossings
-# The Gray pointers, the reset levels of each side and the flush indications
-# cross through the first stage of an lpm_sync. They keep the functional
-# bound of one lookup period in shift, so that both modes time the same
-# routes. Their hold check against an unrelated clock has no meaning.
+# The Gray pointers and the reset levels of each side enter the first stage
+# of an lpm_sync. They keep the functional bound of 250 ps in shift, so that
+# both modes time the same routes.
 set sync_inputs [get_pins -of_objects [get_cells -regexp {.*\.stage1([^A-Za-z0-9_].*)?}] -filter "name == D"]
-set_max_delay 690 -ignore_clock_latency -from [get_clocks host_clk] -to $sync_inputs
-set_max_delay 690 -ignore_clock_latency -from [get_clocks lookup_clk] -to $sync_inputs
+set_max_delay 250 -ignore_clock_latency -from [get_clocks host_clk] -to $sync_inputs
+set_max_delay 250 -ignore_clock_latency -from [get_clocks lookup_clk] -to $sync_inputs
+
+# A synchronizer input has no hold check against an unrelated clock.
 set_false_path -hold -from [get_clocks host_clk] -to $sync_inputs
 set_false_path -hold -from [get_clocks lookup_clk] -to $sync_inputs
 
 # The FIFO storage is written on one clock and read on the other under a
-# synchronized pointer. Its read paths keep the functional bound of one
-# lookup period in shift, and their hold check has no meaning either.
-set storage_outputs [get_pins -of_objects [get_cells -regexp {.*_fifo\.g_entry.*\.entry_value([^A-Za-z0-9_].*)?}] -filter "direction == output"]
-set_max_delay 690 -ignore_clock_latency -from [get_clocks host_clk] -through $storage_outputs -to [get_clocks lookup_clk]
-set_max_delay 690 -ignore_clock_latency -from [get_clocks lookup_clk] -through $storage_outputs -to [get_clocks host_clk]
-set_false_path -hold -from [get_clocks host_clk] -through $storage_outputs -to [get_clocks lookup_clk]
-set_false_path -hold -from [get_clocks lookup_clk] -through $storage_outputs -to [get_clocks host_clk]
+# synchronized pointer. Its read paths keep the functional bound of 250 ps.
+set command_reads [get_pins -of_objects [get_cells -regexp {u_command_fifo\.head_entry.*}] -filter "name == D"]
+set response_reads [get_pins -of_objects [get_cells -regexp {u_response_fifo\.out_entry.*}] -filter "name == D"]
+set_max_delay 250 -ignore_clock_latency -from [get_clocks host_clk] -to $command_reads
+set_max_delay 250 -ignore_clock_latency -from [get_clocks lookup_clk] -to $response_reads
+
+# The storage read has no hold check either, as in functional mode.
+set_false_path -hold -from [get_clocks host_clk] -to $command_reads
+set_false_path -hold -from [get_clocks lookup_clk] -to $response_reads

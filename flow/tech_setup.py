@@ -36,6 +36,10 @@ DONT_USE = (
     "DLL*",
 )
 
+# Layout may size the scan flops that the scan swap put in, so that a flop
+# with a long net, such as the holding register, can drive it.
+LAYOUT_DONT_USE = tuple(pattern for pattern in DONT_USE if pattern != "SDF*")
+
 # Supply voltages and temperatures of the corners
 CONDITIONS = {
     "slow": {"voltage": 0.63, "temperature": 100},
@@ -96,6 +100,7 @@ def main():
         "fill_cells": [f"{c}_ASAP7_75t_{primary}" for c in
                        ("FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10")],
         "dont_use": list(DONT_USE),
+        "layout_dont_use": list(LAYOUT_DONT_USE),
         "tracks_tcl": existing(platform / "openRoad" / "make_tracks.tcl"),
         "rc_tcl": existing(platform / "setRC.tcl"),
         "rcx_rules": existing(platform / "rcx_patterns.rules"),
@@ -111,7 +116,7 @@ def main():
             tcl.write(f"set tech({key}) {{{setup[key]}}}\n")
         tcl.write(f"set tech(cell_lefs) {tcl_list(cell_lefs)}\n")
         tcl.write(f"set tech(fill_cells) {tcl_list(setup['fill_cells'])}\n")
-        tcl.write(f"set tech(dont_use) {tcl_list(DONT_USE)}\n")
+        tcl.write(f"set tech(dont_use) {tcl_list(LAYOUT_DONT_USE)}\n")
         for corner in CORNERS:
             tcl.write(f"set tech(libs,{corner}) {tcl_list(libs[corner])}\n")
 

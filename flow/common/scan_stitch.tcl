@@ -77,67 +77,8 @@ proc remove_constant_driver {net} {
     }
 }
 
-set column [dbu $scan(column_width)]
-set enable_net [[[block] findBTerm $scan(enable_port)] getNet]
-
-# Collect the scan flops
-set flops {}
-foreach inst [[block] getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-        lappend flops $inst
-    }
-}
-if {![llength $flops]} {
-    error "scan_stitch: no scan flops, the swap has not run"
-}
-set chains [split_list [serpentine $flops $column] $scan(chains)]
-flow_log "[llength $flops] scan flops in $scan(chains) chains"
-
-# Stitch each chain from its input port through QN to SI
-# The scan flops have QN only, so each stage inverts the shifted data. The
-# chain file gives every flop's inversion from the chain input, for the
-# shift test. A chain never ends on a synchronizer's first stage, whose
-# output must reach nothing but its second stage.
-set and_master [[ord::get_db] findMaster $scan(and_cell)]
-set record [open $level_dir/scan_chains.txt w]
-puts $record "# chain position inversion instance"
-for {set chain 0} {$chain < $scan(chains)} {incr chain} {
-    set members [lindex $chains $chain]
-    if {[string match $scan(sync_first_stage) [[lindex $members end] getName]]} {
-        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-    }
-    set in_port [[block] findBTerm "$scan(in_port)\[$chain\]"]
-    set out_port [[block] findBTerm "$scan(out_port)\[$chain\]"]
-    if {$in_port eq "NULL" || $out_port eq "NULL"} {
-        error "scan_stitch: chain $chain has no scan ports"
-    }
-    set in_net [$in_port getNet]
-    set position 0
-    foreach flop $members {
-        set si [$flop findITerm SI]
-        $si disconnect
-        $si connect $in_net
-        puts $record "$chain $position [expr {$position % 2}] [$flop getName]"
-        set in_net [output_net $flop QN]
-        incr position
-    }
-
-    # Gate the chain output with scan enable, replacing the RTL's constant
-    set out_net [$out_port getNet]
-    remove_constant_driver $out_net
-    set gate [odb::dbInst_create [block] $and_master "scan_out_gate_$chain"]
-    [$gate findITerm A] connect $in_net
-    [$gate findITerm B] connect $enable_net
-    [$gate findITerm Y] connect $out_net
-    lassign [center [lindex $members end]] x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    puts $record "$chain out [expr {$position % 2}] scan_out_gate_$chain"
-    flow_log "chain $chain: $position flops, output inverted [expr {$position % 2}] times mod 2"
-}
-close $record
-
-# Collect the sinks of a net through any buffers that placement added
+# Collect the sinks of a net through any buffers that placement added. Fixed
+# repeaters are kept, and count as sinks.
 proc leaf_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -145,7 +86,7 @@ proc leaf_sinks {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} {
+        if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
             lappend sinks $iterm
             continue
         }
@@ -156,6 +97,224 @@ proc leaf_sinks {net} {
     }
     return $sinks
 }
+
+# Find the clock port that clocks a pin, through buffers and clock gates
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+# Move a synchronizer's first stage away from the end of a chain
+proc end_off_first_stage {members} {
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match $::scan(sync_first_stage) [[lindex $members $index] getName]]} {
+            set last [lindex $members $index]
+            return [concat [lreplace $members $index $index] [list $last]]
+        }
+    }
+    error "scan_stitch: a chain holds only synchronizer first stages"
+}
+
+# Turn a chain so that it starts nearest its scan input
+proc start_near {members x y} {
+    lassign [center [lindex $members 0]] first_x first_y
+    lassign [center [lindex $members end]] last_x last_y
+    if {abs($last_x - $x) + abs($last_y - $y) < abs($first_x - $x) + abs($first_y - $y)} {
+        return [lreverse $members]
+    }
+    return $members
+}
+
+# Follow a port's net through the fixed repeaters that carry it into the band
+proc head_net {net} {
+    while {1} {
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend sinks $iterm
+            }
+        }
+        if {[llength $sinks] != 1} {
+            return $net
+        }
+        set inst [[lindex $sinks 0] getInst]
+        if {![$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm Y] getNet]
+    }
+}
+
+# Follow a port's net back through the fixed repeaters that carry it out of the band
+proc tail_net {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![$driver isDoNotTouch] || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Find the scan port of a chain
+proc scan_port {name chain} {
+    set bterm [[block] findBTerm "$name\[$chain\]"]
+    if {$bterm eq "NULL"} {
+        error "scan_stitch: no port $name\[$chain\]"
+    }
+    return $bterm
+}
+
+set column [dbu $scan(column_width)]
+set enable_net [[[block] findBTerm $scan(enable_port)] getNet]
+
+# Collect the scan flops by clock port
+set flops {}
+foreach inst [[block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        set clock [clock_port [$inst findITerm CLK]]
+        if {$clock eq ""} {
+            error "scan_stitch: [$inst getName] is clocked by no port"
+        }
+        dict lappend flops $clock $inst
+    }
+}
+if {![dict size $flops]} {
+    error "scan_stitch: no scan flops, the swap has not run"
+}
+foreach clock [dict keys $flops] {
+    if {$clock ni [dict keys $scan(clock_chains)]} {
+        error "scan_stitch: [llength [dict get $flops $clock]] flops on $clock, which has no chains"
+    }
+    flow_log "[llength [dict get $flops $clock]] scan flops on $clock"
+}
+
+# Plan the chains
+# Each clock's flops fill its own chains, split evenly along a serpentine,
+# and each chain starts at its flop nearest the scan input, since in
+# functional mode the input has 400 ps outside and the SI arcs are timed.
+# A chain on the partition clock ends at the first partition's scan input of
+# the same number, since the partitions carry it on to the scan output. Any
+# other chain ends at its scan output through an AND gate with scan enable.
+set plan {}
+set chain 0
+dict for {clock count} $scan(clock_chains) {
+    set members {}
+    if {[dict exists $flops $clock]} {
+        set members [dict get $flops $clock]
+    }
+    if {[llength $members] < $count} {
+        error "scan_stitch: $clock has [llength $members] flops for $count chains"
+    }
+    foreach part [split_list [serpentine $members $column] $count] {
+        set in_port [scan_port $scan(in_port) $chain]
+        set in_net [head_net [$in_port getNet]]
+        set tail ""
+        if {[info exists scan(partitions)] && $clock eq $scan(partition_clock)} {
+            foreach iterm [leaf_sinks $in_net] {
+                if {[[$iterm getInst] getName] eq [lindex $scan(partitions) 0]} {
+                    set tail $iterm
+                }
+            }
+            if {$tail eq ""} {
+                error "scan_stitch: $scan(in_port)\[$chain\] reaches no scan input of [lindex $scan(partitions) 0]"
+            }
+        }
+        lassign [box_center [[lindex [$in_port getBPins] 0] getBBox]] port_x port_y
+        set part [end_off_first_stage [start_near $part $port_x $port_y]]
+        lappend plan [list $chain $part $in_net $tail]
+        incr chain
+    }
+}
+if {$chain != $scan(chains)} {
+    error "scan_stitch: $chain chains planned, $scan(chains) expected"
+}
+
+# Stitch each chain from its input port through QN to SI
+# The scan flops have QN only, so each stage inverts the shifted data. The
+# chain file gives every flop's inversion from the chain input, for the
+# shift test, and the chain's end: its output gate, or the partition pin that
+# it continues into. A chain never ends on a synchronizer's first stage,
+# whose output must reach nothing but its second stage.
+set and_master [[ord::get_db] findMaster $scan(and_cell)]
+set record [open $level_dir/scan_chains.txt w]
+puts $record "# chain position inversion instance"
+foreach entry $plan {
+    lassign $entry chain members in_net tail
+    set position 0
+    foreach flop $members {
+        set si [$flop findITerm SI]
+        $si disconnect
+        $si connect $in_net
+        puts $record "$chain $position [expr {$position % 2}] [$flop getName]"
+        set in_net [output_net $flop QN]
+        incr position
+    }
+
+    # Hand the chain to the partition
+    if {$tail ne ""} {
+        $tail disconnect
+        $tail connect $in_net
+        set end_name "[[$tail getInst] getName]/[[$tail getMTerm] getName]"
+        puts $record "$chain out [expr {$position % 2}] $end_name"
+        flow_log "chain $chain: $position flops into $end_name"
+        continue
+    }
+
+    # Gate the chain output with scan enable, replacing the RTL's constant
+    # The gate stands at the scan output, so that the long net ahead of it
+    # toggles in functional mode too and gets repeaters. In a fence it stays
+    # by the last flop instead, and fixed repeaters carry its output.
+    set out_port [scan_port $scan(out_port) $chain]
+    set out_net [tail_net [$out_port getNet]]
+    remove_constant_driver $out_net
+    set gate [odb::dbInst_create [block] $and_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $in_net
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm Y] connect $out_net
+    set group [[lindex $members end] getGroup]
+    if {$group ne "NULL"} {
+        $group addInst $gate
+        lassign [center [lindex $members end]] x y
+    } else {
+        set die [[block] getDieArea]
+        lassign [box_center [[lindex [$out_port getBPins] 0] getBBox]] x y
+        set x [expr {min(max($x, [$die xMin] + [dbu 2.0]), [$die xMax] - [dbu 2.0])}]
+        set y [expr {min(max($y, [$die yMin] + [dbu 2.0]), [$die yMax] - [dbu 2.0])}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts $record "$chain out [expr {$position % 2}] scan_out_gate_$chain"
+    flow_log "chain $chain: $position flops, output inverted [expr {$position % 2}] times mod 2"
+}
+close $record
 
 # Build the scan enable tree
 # Sinks are grouped by place, scan(enable_fanout) to a buffer, level by
@@ -207,8 +366,12 @@ while {1} {
     set sinks $next
     incr tree_level
 }
+# Put the root buffer 2 um inside the die from the port
 set port_box [[lindex [[[block] findBTerm $scan(enable_port)] getBPins] 0] getBBox]
-$buffer setLocation [$port_box xMin] [expr {[$port_box yMin] - [dbu 2.0]}]
+set die [[block] getDieArea]
+set root_x [expr {min(max([$port_box xMin], [$die xMin] + [dbu 2.0]), [$die xMax] - [dbu 2.0])}]
+set root_y [expr {min(max([$port_box yMin], [$die yMin] + [dbu 2.0]), [$die yMax] - [dbu 2.0])}]
+$buffer setLocation $root_x $root_y
 flow_log "scan enable tree of $buffers buffers in [expr {$tree_level + 1}] levels"
 
 global_connect

@@ -34,7 +34,8 @@ foreach inst [[block] getInsts] {
         lappend failed "[$inst getName] ($name)"
         continue
     }
-    # Rebuild the flop on its twin, since the master swap needs equal pins
+    # Rebuild the flop on its twin, since the master swap needs equal pins.
+    # The twin joins the flop's group, so that a fence still holds it.
     set inst_name [$inst getName]
     set connections {}
     foreach iterm [$inst getITerms] {
@@ -44,6 +45,7 @@ foreach inst [[block] getInsts] {
         }
     }
     set dont_touch [$inst isDoNotTouch]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create [block] $twin $inst_name]
     foreach {pin net} $connections {
@@ -51,6 +53,9 @@ foreach inst [[block] getInsts] {
     }
     [$inst findITerm SE] connect $enable_net
     $inst setDoNotTouch $dont_touch
+    if {$group ne "NULL"} {
+        $group addInst $inst
+    }
     incr swapped
 }
 if {[llength $failed]} {

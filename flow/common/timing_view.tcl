@@ -4,22 +4,25 @@ source flow/common/session.tcl
 regexp {^views_(\w+)$} $flow_stage -> corner
 open_design $corner
 
-# Read the constraints without their driving cells
+# Read the constraints without their driving cells and case analysis
 # A driving cell on the clock port would be counted into every arc of the
 # view, so the view is written from a copy of the constraints without them.
+# Scan enable is left free, so that the scan outputs keep their arcs and the
+# top times the chains from one partition to the next.
 file mkdir $level_dir/views
 set source [open [lindex $::env(FLOW_SDC) 0]]
 set copy [open $level_dir/views/${flow_level}_$corner.sdc w]
 while {[gets $source line] >= 0} {
-    if {![string match set_driving_cell* [string trim $line]]} {
+    if {![regexp {^(set_driving_cell|set_case_analysis)} [string trim $line]]} {
         puts $copy $line
     }
 }
 close $source
 close $copy
-set ::clock_tree_built 0
+set ::clock_tree_built 1
 read_sdc $level_dir/views/${flow_level}_$corner.sdc
 source $tech(rc_tcl)
+set_wire_rc -clock -layer $cts(wire_layer)
 estimate_parasitics -placement
 
 # Write the view of this corner alone

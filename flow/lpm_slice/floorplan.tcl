@@ -242,5 +242,7 @@ foreach row [[block] getRows] {
 }
 flow_log "added $added taps in short rows"
 
+place_macro_gates $floorplan(macro_gate_cell)
+
 report_stage
 save_checkpoint

@@ -4,6 +4,7 @@ source flow/common/session.tcl
 open_design slow
 read_constraints
 
+# Round up or down to a grid
 proc snap_up {value step} {
     return [expr {ceil($value / $step - 1e-9) * $step}]
 }
@@ -32,33 +33,36 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site_master getWidth]]
 set row_height [microns [$site_master getHeight]]
 set stack_height [expr {4 * $slice_height + 4 * $floorplan(channel) + $floorplan(south_margin)}]
-set die_width [snap_up [expr {$slice_width + 2 * $floorplan(side_margin)}] $site_width]
-set die_height [snap_up [expr {$die_width / $floorplan(aspect)}] $row_height]
+set die_height [snap_up [expr {($slice_width + 2 * $floorplan(side_margin)) / $floorplan(aspect)}] $row_height]
 if {$die_height < $stack_height + $floorplan(band_height)} {
     # The strips are too tall for a 2:1 die of their width, so the side margins grow.
     set die_height [snap_up [expr {$stack_height + $floorplan(band_height)}] $row_height]
-    set die_width [snap_up [expr {$floorplan(aspect) * $die_height}] $site_width]
 }
-set west_margin [snap_down [expr {($die_width - $slice_width) / 2}] $site_width]
-set band_height [expr {$die_height - $stack_height}]
-set band_bottom $stack_height
+# Twice a whole number of rows is a whole number of sites, so the die is 2:1 exactly.
+set die_width [snap_up [expr {$floorplan(aspect) * $die_height}] $site_width]
+set west_margin [snap_down [expr {($die_width - $slice_width) / 2}] $floorplan(partition_grid_x)]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site $tech(site)
 source $tech(tracks_tcl)
 flow_log [format "die %.3f x %.3f um, aspect %.4f, partition %.3f x %.3f um" \
     $die_width $die_height [expr {$die_width / $die_height}] $slice_width $slice_height]
-flow_log [format "north band %.3f um from y = %.3f um, west margin %.3f um" \
-    $band_height $band_bottom $west_margin]
+flow_log [format "west margin %.3f um, east margin %.3f um" $west_margin \
+    [expr {$die_width - $west_margin - $slice_width}]]
 
-# Stack the partitions below the band
-set strip_top [expr {$band_bottom - $floorplan(channel)}]
-foreach name $slices {
-    set y [expr {$strip_top - $slice_height}]
+# Stack the partitions from the south margin up
+# Each origin is rounded up to the partition grid, which widens the channels
+# by a few nanometres.
+set y [snap_up $floorplan(south_margin) $floorplan(partition_grid_y)]
+foreach name [lreverse $slices] {
     place_macro -macro_name $name -location [list $west_margin $y] -orientation R0 -exact
     [[block] findInst $name] setPlacementStatus FIRM
     flow_log [format "%s R0 at (%.3f, %.3f)" $name $west_margin $y]
-    set strip_top [expr {$y - $floorplan(channel)}]
+    set strip_top [expr {$y + $slice_height}]
+    set y [snap_up [expr {$strip_top + $floorplan(channel)}] $floorplan(partition_grid_y)]
 }
+set band_bottom [expr {$strip_top + $floorplan(channel)}]
+set band_height [expr {$die_height - $band_bottom}]
+flow_log [format "north band %.3f um from y = %.3f um" $band_height $band_bottom]
 
 # Mark the keep-out
 set keepout_x1 [expr {$die_width / 2 + $floorplan(keepout_east_offset) - $floorplan(keepout_size) / 2}]
@@ -157,6 +161,8 @@ foreach row [[block] getRows] {
 tapcell -distance $floorplan(tap_distance) -tapcell_master $tech(tap_cell) -endcap_master $tech(tap_cell) \
     -halo_width_x $floorplan(macro_halo) -halo_width_y $floorplan(macro_halo)
 
+place_macro_gates $floorplan(macro_gate_cell)
+
 # Place each key and result pin level with the partition pin it feeds
 set level_pins 0
 foreach bterm [[block] getBTerms] {
@@ -193,11 +199,153 @@ place_pin -pin_name lookup_clk -layer $floorplan(clock_layer) -location [list $m
 set_io_pin_constraint -pin_names [get_ports lookup_rst_n] \
     -region bottom:[expr {$middle - $floorplan(pin_gap)}]-[expr {$middle + $floorplan(pin_gap)}]
 
-# Place the scan ports on the south edge beside the clock
+# Place the scan ports on the south edge under the southern partition's
+# scan outputs, which end the lookup chains
+set last_slice [[block] findInst [lindex $slices end]]
+set scan_x {}
+foreach iterm [$last_slice getITerms] {
+    if {[string match $scan(out_port)* [[$iterm getMTerm] getName]]} {
+        lappend scan_x [microns [lindex [box_center [$iterm getBBox]] 0]]
+    }
+}
+set scan_middle [expr {([tcl::mathfunc::min {*}$scan_x] + [tcl::mathfunc::max {*}$scan_x]) / 2}]
 set_io_pin_constraint -pin_names [get_ports scan_*] \
-    -region bottom:[expr {$middle - $floorplan(scan_span)}]-[expr {$middle + $floorplan(scan_span)}]
+    -region bottom:[expr {$scan_middle - $floorplan(scan_span) / 2}]-[expr {$scan_middle + $floorplan(scan_span) / 2}]
+flow_log [format "scan ports around x = %.1f um" $scan_middle]
 place_pins -hor_layers $floorplan(west_layer) -ver_layers $floorplan(north_layer) \
     -corner_avoidance $floorplan(pin_gap) -min_distance 2 -min_distance_in_tracks
+
+# Find the channels, north to south
+# Channel k lies above partition k, from its north edge to the band or to
+# the partition before it.
+set channels {}
+set channel_top $band_bottom
+foreach name $slices {
+    set box [[[block] findInst $name] getBBox]
+    lappend channels [list [$box yMax] [dbu $channel_top]]
+    set channel_top [microns [$box yMin]]
+}
+
+# Place a repeater in a channel near the given x
+proc place_in_channel {inst x channel} {
+    lassign $channel bottom top
+    place_near $inst $x [expr {($bottom + $top) / 2}] $bottom $top
+}
+
+# Repeat the band's partition inputs down the channels
+# Each update and reset bit leaves the band on one net to a repeater in
+# channel 0. The repeater in channel k drives the pin of partition k and the
+# repeater in channel k + 1, straight above the pins, which are at the same
+# place on every partition. The repeaters and the nets between them are
+# fixed, so that the hop to u_slice3 stays one cycle.
+set buffer_master [[ord::get_db] findMaster $floorplan(channel_buffer)]
+set first_slice [[block] findInst [lindex $slices 0]]
+set fixed {}
+set repeated 0
+foreach pattern $floorplan(channel_inputs) {
+    foreach iterm [$first_slice getITerms] {
+        if {![string match $pattern [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        lassign [box_center [$iterm getBBox]] pin_x
+        set from_net $net
+        for {set k 0} {$k < [llength $slices]} {incr k} {
+            set target [[[block] findInst [lindex $slices $k]] findITerm $pin]
+            if {[$target getNet] ne $net} {
+                error "floorplan: [lindex $slices $k]/$pin is not on the net of [lindex $slices 0]/$pin"
+            }
+            set buffer [odb::dbInst_create [block] $buffer_master "channel_${k}_[regsub -all {[^A-Za-z0-9]} $pin _]"]
+            place_in_channel $buffer $pin_x [lindex $channels $k]
+            set to_net [odb::dbNet_create [block] "[$buffer getName]_out"]
+            [$buffer findITerm A] connect $from_net
+            [$buffer findITerm Y] connect $to_net
+            $target disconnect
+            $target connect $to_net
+            lappend fixed $buffer $to_net
+            set from_net $to_net
+            incr repeated
+        }
+    }
+}
+flow_log "placed $repeated repeaters for the partition inputs in the channels"
+
+# Repeat the south inputs up the channels to the band
+# The port drives a repeater in the channel above the southern partition,
+# and each repeater the next one north, up to channel 0, whose output net
+# reaches the band's logic. Every net but the last is fixed.
+set climbed 0
+foreach pattern $floorplan(south_inputs) {
+    foreach bterm [[block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        set port_net [$bterm getNet]
+        lassign [box_center [[lindex [$bterm getBPins] 0] getBBox]] port_x
+        set sinks [$port_net getITerms]
+        set from_net $port_net
+        for {set k [expr {[llength $slices] - 1}]} {$k >= 0} {incr k -1} {
+            set buffer [odb::dbInst_create [block] $buffer_master \
+                "channel_${k}_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"]
+            place_in_channel $buffer $port_x [lindex $channels $k]
+            set to_net [odb::dbNet_create [block] "[$buffer getName]_out"]
+            [$buffer findITerm A] connect $from_net
+            [$buffer findITerm Y] connect $to_net
+            lappend fixed $buffer $from_net
+            set from_net $to_net
+            incr climbed
+        }
+        foreach sink $sinks {
+            $sink disconnect
+            $sink connect $from_net
+        }
+    }
+}
+flow_log "placed $climbed repeaters for the south inputs in the channels"
+
+# Repeat the band's south outputs down the channels to their ports
+# The band's driver moves to a new net into a repeater in channel 0, and
+# the repeater in the channel above the southern partition drives the port.
+set descended 0
+foreach pattern $floorplan(south_outputs) {
+    foreach bterm [[block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        set port_net [$bterm getNet]
+        lassign [box_center [[lindex [$bterm getBPins] 0] getBBox]] port_x
+        set driver ""
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            error "floorplan: [$bterm getName] has no driver"
+        }
+        set suffix [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+        set from_net [odb::dbNet_create [block] "band_$suffix"]
+        $driver disconnect
+        $driver connect $from_net
+        for {set k 0} {$k < [llength $slices]} {incr k} {
+            set buffer [odb::dbInst_create [block] $buffer_master "channel_${k}_$suffix"]
+            place_in_channel $buffer $port_x [lindex $channels $k]
+            set to_net [expr {$k == [llength $slices] - 1 ? $port_net : [odb::dbNet_create [block] "[$buffer getName]_out"]}]
+            [$buffer findITerm A] connect $from_net
+            [$buffer findITerm Y] connect $to_net
+            lappend fixed $buffer $to_net
+            set from_net $to_net
+            incr descended
+        }
+    }
+}
+flow_log "placed $descended repeaters for the south outputs in the channels"
+
+# Fix the repeaters and the nets between them
+foreach object $fixed {
+    $object setDoNotTouch 1
+}
 
 report_stage
 save_checkpoint

@@ -1,17 +1,9 @@
 # Top layout settings
 
-# Partition views
-# The hardened slice is read like a macro, at the slow corner that the layout
-# stages open.
+# Partition
+# The hardened slice is read like a macro, by the views that the session
+# finds for it.
 set partition(master) lpm_slice
-set partition(views) $flow_build/lpm_slice/views
-if {[info exists ::env(TOP_PARTITION_VIEWS)]} {
-    set partition(views) $::env(TOP_PARTITION_VIEWS)
-}
-lappend memory_lefs $partition(views)/lpm_slice.lef
-if {[file exists $partition(views)/lpm_slice_slow.lib]} {
-    lappend memory_libs $partition(views)/lpm_slice_slow.lib
-}
 
 # Floorplan
 # The die is the four strips with their channels, the north band and the
@@ -23,6 +15,11 @@ set floorplan(side_margin) 5.0
 set floorplan(south_margin) 5.0
 set floorplan(aspect) 2.0
 
+# Partitions stand on the top's track grid, so that their M4 and M5 pins meet
+# its tracks. The x grid of 0.432 um is also a whole number of sites.
+set floorplan(partition_grid_x) 0.432
+set floorplan(partition_grid_y) 0.048
+
 # Keep-out for the voltage and temperature monitor
 # Rows stop 1 um short of it, so that the rails of the rows beside it stay
 # clear of its edge.
@@ -32,9 +29,19 @@ set floorplan(keepout_inset) 10.0
 set floorplan(keepout_layers) {M1 M2 M3 M4 M5}
 set floorplan(keepout_row_margin) 1.0
 
+# Channel repeaters
+# Partition inputs that the band drives, south input ports that reach the
+# band, and the band's south outputs are repeated once in every channel that
+# they cross.
+set floorplan(channel_buffer) BUFx12f_ASAP7_75t_L
+set floorplan(channel_inputs) {upd_* rst_n}
+set floorplan(south_inputs) {scan_in* lookup_rst_n}
+set floorplan(south_outputs) {{scan_out\[16\]} {scan_out\[17\]}}
+
 # Staging macros
 set floorplan(staging_channel) 8.0
 set floorplan(macro_halo) 1.0
+set floorplan(macro_gate_cell) ICGx4_ASAP7_75t_L
 
 # Pins
 # Key and result pins stand level with the partition pins they feed. Host pins
@@ -70,8 +77,8 @@ set route(clock_layers) M4-M7
 # host clock's flops and end at the top's scan outputs.
 set scan(chains) 18
 set scan(lookup_chains) 16
-set scan(lookup_clock) lookup_clk
-set scan(host_clock) host_clk
+set scan(clock_chains) {lookup_clk 16 host_clk 2}
+set scan(partition_clock) lookup_clk
 set scan(partitions) {u_slice0 u_slice1 u_slice2 u_slice3}
 set scan(enable_port) scan_en
 set scan(in_port) scan_in
@@ -83,6 +90,35 @@ set scan(column_width) 10.0
 set scan(sync_first_stage) {*.stage1*}
 
 # Placement
-set place(density) 0.60
-set place(seed) 1
+# The band's logic is packed closer than the placer's default, so that the
+# 250 ps reads of the FIFO storage stay short.
+set place(density) 0.80
 set place(setup_margin) 0
+set place(partition_inputs) {upd_* rst_n}
+
+# Clock tree
+# The lookup clock trunk is built by script from the south port up the
+# centre line, with a tap in each channel, and the band's tree grows from
+# the trunk's end. Delay buffers ahead of the taps and of the band's tap
+# bring every partition's registers and the band's registers to one
+# arrival. The delay step is a first guess, which the balance then
+# measures. The staging macros' gates may hang on tree buffers up to 250 um
+# away, since the band's tree has its upper levels at the centre line. The
+# host clock gets an ordinary tree.
+set cts(wire_layer) M5
+set cts(root_buffer) BUFx12f_ASAP7_75t_L
+set cts(buffers) {BUFx12f_ASAP7_75t_L}
+set cts(max_skew) 25
+set cts(buffer_distance) 100
+set cts(trunk_script) flow/lpm_top/clock_trunk.tcl
+set cts(trunk_clock) lookup_clk
+set cts(trunk_buffer) BUFx16f_ASAP7_75t_L
+set cts(tap_buffer) BUFx12f_ASAP7_75t_L
+set cts(delay_buffer) BUFx12f_ASAP7_75t_L
+set cts(delay_step) 20
+set cts(macro_clock) lookup_clk
+set cts(macro_gate_delay) 60
+set cts(macro_early) 30
+set cts(macro_reach) 250
+set cts(hold_margin) 5
+set cts(hold_buffer_percent) 60

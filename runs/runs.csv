@@ -1,0 +1,15 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,commit,record
+outline_rc80,lpm_slice,06_place,38.1,0.0,not timed (ideal clocks),not routed,not routed,3826.4,19031,ed89c82+,outline_and_placement.rst
+top_first_views,lpm_top,06_place,-414.7,-2041.7,not timed (ideal clocks),not routed,not routed,2937.9,13599,0e4045e+,top_placement.rst
+top_channel_repeaters,lpm_top,06_place,-53.7,-540.6,not timed (ideal clocks),not routed,not routed,2870.7,13036,0e4045e+,top_placement.rst
+top_scan_ports_density,lpm_top,06_place,20.1,0.0,not timed (ideal clocks),not routed,not routed,2868.8,12675,0e4045e+,top_placement.rst
+top_placement_final,lpm_top,06_place,18.0,0.0,not timed (ideal clocks),not routed,not routed,2986.1,12584,ed89c82+,top_placement.rst
+slice_cts_gates_free,lpm_slice,07_cts,-99.4,-5191.3,-82.0,not routed,not routed,4481.3,25794,0e4045e+,slice_clock_tree.rst
+slice_cts_gates_at_pins,lpm_slice,07_cts,19.0,0.0,-1.3,not routed,not routed,4341.4,24188,0e4045e+,slice_clock_tree.rst
+slice_cts_dealt_chains,lpm_slice,07_cts,13.1,0.0,5.8,not routed,not routed,4514.6,26227,0e4045e+,slice_clock_tree.rst
+slice_cts_split_chains,lpm_slice,07_cts,15.3,0.0,6.1,not routed,not routed,4386.3,24631,0e4045e+,slice_clock_tree.rst
+slice_cts_final,lpm_slice,07_cts,2.1,0.0,6.1,not routed,not routed,4559.6,26626,ed89c82+,slice_clock_tree.rst
+top_cts_trunk_alone,lpm_top,07_cts,-130.0,-10686.6,-182.4,not routed,not routed,3312.5,17643,0e4045e+,top_clock_tree.rst
+top_cts_balanced,lpm_top,07_cts,-25.4,-241.7,-17.4,not routed,not routed,3366.7,18279,0e4045e+,top_clock_tree.rst
+top_cts_slice_key_hold,lpm_top,07_cts,-24.8,-157.7,5.4,not routed,not routed,3415.5,17590,ed89c82+,top_clock_tree.rst
+top_cts_final,lpm_top,07_cts,-20.4,-149.3,5.1,not routed,not routed,3412.0,17200,ed89c82+,top_clock_tree.rst
