@@ -50,3 +50,10 @@ name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
+
+# scan inputs in func: the chain heads keep the update budget, so that they
+# are timed in both modes
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]

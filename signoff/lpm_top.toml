@@ -34,3 +34,10 @@ scheme = "reset"
 from = ["lookup_rst_n", "host_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each sampled by a two-flop synchronizer on its own clock"
+
+# scan inputs in func: every chain head keeps a check in both modes; the
+# ports stand on the south edge, far from the band's first chain flops
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
