@@ -13,3 +13,10 @@ top_cts_trunk_alone,lpm_top,07_cts,-130.0,-10686.6,-182.4,not routed,not routed,
 top_cts_balanced,lpm_top,07_cts,-25.4,-241.7,-17.4,not routed,not routed,3366.7,18279,0e4045e+,top_clock_tree.rst
 top_cts_slice_key_hold,lpm_top,07_cts,-24.8,-157.7,5.4,not routed,not routed,3415.5,17590,ed89c82+,top_clock_tree.rst
 top_cts_final,lpm_top,07_cts,-20.4,-149.3,5.1,not routed,not routed,3412.0,17200,ed89c82+,top_clock_tree.rst
+slice_route_first,lpm_slice,08_global_route (stopped on overflow),not timed,not timed,not timed,121979,not routed,4559.6,26626,efdb3ee+,slice_route.rst
+slice_route_trial_54um,lpm_slice,09_detail_route (trial strip height 54.00 um),-4.4,-4.4,7.5,3175,1838,4962.4,30846,efdb3ee+,slice_route.rst
+slice_route_trial_56um,lpm_slice,08_global_route (trial strip height 56.16 um; stopped on overflow),not timed,not timed,not timed,9274,not routed,4504.9,25972,efdb3ee+,slice_route.rst
+top_route_first,lpm_top,08_global_route (stopped on overflow),not timed,not timed,not timed,4,not routed,3395.6,17027,efdb3ee+,top_route.rst
+top_route_upper_layers_uncut,lpm_top,09_detail_route (finish refused: 77 shorts),25.3,0.0,7.1,0,2540,3593.4,19476,efdb3ee+,top_route.rst
+top_route_trial_pin_pitch,lpm_top,09_detail_route (trial slice north pins 4 tracks apart),9.6,not recorded,6.6,0,362,not recorded,not recorded,efdb3ee+,top_route.rst
+top_route_trial_pin_length,lpm_top,10_finish (trial slice north pins 4 tracks apart and 0.4 um long),5.6,0.0,6.3,0,1,3580.4,19887,efdb3ee+,top_route.rst

@@ -1,0 +1,15 @@
+# Top route settings
+
+# Global route
+# The lower layers keep the platform's cut of a quarter of their capacity.
+# M6 and M7 carry the long wires of the band and the update bus at about 2%
+# of their capacity, but the via stacks of the M8 and M9 mesh leave one or
+# two tracks in some gcells of the band, which the quarter cut then overfills.
+# They keep their full capacity.
+set route(adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0}
+set route(congestion_iterations) 100
+
+# Timing repair on global routes
+set route(setup_margin) 0
+set route(hold_margin) 5
+set route(hold_buffer_percent) 20

@@ -1,0 +1,78 @@
+# Routing, finish and GDS of both levels
+
+.PHONY: route-slice finish-slice gds-slice route-top finish-top gds-top routed
+
+# Threads of the route stages
+# Both levels can route side by side with ROUTE_THREADS=4 and make -j2. The
+# count is private to these stages, so that the stages before them keep the
+# stamps that THREADS gave them.
+ROUTE_THREADS ?= $(THREADS)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# Slice stages
+SLICE_ROUTE_SETTINGS := $(SLICE_SETTINGS) flow/lpm_slice/route_settings.tcl
+
+$(eval $(call layout_stage,lpm_slice,08_global_route,flow/common/global_route.tcl,$(SLICE_DIR)/07_cts.odb,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS)))
+$(eval $(call layout_stage,lpm_slice,09_detail_route,flow/common/detail_route.tcl,$(SLICE_DIR)/08_global_route.odb,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS)))
+$(eval $(call layout_step,lpm_slice,10_finish,flow/common/finish.tcl,$(SLICE_DIR)/09_detail_route.odb,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS),$(SLICE_DIR)/final.odb))
+
+# Top stages
+# The top's timing reads the slice's views at both corners.
+TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) flow/lpm_top/route_settings.tcl $(TOP_PARTITION_LEF) \
+                      $(TOP_PARTITION_VIEWS)/lpm_slice_slow.lib $(TOP_PARTITION_VIEWS)/lpm_slice_fast.lib
+
+$(eval $(call layout_stage,lpm_top,08_global_route,flow/common/global_route.tcl,$(TOP_DIR)/07_cts.odb,$(TOP_SDC),$(TOP_ROUTE_SETTINGS)))
+$(eval $(call layout_stage,lpm_top,09_detail_route,flow/common/detail_route.tcl,$(TOP_DIR)/08_global_route.odb,$(TOP_SDC),$(TOP_ROUTE_SETTINGS)))
+$(eval $(call layout_step,lpm_top,10_finish,flow/common/finish.tcl,$(TOP_DIR)/09_detail_route.odb,$(TOP_SDC),$(TOP_ROUTE_SETTINGS),$(TOP_DIR)/final.odb))
+
+ROUTE_TARGETS := $(foreach dir,$(SLICE_DIR) $(TOP_DIR),$(foreach stage,08_global_route 09_detail_route,\
+                   $(dir)/$(stage).odb $(dir)/hash/$(stage)) $(dir)/final.odb $(dir)/hash/10_finish)
+$(ROUTE_TARGETS): private THREADS := $(ROUTE_THREADS)
+
+# Files that the finish writes beside the database
+FINISH_FILES := final.def final.v final_physical.v final_slow.spef final_typical.spef final_fast.spef
+$(addprefix $(SLICE_DIR)/,$(FINISH_FILES)): $(SLICE_DIR)/final.odb ;
+$(addprefix $(TOP_DIR)/,$(FINISH_FILES)): $(TOP_DIR)/final.odb ;
+
+# GDS merge
+# The cell GDS files are those of the cell LEF files in use. The memories
+# have no layout in the kit and stay empty cells, as in the stock flow.
+CELL_GDS := $(foreach lef,$(CELL_LEFS),$(PLATFORM_DIR)/gds/$(subst _1x,,$(basename $(notdir $(lef)))).gds)
+
+# $(call merge_gds,LEVEL,BLOCK_LEFS,BLOCK_GDS)
+define merge_gds
+	@mkdir -p $(BUILD)/$1/logs
+	@echo "gds: $1"
+	@set -o pipefail; $(KLAYOUT_PYTHON) flow/gds_merge.py --def $(BUILD)/$1/final.def \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $2) $(addprefix --cell-gds ,$(CELL_GDS)) \
+	  $(addprefix --block-gds ,$3) $(addprefix --allow-empty ,$(MACROS)) \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  --work $(BUILD)/$1/10_finish --out $(BUILD)/$1/final.gds 2>&1 | tee $(BUILD)/$1/logs/gds.log
+endef
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb flow/gds_merge.py
+	$(call merge_gds,lpm_slice,,)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(SLICE_DIR)/final.gds $(TOP_PARTITION_LEF) flow/gds_merge.py
+	$(call merge_gds,lpm_top,$(TOP_PARTITION_LEF),$(SLICE_DIR)/final.gds)
+
+# Pictures of the routed levels
+runs/lpm_slice_routed.png: $(SLICE_DIR)/hash/picture_routed
+	$(call draw_picture,lpm_slice,$(SLICE_DIR)/final.def,$@)
+
+$(SLICE_DIR)/hash/picture_routed: $(SLICE_DIR)/final.odb FORCE
+	$(call content_stamp,$@,$(SLICE_DIR)/final.def flow/common/picture.tcl,1200)
+
+runs/lpm_top_routed.png: $(TOP_DIR)/hash/picture_routed
+	$(call draw_picture,lpm_top,$(TOP_DIR)/final.def,$@)
+
+$(TOP_DIR)/hash/picture_routed: $(TOP_DIR)/final.odb FORCE
+	$(call content_stamp,$@,$(TOP_DIR)/final.def flow/common/picture.tcl $(TOP_PARTITION_LEF),1200)
+
+route-slice: $(SLICE_DIR)/09_detail_route.odb
+finish-slice: $(SLICE_DIR)/final.odb
+gds-slice: $(SLICE_DIR)/final.gds
+route-top: $(TOP_DIR)/09_detail_route.odb
+finish-top: $(TOP_DIR)/final.odb
+gds-top: $(TOP_DIR)/final.gds
+routed: gds-slice gds-top runs/lpm_slice_routed.png runs/lpm_top_routed.png

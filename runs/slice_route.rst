@@ -1,0 +1,131 @@
+Slice routing
+=============
+
+The slice is routed on M2 to M5, clocks included, with the platform's cut
+of a quarter of each layer's capacity. The global route reports the
+overflow of every layer and stops before detailed routing when any is left.
+On the current floorplan it stops, so the slice has no detailed route, no
+final database and no GDS yet.
+
+First global route
+------------------
+
+The first global route of the clock tree's database ended with an overflow
+of 121,979 tracks, almost all of it on the horizontal layers. A third of
+the die asked for more tracks than it has, and the worst gcell, at (206.3,
+8.0) um, for nearly ten times as many.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Capacity after the cut
+     - Demand
+     - Overflow
+   * - M2
+     - horizontal
+     - 324,000
+     - 172,306
+     - 61,903
+   * - M3
+     - vertical
+     - 456,922
+     - 164,419
+     - 278
+   * - M4
+     - horizontal
+     - 348,804
+     - 236,231
+     - 59,427
+   * - M5
+     - vertical
+     - 629,744
+     - 149,808
+     - 371
+
+The cause is the floorplan, not the route settings. The macros are 42 um
+tall and stand flush with the north edge of a 47.52 um strip, so the rows
+under them are 5.52 um tall. The macros block M1 to M4, and M5 runs
+north and south, so every wire that runs east or west past a macro must
+use M2 or M4 in those 5.52 um. That is 141 M2 and 115 M4 tracks, about 190
+after the platform's cut, before the supply rails and the cells' own
+wiring. The placed design has far more nets than that crossing the macro
+row, counted as nets with pins on both sides of a vertical line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line at x
+     - 150 um
+     - 200 um
+     - 250 um
+     - 300 um
+     - 400 um
+     - 500 um
+     - 550 um
+   * - Nets across it
+     - 317
+     - 204
+     - 238
+     - 162
+     - 43
+     - 238
+     - 232
+
+The overflow sits in the rows under the macros along the whole macro row,
+and in the index's east end and the first two levels at every height. No
+layer adjustment can make up a factor of two in the horizontal tracks, so
+the settings were left at the platform's.
+
+Trials of a taller strip
+------------------------
+
+To size the change, the slice was built again from its synthesized netlist
+in a trial copy of the flow in which only the strip height differed, and
+routed with the same settings. The width and every other floorplan setting
+stayed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip height
+     - Rows under the macros
+     - Utilization after the tree
+     - Global route overflow
+     - Router violations
+   * - 47.52 um (current)
+     - 5.52 um
+     - 67.6%
+     - 121,979
+     - not routed
+   * - 54.00 um
+     - 12.00 um
+     - 60.0%
+     - 2,715 (3,175 after repair)
+     - 1,838 after 6 rounds
+   * - 56.16 um
+     - 14.16 um
+     - 57.1%
+     - 9,274
+     - not routed
+
+At 54 um the detailed route was run on the congested global route to see
+where it failed. It stopped with 1,838 violations, nearly all at the
+entry of the macro row beside the index (x from 150 to 175 um, the lowest
+18 um), where every net from the index turns into the rows under the
+macros. At 56.16 um the placer packed the first two levels' logic into the
+rows under their macros and the overflow moved there (x from 160 to 240
+um). Height alone therefore does not close the slice. The floorplan must
+also keep room for the nets that leave the index, for example by keeping
+logic out of the rows under the first macros or by starting the macro row
+further east, and the strip's 62% starting utilization and the top's 2:1
+outline must be solved again with the taller strip. That change belongs to
+the floorplan and is not made here.
+
+Not run
+-------
+
+The slice has no detailed route, so none of its finish, GDS, timing after
+route, picture or sign-off figures exist, and its views for the top still
+come from the clock tree's database.

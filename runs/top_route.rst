@@ -1,0 +1,87 @@
+Top routing
+===========
+
+The top routes its signals on M2 to M7 and leaves M1 to M5 over the
+keep-out to the floorplan's obstructions, which the global route checks
+before it starts. It reads the slice through the views of the slice's
+clock tree, since the slice is not routed yet.
+
+Global route
+------------
+
+With the platform's cut of a quarter on every layer, the first global route
+ended with an overflow of 4 on M6, at four gcells of the north band. There
+the via stacks of the M8 and M9 mesh leave one or two M6 tracks, and the cut
+leaves one track fewer than the wires need.
+
+M6 and M7 carry about 2% of their capacity, so they now keep their full
+capacity. A cut of a tenth still left 2 tracks of overflow. Without a cut
+the route is free of overflow, and repair on the global routes took the
+setup slack from -8.8 ps to 25.3 ps and hold from 4.5 ps to 7.1 ps.
+
+Detailed route
+--------------
+
+The detailed route stopped after 11 rounds with 2,540 violations, no
+longer falling. The finish stage then refused the wires, because
+extraction found 77 shorts in them. The top has no final database,
+parasitics or GDS yet.
+
+Nearly all violations lie on M6, V6 and M5 above the north-west corner of
+each slice, where the slice's upd_*, rst_n, scan_in and scan_out pins
+stand two M5 tracks (0.096 um) apart, 128 upd_data pins in 17 um. M7 has a
+pitch of 0.064 um, so the top cannot drop a via stack onto every pin, and
+its M6 jogs break the end-of-line rules.
+
+Two trials in a copy of the flow, with the slice's floorplan changed and
+both levels built again from their synthesized netlists, found the fix.
+With the north pins four tracks (0.192 um, three M7 tracks) apart, 362
+violations were left, all M5 shorts of the top's wires with the slice's
+obstruction, because the pins are only 0.084 um long and a via on them
+reaches past their end. With the north pins also 0.4 um long, one violation
+was left, a spacing fault between the top's scan_out[1] port and a VSS
+strap at the south edge, which the top's pin placement must keep off the
+straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow
+     - Router violations
+     - Setup, slow
+     - Hold, fast
+   * - Platform cut on every layer
+     - 4
+     - not routed
+     - not timed
+     - not timed
+   * - M6 and M7 uncut
+     - 0
+     - 2,540
+     - 25.3 ps (global routes)
+     - 7.1 ps (global routes)
+   * - Trial: north pins 4 tracks apart
+     - 0
+     - 362
+     - 9.6 ps (global routes)
+     - 6.6 ps (global routes)
+   * - Trial: also 0.4 um long
+     - 0
+     - 1
+     - 5.6 ps (extracted)
+     - 6.3 ps (extracted)
+
+On the last trial the finish stage ran through: setup slack 5.6 ps at the
+slow corner and 124.7 ps at the fast one, hold 19.3 ps at the slow corner
+and 6.3 ps at the fast one, with 19,887 cells. Its rows took about 1.8
+million filler cells, which makes the final DEF 189 MB. These figures rest
+on the slice's views from its clock tree and are estimates for the top.
+
+Not run
+-------
+
+The GDS merge of the top was exercised only on the trial, with a slice GDS
+streamed from the slice's clock tree database, so it shows the merge and
+not a final layout. No sign-off run was made, since neither level has a
+final database.
