@@ -10,6 +10,7 @@
     "rtl/lpm_leaf_select.sv",
     "rtl/lpm_index.sv",
     "rtl/lpm_level.sv",
+    "rtl/lpm_word_copy.sv",
     "rtl/lpm_result_stage.sv",
     "rtl/lpm_slice.sv",
     "rtl/lpm_host_decoder.sv",

@@ -594,8 +594,8 @@ of one slice above, without the slice index. It has these other ports:
 
 The slice registers ``upd_*`` at its edge. A node write sampled there at
 edge U makes ``key_ready`` low between edges U+1 and U+2, so that no key is
-accepted at edge U+2 and the write slot enters the pipeline there. The word
-waits in one holding register until the slot reaches the level. The top
+accepted at edge U+2 and the write slot enters the pipeline there. The slice
+holds the word until the slot reaches the level. The top
 never sends node writes closer than 32 cycles apart. An index write changes
 the shadow entry at edge U+1. A commit sampled at edge U copies the
 boundaries and valid bits into the active set at edge U+1, so that keys

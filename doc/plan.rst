@@ -129,13 +129,22 @@ Table writes
 
 The slice takes node writes, index writes and commits on ``upd_*`` into its
 own input registers. A node write needs the SRAM port of its level. The
-slice stores the word in one holding register, holds ``key_ready`` low for
-one cycle and sends a write token down the pipeline in the empty slot. The
-token writes the word when it reaches the level's access stage, so every key
-ahead of it reads the old word and every key behind it the new one. One
-holding register is enough because the top sends node writes at least 32
-cycles apart and the token reaches level 6 in 20 cycles. Index writes and
-commits need no slot.
+slice stores the word in a holding register at its west end, holds
+``key_ready`` low for one cycle and sends a write token down the pipeline in
+the empty slot. Level 1 takes the word from the holding register. Levels 2
+to 6 take it from local copies, one beside levels 2 and 3, one beside levels
+4 and 5 and one beside level 6. A registered word bus fills them with the
+word in four 32-bit beats on the four cycles after the holding register
+loads, with the level and the address beside each beat. The bus is
+registered again at each copy, so no bus wire spans more than about two
+levels. This replaced a 140-wire broadcast from the holding register to all
+six levels, which overflowed the rows under the macro row in global routing
+(runs/slice_route.rst). Each copy is complete at least two cycles before the
+token reaches its first level. The token writes the word when it reaches the
+level's access stage, so every key ahead of it reads the old word and every
+key behind it the new one. One holding register and one copy per group are
+enough because the top sends node writes at least 32 cycles apart and the
+token reaches level 6 in 20 cycles. Index writes and commits need no slot.
 
 Top
 ---

@@ -14,12 +14,12 @@ module lpm_level
   input  logic                      lookup_clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
-  input  logic [2:0]                hold_level,
+  input  logic [2:0]                write_level,
   // Levels 1 and 2 have 256 nodes and ignore the top address bit.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [NODE_ADDR_BITS-1:0] hold_addr,
+  input  logic [NODE_ADDR_BITS-1:0] write_addr,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [WORD_BITS-1:0]      hold_word,
+  input  logic [WORD_BITS-1:0]      write_word,
   input  logic                      in_valid,
   input  logic                      in_live,
   input  logic                      in_token,
@@ -60,8 +60,8 @@ module lpm_level
 
   // The write token drives the macros in its own empty slot, so it never
   // meets a key read.
-  assign token_here = in_token && hold_level == 3'(LEVEL);
-  assign macro_addr = token_here ? hold_addr[7:0] : in_addr[7:0];
+  assign token_here = in_token && write_level == 3'(LEVEL);
+  assign macro_addr = token_here ? write_addr[7:0] : in_addr[7:0];
 
   if (LEVEL <= 2) begin : one_bank
     logic                 enable;
@@ -76,7 +76,7 @@ module lpm_level
       .ce     (enable),
       .we     (token_here),
       .addr   (macro_addr),
-      .wdata  (hold_word[HALF_BITS-1:0]),
+      .wdata  (write_word[HALF_BITS-1:0]),
       .rdata  (low_data)
     );
 
@@ -86,7 +86,7 @@ module lpm_level
       .ce     (enable),
       .we     (token_here),
       .addr   (macro_addr),
-      .wdata  (hold_word[WORD_BITS-1:HALF_BITS]),
+      .wdata  (write_word[WORD_BITS-1:HALF_BITS]),
       .rdata  (high_data)
     );
 
@@ -102,8 +102,8 @@ module lpm_level
     logic [HALF_BITS-1:0] bank1_high_data;
 
     // enable the addressed bank only
-    assign bank0_enable = (in_live && !in_addr[8]) || (token_here && !hold_addr[8]);
-    assign bank1_enable = (in_live && in_addr[8]) || (token_here && hold_addr[8]);
+    assign bank0_enable = (in_live && !in_addr[8]) || (token_here && !write_addr[8]);
+    assign bank1_enable = (in_live && in_addr[8]) || (token_here && write_addr[8]);
 
     lpm_sram_256x64 u_bank0_low (
       .clk    (lookup_clk),
@@ -111,7 +111,7 @@ module lpm_level
       .ce     (bank0_enable),
       .we     (token_here),
       .addr   (macro_addr),
-      .wdata  (hold_word[HALF_BITS-1:0]),
+      .wdata  (write_word[HALF_BITS-1:0]),
       .rdata  (bank0_low_data)
     );
 
@@ -121,7 +121,7 @@ module lpm_level
       .ce     (bank0_enable),
       .we     (token_here),
       .addr   (macro_addr),
-      .wdata  (hold_word[WORD_BITS-1:HALF_BITS]),
+      .wdata  (write_word[WORD_BITS-1:HALF_BITS]),
       .rdata  (bank0_high_data)
     );
 
@@ -131,7 +131,7 @@ module lpm_level
       .ce     (bank1_enable),
       .we     (token_here),
       .addr   (macro_addr),
-      .wdata  (hold_word[HALF_BITS-1:0]),
+      .wdata  (write_word[HALF_BITS-1:0]),
       .rdata  (bank1_low_data)
     );
 
@@ -141,7 +141,7 @@ module lpm_level
       .ce     (bank1_enable),
       .we     (token_here),
       .addr   (macro_addr),
-      .wdata  (hold_word[WORD_BITS-1:HALF_BITS]),
+      .wdata  (write_word[WORD_BITS-1:HALF_BITS]),
       .rdata  (bank1_high_data)
     );
 

@@ -100,6 +100,52 @@ module lpm_slice
     hold_word <= upd_data_q;
   end
 
+  // word bus launch
+  // Levels 2 to 6 take the word from copies beside them, which the word bus
+  // fills in four beats right after the holding register loads. This keeps
+  // the 140 bits of the holding register off the long wires under the macro
+  // row. Each copy is complete at least two cycles before the token reaches
+  // its first level.
+  localparam int BEATS = 4;
+  localparam int BEAT_BITS = WORD_BITS / BEATS;
+
+  logic                      word_bus_load;
+  logic [1:0]                word_bus_next_beat;
+  logic                      word_bus_clk;
+  logic                      word_bus_valid;
+  logic [1:0]                word_bus_beat;
+  logic [BEAT_BITS-1:0]      word_bus_data;
+  logic [2:0]                word_bus_level;
+  logic [NODE_ADDR_BITS-1:0] word_bus_addr;
+
+  assign word_bus_load = write_slot || (word_bus_valid && word_bus_beat != 2'(BEATS - 1));
+  assign word_bus_next_beat = write_slot ? '0 : word_bus_beat + 2'd1;
+
+  always_ff @(posedge lookup_clk) begin
+    if (!rst_q) begin
+      word_bus_valid <= 1'b0;
+      word_bus_beat <= '0;
+    end else begin
+      word_bus_valid <= word_bus_load;
+      if (word_bus_load) begin
+        word_bus_beat <= word_bus_next_beat;
+      end
+    end
+  end
+
+  lpm_clock_gate u_word_bus_gate (
+    .clk        (lookup_clk),
+    .enable     (word_bus_load),
+    .test_enable(scan_en),
+    .gated_clk  (word_bus_clk)
+  );
+
+  always_ff @(posedge word_bus_clk) begin
+    word_bus_data <= hold_word[word_bus_next_beat*BEAT_BITS +: BEAT_BITS];
+    word_bus_level <= hold_level;
+    word_bus_addr <= hold_addr;
+  end
+
   // stage 1: key input registers
   logic                                      valid_s1;
   logic                                      token_s1;
@@ -210,9 +256,9 @@ module lpm_slice
     .lookup_clk  (lookup_clk),
     .rst_n       (rst_q),
     .scan_en     (scan_en),
-    .hold_level  (hold_level),
-    .hold_addr   (hold_addr),
-    .hold_word   (hold_word),
+    .write_level (hold_level),
+    .write_addr  (hold_addr),
+    .write_word  (hold_word),
     .in_valid    (valid_s4),
     .in_live     (root_live),
     .in_token    (token_s4),
@@ -232,6 +278,37 @@ module lpm_slice
     .token_busy  (level1_token_busy)
   );
 
+  // word copy for levels 2 and 3
+  logic                      word_bus_45_valid;
+  logic [1:0]                word_bus_45_beat;
+  logic [BEAT_BITS-1:0]      word_bus_45_data;
+  logic [2:0]                word_bus_45_level;
+  logic [NODE_ADDR_BITS-1:0] word_bus_45_addr;
+  logic [2:0]                copy_23_level;
+  logic [NODE_ADDR_BITS-1:0] copy_23_addr;
+  logic [WORD_BITS-1:0]      copy_23_word;
+
+  lpm_word_copy #(
+    .FORWARD(1'b1)
+  ) u_copy_23 (
+    .lookup_clk (lookup_clk),
+    .rst_n      (rst_q),
+    .scan_en    (scan_en),
+    .in_valid   (word_bus_valid),
+    .in_beat    (word_bus_beat),
+    .in_data    (word_bus_data),
+    .in_level   (word_bus_level),
+    .in_addr    (word_bus_addr),
+    .out_valid  (word_bus_45_valid),
+    .out_beat   (word_bus_45_beat),
+    .out_data   (word_bus_45_data),
+    .out_level  (word_bus_45_level),
+    .out_addr   (word_bus_45_addr),
+    .write_level(copy_23_level),
+    .write_addr (copy_23_addr),
+    .write_word (copy_23_word)
+  );
+
   // stages 8 to 10: level 2
   logic                  level2_valid;
   logic                  level2_live;
@@ -249,9 +326,9 @@ module lpm_slice
     .lookup_clk  (lookup_clk),
     .rst_n       (rst_q),
     .scan_en     (scan_en),
-    .hold_level  (hold_level),
-    .hold_addr   (hold_addr),
-    .hold_word   (hold_word),
+    .write_level (copy_23_level),
+    .write_addr  (copy_23_addr),
+    .write_word  (copy_23_word),
     .in_valid    (level1_valid),
     .in_live     (level1_live),
     .in_token    (level1_token),
@@ -288,9 +365,9 @@ module lpm_slice
     .lookup_clk  (lookup_clk),
     .rst_n       (rst_q),
     .scan_en     (scan_en),
-    .hold_level  (hold_level),
-    .hold_addr   (hold_addr),
-    .hold_word   (hold_word),
+    .write_level (copy_23_level),
+    .write_addr  (copy_23_addr),
+    .write_word  (copy_23_word),
     .in_valid    (level2_valid),
     .in_live     (level2_live),
     .in_token    (level2_token),
@@ -310,6 +387,37 @@ module lpm_slice
     .token_busy  (level3_token_busy)
   );
 
+  // word copy for levels 4 and 5
+  logic                      word_bus_6_valid;
+  logic [1:0]                word_bus_6_beat;
+  logic [BEAT_BITS-1:0]      word_bus_6_data;
+  logic [2:0]                word_bus_6_level;
+  logic [NODE_ADDR_BITS-1:0] word_bus_6_addr;
+  logic [2:0]                copy_45_level;
+  logic [NODE_ADDR_BITS-1:0] copy_45_addr;
+  logic [WORD_BITS-1:0]      copy_45_word;
+
+  lpm_word_copy #(
+    .FORWARD(1'b1)
+  ) u_copy_45 (
+    .lookup_clk (lookup_clk),
+    .rst_n      (rst_q),
+    .scan_en    (scan_en),
+    .in_valid   (word_bus_45_valid),
+    .in_beat    (word_bus_45_beat),
+    .in_data    (word_bus_45_data),
+    .in_level   (word_bus_45_level),
+    .in_addr    (word_bus_45_addr),
+    .out_valid  (word_bus_6_valid),
+    .out_beat   (word_bus_6_beat),
+    .out_data   (word_bus_6_data),
+    .out_level  (word_bus_6_level),
+    .out_addr   (word_bus_6_addr),
+    .write_level(copy_45_level),
+    .write_addr (copy_45_addr),
+    .write_word (copy_45_word)
+  );
+
   // stages 14 to 16: level 4
   logic                  level4_valid;
   logic                  level4_live;
@@ -327,9 +435,9 @@ module lpm_slice
     .lookup_clk  (lookup_clk),
     .rst_n       (rst_q),
     .scan_en     (scan_en),
-    .hold_level  (hold_level),
-    .hold_addr   (hold_addr),
-    .hold_word   (hold_word),
+    .write_level (copy_45_level),
+    .write_addr  (copy_45_addr),
+    .write_word  (copy_45_word),
     .in_valid    (level3_valid),
     .in_live     (level3_live),
     .in_token    (level3_token),
@@ -366,9 +474,9 @@ module lpm_slice
     .lookup_clk  (lookup_clk),
     .rst_n       (rst_q),
     .scan_en     (scan_en),
-    .hold_level  (hold_level),
-    .hold_addr   (hold_addr),
-    .hold_word   (hold_word),
+    .write_level (copy_45_level),
+    .write_addr  (copy_45_addr),
+    .write_word  (copy_45_word),
     .in_valid    (level4_valid),
     .in_live     (level4_live),
     .in_token    (level4_token),
@@ -388,6 +496,35 @@ module lpm_slice
     .token_busy  (level5_token_busy)
   );
 
+  // word copy for level 6
+  logic [2:0]                copy_6_level;
+  logic [NODE_ADDR_BITS-1:0] copy_6_addr;
+  logic [WORD_BITS-1:0]      copy_6_word;
+
+  // The last copy has no bus stage behind it, so its bus outputs stay open.
+  /* verilator lint_off PINCONNECTEMPTY */
+  lpm_word_copy #(
+    .FORWARD(1'b0)
+  ) u_copy_6 (
+    .lookup_clk (lookup_clk),
+    .rst_n      (rst_q),
+    .scan_en    (scan_en),
+    .in_valid   (word_bus_6_valid),
+    .in_beat    (word_bus_6_beat),
+    .in_data    (word_bus_6_data),
+    .in_level   (word_bus_6_level),
+    .in_addr    (word_bus_6_addr),
+    .out_valid  (),
+    .out_beat   (),
+    .out_data   (),
+    .out_level  (),
+    .out_addr   (),
+    .write_level(copy_6_level),
+    .write_addr (copy_6_addr),
+    .write_word (copy_6_word)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   // stages 20 to 22: level 6
   logic                  level6_valid;
   logic [TAG_BITS-1:0]   level6_tag;
@@ -402,9 +539,9 @@ module lpm_slice
     .lookup_clk  (lookup_clk),
     .rst_n       (rst_q),
     .scan_en     (scan_en),
-    .hold_level  (hold_level),
-    .hold_addr   (hold_addr),
-    .hold_word   (hold_word),
+    .write_level (copy_6_level),
+    .write_addr  (copy_6_addr),
+    .write_word  (copy_6_word),
     .in_valid    (level5_valid),
     .in_live     (level5_live),
     .in_token    (level5_token),
@@ -439,17 +576,20 @@ module lpm_slice
     .result_tag     (result_tag)
   );
 
-  // A node write must not replace the holding register while the previous
-  // token is still on its way to its level.
+  // A node write must not reload the holding register or a word copy while
+  // the previous word is still on the word bus or its token is still on the
+  // way to its level.
   logic token_busy;
+  logic word_bus_busy;
 
   assign token_busy = write_slot || token_s1 || token_s2 || token_s3 || token_s4
                    || level1_token_busy || level2_token_busy || level3_token_busy
                    || level4_token_busy || level5_token_busy;
+  assign word_bus_busy = word_bus_valid || word_bus_45_valid || word_bus_6_valid;
 
   // The check waits for a known reset register, so that an unknown start
   // state before the first reset does not trip it.
   node_write_spacing: assert property (@(posedge lookup_clk) disable iff (rst_q !== 1'b1)
-    !(node_write && token_busy));
+    !(node_write && (token_busy || word_bus_busy)));
 
 endmodule
