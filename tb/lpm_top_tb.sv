@@ -169,6 +169,14 @@ module lpm_top_tb;
     endcase
   endfunction
 
+  function automatic int selected_entry(input logic [47:0] key, input int epoch);
+    for (int e = RANGE_COUNT - 1; e >= 0; e--) begin
+      if (epoch_valid[epoch][e] && epoch_boundary[epoch][e] <= key[47:24])
+        return e;
+    end
+    return -1;
+  endfunction
+
   // expected result as {unknown, hit, next hop}
   function automatic logic [19:0] model_lookup(input logic [47:0] key, input int epoch);
     int entry = -1;
@@ -568,6 +576,15 @@ module lpm_top_tb;
 
     if (lookup_judging) begin
       slot = 1'b0;
+
+      // result data stay zero in every cycle without a result, reset included
+      for (int s = 0; s < SLICES; s++) begin
+        if (result_valid[s] !== 1'b1 &&
+            (result_hit[s] !== 1'b0 || result_next_hop[18 * s +: 18] !== 18'h0 || result_tag[16 * s +: 16] !== 16'h0))
+          fail($sformatf("slice %0d: result_valid %b with hit %b hop %05h tag %04h", s, result_valid[s],
+                         result_hit[s], result_next_hop[18 * s +: 18], result_tag[16 * s +: 16]));
+      end
+
       if (lookup_in_reset && lookup_cycle >= lookup_reset_edge + 5 &&
           (lookup_release_edge < 0 || lookup_cycle <= lookup_release_edge + 4)) begin
         if (key_ready !== 4'h0)
@@ -706,7 +723,7 @@ module lpm_top_tb;
   endfunction
 
   // beats of the next packet: header, then words, tlast on the last one
-  logic [127:0] build_beat [0:31];
+  logic [127:0] build_beat [0:63];
   int           build_length;
 
   function automatic int push_built(input int first, input int last);
@@ -876,7 +893,7 @@ module lpm_top_tb;
     end else if (uncertain) begin
       // a reset is on its way: the packet may run, be halted or be cut
       expect_record.allowed[status] = 1'b1;
-      expect_record.allowed[ST_HALTED] = 1'b1;
+      expect_record.allowed[ST_HALTED] = (status == ST_OK);
       expect_record.allowed[ST_ABORTED] = 1'b1;
       if (status == ST_OK) begin
         if (!lookup_uncertain && !halted)
@@ -884,11 +901,8 @@ module lpm_top_tb;
         else if (lookup_uncertain && packet_head[3:0] inside {OP_STAGE, OP_NODE_WRITE, OP_MOVE})
           execute_packet(packet_head, 1'b0, needed, epoch);
       end
-    end else if (halted && packet_head[3:0] != OP_RESTART) begin
-      // a packet that fails a check while halted may give either status
+    end else if (halted && status == ST_OK && packet_head[3:0] != OP_RESTART) begin
       expect_record.allowed[ST_HALTED] = 1'b1;
-      if (status != ST_OK)
-        expect_record.allowed[status] = 1'b1;
     end else begin
       expect_record.allowed[status] = 1'b1;
       if (status == ST_OK)
@@ -1021,10 +1035,11 @@ module lpm_top_tb;
     end
 
     if (host_judging) begin
-      if (host_in_reset && host_cycle >= host_reset_edge + 3 &&
+      if (host_in_reset && host_cycle >= host_reset_edge + 2 &&
           (host_release_edge < 0 || host_cycle <= host_release_edge + 2)) begin
         if (host_rx_tready !== 1'b0 || host_tx_tvalid !== 1'b0)
           fail($sformatf("host_rx_tready %b host_tx_tvalid %b in host reset", host_rx_tready, host_tx_tvalid));
+        tx_hold_active = 1'b0;
       end else begin
         if (host_in_reset && host_release_edge >= 0 && host_cycle > host_release_edge + 2)
           host_in_reset = 1'b0;
@@ -1415,6 +1430,191 @@ module lpm_top_tb;
     lookup_cycles(LATENCY + 2);
   endtask
 
+  // random tables
+
+  // Each level's nodes stand in a window of TABLE_NODES addresses, which may
+  // wrap past the level's last address. Level 1 has a second window at the
+  // inverted addresses, so that an inverted root also points at a node.
+  // Levels 3 to 6 have a second window in the other bank at the same macro
+  // addresses, so that a write that reaches the wrong bank shows.
+  localparam int TABLE_NODES = 32;
+  int          table_start [1:6];
+  logic [23:0] form_boundary [0:RANGE_COUNT-1];
+  logic [15:0] boundary_low [0:RANGE_COUNT-1];
+  logic [7:0]  entry_root [0:RANGE_COUNT-1];
+
+  function automatic logic [18:0] random_leaf();
+    return {draw_below(8) != 0, 18'(draw())};
+  endfunction
+
+  // Mostly few enough runs that every leaf exists. Aligned pairs and
+  // groups of four carry in every stage of the run count.
+  function automatic logic [15:0] random_runs(input int extra);
+    logic [15:0] runs;
+    runs = 16'(draw_below(2));
+    case (draw_below(8))
+      0: runs = 16'(draw());
+      1, 2: begin
+        for (int i = 0; i <= int'(draw_below(2)); i++)
+          runs[2 * draw_below(8) +: 2] = 2'b11;
+      end
+      3: runs[4 * draw_below(4) +: 4] = 4'hF;
+      default: begin
+        for (int i = 0; i < extra; i++)
+          runs[draw_below(15) + 1] = 1'b1;
+      end
+    endcase
+    return runs;
+  endfunction
+
+  function automatic logic [7:0] random_root();
+    logic [7:0] root;
+    root = 8'(table_start[1] + int'(draw_below(TABLE_NODES)));
+    return draw_below(2) != 0 ? ~root : root;
+  endfunction
+
+  function automatic logic [127:0] random_node(input int level);
+    logic [127:0] word;
+    int base;
+    word = '0;
+    if (level == 6) begin
+      word[15:0] = random_runs(int'(draw_below(5)));
+      for (int leaf = 0; leaf < 5; leaf++)
+        word[16 + 19 * leaf +: 19] = random_leaf();
+      if (draw_below(8) == 0)
+        word[127:111] = 17'(draw());
+      return word;
+    end
+    // dense child bitmaps, so that about a fifth of the walks reach level 6
+    case (draw_below(16))
+      0, 1: word[15:0] = 16'hFFFF;
+      2, 3, 4: word[15:0] = 16'(draw());
+      default: word[15:0] = 16'(draw() | draw());
+    endcase
+
+    // The children stay inside one of the next level's windows. The base
+    // field of a level 1 node may carry a ninth bit, which level 2 ignores.
+    base = (table_start[level + 1] + int'(draw_below(TABLE_NODES - 15))) % level_size(level + 1);
+    base = base ^ (256 * int'(draw_below(2)));
+    word[24:16] = 9'(base);
+    word[40:25] = random_runs(int'(draw_below(4)));
+    word[59:41] = random_leaf();
+    for (int leaf = 1; leaf < 4; leaf++)
+      word[64 + 19 * (leaf - 1) +: 19] = random_leaf();
+    if (draw_below(8) == 0) begin
+      word[63:60] = 4'(draw());
+      word[127:121] = 7'(draw());
+    end
+    return word;
+  endfunction
+
+  // level 2 through the upper staging bank
+  task automatic write_random_nodes();
+    int seq;
+    int staging;
+    int address;
+    for (int level = 3; level <= 6; level++)
+      table_start[level] = int'(draw_below(512));
+    table_start[1] = int'(draw_below(128 - TABLE_NODES));
+    table_start[2] = int'(draw_below(256 - TABLE_NODES + 1));
+    for (int level = 1; level <= 6; level++) begin
+      if (level == 2) begin
+        staging = STAGING_WORDS / 2 + int'(draw_below(STAGING_WORDS / 2 - TABLE_NODES + 1));
+        for (int i = 0; i < TABLE_NODES; i++)
+          stage_source[i] = random_node(2);
+        seq = send_stage(staging, 16, 0);
+        seq = send_stage(staging + 16, 16, 16);
+        seq = send_move(2, table_start[2], staging, TABLE_NODES);
+      end else begin
+        // both windows, the two words of one macro address in either order
+        for (int i = 0; i < TABLE_NODES; i++) begin
+          address = (level == 1) ? table_start[1] + i : (table_start[level] + i) % 512;
+          if (draw_below(2) != 0)
+            address = (level == 1) ? 255 - address : address ^ 256;
+          seq = send_node_write(level, address, random_node(level));
+          address = (level == 1) ? 255 - address : address ^ 256;
+          seq = send_node_write(level, address, random_node(level));
+        end
+      end
+    end
+    wait_writes("random nodes");
+    note($sformatf("random nodes written from level 1 to 6 at %0d %0d %0d %0d %0d %0d", table_start[1],
+                   table_start[2], table_start[3], table_start[4], table_start[5], table_start[6]));
+  endtask
+
+  // Index forms: 0 sorted, 1 sorted again with the low 16 boundary bits and
+  // the roots of form 0 inverted, 2 unsorted with some entries invalid, 3
+  // and 4 sorted with the odd and then the even entries invalid. In the
+  // sorted forms each valid entry is the selected one from its own boundary
+  // up.
+  task automatic random_index(input int form);
+    logic valid [0:RANGE_COUNT-1];
+    int taken;
+    int seq;
+    int index_key;
+    int variants;
+
+    // pick RANGE_COUNT distinct upper bytes in order, each set equally likely
+    taken = 0;
+    for (int value = 0; value < 256 && taken < RANGE_COUNT && form != 4; value++) begin
+      if (int'(draw_below(32'(256 - value))) < RANGE_COUNT - taken) begin
+        boundary_low[taken] = (form == 1) ? ~boundary_low[taken] : 16'(draw());
+        form_boundary[taken] = {8'(value), boundary_low[taken]};
+        taken = taken + 1;
+      end
+    end
+    for (int e = 0; e < RANGE_COUNT; e++) begin
+      valid[e] = 1'b1;
+      if (form == 2) begin
+        form_boundary[e] = 24'(draw());
+        valid[e] = draw_below(8) != 0;
+      end
+      if (form >= 3)
+        valid[e] = (e % 2 == 0) == (form == 3);
+      if (form == 1) begin
+        entry_root[e] = ~entry_root[e];
+      end else if (form != 4) begin
+        entry_root[e] = random_root();
+        while (e > 0 && entry_root[e] == entry_root[e - 1])
+          entry_root[e] = random_root();
+      end
+    end
+
+    for (int e = 0; e < RANGE_COUNT; e++)
+      seq = send_index_write(e, form_boundary[e], entry_root[e], valid[e]);
+    seq = send_commit();
+    wait_status(seq, ST_OK, "random index commit");
+
+    // keys just below, at and just above every boundary
+    key_pool_size = 0;
+    variants = (form == 2) ? 1 : 2;
+    for (int e = 0; e < RANGE_COUNT; e++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        for (int variant = 0; variant < variants; variant++) begin
+          index_key = int'(form_boundary[e]) + offset;
+          if (index_key >= 0 && index_key <= 24'hFFFFFF && key_pool_size < POOL_SIZE) begin
+            key_pool[key_pool_size] = {24'(index_key), 24'(draw())};
+            key_pool_size = key_pool_size + 1;
+          end
+        end
+      end
+    end
+    key_source = SOURCE_SEQUENCE;
+    key_sequence = 0;
+    key_mode = KEYS_EVERY_CYCLE;
+    while (key_sequence < key_pool_size)
+      @(posedge lookup_clk);
+
+    // and keys around them
+    key_source = SOURCE_MIXED;
+    key_mode = KEYS_RANDOM;
+    lookup_cycles(800);
+    key_mode = KEYS_OFF;
+    lookup_cycles(LATENCY + 2);
+    note($sformatf("random index form %0d: %0d boundary keys, %0d results checked, %0d hits", form,
+                   key_pool_size, results_checked, results_hit));
+  endtask
+
   task automatic test_routes();
     power_on();
     restart_engine();
@@ -1431,6 +1631,11 @@ module lpm_top_tb;
     key_mode = KEYS_OFF;
     lookup_cycles(LATENCY + 2);
     note($sformatf("%0d keys checked, %0d hits", results_checked, results_hit));
+
+    // random nodes at every level under full random index sets
+    write_random_nodes();
+    for (int form = 0; form < 5; form++)
+      random_index(form);
   endtask
 
   task automatic test_commit();
@@ -1646,6 +1851,34 @@ module lpm_top_tb;
     wait_responses("queued index writes");
     tx_ready_mode = TX_ALWAYS;
 
+    // Fill the response FIFO to its depth behind a held beat, in each of its
+    // eight positions. Nine responses a round move the start by one entry.
+    for (int round = 0; round < 8; round++) begin
+      tx_ready_mode = TX_HOLD;
+      for (int i = 0; i < 9; i++) begin
+        case ((round + i) % 3)
+          0: seq = send_index_write(SCRATCH_ENTRY + (i % 4), 24'(draw()), 8'(draw()), 1'b0);
+          1: seq = send_command(make_header(4'h9 + 4'(i % 6), 0, 0, 0, 0, 0, 0, 0, 0));
+          default: seq = send_index_write(RANGE_COUNT + i, 24'h0, 8'd0, 1'b1);
+        endcase
+      end
+      host_cycles(150);
+      tx_ready_mode = TX_ALWAYS;
+      wait_responses("full response FIFO");
+    end
+    note($sformatf("response FIFO filled in every position, %0d responses", responses_received));
+
+    // packets that run on far past the longest one
+    seq = new_packet(make_header(OP_STAGE, 16, 0, 4, 0, 0, 1'b0, 24'h0, 8'h0), 49);
+    for (int i = 1; i < 49; i++)
+      build_beat[i] = random_word();
+    seq = push_built(0, 48);
+    seq = new_packet(make_header(OP_NODE_WRITE, 1, 6, SCRATCH_NODE, 0, 0, 1'b0, 24'h0, 8'h0), 34);
+    for (int i = 1; i < 34; i++)
+      build_beat[i] = random_word();
+    seq = push_built(0, 33);
+    wait_responses("runaway packets");
+
     // stage and move of the same staging words, in arrival order
     stage_source[0] = altered(6, node_word[6][0], 18'h00100);
     stage_source[1] = altered(6, node_word[6][0], 18'h00200);
@@ -1670,6 +1903,7 @@ module lpm_top_tb;
   endtask
 
   task automatic test_lookup_reset();
+    int entry;
     int held_seq;
     int move_seq;
     int queued_seq;
@@ -1738,6 +1972,16 @@ module lpm_top_tb;
     wait_status(seq, ST_HALTED, "index write after lookup reset");
     seq = send_stage(0, 1, 0);
     wait_status(seq, ST_HALTED, "stage after lookup reset");
+
+    // failed packets keep their own status while halted
+    seq = send_command(make_header(4'h9, 0, 0, 0, 0, 0, 0, 0, 0));
+    wait_status(seq, ST_BAD_OPCODE, "bad opcode while halted");
+    seq = send_index_write(RANGE_COUNT, 24'h0, 8'd0, 1'b1);
+    wait_status(seq, ST_BAD_RANGE, "bad index write while halted");
+    seq = new_packet(make_header(OP_COMMIT, 1, 0, 0, 0, 0, 0, 0, 0), 2);
+    build_beat[1] = random_word();
+    seq = push_built(0, 1);
+    wait_status(seq, ST_BAD_LENGTH, "long commit while halted");
     restart_engine();
     seq = send_commit();
     wait_status(seq, ST_OK, "commit after restart");
@@ -1752,6 +1996,37 @@ module lpm_top_tb;
     lookup_cycles(100);
     if (results_hit == hits)
       fail("no hits after the reload");
+
+    // case 4: a live table and, as the last update, a valid index write of
+    // an entry that keys hit through, so that any index entry the reset
+    // leaves valid shows up as a hit
+    entry = -1;
+    for (int i = 0; i < key_pool_size && entry < 0; i++) begin
+      if (model_lookup(key_pool[i], epoch_confirmed) == {2'b01, key_pool_expect[i][17:0]} &&
+          key_pool_expect[i][18])
+        entry = selected_entry(key_pool[i], epoch_confirmed);
+    end
+    if (entry < 0)
+      fail("no key of the small table hits");
+    else
+      seq = send_index_write(entry, shadow_boundary[entry], shadow_root[entry], 1'b1);
+    wait_responses("index write before the reset");
+    lookup_cycles(40);
+    if (results_hit == hits)
+      fail("no hits before the second lookup reset");
+    @(negedge lookup_clk);
+    note($sformatf("lookup reset with a live table, entry %0d last written", entry));
+    reset_pulse(1'b1, 1'b0, RESET_NS);
+    wait_rx_ready();
+    hits = int'(results_hit);
+    lookup_cycles(40);
+    restart_engine();
+    lookup_cycles(40);
+    seq = send_commit();
+    wait_status(seq, ST_OK, "commit without a reload");
+    lookup_cycles(60);
+    if (results_hit != hits)
+      fail($sformatf("%0d keys hit after a lookup reset with no table reloaded", results_hit - hits));
     key_mode = KEYS_OFF;
     lookup_cycles(LATENCY + 2);
     note($sformatf("%0d keys checked", results_checked));
@@ -1969,7 +2244,7 @@ module lpm_top_tb;
       recent_slot_level[i] = 3'd1;
       recent_slot_address[i] = '0;
     end
-    for (int i = 0; i < 32; i++)
+    for (int i = 0; i < 64; i++)
       build_beat[i] = '0;
     for (int i = 0; i < 17; i++)
       packet_data[i] = '0;

@@ -87,6 +87,13 @@ module lpm_xcheck_tb;
           $display("[xcheck] %0.3f ns: key_ready %b result_valid %b result_hit %b scan_out %b", $realtime,
                    key_ready, result_valid, result_hit, scan_out);
       end
+
+      // result data are zero while result_valid is low, so never unknown
+      if ($isunknown({result_next_hop, result_tag})) begin
+        errors = errors + 1;
+        if (errors <= 10)
+          $display("[xcheck] %0.3f ns: result_next_hop %h result_tag %h", $realtime, result_next_hop, result_tag);
+      end
     end
   end
 

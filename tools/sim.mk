@@ -36,8 +36,8 @@ sim:
 	@for file in $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES); do echo $$file; done > $(SIM_DIR)/poppy/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
-	  name=$$(echo $$run | tr ',=' '__'); \
+	  args="$$(echo $$run | tr ',' ' ')"; \
+	  name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
 	  seed=$$(echo $$run | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); seed=$${seed:-1}; \
 	  starts="four"; \
 	  case $$run in *reset*) starts="four two";; esac; \
@@ -68,8 +68,8 @@ $(SIM_DIR)/verilator/$(BENCH_TOP): $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
 sim-verilator: $(SIM_DIR)/verilator/$(BENCH_TOP)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
-	  log=$(SIM_DIR)/verilator/$$(echo $$run | tr ',=' '__').log; \
+	  args="$$(echo $$run | tr ',' ' ')"; \
+	  log=$(SIM_DIR)/verilator/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
 	  echo "simulator: $$args"; \
 	  start_time=$$(date +%s%N); \
 	  $(SIM_DIR)/verilator/$(BENCH_TOP) $$args $(SIM_PERIOD) > $$log 2>&1; status=$$?; \
