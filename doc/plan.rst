@@ -273,8 +273,8 @@ cycle (an estimate).
 Floorplan
 ---------
 
-The die is a 2:1 rectangle, long side east-west. A 56 um band along the
-north edge holds the host path and the staging macros. Below it stand the
+The die is a 2:1 rectangle, long side east-west. A band of at least 56 um
+along the north edge holds the host path and the staging macros. Below it stand the
 four slice strips, with 10 um channels between band and strips and between
 strips, and 5 um margins at the west and east edges. The channels hold only
 the top's routing, repeaters and clock buffers. A 35 x 35 um keep-out for the
@@ -283,10 +283,32 @@ die's centre line and its north side 10 um inside the die. It lies within
 the band, which is laid out around it.
 
 At the mission's estimates (70,000 cells and 14,045 um2 of macros in a
-slice, 62% utilization) a slice needs about 35,800 um2, which is a strip of
-640 x 56 um. The die is then 650 um wide (640 um and two 5 um margins) and
-325 um tall (band 56 um, four strips of 56 um, four channels of 10 um and a
-5 um margin at the south edge).
+slice, 62% utilization) a slice needs about 35,800 um2, a strip of 640 x
+56 um in a die of 650 x 325 um. Trial synthesis gave far less logic: 13,997
+cells at 64 entries and 16,291 cells (3,007 um2) at 80, the top of the
+sizing parameter's range, which the design now uses. No entry count comes
+near 70,000, so the planned slice size is corrected to about 16,000
+synthesized cells, 19,000 as placed and 27,000 after the clock tree and hold
+repair, and the outline follows from that figure.
+
+With A the slice's area at the floorplan (14,045 um2 of macros, 3,007 um2 of
+cells and 217 um2 of taps), the strip height h and width w must satisfy
+both the 62% starting utilization and the 2:1 die, whose height the stack of
+band, channels, strips and margin sets:
+
+* w = A / (0.62 h)
+* (w + 10) / 2 = 56 + 10 + 4h + 30 + 5
+
+They give h = 48.2 um. The strip is 47.52 um (176 rows), the height at which
+a 42 um macro flush with the north edge sits on the M4 track grid, and
+586.17 um wide, at 62.0% starting utilization. The die is 596.70 x 298.35 um,
+and the band takes the remaining 63.13 um (runs/outline_and_placement.rst).
+
+This leaves 5.5 um of rows under the macro row, which every east-west wire
+past the macros must use, since M5 over the macros runs north-south. The
+first global route of the slice overflowed there (runs/slice_route.rst), and
+the holding register's broadcast was replaced by the word bus described
+under Table writes.
 
 Each strip follows the data flow west to east: the index by the key pins,
 levels 1 to 6 in order, and the result logic by the east pins. A level's
