@@ -8,28 +8,39 @@ behaviour at every port, and the plan gives the structure.
 Views
 -----
 
-``make handoff`` collects the views of both levels under build/handoff/:
+The views below are the hand-off set. In this release neither level is
+routed (the slice's global route overflows, see runs/slice_route.rst), so
+only the placed and clock-tree databases, the slice's LEF and its Liberty
+views from the clock-tree stage (build/lpm_slice/views/) and the constraints
+exist. Nothing below is signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Files
+     - Built now
    * - Layout
-     - ``lpm_top.gds``, ``lpm_slice.gds``, and the routed ``lpm_top.def`` and
-       ``lpm_slice.def``
+     - ``final.gds`` and ``final.def`` of each level
+     - no
    * - Abstract
-     - ``lpm_top.lef``, ``lpm_slice.lef``
+     - ``lpm_slice.lef``
+     - from the clock-tree stage
    * - Timing
-     - ``lpm_top_{slow,typical,fast}.lib``, ``lpm_slice_{slow,typical,fast}.lib``
+     - ``lpm_slice_{slow,typical,fast}.lib``
+     - from the clock-tree stage
    * - Netlist
-     - ``lpm_top.v``, ``lpm_slice.v``
+     - ``final.v`` of each level
+     - no
    * - Parasitics
-     - ``lpm_top_{slow,fast}.spef``, ``lpm_slice_{slow,fast}.spef``
+     - ``final_{slow,fast}.spef`` of each level
+     - no
    * - Constraints
-     - ``lpm_top_func.sdc``, ``lpm_top_shift.sdc``
+     - constraints/lpm_top_func.sdc, constraints/lpm_top_shift.sdc
+     - yes
    * - Memory list
-     - ``memories.json``, written by flow/memory_list.py from the kit
+     - build/memories/, written by flow/memory_list.py from the kit
+     - yes
 
 The ``fakeram_256x64`` cells in the GDS are empty, because the kit ships no
 layout for them. Replace them with the memory compiler's layout at the chip
