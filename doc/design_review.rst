@@ -30,6 +30,7 @@ First review
        index write until the copy is complete.
      - Bench run ``test=commit``: keys in every cycle around a commit, and a
        commit followed at once by an index write to the matched entry.
+       Passes.
    * - R2
      - A /24 with three /32 host routes below it needed five leaf runs in a
        level 6 node that held four, and key 10.1.2.4 selected a leaf that
@@ -39,7 +40,8 @@ First review
        set, an index past the last leaf is a miss, and the route compiler
        rejects a table that needs more than five runs in a level 6 node.
      - Bench run ``test=routes`` and the model's tests: nodes with one to
-       five runs and an index past the last leaf at every level.
+       five runs and an index past the last leaf at every level. Both
+       pass.
    * - R3
      - A host reset alone cleared the command FIFO's write pointer while the
        lookup side still read it, so a stale node write was broadcast into
@@ -50,7 +52,8 @@ First review
        have crossed. The minimum reset length of 16 ns covers it.
      - Bench runs ``test=lookup_reset``, ``test=host_reset`` and
        ``test=resets``: each reset alone with nonzero pointers, in each
-       cycle of a transfer, at the minimum length.
+       cycle of a transfer, at the minimum length. All pass, also from a
+       random two-state start in the four-state simulator.
    * - R4
      - After a swap-only commit, the shadow held the image from two commits
        back, so an incremental update left every other entry invalid, and a
@@ -58,7 +61,7 @@ First review
      - medium
      - The commit copies and the shadow keeps the latest image.
      - Bench run ``test=commit``: two incremental commits in a row, and a
-       repeated commit.
+       repeated commit. Passes.
    * - R5
      - The decoder answered a bad packet itself while a 64-word move's
        response was still pending, so the host took the error for the move's
@@ -67,6 +70,7 @@ First review
      - A bad packet crosses as a no-op that returns only its status, and
        every response carries the request's sequence number.
      - Bench run ``test=packets``: a bad packet right behind a long move.
+       Passes.
    * - R6
      - A stage packet announcing 16 words ended on its 10th data beat after
        its first beats had already overwritten staged words.
@@ -74,7 +78,7 @@ First review
      - Beats become visible to the engine only after a good ``tlast``. The
        longest packet is 17 beats and the command FIFO holds 32.
      - Bench run ``test=packets``: short, long and missing ``tlast`` on
-       every command.
+       every command. Passes.
    * - R7
      - A key below every valid boundary, or any key with no valid entry, gave
        root 0 and a hit from level 1 node 0.
@@ -82,7 +86,7 @@ First review
      - A no-match bit travels with the key and forces a miss. Valid bits
        reset to zero.
      - Bench run ``test=commit``: keys 0x000000 and 0xFFFFFF, no valid
-       entry, and the first lookup after reset.
+       entry, and the first lookup after reset. Passes.
    * - R8
      - The last update register for three slices stood in a plain channel,
        where no register may stand, and so did the reset distribution.
@@ -90,7 +94,10 @@ First review
      - Every top register stands in the north band. The slices' own input
        registers are the common last stage, and the one-cycle hop from the
        band sets the slices' ``upd_*`` budget.
-     - Placed timing of the band-to-slice paths at every slice.
+     - Timing of the band-to-slice paths at every slice. After the clock
+       tree (commit fde2082) the worst is +69.2 ps, ``u_slice3/rst_n``, at
+       the slow corner with estimated wires. Not yet timed on a routed
+       top.
    * - R9
      - The clock entered at the south middle but the trunk was drawn from the
        band down, so it reached ``u_slice3`` after about 480 um.
@@ -98,14 +105,18 @@ First review
      - The trunk runs north from the south port along the centre line and
        taps each slice from the channel north of it.
      - Clock latency and skew at each slice pin and in the band after the
-       clock tree.
+       clock tree (commit fde2082): slice pins 170.5 to 183.3 ps and band
+       registers 593 to 607 ps at the slow corner, balanced to the slices'
+       internal insertion. Not yet measured on a routed top.
    * - R10
      - Hold repair on the 1,480 timed macro inputs of a slice, at about five
        buffers each, pushed the 70,000-cell plan over the 80,000-cell limit.
      - medium
      - The layout counts hold repair in the placed cells, and the macro
        clock arrival is set to spare it.
-     - Placed and routed cell count of ``lpm_slice`` against 80,000.
+     - Cell count of ``lpm_slice`` against 80,000: 26,626 after the clock
+       tree and hold repair (commit fde2082). Not yet counted after
+       routing.
 
 Second review
 -------------
@@ -128,6 +139,7 @@ Second review
        its remaining beats through ``tlast`` and answers it with the aborted
        status. Nothing of it is executed.
      - Bench run ``test=lookup_reset``: reset after 7 of 16 data beats.
+       Passes.
    * - S2
      - A node write was flushed by a lookup reset, and the index write and
        commit that the host sent after it made an incomplete table live.
@@ -136,7 +148,7 @@ Second review
        halted status and not executed until a restart, after which the host
        reloads the tables.
      - Bench run ``test=lookup_reset``: node write, index write and commit
-       across a lookup reset.
+       across a lookup reset. Passes.
    * - S3
      - A lookup reset flushed the response FIFO while a response was offered
        with ``host_tx_tready`` low, so ``host_tx_tvalid`` fell without a
@@ -145,4 +157,4 @@ Second review
      - A host-domain output register holds the offered beat. A lookup-reset
        flush clears only the entries behind it.
      - Bench run ``test=lookup_reset``: response offered with
-       ``host_tx_tready`` low through the reset.
+       ``host_tx_tready`` low through the reset. Passes.
