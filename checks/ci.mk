@@ -8,6 +8,7 @@ CI_FUNCTION ?= lock,design,bench,mutants
 
 test: test-model test-checks test-function test-flow test-early
 	@echo "ci: every step passed"
+	@echo "ci: 5 passed, 0 failed"
 
 # Run the model's own tests
 test-model:
