@@ -1542,12 +1542,26 @@ module lpm_top_tb;
                    table_start[2], table_start[3], table_start[4], table_start[5], table_start[6]));
   endtask
 
+  // rewrite one node of a level's window, in either of its windows
+  task automatic rewrite_random_node(input int level);
+    int seq;
+    int address;
+    address = table_start[level] + int'(draw_below(TABLE_NODES));
+    if (level == 1 && draw_below(2) != 0)
+      address = 255 - address;
+    else if (level >= 3)
+      address = (address % 512) ^ (256 * int'(draw_below(2)));
+    seq = send_node_write(level, address, random_node(level));
+    wait_writes("node rewrite");
+    note($sformatf("node %0d of level %0d rewritten", address, level));
+  endtask
+
   // Index forms: 0 sorted, 1 sorted again with the low 16 boundary bits and
   // the roots of form 0 inverted, 2 unsorted with some entries invalid, 3
   // and 4 sorted with the odd and then the even entries invalid. In the
   // sorted forms each valid entry is the selected one from its own boundary
   // up.
-  task automatic random_index(input int form);
+  task automatic random_index(input int form, input int rewrite_level);
     logic valid [0:RANGE_COUNT-1];
     int taken;
     int seq;
@@ -1605,10 +1619,12 @@ module lpm_top_tb;
     while (key_sequence < key_pool_size)
       @(posedge lookup_clk);
 
-    // and keys around them
+    // and keys around them, across a rewrite at another level
     key_source = SOURCE_MIXED;
     key_mode = KEYS_RANDOM;
-    lookup_cycles(800);
+    lookup_cycles(400);
+    rewrite_random_node(rewrite_level);
+    lookup_cycles(400);
     key_mode = KEYS_OFF;
     lookup_cycles(LATENCY + 2);
     note($sformatf("random index form %0d: %0d boundary keys, %0d results checked, %0d hits", form,
@@ -1632,10 +1648,12 @@ module lpm_top_tb;
     lookup_cycles(LATENCY + 2);
     note($sformatf("%0d keys checked, %0d hits", results_checked, results_hit));
 
-    // random nodes at every level under full random index sets
+    // Random nodes at every level under full random index sets. The node
+    // rewrites move the last write slot from level 6 through levels 3, 1, 2,
+    // 4 and 5, because an idle level must not act on a word left in its copy.
     write_random_nodes();
     for (int form = 0; form < 5; form++)
-      random_index(form);
+      random_index(form, (form == 0) ? 3 : (form <= 2) ? form : form + 1);
   endtask
 
   task automatic test_commit();
