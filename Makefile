@@ -30,6 +30,9 @@ help:
 	@echo "make cts-slice       slice clock tree, with setup and hold repair"
 	@echo "make slice-views     slice LEF and Liberty views for the top, from the clock tree"
 	@echo "make flow-slice      all of the above for the slice"
+	@echo "make flow-top        the top through its clock tree, on the slice's views"
+	@echo "make route-slice     slice global and detailed routing"
+	@echo "make routed          both levels to GDS, with the pictures of the routed levels"
 	@echo "make check-macros    no withdrawn or unlisted macro in any netlist or DEF"
 	@echo "make equiv-slice     slice netlist against its RTL"
 
@@ -108,7 +111,10 @@ synth-top: $(SYNTH_TOP_NETLIST)
 # Layout stages
 # Each stage reads the checkpoint of the one before and writes its own as
 # NN_stage.odb, with a DEF of it for the open tools.
-LAYOUT_COMMON := $(wildcard flow/common/*.tcl) $(wildcard tools/hooks/*.tcl) tools/flow.mk \
+# Only the session and the hooks are common to every stage. A stage's own
+# script and the scripts it sources are among its inputs, so that a new
+# script restamps only the stages that read it.
+LAYOUT_COMMON := flow/common/session.tcl $(wildcard tools/hooks/*.tcl) tools/flow.mk \
                  $(BUILD)/tech/tech.tcl $(BUILD)/memories/memories.tcl
 
 # $(call layout_step,LEVEL,STAGE,SCRIPT,INPUT,SDC,OTHER_INPUTS,OUTPUT)

@@ -10,19 +10,22 @@ TOP_SDC := $(TOP_FUNC_SDC) constraints/lpm_top_shift.sdc
 # The top reads the slice's abstract and timing views as a macro. Point
 # TOP_PARTITION_VIEWS at another folder to floorplan on a stand-in outline
 # before the slice is placed.
+# Every stage reads the abstract and the timing views of all three corners,
+# so a new slice layout runs the top again from its floorplan.
 export TOP_PARTITION_VIEWS ?= $(SLICE_DIR)/views
 TOP_PARTITION_LEF := $(TOP_PARTITION_VIEWS)/lpm_slice.lef
-TOP_PARTITION_LIB := $(TOP_PARTITION_VIEWS)/lpm_slice_slow.lib
+TOP_PARTITION_FILES := $(TOP_PARTITION_LEF) $(foreach corner,slow typical fast,$(TOP_PARTITION_VIEWS)/lpm_slice_$(corner).lib)
+TOP_INPUTS := $(TOP_SETTINGS) $(TOP_PARTITION_FILES)
 
-$(eval $(call layout_stage,lpm_top,01_floorplan,flow/lpm_top/floorplan.tcl,$(SYNTH_TOP_NETLIST),$(TOP_SDC),$(TOP_SETTINGS) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)))
-$(eval $(call layout_stage,lpm_top,02_pdn,flow/lpm_top/pdn.tcl,$(TOP_DIR)/01_floorplan.odb,$(TOP_SDC),$(TOP_SETTINGS)))
-$(eval $(call layout_stage,lpm_top,03_scan_swap,flow/common/scan_swap.tcl,$(TOP_DIR)/02_pdn.odb,$(TOP_SDC),$(TOP_SETTINGS)))
-$(eval $(call layout_stage,lpm_top,04_global_place,flow/common/global_place.tcl,$(TOP_DIR)/03_scan_swap.odb,$(TOP_SDC),$(TOP_SETTINGS)))
-$(eval $(call layout_stage,lpm_top,05_scan_stitch,flow/common/scan_stitch.tcl,$(TOP_DIR)/04_global_place.odb,$(TOP_SDC),$(TOP_SETTINGS)))
-$(eval $(call layout_stage,lpm_top,06_place,flow/common/place.tcl,$(TOP_DIR)/05_scan_stitch.odb,$(TOP_SDC),$(TOP_SETTINGS)))
-$(eval $(call layout_stage,lpm_top,07_cts,flow/common/cts.tcl,$(TOP_DIR)/06_place.odb,$(TOP_SDC),$(TOP_SETTINGS) flow/lpm_top/clock_trunk.tcl))
+$(eval $(call layout_stage,lpm_top,01_floorplan,flow/lpm_top/floorplan.tcl,$(SYNTH_TOP_NETLIST),$(TOP_SDC),$(TOP_INPUTS)))
+$(eval $(call layout_stage,lpm_top,02_pdn,flow/lpm_top/pdn.tcl,$(TOP_DIR)/01_floorplan.odb,$(TOP_SDC),$(TOP_INPUTS)))
+$(eval $(call layout_stage,lpm_top,03_scan_swap,flow/common/scan_swap.tcl,$(TOP_DIR)/02_pdn.odb,$(TOP_SDC),$(TOP_INPUTS)))
+$(eval $(call layout_stage,lpm_top,04_global_place,flow/common/global_place.tcl,$(TOP_DIR)/03_scan_swap.odb,$(TOP_SDC),$(TOP_INPUTS)))
+$(eval $(call layout_stage,lpm_top,05_scan_stitch,flow/common/scan_stitch.tcl,$(TOP_DIR)/04_global_place.odb,$(TOP_SDC),$(TOP_INPUTS)))
+$(eval $(call layout_stage,lpm_top,06_place,flow/common/place.tcl,$(TOP_DIR)/05_scan_stitch.odb,$(TOP_SDC),$(TOP_INPUTS)))
+$(eval $(call layout_stage,lpm_top,07_cts,flow/common/cts.tcl,$(TOP_DIR)/06_place.odb,$(TOP_SDC),$(TOP_INPUTS) flow/lpm_top/clock_trunk.tcl))
 
-$(TOP_DIR)/hash/01_floorplan: $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
+$(TOP_DIR)/hash/01_floorplan: $(TOP_PARTITION_FILES)
 
 floorplan-top: $(TOP_DIR)/01_floorplan.odb
 pdn-top: $(TOP_DIR)/02_pdn.odb

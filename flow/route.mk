@@ -17,9 +17,7 @@ $(eval $(call layout_stage,lpm_slice,09_detail_route,flow/common/detail_route.tc
 $(eval $(call layout_step,lpm_slice,10_finish,flow/common/finish.tcl,$(SLICE_DIR)/09_detail_route.odb,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS),$(SLICE_DIR)/final.odb))
 
 # Top stages
-# The top's timing reads the slice's views at both corners.
-TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) flow/lpm_top/route_settings.tcl $(TOP_PARTITION_LEF) \
-                      $(TOP_PARTITION_VIEWS)/lpm_slice_slow.lib $(TOP_PARTITION_VIEWS)/lpm_slice_fast.lib
+TOP_ROUTE_SETTINGS := $(TOP_INPUTS) flow/lpm_top/route_settings.tcl
 
 $(eval $(call layout_stage,lpm_top,08_global_route,flow/common/global_route.tcl,$(TOP_DIR)/07_cts.odb,$(TOP_SDC),$(TOP_ROUTE_SETTINGS)))
 $(eval $(call layout_stage,lpm_top,09_detail_route,flow/common/detail_route.tcl,$(TOP_DIR)/08_global_route.odb,$(TOP_SDC),$(TOP_ROUTE_SETTINGS)))

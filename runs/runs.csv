@@ -20,3 +20,10 @@ top_route_first,lpm_top,08_global_route (stopped on overflow),not timed,not time
 top_route_upper_layers_uncut,lpm_top,09_detail_route (finish refused: 77 shorts),25.3,0.0,7.1,0,2540,3593.4,19476,efdb3ee+,top_route.rst
 top_route_trial_pin_pitch,lpm_top,09_detail_route (trial slice north pins 4 tracks apart),9.6,not recorded,6.6,0,362,not recorded,not recorded,efdb3ee+,top_route.rst
 top_route_trial_pin_length,lpm_top,10_finish (trial slice north pins 4 tracks apart and 0.4 um long),5.6,0.0,6.3,0,1,3580.4,19887,efdb3ee+,top_route.rst
+slice_word_bus,lpm_slice,08_global_route (stopped on overflow),not timed,not timed,not timed,50539,not routed,4728.1,25844,2609fc7+,slice_route.rst
+slice_pins_4_tracks,lpm_slice,08_global_route (stopped on overflow),not timed,not timed,not timed,58344,not routed,4756.3,26613,2609fc7+,slice_route.rst
+slice_under_macro_limit_40,lpm_slice,08_global_route (stopped on overflow),not timed,not timed,not timed,93220,not routed,4793.5,26575,2609fc7+,slice_route.rst
+slice_under_macro_limit_70,lpm_slice,08_global_route (stopped on overflow),not timed,not timed,not timed,52271,not routed,4957.0,28596,2609fc7+,slice_route.rst
+slice_trial_cut_10,lpm_slice,08_global_route (trial M2 and M4 cut 0.10; stopped on overflow),not timed,not timed,not timed,45440,not routed,4756.3,26613,2609fc7+,slice_route.rst
+slice_trial_54um_limit_45,lpm_slice,08_global_route (trial strip 54.00 x 516.13 um; stopped on overflow),not timed,not timed,not timed,1582,not routed,4765.2,26909,2609fc7+,slice_route.rst
+top_route_pins_4_tracks,lpm_top,10_finish (slice views from its clock tree),-7.7,-62.9,5.2,0,0,3573.5,19590,2609fc7+,top_route.rst

@@ -123,6 +123,117 @@ further east, and the strip's 62% starting utilization and the top's 2:1
 outline must be solved again with the taller strip. That change belongs to
 the floorplan and is not made here.
 
+Word bus
+--------
+
+With the holding word carried to levels 2 to 6 over the 32-bit word bus,
+the slice was built again from a clean build folder on the 47.52 um strip
+and routed with the same settings. The overflow fell from 121,979 to
+50,539, but the slice still stops before detailed routing. The overflow
+sits in the rows under the macros from x = 125 to 475 um, and 16% of the
+die asks for more tracks than it has:
+
+.. code-block:: text
+
+   M2    319865   102812   32.14%   6 / 0 / 25054
+   M4    348804   172993   49.60%   5 / 0 / 24802
+   Tightest area (156.2, 5.7) (158.5, 8.0) um: 299% of what detailed
+   routing can fill
+
+The count of nets with pins on both sides of a vertical line is still
+well above the roughly 190 horizontal tracks under the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line at x
+     - 150 um
+     - 200 um
+     - 250 um
+     - 300 um
+     - 350 um
+     - 400 um
+     - 450 um
+   * - Nets across it
+     - 354
+     - 324
+     - 402
+     - 273
+     - 302
+     - 286
+     - 210
+
+A density limit under the macro rows was then tried, together with the
+north pins four tracks apart and 0.4 um long that the top needs. A
+limit of 40% pushed the logic west into the index, where the overflow
+spread over every height, and 70% left the overflow near its level
+without a limit. A lighter cut of M2 and M4 (0.10 instead of 0.25) was
+run only to size the gap and is not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the 47.52 um strip
+     - M2
+     - M3
+     - M4
+     - M5
+     - Total
+   * - North pins 2 tracks apart, no limit
+     - 25,054
+     - 217
+     - 24,802
+     - 466
+     - 50,539
+   * - Pins 4 tracks apart, no limit
+     - 28,622
+     - 218
+     - 29,081
+     - 423
+     - 58,344
+   * - Pins 4 tracks apart, limit 40%
+     - 46,940
+     - 234
+     - 45,652
+     - 394
+     - 93,220
+   * - Pins 4 tracks apart, limit 70% (kept)
+     - 25,897
+     - 271
+     - 25,630
+     - 473
+     - 52,271
+   * - Pins 4 tracks apart, no limit, M2 and M4 cut 0.10
+     - 21,781
+     - 132
+     - 23,196
+     - 331
+     - 45,440
+
+A trial copy of the flow then built the slice on a 54.00 x 516.13 um
+strip, which leaves 12 um of rows under the macros, with each limit. The
+best, at 45%, left 1,582 tracks of overflow in the index and the first
+level (x from 50 to 200 um, the lowest 18 um). No trial was free of
+overflow, so the outline stays at 47.52 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit on the 54 um strip
+     - 30%
+     - 40%
+     - 45%
+     - 55%
+     - 62%
+     - none
+   * - Overflow
+     - 5,027
+     - 5,688
+     - 1,582
+     - 8,447
+     - 17,390
+     - 41,097
+
 Not run
 -------
 

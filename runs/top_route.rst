@@ -78,10 +78,52 @@ and 6.3 ps at the fast one, with 19,887 cells. Its rows took about 1.8
 million filler cells, which makes the final DEF 189 MB. These figures rest
 on the slice's views from its clock tree and are estimates for the top.
 
+Pins four tracks apart in the flow
+----------------------------------
+
+The slice now places its north pins four M5 tracks apart and 0.4 um
+long, and the top keeps its own north and south pins off the M5 straps.
+With the word-bus slice's views from its clock tree, the top was routed
+through its finish. The global route was free of overflow on every layer,
+and the detailed route ended with no violations and no antenna faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, slow
+     - Hold, fast
+     - Cells
+   * - Clock tree
+     - 18.2 ps
+     - 5.1 ps
+     - 16,858
+   * - Global route, after repair
+     - 2.6 ps
+     - 6.7 ps
+     - 19,590
+   * - Finish, extracted
+     - -7.7 ps (TNS -62.9 ps)
+     - 5.2 ps
+     - 19,590
+
+After extraction the setup slack is -7.7 ps at the slow corner and 98.0
+ps at the fast one. The failing paths run from the slices'
+result registers to the result ports (u_slice3 to result_tag[51], -7.7
+ps, then u_slice1 to result_next_hop[33], -4.2 ps). Hold is 19.0 ps at
+the slow corner and 5.2 ps at the fast one. These figures rest on the
+slice's clock tree views and are estimates.
+
+Decap cells placed before the detailed route were tried and dropped. The
+decap cells alone cannot fill every gap, and the placement stopped on a
+gap of 27 sites beside a tap cell. The finish still fills the rows with
+plain fillers after routing.
+
 Not run
 -------
 
 The GDS merge of the top was exercised only on the trial, with a slice GDS
 streamed from the slice's clock tree database, so it shows the merge and
-not a final layout. No sign-off run was made, since neither level has a
-final database.
+not a final layout. The top now has a final database, but only on the
+slice's clock tree views, and its GDS was not merged, since the slice has
+no GDS. No sign-off run was made.

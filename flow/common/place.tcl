@@ -10,6 +10,18 @@ run_hook place
 global_placement -timing_driven -incremental -density $place(density)
 flow_log "incremental global placement done"
 
+# Drop the density limits of the floorplan
+# They steer global placement only, and the placement check counts every
+# tap under one as misplaced.
+set limits 0
+foreach blockage [[block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+        incr limits
+    }
+}
+flow_log "dropped $limits density limits"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

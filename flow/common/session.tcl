@@ -177,6 +177,8 @@ proc report_stage {} {
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            continue
         } elseif {[$master getType] eq "CORE_WELLTAP"} {
             set tap_area [expr {$tap_area + $area}]
         } else {

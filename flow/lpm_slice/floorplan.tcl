@@ -122,6 +122,7 @@ foreach region $regions {
     set start($region) $x
     if {[info exists row_width($region)]} {
         set pair_x [snap [expr {$x + ($span($region) - $row_width($region)) / 2}] $floorplan(macro_grid)]
+        set row_west($region) $pair_x
         set order {}
         foreach half {high low} {
             foreach entry [lsort -index 2 $macros($region)] {
@@ -140,6 +141,7 @@ foreach region $regions {
             flow_log "level $region: [$west getName] MY at [format %.3f $pair_x], [$east getName] R0 at [format %.3f $east_x]"
             set pair_x [expr {$east_x + $macro_width}]
         }
+        set row_east($region) $pair_x
     }
     set x [expr {$x + $span($region)}]
     set end($region) $x
@@ -154,6 +156,15 @@ foreach channel $channels {
     lassign $channel channel_west channel_east
     create_blockage -region [list $channel_west $macro_y $channel_east $height] -soft
 }
+
+# Keep the rows under the macro rows sparse
+# Every wire along the strip passes under the macros on M2 and M4, and the
+# placer would otherwise pack the first levels' logic into those rows.
+foreach level $levels {
+    create_blockage -region [list $row_west($level) 0 $row_east($level) $macro_y] \
+        -max_density $floorplan(under_macro_density)
+}
+flow_log "rows under the macros held to $floorplan(under_macro_density)% density"
 
 # Place the pins
 # Key ports on the west edge, results on the east edge. Updates, reset and
@@ -177,7 +188,8 @@ foreach bterm [[block] getBTerms] {
 }
 set_io_pin_constraint -pin_names $key_pins -region left:*
 set_io_pin_constraint -pin_names $result_pins -region right:*
-set north_room [expr {1.0 + 2.0 * [llength $north_pins] * 2 * 0.048 * $pdn(strap_pitch) / ($pdn(strap_pitch) - 0.6)}]
+set north_room [expr {1.0 + 2.0 * [llength $north_pins] * $floorplan(north_pin_tracks) * 0.048 \
+    * $pdn(strap_pitch) / ($pdn(strap_pitch) - 0.6)}]
 set north_end [expr {min(max($end(index), $north_room), $width / 2)}]
 set_io_pin_constraint -pin_names $north_pins -region top:1.0-$north_end
 
@@ -198,8 +210,9 @@ set clock_x [snap [expr {$clock_x - 0.012}] 0.048]
 set clock_x [expr {$clock_x + 0.012}]
 place_pin -pin_name lookup_clk -layer $floorplan(north_layer) -location [list $clock_x $height] \
     -pin_size {0.048 0.4} -force_to_die_boundary
+set_pin_length -ver_length $floorplan(north_pin_length)
 place_pins -hor_layers $floorplan(side_layer) -ver_layers $floorplan(north_layer) \
-    -min_distance 2 -min_distance_in_tracks {*}$excludes
+    -min_distance $floorplan(north_pin_tracks) -min_distance_in_tracks {*}$excludes
 flow_log "lookup_clk at x = $clock_x um"
 
 # Insert taps

@@ -26,14 +26,26 @@ set floorplan(macro_grid) 0.432
 set floorplan(macro_halo) 1.0
 set floorplan(macro_gate_cell) ICGx4_ASAP7_75t_L
 
+# Rows under the macro rows
+# The placer may fill them to this density in percent, so that the wires
+# along the strip keep some of their tracks there. On the 47.52 um strip a
+# limit of 40% pushed the logic into the index and doubled the overflow of
+# the global route, while 70% left it about where it was without a limit.
+set floorplan(under_macro_density) 70
+
 # Logic regions, west to east, found by instance name
 set floorplan(index_pattern) {u_index.*}
 set floorplan(result_pattern) {u_result*}
 set floorplan(level_pattern) {u_level%d.*}
 
 # Pins
+# North pins stand four M5 tracks apart, which gives the top three M7
+# tracks for each via stack, and are 0.4 um long, so that a via dropped on
+# one stays inside it.
 set floorplan(side_layer) M4
 set floorplan(north_layer) M5
+set floorplan(north_pin_tracks) 4
+set floorplan(north_pin_length) 0.4
 
 # Taps
 set floorplan(tap_distance) 25

@@ -212,8 +212,19 @@ set scan_middle [expr {([tcl::mathfunc::min {*}$scan_x] + [tcl::mathfunc::max {*
 set_io_pin_constraint -pin_names [get_ports scan_*] \
     -region bottom:[expr {$scan_middle - $floorplan(scan_span) / 2}]-[expr {$scan_middle + $floorplan(scan_span) / 2}]
 flow_log [format "scan ports around x = %.1f um" $scan_middle]
+# Keep the north and south pins off the M5 straps
+# The grid puts a strap every half pitch, VDD and VSS in turn, across the
+# band, the channels and the south margin, and a pin beside one breaks the
+# spacing rule.
+set excludes {}
+set strap_step [expr {$pdn(strap_pitch) / 2}]
+for {set strap $strap_step} {$strap < $die_width} {set strap [expr {$strap + $strap_step}]} {
+    set low [format %.3f [expr {$strap - $pdn(strap_width) / 2 - 0.1}]]
+    set high [format %.3f [expr {$strap + $pdn(strap_width) / 2 + 0.1}]]
+    lappend excludes -exclude bottom:$low-$high -exclude top:$low-$high
+}
 place_pins -hor_layers $floorplan(west_layer) -ver_layers $floorplan(north_layer) \
-    -corner_avoidance $floorplan(pin_gap) -min_distance 2 -min_distance_in_tracks
+    -corner_avoidance $floorplan(pin_gap) -min_distance 2 -min_distance_in_tracks {*}$excludes
 
 # Find the channels, north to south
 # Channel k lies above partition k, from its north edge to the band or to
