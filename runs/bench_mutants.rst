@@ -1,0 +1,40 @@
+Bench against the drawn mutants
+===============================
+
+The sign-off command's mutant check was run on the bench of commit 4bc17bb
+at both levels. It caught 24 of 30 mutants at the top (the bar is 26) and
+22 of 30 at the slice. The survivors showed that the bench used too few
+index entries and node shapes, never filled every response FIFO position
+with distinct responses, never checked the result data while
+``result_valid`` was low, and never showed that a lookup reset clears the
+index valid bits.
+
+The bench now checks the zero result data in every cycle, fills the response
+FIFO in each of its eight positions, sends runaway packets at the length
+limit, loads random tables with all 80 entries and keys around every
+boundary in every slice, and rewrites a node at every level under random
+tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before
+     - After (commit f7b4309)
+   * - ``lpm_top``
+     - 24 of 30, control 19 of 20
+     - 30 of 30, control 20 of 20
+   * - ``lpm_slice``
+     - 22 of 30, control 20 of 20
+     - 29 of 30, control 20 of 20
+
+The slice's remaining survivor, ``word_bus_valid`` stuck at 1, changes only
+the word copies between writes. Every write token is preceded by a full
+refill of its group's copy, and a copy reaches the macros only while a token
+drives the write enable, so no port shows it. It stays counted as a
+survivor.
+
+The check reported top mutant 9 (the staging buffer's read bank stuck at 0)
+as proved equivalent, although the same fault injected by hand fails the
+routes run with 3,096 errors. The proof cuts out the staging macros. The
+score is not affected, so no row is listed for it.
