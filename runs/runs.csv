@@ -27,3 +27,5 @@ slice_under_macro_limit_70,lpm_slice,08_global_route (stopped on overflow),not t
 slice_trial_cut_10,lpm_slice,08_global_route (trial M2 and M4 cut 0.10; stopped on overflow),not timed,not timed,not timed,45440,not routed,4756.3,26613,2609fc7+,slice_route.rst
 slice_trial_54um_limit_45,lpm_slice,08_global_route (trial strip 54.00 x 516.13 um; stopped on overflow),not timed,not timed,not timed,1582,not routed,4765.2,26909,2609fc7+,slice_route.rst
 top_route_pins_4_tracks,lpm_top,10_finish (slice views from its clock tree),-7.7,-62.9,5.2,0,0,3573.5,19590,2609fc7+,top_route.rst
+slice_trial_54um_522_detail,lpm_slice,09_detail_route (trial strip 54.00 x 522.02 um at 62.0% with the word bus; limit 45%; routed on overflow),-1.8 (estimate),not recorded,6.0 (estimate),3123,2710,not recorded,28361,012de20+,slice_route.rst
+slice_trial_54um_copy_fences,lpm_slice,09_detail_route (trial as above with each word copy fenced under its level's first macros),14.1 (estimate),0.0,8.6 (estimate),6236,3073,4838.1,27783,012de20+,slice_route.rst

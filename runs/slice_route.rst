@@ -234,6 +234,55 @@ overflow, so the outline stays at 47.52 um.
      - 17,390
      - 41,097
 
+Detailed route on the 54 um strip
+---------------------------------
+
+To see where the taller strip fails, a trial copy of the flow built the
+slice with the word bus on a 54.00 x 522.02 um strip (62.0% with the word
+bus's 3,211 um2 of cells) and a 45% limit under the macros, and ran the
+detailed route on the congested global route. The global route left 3,183
+tracks of overflow (M2 467, M3 1,116, M4 704, M5 896), and the detailed
+route stopped with 2,710 violations, mostly M5 and M3 shorts, end-of-line
+faults on M3 and M4 and V3 and V4 spacing. Every violation lies in one of
+two columns, x from 160 to 180 um and from 340 to 360 um, from the south
+edge up to about 30 um. These are the 4 um gaps between the macro rows of
+levels 2 and 3 and of levels 4 and 5, where the placer stacks the word
+copies u_copy_23 and u_copy_45 (192 cells each) from the bottom up, and
+their wires to both levels' pins overfill the gap's vertical tracks. The
+rest of the strip, the index and its entry into the macro row included,
+routed clean.
+
+Two changes were tried against that. Widening the span of the levels
+that take a copy took the room from the index and raised the global
+overflow to 24,343 tracks. Fencing each copy into the 12 um rows under
+the first 40 um of its level cleared the vertical columns but moved the
+crowding under the macros beside them: 6,236 tracks of overflow and 3,073
+violations, again at x from 160 to 200 um and 340 to 360 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial on the 54 um strip
+     - Overflow
+     - Router violations
+     - Cells
+   * - Rows centred in their spans, no fence
+     - 3,183
+     - 2,710
+     - 28,361
+   * - Copy spans widened
+     - 24,343
+     - not routed
+     - 35,454
+   * - Copies fenced under their levels
+     - 6,236
+     - 3,073
+     - 27,783
+
+The slice will not route while the copies stand between two macro rows.
+They need room of their own beside the macro rows of their levels, which
+the 62% outline does not leave on either strip height.
+
 Not run
 -------
 
