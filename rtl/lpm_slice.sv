@@ -81,11 +81,20 @@ module lpm_slice
     end
   end
 
-  // holding register
-  logic                      hold_clk;
-  logic [2:0]                hold_level;
-  logic [NODE_ADDR_BITS-1:0] hold_addr;
-  logic [WORD_BITS-1:0]      hold_word;
+  // holding register and word bus launch
+  // Every level takes the word from a copy beside its own macros. The word
+  // bus fills the copies in four beats, starting in the cycle of the node
+  // write with the first beat straight from the update registers, and passes
+  // it on through one register stage a level. The holding register keeps the
+  // other three beats. Only the 47 bus wires then run along the strip, and
+  // each copy's wires stay inside its own level. Level 1's copy is complete
+  // in the cycle that the token reaches it, and every later copy at least two
+  // cycles before.
+  localparam int BEATS = 4;
+  localparam int BEAT_BITS = WORD_BITS / BEATS;
+
+  logic                           hold_clk;
+  logic [WORD_BITS-BEAT_BITS-1:0] hold_word;
 
   lpm_clock_gate u_hold_gate (
     .clk        (lookup_clk),
@@ -95,19 +104,8 @@ module lpm_slice
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_level <= upd_level_q;
-    hold_addr <= upd_addr_q;
-    hold_word <= upd_data_q;
+    hold_word <= upd_data_q[WORD_BITS-1:BEAT_BITS];
   end
-
-  // word bus launch
-  // Levels 2 to 6 take the word from copies beside them, which the word bus
-  // fills in four beats right after the holding register loads. This keeps
-  // the 140 bits of the holding register off the long wires under the macro
-  // row. Each copy is complete at least two cycles before the token reaches
-  // its first level.
-  localparam int BEATS = 4;
-  localparam int BEAT_BITS = WORD_BITS / BEATS;
 
   logic                      word_bus_load;
   logic [1:0]                word_bus_next_beat;
@@ -118,8 +116,8 @@ module lpm_slice
   logic [2:0]                word_bus_level;
   logic [NODE_ADDR_BITS-1:0] word_bus_addr;
 
-  assign word_bus_load = write_slot || (word_bus_valid && word_bus_beat != 2'(BEATS - 1));
-  assign word_bus_next_beat = write_slot ? '0 : word_bus_beat + 2'd1;
+  assign word_bus_load = node_write || (word_bus_valid && word_bus_beat != 2'(BEATS - 1));
+  assign word_bus_next_beat = node_write ? '0 : word_bus_beat + 2'd1;
 
   always_ff @(posedge lookup_clk) begin
     if (!rst_q) begin
@@ -140,10 +138,19 @@ module lpm_slice
     .gated_clk  (word_bus_clk)
   );
 
+  // The copies take level and address with the first beat only.
   always_ff @(posedge word_bus_clk) begin
-    word_bus_data <= hold_word[word_bus_next_beat*BEAT_BITS +: BEAT_BITS];
-    word_bus_level <= hold_level;
-    word_bus_addr <= hold_addr;
+    if (node_write) begin
+      word_bus_data <= upd_data_q[BEAT_BITS-1:0];
+    end else begin
+      case (word_bus_beat)
+        2'd0:    word_bus_data <= hold_word[BEAT_BITS-1:0];
+        2'd1:    word_bus_data <= hold_word[2*BEAT_BITS-1:BEAT_BITS];
+        default: word_bus_data <= hold_word[3*BEAT_BITS-1:2*BEAT_BITS];
+      endcase
+    end
+    word_bus_level <= upd_level_q;
+    word_bus_addr <= upd_addr_q;
   end
 
   // stage 1: key input registers
@@ -239,6 +246,37 @@ module lpm_slice
 
   assign root_live = valid_s4 && !no_match_s4;
 
+  // word copy for level 1
+  logic                      word_bus_2_valid;
+  logic [1:0]                word_bus_2_beat;
+  logic [BEAT_BITS-1:0]      word_bus_2_data;
+  logic [2:0]                word_bus_2_level;
+  logic [NODE_ADDR_BITS-1:0] word_bus_2_addr;
+  logic [2:0]                copy_1_level;
+  logic [NODE_ADDR_BITS-1:0] copy_1_addr;
+  logic [WORD_BITS-1:0]      copy_1_word;
+
+  lpm_word_copy #(
+    .FORWARD(1'b1)
+  ) u_copy_1 (
+    .lookup_clk (lookup_clk),
+    .rst_n      (rst_q),
+    .scan_en    (scan_en),
+    .in_valid   (word_bus_valid),
+    .in_beat    (word_bus_beat),
+    .in_data    (word_bus_data),
+    .in_level   (word_bus_level),
+    .in_addr    (word_bus_addr),
+    .out_valid  (word_bus_2_valid),
+    .out_beat   (word_bus_2_beat),
+    .out_data   (word_bus_2_data),
+    .out_level  (word_bus_2_level),
+    .out_addr   (word_bus_2_addr),
+    .write_level(copy_1_level),
+    .write_addr (copy_1_addr),
+    .write_word (copy_1_word)
+  );
+
   // stages 5 to 7: level 1
   logic                  level1_valid;
   logic                  level1_live;
@@ -256,9 +294,9 @@ module lpm_slice
     .lookup_clk  (lookup_clk),
     .rst_n       (rst_q),
     .scan_en     (scan_en),
-    .write_level (hold_level),
-    .write_addr  (hold_addr),
-    .write_word  (hold_word),
+    .write_level (copy_1_level),
+    .write_addr  (copy_1_addr),
+    .write_word  (copy_1_word),
     .in_valid    (valid_s4),
     .in_live     (root_live),
     .in_token    (token_s4),
@@ -278,35 +316,35 @@ module lpm_slice
     .token_busy  (level1_token_busy)
   );
 
-  // word copy for levels 2 and 3
-  logic                      word_bus_45_valid;
-  logic [1:0]                word_bus_45_beat;
-  logic [BEAT_BITS-1:0]      word_bus_45_data;
-  logic [2:0]                word_bus_45_level;
-  logic [NODE_ADDR_BITS-1:0] word_bus_45_addr;
-  logic [2:0]                copy_23_level;
-  logic [NODE_ADDR_BITS-1:0] copy_23_addr;
-  logic [WORD_BITS-1:0]      copy_23_word;
+  // word copy for level 2
+  logic                      word_bus_3_valid;
+  logic [1:0]                word_bus_3_beat;
+  logic [BEAT_BITS-1:0]      word_bus_3_data;
+  logic [2:0]                word_bus_3_level;
+  logic [NODE_ADDR_BITS-1:0] word_bus_3_addr;
+  logic [2:0]                copy_2_level;
+  logic [NODE_ADDR_BITS-1:0] copy_2_addr;
+  logic [WORD_BITS-1:0]      copy_2_word;
 
   lpm_word_copy #(
     .FORWARD(1'b1)
-  ) u_copy_23 (
+  ) u_copy_2 (
     .lookup_clk (lookup_clk),
     .rst_n      (rst_q),
     .scan_en    (scan_en),
-    .in_valid   (word_bus_valid),
-    .in_beat    (word_bus_beat),
-    .in_data    (word_bus_data),
-    .in_level   (word_bus_level),
-    .in_addr    (word_bus_addr),
-    .out_valid  (word_bus_45_valid),
-    .out_beat   (word_bus_45_beat),
-    .out_data   (word_bus_45_data),
-    .out_level  (word_bus_45_level),
-    .out_addr   (word_bus_45_addr),
-    .write_level(copy_23_level),
-    .write_addr (copy_23_addr),
-    .write_word (copy_23_word)
+    .in_valid   (word_bus_2_valid),
+    .in_beat    (word_bus_2_beat),
+    .in_data    (word_bus_2_data),
+    .in_level   (word_bus_2_level),
+    .in_addr    (word_bus_2_addr),
+    .out_valid  (word_bus_3_valid),
+    .out_beat   (word_bus_3_beat),
+    .out_data   (word_bus_3_data),
+    .out_level  (word_bus_3_level),
+    .out_addr   (word_bus_3_addr),
+    .write_level(copy_2_level),
+    .write_addr (copy_2_addr),
+    .write_word (copy_2_word)
   );
 
   // stages 8 to 10: level 2
@@ -326,9 +364,9 @@ module lpm_slice
     .lookup_clk  (lookup_clk),
     .rst_n       (rst_q),
     .scan_en     (scan_en),
-    .write_level (copy_23_level),
-    .write_addr  (copy_23_addr),
-    .write_word  (copy_23_word),
+    .write_level (copy_2_level),
+    .write_addr  (copy_2_addr),
+    .write_word  (copy_2_word),
     .in_valid    (level1_valid),
     .in_live     (level1_live),
     .in_token    (level1_token),
@@ -348,6 +386,37 @@ module lpm_slice
     .token_busy  (level2_token_busy)
   );
 
+  // word copy for level 3
+  logic                      word_bus_4_valid;
+  logic [1:0]                word_bus_4_beat;
+  logic [BEAT_BITS-1:0]      word_bus_4_data;
+  logic [2:0]                word_bus_4_level;
+  logic [NODE_ADDR_BITS-1:0] word_bus_4_addr;
+  logic [2:0]                copy_3_level;
+  logic [NODE_ADDR_BITS-1:0] copy_3_addr;
+  logic [WORD_BITS-1:0]      copy_3_word;
+
+  lpm_word_copy #(
+    .FORWARD(1'b1)
+  ) u_copy_3 (
+    .lookup_clk (lookup_clk),
+    .rst_n      (rst_q),
+    .scan_en    (scan_en),
+    .in_valid   (word_bus_3_valid),
+    .in_beat    (word_bus_3_beat),
+    .in_data    (word_bus_3_data),
+    .in_level   (word_bus_3_level),
+    .in_addr    (word_bus_3_addr),
+    .out_valid  (word_bus_4_valid),
+    .out_beat   (word_bus_4_beat),
+    .out_data   (word_bus_4_data),
+    .out_level  (word_bus_4_level),
+    .out_addr   (word_bus_4_addr),
+    .write_level(copy_3_level),
+    .write_addr (copy_3_addr),
+    .write_word (copy_3_word)
+  );
+
   // stages 11 to 13: level 3
   logic                  level3_valid;
   logic                  level3_live;
@@ -365,9 +434,9 @@ module lpm_slice
     .lookup_clk  (lookup_clk),
     .rst_n       (rst_q),
     .scan_en     (scan_en),
-    .write_level (copy_23_level),
-    .write_addr  (copy_23_addr),
-    .write_word  (copy_23_word),
+    .write_level (copy_3_level),
+    .write_addr  (copy_3_addr),
+    .write_word  (copy_3_word),
     .in_valid    (level2_valid),
     .in_live     (level2_live),
     .in_token    (level2_token),
@@ -387,35 +456,35 @@ module lpm_slice
     .token_busy  (level3_token_busy)
   );
 
-  // word copy for levels 4 and 5
-  logic                      word_bus_6_valid;
-  logic [1:0]                word_bus_6_beat;
-  logic [BEAT_BITS-1:0]      word_bus_6_data;
-  logic [2:0]                word_bus_6_level;
-  logic [NODE_ADDR_BITS-1:0] word_bus_6_addr;
-  logic [2:0]                copy_45_level;
-  logic [NODE_ADDR_BITS-1:0] copy_45_addr;
-  logic [WORD_BITS-1:0]      copy_45_word;
+  // word copy for level 4
+  logic                      word_bus_5_valid;
+  logic [1:0]                word_bus_5_beat;
+  logic [BEAT_BITS-1:0]      word_bus_5_data;
+  logic [2:0]                word_bus_5_level;
+  logic [NODE_ADDR_BITS-1:0] word_bus_5_addr;
+  logic [2:0]                copy_4_level;
+  logic [NODE_ADDR_BITS-1:0] copy_4_addr;
+  logic [WORD_BITS-1:0]      copy_4_word;
 
   lpm_word_copy #(
     .FORWARD(1'b1)
-  ) u_copy_45 (
+  ) u_copy_4 (
     .lookup_clk (lookup_clk),
     .rst_n      (rst_q),
     .scan_en    (scan_en),
-    .in_valid   (word_bus_45_valid),
-    .in_beat    (word_bus_45_beat),
-    .in_data    (word_bus_45_data),
-    .in_level   (word_bus_45_level),
-    .in_addr    (word_bus_45_addr),
-    .out_valid  (word_bus_6_valid),
-    .out_beat   (word_bus_6_beat),
-    .out_data   (word_bus_6_data),
-    .out_level  (word_bus_6_level),
-    .out_addr   (word_bus_6_addr),
-    .write_level(copy_45_level),
-    .write_addr (copy_45_addr),
-    .write_word (copy_45_word)
+    .in_valid   (word_bus_4_valid),
+    .in_beat    (word_bus_4_beat),
+    .in_data    (word_bus_4_data),
+    .in_level   (word_bus_4_level),
+    .in_addr    (word_bus_4_addr),
+    .out_valid  (word_bus_5_valid),
+    .out_beat   (word_bus_5_beat),
+    .out_data   (word_bus_5_data),
+    .out_level  (word_bus_5_level),
+    .out_addr   (word_bus_5_addr),
+    .write_level(copy_4_level),
+    .write_addr (copy_4_addr),
+    .write_word (copy_4_word)
   );
 
   // stages 14 to 16: level 4
@@ -435,9 +504,9 @@ module lpm_slice
     .lookup_clk  (lookup_clk),
     .rst_n       (rst_q),
     .scan_en     (scan_en),
-    .write_level (copy_45_level),
-    .write_addr  (copy_45_addr),
-    .write_word  (copy_45_word),
+    .write_level (copy_4_level),
+    .write_addr  (copy_4_addr),
+    .write_word  (copy_4_word),
     .in_valid    (level3_valid),
     .in_live     (level3_live),
     .in_token    (level3_token),
@@ -457,6 +526,37 @@ module lpm_slice
     .token_busy  (level4_token_busy)
   );
 
+  // word copy for level 5
+  logic                      word_bus_6_valid;
+  logic [1:0]                word_bus_6_beat;
+  logic [BEAT_BITS-1:0]      word_bus_6_data;
+  logic [2:0]                word_bus_6_level;
+  logic [NODE_ADDR_BITS-1:0] word_bus_6_addr;
+  logic [2:0]                copy_5_level;
+  logic [NODE_ADDR_BITS-1:0] copy_5_addr;
+  logic [WORD_BITS-1:0]      copy_5_word;
+
+  lpm_word_copy #(
+    .FORWARD(1'b1)
+  ) u_copy_5 (
+    .lookup_clk (lookup_clk),
+    .rst_n      (rst_q),
+    .scan_en    (scan_en),
+    .in_valid   (word_bus_5_valid),
+    .in_beat    (word_bus_5_beat),
+    .in_data    (word_bus_5_data),
+    .in_level   (word_bus_5_level),
+    .in_addr    (word_bus_5_addr),
+    .out_valid  (word_bus_6_valid),
+    .out_beat   (word_bus_6_beat),
+    .out_data   (word_bus_6_data),
+    .out_level  (word_bus_6_level),
+    .out_addr   (word_bus_6_addr),
+    .write_level(copy_5_level),
+    .write_addr (copy_5_addr),
+    .write_word (copy_5_word)
+  );
+
   // stages 17 to 19: level 5
   logic                  level5_valid;
   logic                  level5_live;
@@ -474,9 +574,9 @@ module lpm_slice
     .lookup_clk  (lookup_clk),
     .rst_n       (rst_q),
     .scan_en     (scan_en),
-    .write_level (copy_45_level),
-    .write_addr  (copy_45_addr),
-    .write_word  (copy_45_word),
+    .write_level (copy_5_level),
+    .write_addr  (copy_5_addr),
+    .write_word  (copy_5_word),
     .in_valid    (level4_valid),
     .in_live     (level4_live),
     .in_token    (level4_token),
@@ -585,7 +685,8 @@ module lpm_slice
   assign token_busy = write_slot || token_s1 || token_s2 || token_s3 || token_s4
                    || level1_token_busy || level2_token_busy || level3_token_busy
                    || level4_token_busy || level5_token_busy;
-  assign word_bus_busy = word_bus_valid || word_bus_45_valid || word_bus_6_valid;
+  assign word_bus_busy = word_bus_valid || word_bus_2_valid || word_bus_3_valid || word_bus_4_valid
+                      || word_bus_5_valid || word_bus_6_valid;
 
   // The check waits for a known reset register, so that an unknown start
   // state before the first reset does not trip it.
