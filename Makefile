@@ -28,9 +28,9 @@ help:
 	@echo "make place-slice     slice placement and its picture"
 	@echo "make check-floorplan-slice  floorplan and scan targets of the placed slice"
 	@echo "make cts-slice       slice clock tree, with setup and hold repair"
-	@echo "make slice-views     slice LEF and Liberty views for the top, from the clock tree"
-	@echo "make flow-slice      all of the above for the slice"
-	@echo "make flow-top        the top through its clock tree, on the slice's views"
+	@echo "make slice-views     slice LEF and Liberty views for the top, from the routed slice"
+	@echo "make flow-slice      the slice through its clock tree"
+	@echo "make flow-top        the top through its clock tree, on the routed slice's views"
 	@echo "make route-slice     slice global and detailed routing"
 	@echo "make routed          both levels to GDS, with the pictures of the routed levels"
 	@echo "make check-macros    no withdrawn or unlisted macro in any netlist or DEF"
@@ -167,13 +167,19 @@ $(SLICE_DIR)/hash/picture: $(SLICE_DIR)/06_place.odb FORCE
 	$(call content_stamp,$@,$(SLICE_DIR)/06_place.def flow/common/picture.tcl,1200)
 
 # Slice views for the top
-# They are written from the clock tree's checkpoint, each corner in a session
-# of its own, so that no corner's clock to output leaks into another's view.
+# They are written from the routed slice with its extracted parasitics, each
+# corner in a session of its own, so that no corner's clock to output leaks
+# into another's view. SLICE_VIEW_STAGE=07_cts writes them from the clock
+# tree's checkpoint instead, with estimated parasitics, so that the top can
+# start before the slice is routed.
 VIEW_CORNERS := slow typical fast
+SLICE_VIEW_STAGE ?= final
+SLICE_VIEW_DB := $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb
+SLICE_VIEW_SPEF := $(if $(filter final,$(SLICE_VIEW_STAGE)),$(foreach corner,$(VIEW_CORNERS),$(SLICE_DIR)/final_$(corner).spef))
 SLICE_VIEWS := $(SLICE_DIR)/views/lpm_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_DIR)/views/lpm_slice_$(corner).lib)
 
-$(eval $(call layout_step,lpm_slice,views_lef,flow/common/abstract.tcl,$(SLICE_DIR)/07_cts.odb,$(SLICE_FUNC_SDC),$(SLICE_SETTINGS),$(SLICE_DIR)/views/lpm_slice.lef))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_step,lpm_slice,views_$(corner),flow/common/timing_view.tcl,$(SLICE_DIR)/07_cts.odb,$(SLICE_FUNC_SDC),$(SLICE_SETTINGS),$(SLICE_DIR)/views/lpm_slice_$(corner).lib)))
+$(eval $(call layout_step,lpm_slice,views_lef,flow/common/abstract.tcl,$(SLICE_VIEW_DB),$(SLICE_FUNC_SDC),$(SLICE_SETTINGS),$(SLICE_DIR)/views/lpm_slice.lef))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_step,lpm_slice,views_$(corner),flow/common/timing_view.tcl,$(SLICE_VIEW_DB),$(SLICE_FUNC_SDC),$(SLICE_SETTINGS) $(SLICE_VIEW_SPEF),$(SLICE_DIR)/views/lpm_slice_$(corner).lib)))
 
 slice-views: $(SLICE_VIEWS)
 
@@ -184,7 +190,7 @@ check-floorplan-slice: $(SLICE_DIR)/06_place.odb
 	  --settings $(SLICE_SETTINGS) --chains $(SLICE_DIR)/scan_chains.txt
 
 flow-slice: memories synth-slice floorplan-slice pdn-slice scan-slice place-slice check-floorplan-slice cts-slice \
-            slice-views check-macros
+            check-macros
 
 # Equivalence of the slice netlist with the RTL
 equiv-slice: $(SYNTH_DIR)/lpm_slice.v
@@ -203,3 +209,5 @@ clean-slice:
 -include tools/checks.mk
 -include checks/ci.mk
 -include flow/route.mk
+include tools/equiv.mk
+include checks/signoff.mk

@@ -33,18 +33,19 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival lookup_clk]
 
 # Key interface, west edge
-# The parser takes 275 ps of the period at the top. The top's port buffer
-# and its 5 um margin take 20 ps more, so the slice's input registers get
-# 395 ps. key_ready leaves the slice with the same 295 ps outside.
+# The parser takes 275 ps of the period at the top. The strips stand against
+# the die's east edge, so the top's port buffer and about 105 um of wire
+# from the west edge take up to 60 ps more, and the slice's input registers
+# get 355 ps. key_ready leaves the slice with the same 335 ps outside.
 set key_inputs [get_ports {key_valid key_data[*] key_tag[*]}]
-set_input_delay {*}$outside -max 295 $key_inputs
+set_input_delay {*}$outside -max 335 $key_inputs
 
 # The top counts its key budget from its band registers' mean clock, which
 # the trunk reaches by another branch than this slice's pin. A minimum of
 # -25 ps keeps that much hold in hand inside the slice for the skew and the
 # derates between the two branches.
 set_input_delay {*}$outside -min -25 $key_inputs
-set_output_delay {*}$outside -max 295 [get_ports key_ready]
+set_output_delay {*}$outside -max 335 [get_ports key_ready]
 set_output_delay {*}$outside -min 0 [get_ports key_ready]
 
 # Result interface, east edge

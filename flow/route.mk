@@ -1,6 +1,6 @@
 # Routing, finish and GDS of both levels
 
-.PHONY: route-slice finish-slice gds-slice route-top finish-top gds-top routed
+.PHONY: route-slice eco-slice finish-slice gds-slice route-top eco-top finish-top gds-top routed
 
 # Threads of the route stages
 # Both levels can route side by side with ROUTE_THREADS=4 and make -j2. The
@@ -14,17 +14,19 @@ SLICE_ROUTE_SETTINGS := $(SLICE_SETTINGS) flow/lpm_slice/route_settings.tcl
 
 $(eval $(call layout_stage,lpm_slice,08_global_route,flow/common/global_route.tcl,$(SLICE_DIR)/07_cts.odb,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS)))
 $(eval $(call layout_stage,lpm_slice,09_detail_route,flow/common/detail_route.tcl,$(SLICE_DIR)/08_global_route.odb,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS)))
-$(eval $(call layout_step,lpm_slice,10_finish,flow/common/finish.tcl,$(SLICE_DIR)/09_detail_route.odb,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS),$(SLICE_DIR)/final.odb))
+$(eval $(call layout_stage,lpm_slice,10_eco,flow/common/eco.tcl,$(SLICE_DIR)/09_detail_route.odb,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS)))
+$(eval $(call layout_step,lpm_slice,11_finish,flow/common/finish.tcl,$(SLICE_DIR)/10_eco.odb,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS),$(SLICE_DIR)/final.odb))
 
 # Top stages
 TOP_ROUTE_SETTINGS := $(TOP_INPUTS) flow/lpm_top/route_settings.tcl
 
 $(eval $(call layout_stage,lpm_top,08_global_route,flow/common/global_route.tcl,$(TOP_DIR)/07_cts.odb,$(TOP_SDC),$(TOP_ROUTE_SETTINGS)))
 $(eval $(call layout_stage,lpm_top,09_detail_route,flow/common/detail_route.tcl,$(TOP_DIR)/08_global_route.odb,$(TOP_SDC),$(TOP_ROUTE_SETTINGS)))
-$(eval $(call layout_step,lpm_top,10_finish,flow/common/finish.tcl,$(TOP_DIR)/09_detail_route.odb,$(TOP_SDC),$(TOP_ROUTE_SETTINGS),$(TOP_DIR)/final.odb))
+$(eval $(call layout_stage,lpm_top,10_eco,flow/common/eco.tcl,$(TOP_DIR)/09_detail_route.odb,$(TOP_SDC),$(TOP_ROUTE_SETTINGS)))
+$(eval $(call layout_step,lpm_top,11_finish,flow/common/finish.tcl,$(TOP_DIR)/10_eco.odb,$(TOP_SDC),$(TOP_ROUTE_SETTINGS),$(TOP_DIR)/final.odb))
 
-ROUTE_TARGETS := $(foreach dir,$(SLICE_DIR) $(TOP_DIR),$(foreach stage,08_global_route 09_detail_route,\
-                   $(dir)/$(stage).odb $(dir)/hash/$(stage)) $(dir)/final.odb $(dir)/hash/10_finish)
+ROUTE_TARGETS := $(foreach dir,$(SLICE_DIR) $(TOP_DIR),$(foreach stage,08_global_route 09_detail_route 10_eco,\
+                   $(dir)/$(stage).odb $(dir)/hash/$(stage)) $(dir)/final.odb $(dir)/hash/11_finish)
 $(ROUTE_TARGETS): private THREADS := $(ROUTE_THREADS)
 
 # Files that the finish writes beside the database
@@ -45,7 +47,7 @@ define merge_gds
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $2) $(addprefix --cell-gds ,$(CELL_GDS)) \
 	  $(addprefix --block-gds ,$3) $(addprefix --allow-empty ,$(MACROS)) \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
-	  --work $(BUILD)/$1/10_finish --out $(BUILD)/$1/final.gds 2>&1 | tee $(BUILD)/$1/logs/gds.log
+	  --work $(BUILD)/$1/11_finish --out $(BUILD)/$1/final.gds 2>&1 | tee $(BUILD)/$1/logs/gds.log
 endef
 
 $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb flow/gds_merge.py
@@ -68,9 +70,11 @@ $(TOP_DIR)/hash/picture_routed: $(TOP_DIR)/final.odb FORCE
 	$(call content_stamp,$@,$(TOP_DIR)/final.def flow/common/picture.tcl $(TOP_PARTITION_LEF),1200)
 
 route-slice: $(SLICE_DIR)/09_detail_route.odb
+eco-slice: $(SLICE_DIR)/10_eco.odb
 finish-slice: $(SLICE_DIR)/final.odb
 gds-slice: $(SLICE_DIR)/final.gds
 route-top: $(TOP_DIR)/09_detail_route.odb
+eco-top: $(TOP_DIR)/10_eco.odb
 finish-top: $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds
 routed: gds-slice gds-top runs/lpm_slice_routed.png runs/lpm_top_routed.png

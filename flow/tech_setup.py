@@ -40,6 +40,11 @@ DONT_USE = (
 # with a long net, such as the holding register, can drive it.
 LAYOUT_DONT_USE = tuple(pattern for pattern in DONT_USE if pattern != "SDF*")
 
+# Delay cells that layout may use for hold repair, although the fractional
+# drives are barred. One of them takes the place of two or three buffers on a
+# scan hop.
+LAYOUT_DELAY_CELLS = ("HB1xp67_ASAP7_75t_L", "HB2xp67_ASAP7_75t_L", "HB3xp67_ASAP7_75t_L", "HB4xp67_ASAP7_75t_L")
+
 # Supply voltages and temperatures of the corners
 CONDITIONS = {
     "slow": {"voltage": 0.63, "temperature": 100},
@@ -117,6 +122,7 @@ def main():
         tcl.write(f"set tech(cell_lefs) {tcl_list(cell_lefs)}\n")
         tcl.write(f"set tech(fill_cells) {tcl_list(setup['fill_cells'])}\n")
         tcl.write(f"set tech(dont_use) {tcl_list(LAYOUT_DONT_USE)}\n")
+        tcl.write(f"set tech(delay_cells) {tcl_list(LAYOUT_DELAY_CELLS)}\n")
         for corner in CORNERS:
             tcl.write(f"set tech(libs,{corner}) {tcl_list(libs[corner])}\n")
 

@@ -54,8 +54,8 @@ proc layer_overflow {log_file} {
     error "global route: congestion table without a total row in $log_file"
 }
 
-# Report the overflow of each layer, and stop on any
-proc judge_overflow {log_file label} {
+# Report the overflow of each layer, and stop on any if asked
+proc judge_overflow {log_file label {stop 1}} {
     set overflow [layer_overflow $log_file]
     set report [open $::level_dir/reports/$::flow_stage.overflow.rpt a]
     dict for {layer total} $overflow {
@@ -63,7 +63,7 @@ proc judge_overflow {log_file label} {
         flow_log "$label overflow $layer $total"
     }
     close $report
-    if {[dict get $overflow Total] > 0} {
+    if {$stop && [dict get $overflow Total] > 0} {
         flow_log "stopped on overflow, see $::level_dir/reports/$::flow_stage.congestion.rpt"
         error "global route: the $label route ends with an overflow of [dict get $overflow Total]"
     }
@@ -76,14 +76,16 @@ foreach {layer adjustment} $route(adjustments) {
 
 # Route on the gcell grid
 # Congestion is accepted here, so that the overflow of each layer is
-# reported before the stage stops on it.
+# reported. A first route with more than the limit of the route settings
+# stops the stage before repair. Any overflow left after the repair's
+# incremental route, whose guides the detailed route follows, stops it too.
 file delete -force $level_dir/reports/$flow_stage.overflow.rpt
 set route_log $level_dir/logs/$flow_stage.router.log
 log_begin $route_log
 global_route -guide_file $level_dir/$flow_stage.guide -congestion_iterations $route(congestion_iterations) \
     -congestion_report_file $level_dir/reports/$flow_stage.congestion.rpt -allow_congestion -verbose
 log_end
-judge_overflow $route_log first
+judge_overflow $route_log first [expr {[dict get [layer_overflow $route_log] Total] > $route(first_overflow_limit)}]
 
 # Time the routes from the clock ports again
 estimate_parasitics -global_routing

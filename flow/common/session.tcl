@@ -102,6 +102,7 @@ proc read_constraints {{tree_built 0}} {
     read_sdc [lindex $::env(FLOW_SDC) 0]
     source $::tech(rc_tcl)
     set_dont_use $::tech(dont_use)
+    unset_dont_use $::tech(delay_cells)
 }
 
 # Fail on any supply pin left without a net

@@ -21,9 +21,19 @@ close $source
 close $copy
 set ::clock_tree_built 1
 read_sdc $level_dir/views/${flow_level}_$corner.sdc
-source $tech(rc_tcl)
-set_wire_rc -clock -layer $cts(wire_layer)
-estimate_parasitics -placement
+
+# Read the corner's extracted parasitics of a routed database
+# A database before routing gets parasitics estimated from its placement.
+set spef [file rootname $::env(FLOW_INPUT)]_$corner.spef
+if {[file exists $spef]} {
+    read_spef $spef
+    flow_log "read $spef"
+} else {
+    source $tech(rc_tcl)
+    set_wire_rc -clock -layer $cts(wire_layer)
+    estimate_parasitics -placement
+    flow_log "no $spef, parasitics estimated from the placement"
+}
 
 # Write the view of this corner alone
 write_timing_model -library_name ${flow_level}_$corner -cell_name $flow_level \

@@ -52,7 +52,8 @@ foreach inst [[block] getInsts] {
         set region result
     } else {
         foreach level $levels {
-            if {[string match [format $floorplan(level_pattern) $level] $name]} {
+            if {[string match [format $floorplan(level_pattern) $level] $name]
+                || [string match [format $floorplan(copy_pattern) $level] $name]} {
                 set region $level
             }
         }
@@ -63,6 +64,14 @@ foreach region [concat $regions other] {
     flow_log "logic of $region: [format %.0f $logic($region)] um2"
 }
 
+# Pin channel of a level
+proc channel_width {level} {
+    if {[info exists ::floorplan(channel,$level)]} {
+        return $::floorplan(channel,$level)
+    }
+    return $::floorplan(channel)
+}
+
 # Share the width out by area
 # Each region gets a span whose free area is in proportion to its logic, and
 # the logic outside the named regions is spread over all of them. A level's
@@ -70,7 +79,7 @@ foreach region [concat $regions other] {
 set macro_area 0.0
 foreach level $levels {
     set pairs [expr {[llength $macros($level)] / 2}]
-    set row_width($level) [expr {2 * $pairs * $macro_width + $pairs * $floorplan(channel)}]
+    set row_width($level) [expr {2 * $pairs * $macro_width + $pairs * [channel_width $level]}]
     set macro_area [expr {$macro_area + [llength $macros($level)] * $macro_width * $macro_height}]
 }
 set named_logic 0.0
@@ -85,7 +94,7 @@ foreach level $levels {
     set level_macro_area [expr {[llength $macros($level)] * $macro_width * $macro_height}]
     set span($level) [expr {$span($level) + $level_macro_area / $height}]
 }
-set least_gap [expr {2 * $floorplan(macro_halo) + 2.0}]
+set least_gap $floorplan(level_gap)
 set short 0.0
 set spare 0.0
 foreach region $regions {
@@ -132,7 +141,7 @@ foreach region $regions {
             }
         }
         foreach {west east} $order {
-            set east_x [snap [expr {$pair_x + $macro_width + $floorplan(channel)}] $floorplan(macro_grid)]
+            set east_x [snap [expr {$pair_x + $macro_width + [channel_width $region]}] $floorplan(macro_grid)]
             place_macro -macro_name [$west getName] -location [list $pair_x $macro_y] -orientation MY
             place_macro -macro_name [$east getName] -location [list $east_x $macro_y] -orientation R0
             $west setPlacementStatus FIRM
@@ -148,14 +157,37 @@ foreach region $regions {
     flow_log "region $region from [format %.1f $start($region)] to [format %.1f $end($region)] um"
 }
 
-# Keep the pin channels clear
-# A channel carries the routes of both macros' pins, so global placement
-# leaves it empty. The blockage is soft because the channel rows hold taps,
-# and legalization may still move a few cells in.
+# Keep the pin channels sparse
+# A channel carries the routes of both macros' pins and holds the level's
+# node registers and next-address logic beside them. Held to a density
+# limit, it keeps room for the pin routes while the level's logic stays off
+# the wires that run under the macros.
 foreach channel $channels {
     lassign $channel channel_west channel_east
-    create_blockage -region [list $channel_west $macro_y $channel_east $height] -soft
+    create_blockage -region [list $channel_west $macro_y $channel_east $height] \
+        -max_density $floorplan(channel_density)
 }
+flow_log "pin channels held to $floorplan(channel_density)% density"
+
+# Keep the word bus launch west of the first macro row
+# Its registers read the whole holding register through a 4:1 mux, and the
+# placer put them in level 1's pin channel, whose mouth then carried the
+# holding register twice, for the macros and for the mux, and overflowed.
+# An inclusive fence at the east end of the index keeps them beside the
+# holding register, so that only the 47 bus wires run east.
+set launch_east [expr {$row_west(1) - $floorplan(macro_halo)}]
+set launch [odb::dbRegion_create [block] word_bus_launch]
+$launch setRegionType INCLUSIVE
+odb::dbBox_create $launch {*}[lmap value [list [expr {$launch_east - $floorplan(launch_width)}] 0 $launch_east $height] { dbu $value }]
+set launch_group [odb::dbGroup_create $launch word_bus_launch]
+set fenced 0
+foreach inst [[block] getInsts] {
+    if {[string match $floorplan(launch_pattern) [$inst getName]]} {
+        $launch_group addInst $inst
+        incr fenced
+    }
+}
+flow_log "fenced $fenced word bus launch cells into the $floorplan(launch_width) um west of level 1"
 
 # Keep the rows under the macro rows sparse
 # Every wire along the strip passes under the macros on M2 and M4, and the
@@ -208,12 +240,22 @@ for {set strap $pdn(strap_offset)} {$strap < $width} {set strap [expr {$strap + 
 }
 set clock_x [snap [expr {$clock_x - 0.012}] 0.048]
 set clock_x [expr {$clock_x + 0.012}]
+# The clock pin has the layer's least width like the others. At twice that
+# width the router's wire onto it broke M5's width table.
 place_pin -pin_name lookup_clk -layer $floorplan(north_layer) -location [list $clock_x $height] \
-    -pin_size {0.048 0.4} -force_to_die_boundary
+    -pin_size [list 0.024 $floorplan(north_pin_length)] -force_to_die_boundary
 set_pin_length -ver_length $floorplan(north_pin_length)
 place_pins -hor_layers $floorplan(side_layer) -ver_layers $floorplan(north_layer) \
     -min_distance $floorplan(north_pin_tracks) -min_distance_in_tracks {*}$excludes
 flow_log "lookup_clk at x = $clock_x um"
+
+# Cut the rows at the macros
+# Row pieces narrower than a pin channel's are dropped, such as those in the
+# gaps between two levels' macro rows and east of the last one, because
+# every wire of a cell there would have to leave by the gap's own vertical
+# tracks.
+cut_rows -endcap_master $tech(tap_cell) -halo_width_x $floorplan(macro_halo) -halo_width_y $floorplan(macro_halo) \
+    -row_min_width $floorplan(row_min_width)
 
 # Insert taps
 # The stock command leaves rows under 14 um beside a macro without taps, so

@@ -2,9 +2,20 @@
 
 # Global route
 # The platform cuts the capacity of every routing layer by a quarter, which
-# leaves room for the router's own detours around the macro pins.
-set route(adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+# leaves room for the router's own detours around the macro pins. The slice
+# cuts less, because every wire along the strip runs in the 12 um of rows
+# under the macros (M2 and M4), and every wire of a pin channel leaves it by
+# its 8 um mouth (M3 and M5). With the rows under the macros held to 30%
+# density, the global route left 32 tracks of overflow with M2 and M4 cut
+# by 0.15 and the others by 0.25, 18 at the mouth of level 2's channel with
+# M2 and M4 at 0.10, 1 under level 1's mouth with M3 and M5 at 0.15 as well,
+# and none with M2 and M4 at 0.05.
+set route(adjustments) {M2 0.05 M3 0.15 M4 0.05 M5 0.15}
 set route(congestion_iterations) 100
+
+# A first route may leave this many tracks of overflow for the repair's
+# incremental route to clear. Detailed routing starts only with none.
+set route(first_overflow_limit) 10
 
 # Timing repair on global routes
 # Hold keeps 8 ps in hand, because hold inside a partition can read 4 to 6 ps
@@ -12,3 +23,10 @@ set route(congestion_iterations) 100
 set route(setup_margin) 0
 set route(hold_margin) 8
 set route(hold_buffer_percent) 20
+
+# Timing ECO on the routed database
+# The last misses, which only the extracted wires show, are repaired with
+# the same hold margin as on the global routes.
+set eco(setup_margin) 0
+set eco(hold_margin) 8
+set eco(hold_buffer_percent) 5

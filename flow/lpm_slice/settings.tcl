@@ -1,42 +1,50 @@
 # Slice layout settings
 
 # Floorplan
-# The strip and the top's die are solved together. At the floorplan a slice
-# holds A = 17,269 um2: 14,045 um2 of 20 macros, 3,007 um2 of cells at
-# RANGE_COUNT 80 and 217 um2 of taps. At 62% starting utilization a strip of
-# height h is w = A / (0.62 h) wide. The top is a 2:1 die, w + 10 um wide
-# (two 5 um margins) and 56 + 10 + 4h + 30 + 5 um tall (band, first channel,
-# four strips, three channels and the south margin), so (w + 10) / 2 =
-# 101 + 4h. Together these give 8h^2 + 192h = A / 0.62, so h = 48.21 um and
-# w = 577.7 um.
-# The height is snapped down to 176 rows of 0.27 um, 47.52 um, so that a
-# 42 um macro flush with the north edge stands on the M4 track grid
-# (5.52 um = 115 x 0.048 um). Only every eighth row count does so, and the
-# next one, 49.68 um, would leave the band under 56 um. The width is then
-# A / (0.62 x 47.52 um) = 586.15 um, rounded up to 10,855 sites of 0.054 um.
-# The top's die becomes 596.70 x 298.35 um, and its band 63.27 um.
-set floorplan(height) 47.52
-set floorplan(width) 586.17
+# The strip is 54.00 um tall, 200 rows of 0.27 um, so that 12 um of rows run
+# under the 42 um macros (250 M4 tracks) for the wires along the strip. On
+# 47.52 um, with 5.52 um of rows, the global route overflowed by 52,271
+# tracks. 54.00 um is also a height at which a macro flush with the north
+# edge stands on the M4 track grid. At the floorplan a slice holds
+# A = 17,582 um2: 14,045 um2 of 20 macros, 3,387 um2 of cells at
+# RANGE_COUNT 80 (the macro clock gates included) and 151 um2 of taps. At
+# 62% starting utilization the strip is A / (0.62 x 54.00 um) = 525.16 um
+# wide, rounded up to 9,726 sites of 0.054 um.
+set floorplan(height) 54.00
+set floorplan(width) 525.204
 
 # Macro rows
 # A pair of mirrored macros faces one pin channel between them. Pairs of
 # one level stand back to back, and the gaps between levels take the logic.
 set floorplan(channel) 8.0
+set floorplan(channel_density) 50
 set floorplan(macro_grid) 0.432
 set floorplan(macro_halo) 1.0
+
+# Levels' macro rows stand about 1 um apart, back to back like the pairs
+# inside a level, since their outer edges hold no pins. With 4 um gaps the
+# placer stacked a word copy in each, and the index, which gets the width
+# that the levels leave, spilled under level 1's macros.
+set floorplan(level_gap) 1.0
+set floorplan(row_min_width) 4.0
 set floorplan(macro_gate_cell) ICGx4_ASAP7_75t_L
 
 # Rows under the macro rows
 # The placer may fill them to this density in percent, so that the wires
-# along the strip keep some of their tracks there. On the 47.52 um strip a
-# limit of 40% pushed the logic into the index and doubled the overflow of
-# the global route, while 70% left it about where it was without a limit.
-set floorplan(under_macro_density) 70
+# along the strip keep their tracks there. With the word copies beside their
+# levels, 30% left the global route 32 tracks of overflow, against 549 at
+# 45%, while the level logic moved into the pin channels.
+set floorplan(under_macro_density) 30
 
 # Logic regions, west to east, found by instance name
 set floorplan(index_pattern) {u_index.*}
 set floorplan(result_pattern) {u_result*}
 set floorplan(level_pattern) {u_level%d.*}
+set floorplan(copy_pattern) {u_copy_%d.*}
+
+# Word bus launch
+set floorplan(launch_pattern) {word_bus_*}
+set floorplan(launch_width) 12.0
 
 # Pins
 # North pins stand four M5 tracks apart, which gives the top three M7

@@ -40,7 +40,10 @@ if {$die_height < $stack_height + $floorplan(band_height)} {
 }
 # Twice a whole number of rows is a whole number of sites, so the die is 2:1 exactly.
 set die_width [snap_up [expr {$floorplan(aspect) * $die_height}] $site_width]
-set west_margin [snap_down [expr {($die_width - $slice_width) / 2}] $floorplan(partition_grid_x)]
+# The strips stand against the east margin, so that the result paths keep
+# their short hop to the east pins. The width that the 2:1 outline adds lies
+# west of them, where the key inputs have time to spare.
+set west_margin [snap_down [expr {$die_width - $floorplan(side_margin) - $slice_width}] $floorplan(partition_grid_x)]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site $tech(site)
 source $tech(tracks_tcl)

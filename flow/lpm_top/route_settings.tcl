@@ -9,7 +9,20 @@
 set route(adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0}
 set route(congestion_iterations) 100
 
+# A first route may leave this many tracks of overflow for the repair's
+# incremental route to clear. Detailed routing starts only with none.
+set route(first_overflow_limit) 10
+
 # Timing repair on global routes
 set route(setup_margin) 0
 set route(hold_margin) 5
 set route(hold_buffer_percent) 20
+
+# Timing ECO on the routed database
+# The last misses, which only the extracted wires show, are repaired with
+# the same hold margin as on the global routes. Setup keeps 5 ps in hand,
+# because the changed nets are routed again after the repair, and with none
+# a crossing path ended 1.5 ps short on its new wires.
+set eco(setup_margin) 5
+set eco(hold_margin) 5
+set eco(hold_buffer_percent) 5

@@ -7,8 +7,10 @@ set partition(master) lpm_slice
 
 # Floorplan
 # The die is the four strips with their channels, the north band and the
-# margins, widened to 2:1. Whatever height the 2:1 outline adds goes to the
-# band.
+# margins, made 2:1. The strips are too tall for a 2:1 die of their own
+# width, so the die is as tall as the stack and the band need, and the width
+# that 2:1 then adds lies west of the strips, which stand 5 um from the east
+# edge.
 set floorplan(band_height) 56.0
 set floorplan(channel) 10.0
 set floorplan(side_margin) 5.0

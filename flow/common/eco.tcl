@@ -1,0 +1,102 @@
+# Timing ECO on the routed database
+
+source flow/common/session.tcl
+source flow/$flow_level/route_settings.tcl
+open_design {slow fast}
+read_constraints 1
+set_layers
+run_hook eco
+
+# Time the routed wires
+# The platform's one set of extraction rules gives every corner the same
+# parasitics, as in the finish, and timing sees them once they are read back.
+proc read_extracted {label} {
+    extract_parasitics -ext_model_file $::tech(rcx_rules)
+    set spef $::level_dir/$::flow_stage.$label.spef
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+read_extracted before
+flow_log [format "before the ECO: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Note each cell's master and place
+set before {}
+foreach inst [[block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Repair setup, then hold, on the extracted wires
+# Cells that the repair leaves alone are locked, so that legalization moves
+# only the new and the resized ones.
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco(setup_margin)
+repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(hold_buffer_percent)
+set locked {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Reroute every net whose pins changed or moved
+# The router keeps a net's wires unless they are destroyed, and a wire left
+# on a moved or new pin would be an open.
+set changed {}
+set new_cells 0
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name]} {
+        incr new_cells
+    } elseif {[dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+set rerouted 0
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+flow_log "$new_cells new cells, wires of [dict size $changed] changed nets destroyed ($rerouted had wires)"
+global_route -end_incremental
+
+# Route the changed nets on the tracks
+set top_layer [lindex [split $route(signal_layers) -] end]
+set violations_report $level_dir/reports/$flow_stage.drc.rpt
+detailed_route -output_drc $violations_report -top_routing_layer $top_layer -verbose 1
+set violations [detailed_route_num_drvs]
+if {![file exists $violations_report]} {
+    error "eco: no violations report written"
+}
+flow_log "router violations $violations, report in $violations_report"
+set antennas [check_antennas -report_file $level_dir/reports/$flow_stage.antenna.rpt]
+flow_log "antenna violations $antennas"
+
+# Time the new wires
+read_extracted after
+report_stage
+set channel [open $level_dir/reports/$flow_stage.rpt a]
+puts $channel "router_violations $violations"
+puts $channel "antenna_violations $antennas"
+close $channel
+save_checkpoint
