@@ -1,0 +1,139 @@
+# Sign-off and hand-off
+
+.PHONY: signoff signoff-clean signoff-slice signoff-top handoff handoff-views
+
+SIGNOFF ?= signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+HANDOFF_DIR ?= $(BUILD)/handoff
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+
+# Run every step of sign-off
+# Each step runs even when one before it failed, so that one run shows all
+# the open work.
+define signoff_step_function
+step() { \
+  name=$$1; shift; echo "signoff: step $$name"; start=$$(date +%s); \
+  if "$$@"; then passed=$$((passed + 1)); echo "signoff: PASS $$name, $$(($$(date +%s) - start)) s"; \
+  else failed=$$((failed + 1)); failed_steps="$$failed_steps $$name"; \
+    echo "signoff: FAIL $$name, $$(($$(date +%s) - start)) s"; fi; \
+}
+endef
+
+# Time the final databases flat with their parasitics
+# Every corner has the same extraction, so the slow corner's file serves all.
+SIGNOFF_OWN_CHECK := CHECK_STAGE=final CHECK_SLICE_SPEF=$(SLICE_DIR)/final_slow.spef CHECK_TOP_SPEF=$(TOP_DIR)/final_slow.spef
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@passed=0; failed=0; failed_steps=""; \
+	$(signoff_step_function); \
+	step clean $(SIGNOFF_MAKE) signoff-clean; \
+	step routed $(SIGNOFF_MAKE) -k routed; \
+	step signoff-slice $(SIGNOFF_MAKE) signoff-slice; \
+	step signoff-top $(SIGNOFF_MAKE) signoff-top; \
+	step scan-shift $(SIGNOFF_MAKE) check-scan $(SIGNOFF_OWN_CHECK); \
+	step flat-timing $(SIGNOFF_MAKE) check-flat-timing $(SIGNOFF_OWN_CHECK); \
+	step targets $(SIGNOFF_MAKE) check-targets $(SIGNOFF_OWN_CHECK); \
+	step xcheck $(SIGNOFF_MAKE) -f tools/sim.mk xcheck; \
+	if [ -n "$$failed_steps" ]; then echo "signoff: failed steps:$$failed_steps"; fi; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Remove the build folders of the levels
+# Only the folders that the levels are built from and into are removed,
+# because build/ may hold other work.
+SIGNOFF_CLEAN := $(SLICE_DIR) $(TOP_DIR) $(SYNTH_DIR) $(BUILD)/hash $(BUILD)/tech $(BUILD)/memories $(CHECK_DIR)
+
+signoff-clean:
+	rm -rf $(SIGNOFF_CLEAN)
+
+# Run the whole sign-off of one level
+# Only a last line of SIGNOFF PASS passes. OPEN still leaves items on the
+# pending list, so the level is not signed off.
+# $(call signoff_level,LEVEL)
+define signoff_level
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff: $1, log in $(SIGNOFF_OUT)/$1.log"
+	@set -o pipefail; $(SIGNOFF) run signoff/$1.toml --out $(SIGNOFF_OUT)/$1 2>&1 | tee $(SIGNOFF_OUT)/$1.log \
+	  | grep -e '^PASS' -e '^FAIL' -e '^OPEN' -e '^SIGNOFF' || true
+	@verdict=$$(grep -v -e '^\s*$$' $(SIGNOFF_OUT)/$1.log | tail -n 1); \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) echo "signoff: $1 is not signed off: $$verdict"; false;; esac
+endef
+
+signoff-slice:
+	$(call signoff_level,lpm_slice)
+
+signoff-top:
+	$(call signoff_level,lpm_top)
+
+# Write the views of the top
+# The slice's views come from its own views stages. The top's are written
+# the same way from its final database, when that database changes.
+TOP_VIEWS := $(TOP_DIR)/views/lpm_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/lpm_top_$(corner).lib)
+
+TOP_VIEW_INPUTS := $(TOP_DIR)/final.odb $(TOP_FUNC_SDC) $(TOP_PARTITION_FILES) flow/common/abstract.tcl flow/common/timing_view.tcl
+
+$(TOP_DIR)/hash/views: FORCE
+	$(call content_stamp,$@,$(TOP_VIEW_INPUTS),$(VIEW_CORNERS))
+
+$(TOP_DIR)/views/lpm_top.lef: $(TOP_DIR)/hash/views
+	@test -f $(TOP_DIR)/final.odb || { echo "handoff: no $(TOP_DIR)/final.odb to write the top's abstract from"; false; }
+	$(call run_layout,lpm_top,views_lef,flow/common/abstract.tcl,$(TOP_DIR)/final.odb,$(TOP_FUNC_SDC))
+
+$(TOP_DIR)/views/lpm_top_%.lib: $(TOP_DIR)/hash/views
+	@test -f $(TOP_DIR)/final.odb || { echo "handoff: no $(TOP_DIR)/final.odb to write the top's $* view from"; false; }
+	$(call run_layout,lpm_top,views_$*,flow/common/timing_view.tcl,$(TOP_DIR)/final.odb,$(TOP_FUNC_SDC))
+
+handoff-views: $(TOP_VIEWS)
+
+# Collect the hand-off views of each level
+# Each row is a source and its name in the hand-off folder of its level.
+HANDOFF_lpm_slice := \
+  $(SLICE_DIR)/final.gds:lpm_slice.gds \
+  $(SLICE_DIR)/views/lpm_slice.lef:lpm_slice.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(SLICE_DIR)/views/lpm_slice_$(corner).lib:lpm_slice_$(corner).lib) \
+  $(SLICE_DIR)/final.v:lpm_slice.v \
+  $(foreach corner,$(VIEW_CORNERS),$(SLICE_DIR)/final_$(corner).spef:lpm_slice_$(corner).spef) \
+  $(foreach sdc,$(SLICE_SDC),$(sdc):$(notdir $(sdc)))
+HANDOFF_lpm_top := \
+  $(TOP_DIR)/final.gds:lpm_top.gds \
+  $(TOP_DIR)/views/lpm_top.lef:lpm_top.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/lpm_top_$(corner).lib:lpm_top_$(corner).lib) \
+  $(TOP_DIR)/final.v:lpm_top.v \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/final_$(corner).spef:lpm_top_$(corner).spef) \
+  $(foreach sdc,$(TOP_SDC),$(sdc):$(notdir $(sdc)))
+
+# $(call handoff_level,LEVEL) copies the level's views and writes their sums.
+# A file of the level's build folder that is older than its final database
+# belongs to an earlier layout and counts as missing. A level with a missing
+# file gets no manifest.
+define handoff_level
+	@rm -rf $(HANDOFF_DIR)/$1 && mkdir -p $(HANDOFF_DIR)/$1
+	@missing=0; database=$(BUILD)/$1/final.odb; \
+	if [ ! -f $$database ]; then echo "handoff: FAIL $1, no $$database"; missing=1; fi; \
+	for row in $(HANDOFF_$1); do \
+	  source=$${row%%:*}; name=$${row#*:}; \
+	  if [ ! -s "$$source" ]; then echo "handoff: FAIL $1/$$name, no $$source"; missing=$$((missing + 1)); \
+	  elif [ "$${source#$(BUILD)/$1/}" != "$$source" ] && [ "$$source" -ot $$database ]; then \
+	    echo "handoff: FAIL $1/$$name, $$source is older than $$database"; missing=$$((missing + 1)); \
+	  else cp "$$source" $(HANDOFF_DIR)/$1/$$name; echo "handoff: $1/$$name from $$source"; fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "handoff: FAIL $1, $$missing files missing or stale, so no manifest is written"; exit 1; fi; \
+	cd $(HANDOFF_DIR)/$1 && sha256sum $(foreach row,$(HANDOFF_$1),$(lastword $(subst :, ,$(row)))) > manifest.sha256; \
+	echo "handoff: $1 complete, sums in $(HANDOFF_DIR)/$1/manifest.sha256"
+endef
+
+handoff:
+	@status=0; \
+	$(SIGNOFF_MAKE) handoff-views || { echo "handoff: the top's views were not written"; status=1; }; \
+	$(SIGNOFF_MAKE) handoff-lpm_slice || status=1; \
+	$(SIGNOFF_MAKE) handoff-lpm_top || status=1; \
+	exit $$status
+
+.PHONY: handoff-lpm_slice handoff-lpm_top
+
+handoff-lpm_slice:
+	$(call handoff_level,lpm_slice)
+
+handoff-lpm_top:
+	$(call handoff_level,lpm_top)
