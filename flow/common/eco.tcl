@@ -28,10 +28,40 @@ foreach inst [[block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Repair setup, then hold, on the extracted wires
+# Take back hold buffers from paths short of setup
+# Hold repair before routing worked on estimated wires, and each stage
+# stacked more buffers on some paths, such as the slices' result outputs at
+# the top, which the extracted wires then leave short of setup. Those
+# buffers come out here, and hold repair below puts back only what the
+# extracted wires need. The nets around a removed buffer are routed again.
+global_route -start_incremental
+set taken_back {}
+foreach path [find_timing_paths -path_delay max -slack_max $eco(setup_margin) -group_path_count 100000 \
+        -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set inst [get_property [get_property $point pin] instance]
+        if {$inst ne "" && [regexp $eco(hold_buffer_pattern) [get_full_name $inst]]} {
+            dict set taken_back [get_full_name $inst] 1
+        }
+    }
+}
+set touched_nets {}
+dict for {name unused} $taken_back {
+    foreach iterm [[[block] findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend touched_nets [[$iterm getNet] getName]
+        }
+    }
+}
+if {[dict size $taken_back]} {
+    remove_buffers {*}[dict keys $taken_back]
+}
+flow_log "[dict size $taken_back] hold buffers taken back from paths short of setup"
+
+# Repair slew and capacitance, setup, then hold, on the extracted wires
 # Cells that the repair leaves alone are locked, so that legalization moves
 # only the new and the resized ones.
-global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $eco(setup_margin)
 repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(hold_buffer_percent)
 set locked {}
@@ -53,6 +83,12 @@ check_placement
 # The router keeps a net's wires unless they are destroyed, and a wire left
 # on a moved or new pin would be an open.
 set changed {}
+foreach name $touched_nets {
+    set net [[block] findNet $name]
+    if {$net ne "NULL"} {
+        dict set changed $name $net
+    }
+}
 set new_cells 0
 foreach inst [[block] getInsts] {
     set name [$inst getName]

@@ -22,6 +22,37 @@ foreach blockage [[block] getBlockages] {
 }
 flow_log "dropped $limits density limits"
 
+# Buffer every port
+# Each digital port must meet a buffer, not logic. The scan outputs, which
+# the chain stitching drives from their gates, and inputs that drive a
+# single gate would otherwise have none.
+buffer_ports -inputs -outputs -buffer_cell $tech(port_buffer)
+
+# Buffer the ports that buffer_ports leaves out
+# It skips ports that the functional constraints hold constant, such as the
+# scan outputs under scan_en, so every port whose net does not meet a single
+# buffer gets one here. Clock ports are left to the clock tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set added 0
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[llength $cells] == 1 && [regexp {^BUF} [lindex $cells 0]]} {
+        continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell $tech(port_buffer) -buffer_name port_buffer
+    incr added
+}
+flow_log "ports buffered, $added of them after buffer_ports"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

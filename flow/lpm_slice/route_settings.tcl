@@ -30,3 +30,4 @@ set route(hold_buffer_percent) 20
 set eco(setup_margin) 0
 set eco(hold_margin) 8
 set eco(hold_buffer_percent) 5
+set eco(hold_buffer_pattern) {^hold[0-9]+$}

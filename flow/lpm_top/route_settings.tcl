@@ -20,9 +20,11 @@ set route(hold_buffer_percent) 20
 
 # Timing ECO on the routed database
 # The last misses, which only the extracted wires show, are repaired with
-# the same hold margin as on the global routes. Setup keeps 5 ps in hand,
-# because the changed nets are routed again after the repair, and with none
-# a crossing path ended 1.5 ps short on its new wires.
-set eco(setup_margin) 5
+# the same hold margin as on the global routes. Setup keeps 20 ps in hand,
+# because flat timing across the levels read the slices' result paths about
+# 10 ps worse than the top on the slice's timing view, and the changed nets
+# are routed again after the repair.
+set eco(setup_margin) 20
 set eco(hold_margin) 5
 set eco(hold_buffer_percent) 5
+set eco(hold_buffer_pattern) {^hold[0-9]+$}
