@@ -181,6 +181,9 @@ SLICE_VIEWS := $(SLICE_DIR)/views/lpm_slice.lef $(foreach corner,$(VIEW_CORNERS)
 $(eval $(call layout_step,lpm_slice,views_lef,flow/common/abstract.tcl,$(SLICE_VIEW_DB),$(SLICE_FUNC_SDC),$(SLICE_SETTINGS),$(SLICE_DIR)/views/lpm_slice.lef))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call layout_step,lpm_slice,views_$(corner),flow/common/timing_view.tcl,$(SLICE_VIEW_DB),$(SLICE_FUNC_SDC),$(SLICE_SETTINGS) $(SLICE_VIEW_SPEF),$(SLICE_DIR)/views/lpm_slice_$(corner).lib)))
 
+# The views stage of each corner writes the mean register latency beside it.
+$(SLICE_DIR)/views/lpm_slice_%.latency: $(SLICE_DIR)/views/lpm_slice_%.lib ;
+
 slice-views: $(SLICE_VIEWS)
 
 # Floorplan and scan targets of the placed slice

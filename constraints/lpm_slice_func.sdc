@@ -34,18 +34,21 @@ set outside [at_mean_arrival lookup_clk]
 
 # Key interface, west edge
 # The parser takes 275 ps of the period at the top. The strips stand against
-# the die's east edge, so the top's port buffer and about 105 um of wire
-# from the west edge take up to 60 ps more, and the slice's input registers
-# get 355 ps. key_ready leaves the slice with the same 335 ps outside.
+# the die's east edge, so the top's port buffer and 104 um of wire from the
+# west edge, with repeaters, take up to 100 ps more (about 90 ps as routed),
+# and the slice's input registers get 315 ps. key_ready leaves the slice
+# with the same 375 ps outside.
 set key_inputs [get_ports {key_valid key_data[*] key_tag[*]}]
-set_input_delay {*}$outside -max 335 $key_inputs
+set_input_delay {*}$outside -max 375 $key_inputs
 
-# The top counts its key budget from its band registers' mean clock, which
-# the trunk reaches by another branch than this slice's pin. A minimum of
-# -25 ps keeps that much hold in hand inside the slice for the skew and the
-# derates between the two branches.
-set_input_delay {*}$outside -min -25 $key_inputs
-set_output_delay {*}$outside -max 335 [get_ports key_ready]
+# The top's key path, a port buffer and 104 um of repeated wire, adds more
+# than 25 ps even at the fast corner, which covers the skew and the derates
+# between the band's branch of the trunk and this slice's. A minimum of
+# -25 ps here put four delay cells on every key input, 240 ps at the slow
+# corner, so the minimum is 0. Flat timing across both levels checks the
+# hold of these paths.
+set_input_delay {*}$outside -min 0 $key_inputs
+set_output_delay {*}$outside -max 375 [get_ports key_ready]
 set_output_delay {*}$outside -min 0 [get_ports key_ready]
 
 # Result interface, east edge

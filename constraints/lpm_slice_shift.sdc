@@ -40,9 +40,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports keep their functional budgets in shift mode
 set key_inputs [get_ports {key_valid key_data[*] key_tag[*]}]
-set_input_delay {*}$outside -max 335 $key_inputs
-set_input_delay {*}$outside -min -25 $key_inputs
-set_output_delay {*}$outside -max 335 [get_ports key_ready]
+set_input_delay {*}$outside -max 375 $key_inputs
+set_input_delay {*}$outside -min 0 $key_inputs
+set_output_delay {*}$outside -max 375 [get_ports key_ready]
 set_output_delay {*}$outside -min 0 [get_ports key_ready]
 
 set result_outputs [get_ports {result_valid result_hit result_next_hop[*] result_tag[*]}]

@@ -14,7 +14,8 @@ TOP_SDC := $(TOP_FUNC_SDC) constraints/lpm_top_shift.sdc
 # so a new slice layout runs the top again from its floorplan.
 export TOP_PARTITION_VIEWS ?= $(SLICE_DIR)/views
 TOP_PARTITION_LEF := $(TOP_PARTITION_VIEWS)/lpm_slice.lef
-TOP_PARTITION_FILES := $(TOP_PARTITION_LEF) $(foreach corner,slow typical fast,$(TOP_PARTITION_VIEWS)/lpm_slice_$(corner).lib)
+TOP_PARTITION_FILES := $(TOP_PARTITION_LEF) $(foreach corner,slow typical fast,$(TOP_PARTITION_VIEWS)/lpm_slice_$(corner).lib) \
+                       $(TOP_PARTITION_VIEWS)/lpm_slice_slow.latency
 TOP_INPUTS := $(TOP_SETTINGS) $(TOP_PARTITION_FILES)
 
 $(eval $(call layout_stage,lpm_top,01_floorplan,flow/lpm_top/floorplan.tcl,$(SYNTH_TOP_NETLIST),$(TOP_SDC),$(TOP_INPUTS)))

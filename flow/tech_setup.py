@@ -42,8 +42,9 @@ LAYOUT_DONT_USE = tuple(pattern for pattern in DONT_USE if pattern != "SDF*")
 
 # Delay cells that layout may use for hold repair, although the fractional
 # drives are barred. One of them takes the place of two or three buffers on a
-# scan hop.
-LAYOUT_DELAY_CELLS = ("HB1xp67_ASAP7_75t_L", "HB2xp67_ASAP7_75t_L", "HB3xp67_ASAP7_75t_L", "HB4xp67_ASAP7_75t_L")
+# scan hop. The two longest are left out, since HB4 driving five loads took
+# 122 ps with a slew of 146 ps at the slow corner on a key input.
+LAYOUT_DELAY_CELLS = ("HB1xp67_ASAP7_75t_L", "HB2xp67_ASAP7_75t_L")
 
 # Supply voltages and temperatures of the corners
 CONDITIONS = {

@@ -32,8 +32,8 @@ load_ff = 10
 [[timing.port]]
 name = ["key_*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.335]
-output_ns = [0.0, 0.335]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
 
 [[timing.port]]
 name = ["result_*"]

@@ -60,10 +60,19 @@ flow_log "[dict size $taken_back] hold buffers taken back from paths short of se
 
 # Repair slew and capacitance, setup, then hold, on the extracted wires
 # Cells that the repair leaves alone are locked, so that legalization moves
-# only the new and the resized ones.
-repair_design
+# only the new and the resized ones. Scan enable is freed for the slew
+# repair, since timing sees no slew on a net that the constraints hold
+# constant, and sign-off found its tree over the limit.
+unset_case_analysis [get_ports $scan(enable_port)]
+repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+set_case_analysis 0 [get_ports $scan(enable_port)]
 repair_timing -setup -setup_margin $eco(setup_margin)
 repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(hold_buffer_percent)
+
+# Repair slew again behind the hold buffers, which drive weakly
+unset_case_analysis [get_ports $scan(enable_port)]
+repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+set_case_analysis 0 [get_ports $scan(enable_port)]
 set locked {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]

@@ -35,6 +35,31 @@ if {[file exists $spef]} {
     flow_log "no $spef, parasitics estimated from the placement"
 }
 
+# Note the mean clock arrival at the registers
+# The top balances its trunk on this figure. The view's own clock tree paths
+# give only the earliest and the latest register.
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[[[block] findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
+        continue
+    }
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "timing view: no rising arrival at [get_full_name $pin]"
+    }
+    set total [expr {$total + $late}]
+    incr count
+}
+if {!$count} {
+    error "timing view: no register clock pins"
+}
+set latency_file $level_dir/views/${flow_level}_$corner.latency
+set channel [open $latency_file w]
+puts $channel [format %.1f [expr {$total / $count}]]
+close $channel
+flow_log [format "mean register clock arrival %.1f ps over %d registers, in %s" [expr {$total / $count}] $count $latency_file]
+
 # Write the view of this corner alone
 write_timing_model -library_name ${flow_level}_$corner -cell_name $flow_level \
     $level_dir/views/${flow_level}_$corner.lib

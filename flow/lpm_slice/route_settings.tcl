@@ -31,3 +31,9 @@ set eco(setup_margin) 0
 set eco(hold_margin) 8
 set eco(hold_buffer_percent) 5
 set eco(hold_buffer_pattern) {^hold[0-9]+$}
+
+# Slew and capacitance keep 10% in hand, because sign-off's extraction read
+# 328 ps on scan-enable pins that the flow's repair had left under the
+# 320 ps limit.
+set eco(slew_margin) 10
+set eco(cap_margin) 10

@@ -82,17 +82,19 @@ flow_log "trunk of [llength $slices] channel buffers and taps, band tap for [lle
 set period [get_property [get_clocks $cts(trunk_clock)] period]
 create_clock -name $cts(trunk_clock) -period $period [get_pins [$band_tap getName]/Y]
 
-# Read the partition's register latency from its slow view
-# The view's latest clock tree path lies near the mean of the partition's
-# registers, while its earliest one follows the macros, which are clocked
-# early on purpose. The value at the smallest slew is taken, since a tap
-# drives the pin.
+# Read the partition's mean register latency at the slow corner
+# Its views stage writes it beside the timing view. The view's own latest
+# clock tree path lay up to 100 ps off the mean of the routed slice.
 proc partition_tree_latency {} {
-    set channel [open [lindex [partition_libs slow] 0]]
-    set text [read $channel]
+    set file [file rootname [lindex [partition_libs slow] 0]].latency
+    if {![file exists $file]} {
+        error "clock_trunk: no register latency $file beside the partition's view"
+    }
+    set channel [open $file]
+    set latency [string trim [read $channel]]
     close $channel
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(\w+\) .\s*values\("([0-9.]+)} $text -> latency]} {
-        error "clock_trunk: the partition's view gives no clock tree path"
+    if {![string is double -strict $latency]} {
+        error "clock_trunk: unread register latency '$latency' in $file"
     }
     return $latency
 }
