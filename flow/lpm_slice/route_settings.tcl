@@ -26,8 +26,11 @@ set route(hold_buffer_percent) 20
 
 # Timing ECO on the routed database
 # The last misses, which only the extracted wires show, are repaired with
-# the same hold margin as on the global routes.
-set eco(setup_margin) 0
+# the same hold margin as on the global routes. Setup keeps 10 ps in hand,
+# because sign-off read an update input 2 ps short that the flow read 0.7 ps
+# long, behind five delay cells that the hold repairs before routing had
+# stacked on it.
+set eco(setup_margin) 10
 set eco(hold_margin) 8
 set eco(hold_buffer_percent) 5
 set eco(hold_buffer_pattern) {^hold[0-9]+$}

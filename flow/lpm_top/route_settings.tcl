@@ -5,8 +5,10 @@
 # M6 and M7 carry the long wires of the band and the update bus at about 2%
 # of their capacity, but the via stacks of the M8 and M9 mesh leave one or
 # two tracks in some gcells of the band, which the quarter cut then overfills.
-# They keep their full capacity.
-set route(adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0}
+# They keep their full capacity. M2 and M4 are cut by 0.15, because the
+# band's rows beside the staging macros carry the host path east and west,
+# and the repair's route left one M4 track of overflow there at 0.25.
+set route(adjustments) {M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0 M7 0}
 set route(congestion_iterations) 100
 
 # A first route may leave this many tracks of overflow for the repair's
