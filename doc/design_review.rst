@@ -158,3 +158,57 @@ Second review
        flush clears only the entries behind it.
      - Bench run ``test=lookup_reset``: response offered with
        ``host_tx_tready`` low through the reset. Passes.
+
+Third review
+------------
+
+The floorplan, the key budget and the table writes were changed after the
+slice would not route on its first outline, and were reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - A key bit crosses the 104 um west margin: a port buffer and two
+       repeated segments take about 72 ps, 76 ps with derates, but the key
+       budget gave the top 60 ps. key_ready crosses it the same way.
+     - medium
+     - The slice's key input and key_ready output delays are 375 ps, which
+       gives the top 100 ps. The slice keeps 295 ps after uncertainty for a
+       wire to a register at its edge.
+     - Routed top on the routed slice: about 90 ps from the west pin to the
+       slice pin at the slow corner. Flat timing across both levels passes.
+   * - T2
+     - The plan's index section set the entry count to 64 while the
+       floorplan was sized at 80, so a bench written from the index section
+       would leave entries 64 to 79 untested.
+     - medium
+     - The index section states 80.
+     - Bench run ``test=routes`` writes and commits all 80 entries in five
+       random index sets, with keys at every boundary. Passes.
+   * - T3
+     - A lookup reset in fill cycle 2 drops beats 2 and 3. A copy that
+       counted its fill position would take the next write's first beat as
+       its third quarter, and the token would write a scrambled word.
+     - low
+     - None needed: each beat carries its number on the bus, the bus's
+       valid bits and the token reset with the pipeline, and a partly
+       filled copy is never written. The plan now says so.
+     - No bench run resets a slice in the middle of a fill and then writes
+       the same level. Listed as open.
+   * - T4
+     - The band was given as 56.1 um, while the nominal stack leaves
+       56.25 um, and the strips' origins at 5 um and 64 um steps fall on
+       neither the rows nor the M4 and M5 tracks.
+     - low
+     - None needed: the floorplan snaps each strip's origin to 0.432 um in
+       x and 0.048 um in y, which widens the channels to 10.03 um, and the
+       band as placed is 56.114 um.
+     - Floorplan check of the top: channels 10.00 and 10.03 um, strips on
+       the partition grid.

@@ -93,7 +93,8 @@ holds the latest image, and a repeated commit changes nothing. The shadow
 entries are clock gated by their write enables and the active set by the
 commit.
 
-``RANGE_COUNT`` is the sizing parameter, 8 to 80. The plan sets it to 64.
+``RANGE_COUNT`` is the sizing parameter, 8 to 80. The design sets it to 80
+(section Floorplan).
 
 Trie levels
 ~~~~~~~~~~~
@@ -129,22 +130,32 @@ Table writes
 
 The slice takes node writes, index writes and commits on ``upd_*`` into its
 own input registers. A node write needs the SRAM port of its level. The
-slice stores the word in a holding register at its west end, holds
-``key_ready`` low for one cycle and sends a write token down the pipeline in
-the empty slot. Level 1 takes the word from the holding register. Levels 2
-to 6 take it from local copies, one beside levels 2 and 3, one beside levels
-4 and 5 and one beside level 6. A registered word bus fills them with the
-word in four 32-bit beats on the four cycles after the holding register
-loads, with the level and the address beside each beat. The bus is
-registered again at each copy, so no bus wire spans more than about two
-levels. This replaced a 140-wire broadcast from the holding register to all
-six levels, which overflowed the rows under the macro row in global routing
-(runs/slice_route.rst). Each copy is complete at least two cycles before the
-token reaches its first level. The token writes the word when it reaches the
-level's access stage, so every key ahead of it reads the old word and every
-key behind it the new one. One holding register and one copy per group are
-enough because the top sends node writes at least 32 cycles apart and the
-token reaches level 6 in 20 cycles. Index writes and commits need no slot.
+slice holds ``key_ready`` low for one cycle and sends a write token down the
+pipeline in the empty slot. Every level takes the word from a copy of its
+own, which stands beside the level's macros. A registered word bus fills
+the copies in four 32-bit beats, with the level and the address beside the
+first beat. Each beat carries its number, so a copy puts every beat in its
+own quarter of the word. The bus starts in the cycle of the node write, with
+the first beat taken straight from the update input registers and the other
+three from a holding register at the slice's west end. The bus is registered again
+at each copy, so no bus wire spans more than one level. Level 1's copy is
+complete in the cycle that the token reaches level 1, and each later copy at
+least two cycles before the token reaches its level. The token writes the
+word when it reaches the level's access stage, so every key ahead of it reads
+the old word and every key behind it the new one. One copy a level is enough
+because the top sends node writes at least 32 cycles apart, while the next
+word reaches a copy no earlier than 14 cycles after the token has passed its
+level. A lookup reset in the middle of a fill clears the bus's valid bits
+and the token, so a partly filled copy is never written, and the next node
+write fills every quarter again. Index writes and commits need no slot.
+
+The bus replaced a 140-wire broadcast of the holding register to all six
+levels, which overflowed the rows under the macro row in global routing. A
+first bus filled one copy for levels 2 and 3, one for levels 4 and 5 and one
+for level 6, and level 1 read the holding register. The shared copies
+stacked in the 4 um gaps between the macro rows of two levels, and the
+holding register's word crowded the mouth of level 1's pin channel, so every
+level now has its own copy (runs/slice_route.rst).
 
 Top
 ---
@@ -230,12 +241,12 @@ Budgets
      - Slice SDC
    * - ``key_*`` in
      - 275 ps
-     - 395 ps to the input registers
-     - input delay 295 ps
+     - 315 ps to the input registers
+     - input delay 375 ps
    * - ``key_ready`` out
      - 275 ps
-     - 395 ps from the register
-     - output delay 295 ps
+     - 315 ps from the register
+     - output delay 375 ps
    * - ``result_*`` out
      - 345 ps
      - 325 ps from the output registers
@@ -253,9 +264,13 @@ Budgets
      - 3.5 ns
      - 1.5 ns
 
-The top's key and result paths are port buffers and wire only, and the 20 ps
-between the outside budget and the slice's share is theirs (5 um margin and
-a buffer at each port). The band-to-slice hop of the update bus is about
+The top's key and result paths are port buffers and wire only. The strips
+stand against the die's east edge, so the result paths keep 20 ps for the
+5 um margin and a buffer at each port, and the key paths get 100 ps for the
+104 um west margin, its wire and its repeaters (about 90 ps as routed). The
+minimum input delay of the keys at the slice is 0, because that path adds
+more than 25 ps even at the fast corner, which covers the skew between the
+trunk's branches to the band and to the slice. The band-to-slice hop of the update bus is about
 210 um on M7 to ``u_slice3``, with repeaters in the channels. The band
 register's clock to output (about 50 ps at SS), three repeated segments of
 about 70 um (about 35 ps each) and the clock skew between band and slice
@@ -274,9 +289,10 @@ Floorplan
 ---------
 
 The die is a 2:1 rectangle, long side east-west. A band of at least 56 um
-along the north edge holds the host path and the staging macros. Below it stand the
-four slice strips, with 10 um channels between band and strips and between
-strips, and 5 um margins at the west and east edges. The channels hold only
+along the north edge holds the host path and the staging macros. Below it
+stand the four slice strips, with 10 um channels between band and strips and
+between strips, a 5 um margin at the east edge and the rest of the width at
+the west edge, as derived below. The channels hold only
 the top's routing, repeaters and clock buffers. A 35 x 35 um keep-out for the
 chip's voltage and temperature monitor has its centre 80 um east of the
 die's centre line and its north side 10 um inside the die. It lies within
@@ -287,28 +303,38 @@ slice, 62% utilization) a slice needs about 35,800 um2, a strip of 640 x
 56 um in a die of 650 x 325 um. Trial synthesis gave far less logic: 13,997
 cells at 64 entries and 16,291 cells (3,007 um2) at 80, the top of the
 sizing parameter's range, which the design now uses. No entry count comes
-near 70,000, so the planned slice size is corrected to about 16,000
-synthesized cells, 19,000 as placed and 27,000 after the clock tree and hold
-repair, and the outline follows from that figure.
+near 70,000, so the planned slice size is corrected to about 18,500
+synthesized cells, 19,500 as placed and 32,000 after the clock tree, hold
+repair and routing, and the outline follows from that figure.
 
-With A the slice's area at the floorplan (14,045 um2 of macros, 3,007 um2 of
-cells and 217 um2 of taps), the strip height h and width w must satisfy
-both the 62% starting utilization and the 2:1 die, whose height the stack of
-band, channels, strips and margin sets:
+The strip's height is set by routing, not by the die. The macros are 42 um
+tall and stand flush with the north edge, and M5 over them runs north and
+south, so every east-west wire past the macros runs on M2 and M4 in the
+rows under them. With A the slice's area at the floorplan (14,045 um2 of
+macros, 3,387 um2 of cells and 151 um2 of taps, 17,582 um2 in all), a 2:1
+die of the strips' own width would give a strip 47.52 um tall with 5.5 um
+of rows under the macros, whose global route overflowed by 52,271 tracks
+(runs/slice_route.rst). The strip is therefore 54.00 um tall (200 rows),
+with 12 um of rows under the macros, a height at which a macro flush with
+the north edge stands on the M4 track grid. At 62% starting utilization it
+is A / (0.62 x 54.00 um) = 525.2 um wide.
 
-* w = A / (0.62 h)
-* (w + 10) / 2 = 56 + 10 + 4h + 30 + 5
+The die's height is the stack of the south margin, four strips, four
+channels and the band of at least 56 um:
 
-They give h = 48.2 um. The strip is 47.52 um (176 rows), the height at which
-a 42 um macro flush with the north edge sits on the M4 track grid, and
-586.17 um wide, at 62.0% starting utilization. The die is 596.70 x 298.35 um,
-and the band takes the remaining 63.13 um (runs/outline_and_placement.rst).
+* 5 + 4 x 54.00 + 4 x 10 + 56 = 317 um, rounded up to 317.25 um (whole rows)
+* a 2:1 die is then 634.50 x 317.25 um (die_area_um2 201,295)
 
-This leaves 5.5 um of rows under the macro row, which every east-west wire
-past the macros must use, since M5 over the macros runs north-south. The
-first global route of the slice overflowed there (runs/slice_route.rst), and
-the holding register's broadcast was replaced by the word bus described
-under Table writes.
+The die is wider than the strips need, so the strips stand against the east
+edge with a 5 um margin, where the result paths are tight, and the 104 um
+west margin holds the key ports' wires and buffers. The band is 56.1 um.
+
+Inside a strip the levels' macro rows stand about 1 um apart, and the
+index takes the 103 um that they leave at the west end. Rows narrower than
+4 um beside the macros are cut, so that no cell stands where its wires
+could leave only by a gap's own tracks. The pin channels hold the levels'
+node registers and word copies at up to 50% density, and the rows under the
+macros are held to 30%, to keep their tracks for the wires along the strip.
 
 Each strip follows the data flow west to east: the index by the key pins,
 levels 1 to 6 in order, and the result logic by the east pins. A level's

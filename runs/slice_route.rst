@@ -283,9 +283,108 @@ The slice will not route while the copies stand between two macro rows.
 They need room of their own beside the macro rows of their levels, which
 the 62% outline does not leave on either strip height.
 
-Not run
--------
+Copies beside their levels
+--------------------------
 
-The slice has no detailed route, so none of its finish, GDS, timing after
-route, picture or sign-off figures exist, and its views for the top still
-come from the clock tree's database.
+The word copies were then moved into the levels. A first step gave levels
+2 to 6 a copy each, on the 54.00 um strip at 62% (526.01 um wide). The
+global route overflowed by 6,975 tracks, now on M3 and M5, at every
+boundary between two levels: the placer still filled the 4 um gaps between
+two levels' macro rows with copy registers, whose wires could leave only by
+the gap's own vertical tracks. The rows in those gaps were then cut, and
+every later change was judged at the first global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change, each on top of the one before
+     - Overflow
+     - Where
+   * - Copies for levels 2 to 6, rows in the level gaps
+     - 6,975
+     - level gaps, M3 and M5
+   * - Rows in the level gaps cut
+     - 1,337
+     - index into level 1, M2 and M4
+   * - Pin channels held to 50% instead of blocked
+     - 929
+     - mouth of level 1's channel, M3 and M5
+   * - Word bus launch fenced west of level 1
+     - 4,902
+     - index into level 3 (31,146 cells)
+   * - HB delay cells for hold repair
+     - 3,242
+     - index into level 2 (28,263 cells)
+   * - M2 and M4 cut by 0.15 instead of 0.25
+     - 996
+     - index into level 1
+   * - Copy for level 1, bus from the node write (RTL)
+     - 549
+     - rows under levels 1 to 3
+   * - Rows under the macros held to 30% instead of 45%
+     - 32
+     - under level 1
+   * - M2 and M4 cut by 0.10
+     - 18
+     - mouth of level 2's channel
+   * - M3 and M5 cut by 0.15
+     - 1
+     - under level 1's mouth
+   * - M2 and M4 cut by 0.05
+     - 0
+     -
+
+Two trials were dropped: a 56.16 um strip (505.82 um wide) overflowed by
+4,127 tracks, because the narrower strip packed the index, and the clock
+pin over the index instead of the middle channel overflowed by 1,699 and
+added 130 ps of insertion delay. In level 1's channel the holding
+register's word came in twice, for the macros and for the bus mux, so the
+bus now starts in the cycle of the node write with its first beat from the
+update registers, and level 1 takes its word from a copy like the others
+(the plan, section Table writes). After a later change of the key budget
+the first route overflowed again by 30 tracks under level 1, where index
+registers had spilled. The level gaps were then closed to about 1 um, which
+gives the index 103 um instead of 85 um, and the overflow was gone.
+
+The detailed route of that floorplan ended with 2 violations, both on the
+clock pin, which was twice the M5 width of the other pins. With the pin at
+the layer's width the slice routed with none. Hold at the fast corner read
+-3.2 ps after extraction on a key input, and a scripted ECO stage on the
+routed database now repairs such misses on the extracted wires and routes
+the changed nets again.
+
+.. code-block:: text
+
+   flow: lpm_slice 08_global_route: first overflow Total 0
+   flow: lpm_slice 08_global_route: repair overflow Total 0
+   flow: lpm_slice 09_detail_route: router violations 0
+   flow: lpm_slice 10_eco: router violations 0
+   flow: lpm_slice 11_finish: setup_ps_slow 17.0
+   flow: lpm_slice 11_finish: hold_ps_fast 9.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - 47.52 um strip, shared copies
+     - 54.00 um strip, a copy a level
+   * - Global route overflow
+     - 52,271
+     - 0
+   * - Router violations
+     - not routed
+     - 0
+   * - Setup, slow, extracted
+     - not timed
+     - +17.0 ps
+   * - Hold, fast, extracted
+     - not timed
+     - +9.7 ps
+   * - Cells
+     - 28,596
+     - 32,051
+
+The margins are small. A change of the SDC alone moved the first route
+from 0 to 30 tracks of overflow, so any change to the slice must be judged
+at the global route again.
+

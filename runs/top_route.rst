@@ -119,11 +119,55 @@ decap cells alone cannot fill every gap, and the placement stopped on a
 gap of 27 sites beside a tap cell. The finish still fills the rows with
 plain fillers after routing.
 
+On the routed slice
+-------------------
+
+With the slice routed, the top reads the slice's views written from its
+final database with its extracted parasitics, one corner a session. The die
+is 634.50 x 317.25 um, the strips stand against the east edge, and the top
+routed with no overflow and no router violations. The ECO stage on the
+routed top then took the setup slack from -16.6 ps to 0.8 ps.
+
+Flat timing across both netlists with their parasitics read -8.6 ps on
+u_slice0's result paths, although the top on the slice's views read +0.8
+ps. Each of those paths carried five hold buffers at the top, 150 ps at the
+slow corner, from hold repair in three stages before routing. The slice's
+registers see the clock about 60 ps after the band's at the slow corner and
+about 40 ps before it at the fast one, because the band's branch holds more
+wire delay, which does not scale with the corner. The result ports' minimum
+output delay counts from the band's mean arrival, so they need some hold
+delay at the fast corner, and each stage's estimate asked for more.
+
+The ECO stage now takes the hold buffers off every path that is within its
+setup margin, and hold repair on the extracted wires puts back only what it
+needs. With a setup margin of 20 ps, which covers the 10 ps by which the
+slice's views read the result paths better than flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, extracted
+     - ECO margin 0 ps
+     - 20 ps, hold buffers taken back
+   * - Setup, slow, on the slice views
+     - -1.5 ps
+     - +20.0 ps
+   * - Setup, slow, flat
+     - -8.6 ps
+     - see the README
+   * - Hold, fast
+     - +6.3 ps
+     - +7.4 ps
+   * - Router violations
+     - 0
+     - 0
+
+The skew between the band and the slices across corners is not solved. It
+is balanced at the slow corner from the slice view's latest clock tree
+path, and a balance at both corners would need the band's branch to scale
+like the slices' trees.
+
 Not run
 -------
 
-The GDS merge of the top was exercised only on the trial, with a slice GDS
-streamed from the slice's clock tree database, so it shows the merge and
-not a final layout. The top now has a final database, but only on the
-slice's clock tree views, and its GDS was not merged, since the slice has
-no GDS. No sign-off run was made.
+The sign-off runs of both levels are recorded in runs/signoff_runs.rst.
