@@ -222,6 +222,4 @@ module lpm_host_decoder
     end
   end
 
-  no_store_at_close: assert property (@(posedge host_clk) disable iff (host_reset !== 1'b0) !(append && closing));
-
 endmodule

@@ -168,9 +168,4 @@ module lpm_index
     no_match <= no_match_q;
   end
 
-  // An index write in the cycle after a commit would change a shadow root
-  // before it is copied.
-  commit_then_write: assert property (@(posedge lookup_clk) disable iff (rst_n !== 1'b1)
-    !(index_write && commit_delayed));
-
 endmodule

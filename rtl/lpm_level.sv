@@ -38,8 +38,7 @@ module lpm_level
   output logic [KEY_OUT_BITS-1:0]   out_key,
   output logic [TAG_BITS-1:0]       out_tag,
   output logic                      out_hit,
-  output logic [HOP_BITS-1:0]       out_next_hop,
-  output logic                      token_busy
+  output logic [HOP_BITS-1:0]       out_next_hop
 );
 
   // Level 6 holds five leaves in its own format, so fewer bits are
@@ -277,7 +276,6 @@ module lpm_level
     assign out_token = 1'b0;
     assign out_addr = '0;
     assign out_key = '0;
-    assign token_busy = 1'b0;
   end else begin : branch_level
     logic                      child;
     logic [NEXT_ADDR_BITS-1:0] next_addr;
@@ -320,8 +318,6 @@ module lpm_level
       out_addr <= next_addr;
       out_key <= read_key[KEY_OUT_BITS-1:0];
     end
-
-    assign token_busy = access_token || read_token || out_token;
   end
 
 endmodule

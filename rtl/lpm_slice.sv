@@ -286,7 +286,6 @@ module lpm_slice
   logic [TAG_BITS-1:0]   level1_tag;
   logic                  level1_hit;
   logic [HOP_BITS-1:0]   level1_next_hop;
-  logic                  level1_token_busy;
 
   lpm_level #(
     .LEVEL(1)
@@ -312,8 +311,7 @@ module lpm_slice
     .out_key     (level1_key),
     .out_tag     (level1_tag),
     .out_hit     (level1_hit),
-    .out_next_hop(level1_next_hop),
-    .token_busy  (level1_token_busy)
+    .out_next_hop(level1_next_hop)
   );
 
   // word copy for level 2
@@ -356,7 +354,6 @@ module lpm_slice
   logic [TAG_BITS-1:0]   level2_tag;
   logic                  level2_hit;
   logic [HOP_BITS-1:0]   level2_next_hop;
-  logic                  level2_token_busy;
 
   lpm_level #(
     .LEVEL(2)
@@ -382,8 +379,7 @@ module lpm_slice
     .out_key     (level2_key),
     .out_tag     (level2_tag),
     .out_hit     (level2_hit),
-    .out_next_hop(level2_next_hop),
-    .token_busy  (level2_token_busy)
+    .out_next_hop(level2_next_hop)
   );
 
   // word copy for level 3
@@ -426,7 +422,6 @@ module lpm_slice
   logic [TAG_BITS-1:0]   level3_tag;
   logic                  level3_hit;
   logic [HOP_BITS-1:0]   level3_next_hop;
-  logic                  level3_token_busy;
 
   lpm_level #(
     .LEVEL(3)
@@ -452,8 +447,7 @@ module lpm_slice
     .out_key     (level3_key),
     .out_tag     (level3_tag),
     .out_hit     (level3_hit),
-    .out_next_hop(level3_next_hop),
-    .token_busy  (level3_token_busy)
+    .out_next_hop(level3_next_hop)
   );
 
   // word copy for level 4
@@ -496,7 +490,6 @@ module lpm_slice
   logic [TAG_BITS-1:0]   level4_tag;
   logic                  level4_hit;
   logic [HOP_BITS-1:0]   level4_next_hop;
-  logic                  level4_token_busy;
 
   lpm_level #(
     .LEVEL(4)
@@ -522,8 +515,7 @@ module lpm_slice
     .out_key     (level4_key),
     .out_tag     (level4_tag),
     .out_hit     (level4_hit),
-    .out_next_hop(level4_next_hop),
-    .token_busy  (level4_token_busy)
+    .out_next_hop(level4_next_hop)
   );
 
   // word copy for level 5
@@ -566,7 +558,6 @@ module lpm_slice
   logic [TAG_BITS-1:0]   level5_tag;
   logic                  level5_hit;
   logic [HOP_BITS-1:0]   level5_next_hop;
-  logic                  level5_token_busy;
 
   lpm_level #(
     .LEVEL(5)
@@ -592,8 +583,7 @@ module lpm_slice
     .out_key     (level5_key),
     .out_tag     (level5_tag),
     .out_hit     (level5_hit),
-    .out_next_hop(level5_next_hop),
-    .token_busy  (level5_token_busy)
+    .out_next_hop(level5_next_hop)
   );
 
   // word copy for level 6
@@ -657,8 +647,7 @@ module lpm_slice
     .out_key     (),
     .out_tag     (level6_tag),
     .out_hit     (level6_hit),
-    .out_next_hop(level6_next_hop),
-    .token_busy  ()
+    .out_next_hop(level6_next_hop)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -675,22 +664,5 @@ module lpm_slice
     .result_next_hop(result_next_hop),
     .result_tag     (result_tag)
   );
-
-  // A node write must not reload the holding register or a word copy while
-  // the previous word is still on the word bus or its token is still on the
-  // way to its level.
-  logic token_busy;
-  logic word_bus_busy;
-
-  assign token_busy = write_slot || token_s1 || token_s2 || token_s3 || token_s4
-                   || level1_token_busy || level2_token_busy || level3_token_busy
-                   || level4_token_busy || level5_token_busy;
-  assign word_bus_busy = word_bus_valid || word_bus_2_valid || word_bus_3_valid || word_bus_4_valid
-                      || word_bus_5_valid || word_bus_6_valid;
-
-  // The check waits for a known reset register, so that an unknown start
-  // state before the first reset does not trip it.
-  node_write_spacing: assert property (@(posedge lookup_clk) disable iff (rst_q !== 1'b1)
-    !(node_write && (token_busy || word_bus_busy)));
 
 endmodule

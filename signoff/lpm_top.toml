@@ -25,9 +25,9 @@ lib = { slow = "build/lpm_slice/views/lpm_slice_slow.lib", typical = "build/lpm_
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice0/scan_in*"]
 stage = "layout"
-reason = "the chains are stitched after the first global placement, and the RTL ties the host chains' outputs low"
+reason = "the chains are stitched after the first global placement, and the RTL ties the host chains' outputs low; the top's own chain segments end at u_slice0's scan inputs, which the RTL drives from the scan ports"
 
 [[crossing]]
 scheme = "reset"
@@ -41,3 +41,8 @@ reason = "asynchronous resets, each sampled by a two-flop synchronizer on its ow
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
+
+[[allow]]
+what = "constant_output"
+names = ["host_tx_tdata[23]", "host_tx_tdata[22]", "host_tx_tdata[21]", "host_tx_tdata[20]", "host_tx_tdata[63]", "host_tx_tdata[62]", "host_tx_tdata[61]", "host_tx_tdata[60]", "host_tx_tdata[59]", "host_tx_tdata[58]", "host_tx_tdata[57]", "host_tx_tdata[56]", "host_tx_tdata[55]", "host_tx_tdata[54]", "host_tx_tdata[53]", "host_tx_tdata[52]", "host_tx_tdata[51]", "host_tx_tdata[50]", "host_tx_tdata[49]", "host_tx_tdata[48]", "host_tx_tdata[47]", "host_tx_tdata[46]", "host_tx_tdata[45]", "host_tx_tdata[44]", "host_tx_tdata[43]", "host_tx_tdata[42]", "host_tx_tdata[41]", "host_tx_tdata[40]", "host_tx_tdata[39]", "host_tx_tdata[38]", "host_tx_tdata[37]", "host_tx_tdata[36]", "host_tx_tdata[35]", "host_tx_tdata[34]", "host_tx_tdata[33]", "host_tx_tdata[32]", "host_tx_tlast"]
+reason = "the response beat's bits 23:20 and 63:32 are zero, and every response is one beat, so tlast is high with each (the interface, section Host stream)"
