@@ -53,6 +53,7 @@
       "+test=commit",
       "+test=packets",
       "+test=lookup_reset",
+      "+test=fill_reset",
       "+test=host_reset",
       "+test=resets +seed=1",
       "+test=resets +seed=2",

@@ -200,8 +200,10 @@ slice would not route on its first outline, and were reviewed again.
      - None needed: each beat carries its number on the bus, the bus's
        valid bits and the token reset with the pipeline, and a partly
        filled copy is never written. The plan now says so.
-     - No bench run resets a slice in the middle of a fill and then writes
-       the same level. Listed as open.
+     - Bench run ``test=fill_reset``: a lookup reset cuts the fill after 0
+       to 3 beats at each level, a stale lookup check follows, then the same
+       node is written again and read at every slice. Passes, and fails on a
+       copy that places beats by its own count.
    * - T4
      - The band was given as 56.1 um, while the nominal stack leaves
        56.25 um, and the strips' origins at 5 um and 64 um steps fall on

@@ -2172,6 +2172,265 @@ module lpm_top_tb;
     lookup_cycles(LATENCY + 2);
   endtask
 
+  // node fills cut by a lookup reset
+
+  logic        fill_watch;
+  logic [11:0] fill_old_serial;
+  logic [11:0] fill_cut_serial;
+  logic [11:0] fill_new_serial;
+  int          fill_old_seen [0:SLICES-1];
+  int          fill_new_seen [0:SLICES-1];
+  int          fill_cut_seen;
+  int          word_serial;
+
+  // sort the hits by the word whose leaf they carry
+  always @(posedge lookup_clk) begin
+    logic [11:0] serial;
+    if (fill_watch) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (result_valid[s] === 1'b1 && result_hit[s] === 1'b1) begin
+          serial = result_next_hop[18 * s + 6 +: 12];
+          if (serial == fill_old_serial)
+            fill_old_seen[s] = fill_old_seen[s] + 1;
+          if (serial == fill_new_serial)
+            fill_new_seen[s] = fill_new_seen[s] + 1;
+          if (serial == fill_cut_serial)
+            fill_cut_seen = fill_cut_seen + 1;
+        end
+      end
+    end
+  end
+
+  function automatic logic [18:0] terminal_result(input int level, input logic [127:0] word, input int value);
+    logic [15:0] runs;
+    logic [18:0] selected;
+    int leaf;
+    runs = (level < 6) ? word[40:25] : word[15:0];
+    runs[0] = 1'b1;
+    leaf = popcount16(runs & 16'((32'h2 << value) - 32'h1)) - 1;
+    if (leaf >= leaf_count(level))
+      return 19'h0;
+    selected = node_leaf(level, word, leaf);
+    return selected[18] ? selected : 19'h0;
+  endfunction
+
+  // every mix of the quarters of two leaf nodes differs from both words in
+  // the result of some key value
+  function automatic logic mix_visible(input int level, input logic [127:0] first, input logic [127:0] second);
+    logic [127:0] mixed;
+    logic differs_first;
+    logic differs_second;
+    for (int mask = 1; mask < 15; mask++) begin
+      for (int quarter = 0; quarter < 4; quarter++)
+        mixed[32 * quarter +: 32] = mask[quarter] ? second[32 * quarter +: 32] : first[32 * quarter +: 32];
+      differs_first = 1'b0;
+      differs_second = 1'b0;
+      for (int value = 0; value < 16; value++) begin
+        if (terminal_result(level, mixed, value) != terminal_result(level, first, value))
+          differs_first = 1'b1;
+        if (terminal_result(level, mixed, value) != terminal_result(level, second, value))
+          differs_second = 1'b1;
+      end
+      if (!differs_first || !differs_second)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A leaf node with no children, whose leaves all hit. Each next hop holds
+  // the word's serial number, the leaf and the level.
+  function automatic logic [127:0] serial_node(input int level);
+    logic [127:0] word;
+    logic [15:0] runs;
+    logic [17:0] hop;
+    word_serial = word_serial + 1;
+    runs = 16'h1;
+    while (popcount16(runs) < leaf_count(level))
+      runs[1 + draw_below(15)] = 1'b1;
+    word = '0;
+    if (level < 6) begin
+      word[24:16] = 9'(draw());
+      word[40:25] = runs;
+    end else begin
+      word[15:0] = runs;
+    end
+    for (int leaf = 0; leaf < leaf_count(level); leaf++) begin
+      hop = {12'(word_serial), 3'(leaf), 3'(level)};
+      if (level == 6)
+        word[16 + 19 * leaf +: 19] = {1'b1, hop};
+      else if (leaf == 0)
+        word[59:41] = {1'b1, hop};
+      else
+        word[64 + 19 * (leaf - 1) +: 19] = {1'b1, hop};
+    end
+    return word;
+  endfunction
+
+  function automatic logic [11:0] serial_of(input int level, input logic [127:0] word);
+    logic [18:0] leaf;
+    leaf = node_leaf(level, word, 0);
+    return leaf[17:6];
+  endfunction
+
+  // a leaf node that any mix with either of two others would give away
+  function automatic logic [127:0] fill_word(input int level, input logic [127:0] first, input logic [127:0] second);
+    logic [127:0] word;
+    word = '0;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      word = serial_node(level);
+      if (mix_visible(level, first, word) && mix_visible(level, second, word))
+        return word;
+    end
+    fail("bench limit: no node word found that would show a mixed fill");
+    return word;
+  endfunction
+
+  function automatic logic [127:0] path_node(input int value, input int next);
+    logic [127:0] word;
+    word = '0;
+    word[value] = 1'b1;
+    word[24:16] = 9'(next);
+    return word;
+  endfunction
+
+  // Level L's copy takes beat b of a node write that the slice samples at
+  // edge U at edge U+1+L+b, because the word bus is registered once more at
+  // every copy. A lookup reset that acts at edge U+L+k therefore cuts that
+  // fill after k beats. The move's second slot comes exactly 32 cycles after
+  // the first, which key_ready shows at edge U+2, so the reset can be timed
+  // before the cut write reaches the slice.
+  task automatic cut_fill(input int level, input int cycle, input int target, input logic [127:0] old_word,
+                          input logic [127:0] cut_word, input logic [127:0] new_word,
+                          input int path_address [1:6], input int path_value [1:6], input logic [23:0] boundary);
+    int seq;
+    longint first_slot;
+    longint reset_edge;
+    longint checked;
+
+    // The move writes the old word to target-1 just ahead of the cut word,
+    // so every copy holds the old word when the cut fill starts. A token
+    // that outlived the reset would then write a mix of the two.
+    fill_cut_seen = 0;
+    stage_source[0] = old_word;
+    stage_source[1] = cut_word;
+    seq = send_stage(SCRATCH_STAGING, 2, 0);
+    wait_responses("stage of the cut word");
+    seq = send_move(level, target - 1, SCRATCH_STAGING, 2);
+    wait_slots(1);
+    first_slot = last_slot_cycle;
+
+    // sample the reset low at reset_edge, so that the slices reset 4 edges later
+    reset_edge = first_slot + longint'(WRITE_SPACING - 2 + level + cycle - 4);
+    if (lookup_cycle >= reset_edge)
+      fail($sformatf("level %0d fill cycle %0d: reset edge %0d already passed", level, cycle, reset_edge));
+    while (lookup_cycle < reset_edge - 1)
+      @(negedge lookup_clk);
+    fill_old_serial = serial_of(level, old_word);
+    fill_cut_serial = serial_of(level, cut_word);
+    fill_new_serial = serial_of(level, new_word);
+    reset_pulse(1'b1, 1'b0, RESET_NS);
+    if (lookup_reset_edge != reset_edge)
+      fail($sformatf("lookup reset sampled at cycle %0d, meant for %0d", lookup_reset_edge, reset_edge));
+    wait_rx_ready();
+
+    // A copy that the reset finds part filled is never written, so the
+    // node keeps the old word.
+    node_word[level][target] = old_word;
+    node_known[level][target] = 1'b1;
+    restart_engine();
+
+    // the stale table under the index alone
+    seq = send_index_write(0, boundary, 8'(path_address[1]), 1'b1);
+    seq = send_commit();
+    wait_status(seq, ST_OK, "commit of the index alone");
+    for (int s = 0; s < SLICES; s++)
+      fill_old_seen[s] = 0;
+    checked = results_checked;
+    lookup_cycles(16 + LATENCY + 2);
+    for (int s = 0; s < SLICES; s++) begin
+      if (fill_old_seen[s] < 16)
+        fail($sformatf("slice %0d: %0d hits on the old word before the reload, expected 16 or more", s,
+                       fill_old_seen[s]));
+    end
+
+    // reload the nodes, then write a new word at the cut address
+    for (int j = 1; j < level; j++)
+      seq = send_node_write(j, path_address[j], path_node(path_value[j], path_address[j + 1]));
+    seq = send_node_write(level, target, old_word);
+    wait_writes("reload");
+    for (int s = 0; s < SLICES; s++)
+      fill_new_seen[s] = 0;
+    seq = send_node_write(level, target, new_word);
+    wait_writes("rewrite of the cut node");
+    lookup_cycles(16 + LATENCY + 2);
+    for (int s = 0; s < SLICES; s++) begin
+      if (fill_new_seen[s] < 16)
+        fail($sformatf("slice %0d: %0d hits on the new word, expected 16 or more", s, fill_new_seen[s]));
+    end
+    if (fill_cut_seen != 0)
+      fail($sformatf("%0d hits carried a leaf of the cut word", fill_cut_seen));
+    note($sformatf("level %0d fill cycle %0d: reset sampled at cycle %0d, slice reset at %0d, %0d results checked",
+                   level, cycle, reset_edge, reset_edge + 4, results_checked - checked));
+  endtask
+
+  task automatic test_fill_reset();
+    int path_address [1:6];
+    int path_value [1:6];
+    logic [23:0] boundary;
+    logic [127:0] old_word;
+    logic [127:0] cut_word;
+    logic [127:0] new_word;
+    logic [47:0] key;
+    int seq;
+    power_on();
+    restart_engine();
+    fill_watch = 1'b1;
+    for (int level = 1; level <= 6; level++) begin
+
+      // a path of one node a level down to a leaf node at this level
+      key_mode = KEYS_OFF;
+      lookup_cycles(LATENCY + 2);
+      for (int j = 1; j <= level; j++) begin
+        path_address[j] = int'(draw_below(32'(level_size(j))));
+        path_value[j] = int'(draw_below(16));
+      end
+      path_address[level] = 1 + int'(draw_below(32'(level_size(level) - 1)));
+      boundary = 24'(draw());
+      old_word = serial_node(level);
+      for (int j = 1; j < level; j++)
+        seq = send_node_write(j, path_address[j], path_node(path_value[j], path_address[j + 1]));
+      seq = send_node_write(level, path_address[level], old_word);
+      seq = send_index_write(0, boundary, 8'(path_address[1]), 1'b1);
+      seq = send_commit();
+      wait_writes("fill table");
+      wait_status(seq, ST_OK, "fill table commit");
+
+      // every value of the level's nibble, in every slice in every cycle
+      key_pool_size = 16;
+      for (int value = 0; value < 16; value++) begin
+        key = {boundary, 24'(draw())};
+        for (int j = 1; j < level; j++)
+          key[23 - 4 * (j - 1) -: 4] = 4'(path_value[j]);
+        key[23 - 4 * (level - 1) -: 4] = 4'(value);
+        key_pool[value] = key;
+      end
+      key_source = SOURCE_SEQUENCE;
+      key_sequence = 0;
+      key_mode = KEYS_EVERY_CYCLE;
+      note($sformatf("level %0d: leaf node %0d under %0d keys", level, path_address[level], key_pool_size));
+
+      for (int cycle = 0; cycle < 4; cycle++) begin
+        cut_word = fill_word(level, old_word, old_word);
+        new_word = fill_word(level, old_word, cut_word);
+        cut_fill(level, cycle, path_address[level], old_word, cut_word, new_word, path_address, path_value, boundary);
+        old_word = new_word;
+      end
+    end
+    key_mode = KEYS_OFF;
+    lookup_cycles(LATENCY + 2);
+    note($sformatf("24 fills cut, %0d results checked, %0d hits", results_checked, results_hit));
+  endtask
+
   // run control
 
   function automatic void finish_run();
@@ -2332,6 +2591,16 @@ module lpm_top_tb;
     packet_count = 0;
     packet_flush_count = 0;
     packet_head_uncertain = 1'b0;
+    fill_watch = 1'b0;
+    fill_old_serial = '0;
+    fill_cut_serial = '0;
+    fill_new_serial = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      fill_old_seen[s] = 0;
+      fill_new_seen[s] = 0;
+    end
+    fill_cut_seen = 0;
+    word_serial = 0;
 
   endfunction
 
@@ -2345,6 +2614,7 @@ module lpm_top_tb;
       "lookup_reset": test_lookup_reset();
       "host_reset": test_host_reset();
       "resets": test_resets();
+      "fill_reset": test_fill_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     run_finished = 1'b1;
