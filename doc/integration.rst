@@ -8,39 +8,32 @@ behaviour at every port, and the plan gives the structure.
 Views
 -----
 
-The views below are the hand-off set. In this release neither level is
-routed (the slice's global route overflows, see runs/slice_route.rst), so
-only the placed and clock-tree databases, the slice's LEF and its Liberty
-views from the clock-tree stage (build/lpm_slice/views/) and the constraints
-exist. Nothing below is signed off.
+The views below are the hand-off set. ``make handoff`` collects them for
+each level into build/handoff/LEVEL/ with a manifest of their sums, from the
+routed databases that ``make signoff`` builds. Sign-off status is in the
+README.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Files
-     - Built now
    * - Layout
-     - ``final.gds`` and ``final.def`` of each level
-     - no
+     - ``lpm_slice.gds``, ``lpm_top.gds``
    * - Abstract
-     - ``lpm_slice.lef``
-     - from the clock-tree stage
+     - ``lpm_slice.lef``, ``lpm_top.lef``
    * - Timing
-     - ``lpm_slice_{slow,typical,fast}.lib``
-     - from the clock-tree stage
+     - ``LEVEL_{slow,typical,fast}.lib``, each corner written in a session of
+       its own from the routed database and its parasitics
    * - Netlist
-     - ``final.v`` of each level
-     - no
+     - ``LEVEL.v``
    * - Parasitics
-     - ``final_{slow,fast}.spef`` of each level
-     - no
+     - ``LEVEL_{slow,typical,fast}.spef`` (one set of extraction rules serves
+       every corner)
    * - Constraints
-     - constraints/lpm_top_func.sdc, constraints/lpm_top_shift.sdc
-     - yes
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
    * - Memory list
      - build/memories/, written by flow/memory_list.py from the kit
-     - yes
 
 The ``fakeram_256x64`` cells in the GDS are empty, because the kit ships no
 layout for them. Replace them with the memory compiler's layout at the chip
@@ -100,7 +93,9 @@ parser and the next-hop block see four groups of pins, north to south.
 Floorplan
 ---------
 
-The die is 596.70 x 298.35 um. A 35 x 35 um keep-out for the chip's voltage
+The die is 634.50 x 317.25 um. The four slice strips stand 5 um from the
+east edge, and the 104 um west of them holds the key ports' wires and
+buffers. A 35 x 35 um keep-out for the chip's voltage
 and temperature monitor has its centre 80 um east of the die's centre line
 and its north side 10 um inside the die. The block has no cells, macros or
 wires on M1 to M5 there, so the monitor can be placed in it. The block routes
@@ -117,3 +112,12 @@ only a QN output, so a chain inverts once for each flop. The chain files
 under build/lpm_top/ and build/lpm_slice/ give the order and the inversion.
 Hold ``scan_en`` low in functional mode. The scan outputs are gated by
 ``scan_en``.
+
+Power
+-----
+
+Supplies are VDD and VSS on the M8 and M9 mesh, 1.6 um straps at a 10.8 um
+pitch. The static IR-drop figure of the sign-off run feeds the mesh over
+every top strap, which shows less drop than bumps will. Check the drop again
+with the chip's bump map, against the 1.5% that the top may use of the 3%
+per rail.

@@ -29,3 +29,12 @@ slice_trial_54um_limit_45,lpm_slice,08_global_route (trial strip 54.00 x 516.13 
 top_route_pins_4_tracks,lpm_top,10_finish (slice views from its clock tree),-7.7,-62.9,5.2,0,0,3573.5,19590,2609fc7+,top_route.rst
 slice_trial_54um_522_detail,lpm_slice,09_detail_route (trial strip 54.00 x 522.02 um at 62.0% with the word bus; limit 45%; routed on overflow),-1.8 (estimate),not recorded,6.0 (estimate),3123,2710,not recorded,28361,012de20+,slice_route.rst
 slice_trial_54um_copy_fences,lpm_slice,09_detail_route (trial as above with each word copy fenced under its level's first macros),14.1 (estimate),0.0,8.6 (estimate),6236,3073,4838.1,27783,012de20+,slice_route.rst
+slice_copy_per_level,lpm_slice,08_global_route (54.00 um strip; copies for levels 2 to 6; stopped on overflow),not timed,not timed,not timed,6975,not routed,not recorded,not recorded,f48b3a5+,slice_route.rst
+slice_gap_rows_cut,lpm_slice,08_global_route (rows in the level gaps cut; stopped),not timed,not timed,not timed,1337,not routed,not recorded,not recorded,f48b3a5+,slice_route.rst
+slice_launch_fence_hb,lpm_slice,08_global_route (launch fenced; HB delay cells; stopped),not timed,not timed,not timed,3242,not routed,not recorded,28263,f48b3a5+,slice_route.rst
+slice_copy_level1,lpm_slice,08_global_route (copy for level 1 and bus from the node write; stopped),not timed,not timed,not timed,549,not routed,not recorded,29319,7c4a81c+,slice_route.rst
+slice_under_macro_30,lpm_slice,08_global_route (rows under the macros at 30%; stopped),not timed,not timed,not timed,32,not routed,not recorded,27989,7c4a81c+,slice_route.rst
+slice_first_detail,lpm_slice,11_finish (M2/M4 cut 0.05),25.9,0.0,-3.2,0,2,5008.3,30293,7c4a81c+,slice_route.rst
+slice_routed_eco,lpm_slice,11_finish (clock pin at least width; ECO stage),25.9,0.0,10.0,0,0,not recorded,32066,7c4a81c+,slice_route.rst
+top_routed_first,lpm_top,11_finish (on the routed slice's views; ECO margin 5 ps),0.8,0.0,6.3,0,0,not recorded,21571,ee8fcf0+,top_route.rst
+top_hold_take_back,lpm_top,11_finish (ECO takes back hold buffers within 20 ps),15.7,0.0,6.3,0,0,not recorded,21399,ee8fcf0+,top_route.rst

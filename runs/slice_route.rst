@@ -359,8 +359,8 @@ the changed nets again.
    flow: lpm_slice 08_global_route: repair overflow Total 0
    flow: lpm_slice 09_detail_route: router violations 0
    flow: lpm_slice 10_eco: router violations 0
-   flow: lpm_slice 11_finish: setup_ps_slow 17.0
-   flow: lpm_slice 11_finish: hold_ps_fast 9.7
+   flow: lpm_slice 11_finish: setup_ps_slow 12.9
+   flow: lpm_slice 11_finish: hold_ps_fast 9.2
 
 .. list-table::
    :header-rows: 1
@@ -376,15 +376,17 @@ the changed nets again.
      - 0
    * - Setup, slow, extracted
      - not timed
-     - +17.0 ps
+     - +12.9 ps
    * - Hold, fast, extracted
      - not timed
-     - +9.7 ps
+     - +9.2 ps
    * - Cells
      - 28,596
-     - 32,051
+     - 33,021
 
-The margins are small. A change of the SDC alone moved the first route
+These are the figures after the ECO stage with 10 ps of setup in hand,
+the port buffers and the key budget of 375 ps. The margins are small. A
+change of the SDC alone moved the first route
 from 0 to 30 tracks of overflow, so any change to the slice must be judged
 at the global route again.
 

@@ -35,6 +35,28 @@ from = ["lookup_rst_n", "host_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each sampled by a two-flop synchronizer on its own clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_fifo.publish_gray", "u_command_fifo.read_gray", "u_response_fifo.read_gray", "u_response_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, each bit into a two-flop lpm_sync of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_reset_sync.stage2", "u_lookup_reset_sync.stage2"]
+reason = "each side's synchronized reset level enters a two-flop lpm_sync of the other clock for the flush handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_fifo.g_entry[*].entry_value"]
+to = ["u_command_fifo.head_entry"]
+reason = "FIFO words, read only below the synchronized write pointer, which lags the write by two cycles or more"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_response_fifo.g_entry[*].entry_value"]
+to = ["u_response_fifo.out_entry"]
+reason = "FIFO words, read only below the synchronized write pointer, which lags the write by two cycles or more"
+
 # scan inputs in func: every chain head keeps a check in both modes; the
 # ports stand on the south edge, far from the band's first chain flops
 [[timing.port]]

@@ -22,12 +22,12 @@ add_pdn_stripe -grid top -layer M9 -width $pdn(mesh_width) -pitch $pdn(mesh_pitc
     -offset [expr {$pdn(mesh_pitch) / 4}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers [list M2 $pdn(strap_layer)]
-add_pdn_connect -grid top -layers [list $pdn(strap_layer) M8] -cut_pitch $pdn(stack_cut_pitch)
+add_pdn_connect -grid top -layers [list $pdn(strap_layer) M8] -cut_pitch $pdn(stack_cut_pitch) -max_rows $pdn(stack_rows)
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $pdn(mesh_cut_pitch)
 
 # Drop via stacks from the mesh onto the partitions' M5 straps
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list ^$partition(master)\$] -halo 0
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $pdn(stack_cut_pitch)
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $pdn(stack_cut_pitch) -max_rows $pdn(stack_rows)
 
 # Join the staging macros' M4 supply pins to the band's M5 straps
 define_pdn_grid -name staging -voltage_domains CORE -macro -cells {^fakeram_256x64$} \

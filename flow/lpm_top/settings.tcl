@@ -67,6 +67,10 @@ set pdn(strap_pitch) 10.8
 set pdn(mesh_width) 1.6
 set pdn(mesh_pitch) 10.8
 set pdn(stack_cut_pitch) 0.078
+# A via stack from an M5 strap to an M8 strap is at most six cuts tall, so
+# that its M6 and M7 pads stay under M6's maximum width of 0.64 um, which the
+# full 1.6 um of the M8 strap broke 1,817 times.
+set pdn(stack_rows) 6
 set pdn(mesh_cut_pitch) 0.114
 
 # Routing layers
