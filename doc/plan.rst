@@ -349,6 +349,15 @@ lookup clock trunk runs north from the south port along the die's centre
 line, taps each slice from a buffer in the channel north of it, and ends in
 the band.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit 6e6c4ce, with ``RANGE_COUNT`` 80. The outline
+that 62% starting utilization gives the slice is 54.00 x 525.20 um, and the
+die derived from it above is 634.50 x 317.25 um, whose area the top's
+sign-off run reports as die_area_um2 201,295. From here on every RTL change
+needs a reason from a report, a review or a failing test.
+
 Memory list
 -----------
 
