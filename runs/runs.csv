@@ -38,3 +38,5 @@ slice_first_detail,lpm_slice,11_finish (M2/M4 cut 0.05),25.9,0.0,-3.2,0,2,5008.3
 slice_routed_eco,lpm_slice,11_finish (clock pin at least width; ECO stage),25.9,0.0,10.0,0,0,not recorded,32066,7c4a81c+,slice_route.rst
 top_routed_first,lpm_top,11_finish (on the routed slice's views; ECO margin 5 ps),0.8,0.0,6.3,0,0,not recorded,21571,ee8fcf0+,top_route.rst
 top_hold_take_back,lpm_top,11_finish (ECO takes back hold buffers within 20 ps),15.7,0.0,6.3,0,0,not recorded,21399,ee8fcf0+,top_route.rst
+signoff_slice,lpm_slice,signoff (whole run; SIGNOFF PASS),10.6,0.0,9.1,0,0,5175.3,33021,dbfe073,signoff_runs.rst
+signoff_top,lpm_top,signoff (whole run; SIGNOFF OPEN: equiv and rtl on tool rows),28.6,0.0,5.3,0,0,3595.8,21137,dbfe073,signoff_runs.rst

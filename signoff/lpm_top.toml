@@ -25,9 +25,9 @@ lib = { slow = "build/lpm_slice/views/lpm_slice_slow.lib", typical = "build/lpm_
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after the first global placement, and the RTL ties the host chains' outputs low; the top's own chain segments end at u_slice0's scan inputs, which the RTL drives from the scan ports"
+reason = "the chains are stitched after the first global placement, and the RTL ties the host chains' outputs low"
 
 [[crossing]]
 scheme = "reset"
