@@ -36,3 +36,8 @@ uncertainty_ns = [0.008, 0.020]
 [[goal]]
 figure = "placed_cells"
 max = 80000
+
+# outline fixed at RTL freeze: 54.00 x 525.20 um at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28361

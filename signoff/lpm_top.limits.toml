@@ -102,3 +102,9 @@ max = 25
 figure = "lookup_latency_spread"
 value = "bench_max_lookup_latency_cycles - bench_min_lookup_latency_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 634.50 x 317.25 um, derived from the slice
+# strip at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 201296
