@@ -283,19 +283,20 @@ def setting(settings, name, report):
 def read_chains(path, report):
     """Chains as {chain: [cell, ...]} from the stitch stage's chain file.
 
-    Every line is 'CHAIN POSITION INVERSION INSTANCE', with 'out' as the
+    Every line is 'CHAIN POSITION INVERSION INSTANCE', with 'in' as the
+    position of a partition output that starts the chain, 'out' as the
     position of the output gate, or a comment; any other line fails."""
     chains = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         words = line.split()
-        if len(words) != 4 or not words[0].isdigit() or not (words[1].isdigit() or words[1] == "out") \
+        if len(words) != 4 or not words[0].isdigit() or not (words[1].isdigit() or words[1] in ("in", "out")) \
                 or words[2] not in ("0", "1"):
             report.item(False, "chains:file", f"line {number} of {path} is not understood: {line[:60]}")
             continue
         chain = chains.setdefault(int(words[0]), [])
-        if words[1] != "out":
+        if words[1].isdigit():
             chain.append(words[3])
     return chains
 

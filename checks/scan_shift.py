@@ -17,8 +17,8 @@ WALKING_OFFSET = 3
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_]\w*)\s*;", re.M)
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_][\w$]*)", re.M)
-CHAIN_LINE = re.compile(r"^(\d+)\s+(\d+|out)\s+([01])\s+(\S+)$")
-CONTINUATION = re.compile(r"^(\w+)/scan_in\[(\d+)\]$")
+CHAIN_LINE = re.compile(r"^(\d+)\s+(\d+|in|out)\s+([01])\s+(\S+)$")
+PARTITION_OUTPUT = re.compile(r"^(\w+)/scan_out\[(\d+)\]$")
 SAMPLE_LINE = re.compile(r"^scan_shift: (sample|enable_low_start|enable_low_end) (\d+) ([01xXzZ]+)$")
 
 
@@ -31,11 +31,12 @@ def log(message):
 
 
 def read_chain_file(path):
-    """Return {chain: (flops, inversion_at_end, end_name)} from a chain file."""
+    """Return {chain: (flops, inversion_at_end, end_name, start_name)} from a chain file."""
     if not path.is_file():
         raise CheckError(f"no chain file {path}")
     flops = {}
     ends = {}
+    starts = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         line = line.strip()
         if not line or line.startswith("#"):
@@ -46,6 +47,11 @@ def read_chain_file(path):
         chain, position, inversion, name = int(match.group(1)), match.group(2), int(match.group(3)), match.group(4)
         if chain in ends:
             raise CheckError(f"{path}:{number}: chain {chain} continues after its end")
+        if position == "in":
+            if chain in flops or chain in starts or inversion != 0:
+                raise CheckError(f"{path}:{number}: chain {chain} has a start line after its first flop")
+            starts[chain] = name
+            continue
         if position == "out":
             ends[chain] = (inversion, name)
             continue
@@ -58,36 +64,38 @@ def read_chain_file(path):
     if not ends:
         raise CheckError(f"{path}: no chain")
     chains = {}
-    for chain in sorted(set(flops) | set(ends)):
+    for chain in sorted(set(flops) | set(ends) | set(starts)):
         if chain not in ends:
             raise CheckError(f"{path}: chain {chain} has no end line")
         count = len(flops.get(chain, []))
         if ends[chain][0] != count % 2:
             raise CheckError(f"{path}: chain {chain} ends with inversion {ends[chain][0]} after {count} flops")
-        chains[chain] = (count, ends[chain][0], ends[chain][1])
+        chains[chain] = (count, ends[chain][0], ends[chain][1], starts.get(chain, ""))
     if sorted(chains) != list(range(len(chains))):
         raise CheckError(f"{path}: chains are not numbered 0 to {len(chains) - 1}")
     return chains
 
 
 def full_chains(top_chains, partition_chains, partitions):
-    """Add each partition segment to the top chains that continue into the first partition."""
+    """Put the partition segments ahead of the top chains that start at the last partition's scan output."""
     result = {}
-    for chain, (count, inversion, end) in top_chains.items():
-        segments = [f"top {count}"]
-        match = CONTINUATION.match(end)
-        if match:
-            if not partitions or match.group(1) != partitions[0] or int(match.group(2)) != chain:
-                raise CheckError(f"chain {chain} ends at {end}, not at {partitions[0] if partitions else '?'}/scan_in[{chain}]")
+    for chain, (count, inversion, end, start) in top_chains.items():
+        segments = []
+        if start:
+            match = PARTITION_OUTPUT.match(start)
+            if not match or not partitions or match.group(1) != partitions[-1] or int(match.group(2)) != chain:
+                raise CheckError(f"chain {chain} starts at {start}, not at "
+                                 f"{partitions[-1] if partitions else '?'}/scan_out[{chain}]")
             if partition_chains is None:
-                raise CheckError(f"chain {chain} continues into {end}, and no partition chain file is given")
+                raise CheckError(f"chain {chain} starts at {start}, and no partition chain file is given")
             if chain not in partition_chains:
                 raise CheckError(f"the partition has no chain {chain}")
-            part_count, part_inversion, _ = partition_chains[chain]
+            part_count, part_inversion, _, _ = partition_chains[chain]
             for partition in partitions:
                 count += part_count
                 inversion ^= part_inversion
                 segments.append(f"{partition} {part_count}")
+        segments.append(f"top {top_chains[chain][0]}")
         result[chain] = (count, inversion, ", ".join(segments))
     return result
 

@@ -62,9 +62,10 @@ set_output_delay {*}$host_outside -min 0 $host_outputs
 # Scan chains 0 to 15 on the lookup clock, 16 and 17 on the host clock
 # In functional mode the scan inputs still reach the scan flops' SI pins,
 # whose arcs are timed, so they get 300 ps outside. The ports stand on the
-# south edge and the top's first chain flops in the north band, so the
-# repeated wire between them takes the rest of the period. The scan outputs
-# are held low by scan_en and get no delay, as at the slice.
+# south edge. Chains 0 to 15 enter the southern partition there, and chains
+# 16 and 17 climb the channels to the north band, whose repeated wire takes
+# the rest of the period. The scan outputs are held low by scan_en and get
+# no delay, as at the slice.
 set lookup_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
 set lookup_scan_in [get_ports [lmap chain $lookup_chains { format {scan_in[%d]} $chain }]]
 set host_scan_in [get_ports {scan_in[16] scan_in[17]}]

@@ -106,8 +106,9 @@ Test
 ----
 
 Full scan with 18 chains: ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 15
-run on ``lookup_clk`` through the top's own segment and the four slices;
-chains 16 and 17 run on ``host_clk``. Every flop is an ``SDFHx*`` cell with
+run on ``lookup_clk`` through the four slices, from ``u_slice3`` in the
+south to ``u_slice0``, and then the top's own segment. Chains 16 and 17 run
+on ``host_clk``. Every flop is an ``SDFHx*`` cell with
 only a QN output, so a chain inverts once for each flop. The chain files
 under build/lpm_top/ and build/lpm_slice/ give the order and the inversion.
 Hold ``scan_en`` low in functional mode. The scan outputs are gated by

@@ -546,9 +546,11 @@ Scan
      - Chain outputs, gated by ``scan_en``, so they are low in functional
        mode.
 
-Chain k (0 to 15) runs through the top's own lookup segment k and then
-chain k of ``u_slice0`` to ``u_slice3`` in that order. The chains are
-stitched in the layout. In the RTL the scan outputs are tied low.
+Chain k (0 to 15) runs through chain k of ``u_slice3``, ``u_slice2``,
+``u_slice1`` and ``u_slice0`` in that order, south to north, and then
+through the top's own lookup segment k. The top's segments are stitched in
+the layout. In the RTL, chains 0 to 15 pass through the slices alone and
+``scan_out[17:16]`` is tied low.
 
 Slice ports
 -----------

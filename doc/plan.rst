@@ -216,13 +216,17 @@ Scan and clock gating
 ---------------------
 
 Full scan replaces every flop with ``SDFHx*``. The slice has 16 chains on
-``lookup_clk``. The top has 18 chains: chains 0 to 15 on ``lookup_clk`` run
-through the top's own segment k and then chain k of ``u_slice0`` to
-``u_slice3``, and end at ``scan_out[k]``. Chains 16 and 17 hold the
-``host_clk`` flops. No chain mixes clocks, and no chain ends on a
-synchronizer's first stage. Scan outputs are gated by ``scan_en``. The scan
-ports stand in the RTL, and the chains are stitched in the layout by
-location after the first global placement.
+``lookup_clk``. The top has 18 chains. Chains 0 to 15 on ``lookup_clk``
+follow the placement from the south edge, where the scan ports stand: chain
+k enters ``u_slice3`` at ``scan_in[k]``, runs through chain k of
+``u_slice3``, ``u_slice2``, ``u_slice1`` and ``u_slice0``, and then through
+the top's own segment k in the band, which ends at ``scan_out[k]``. The RTL
+wires the partitions in this order, so scan insertion rewires no partition
+input, only the scan output ports. Chains 16 and 17 hold the ``host_clk``
+flops. No chain mixes clocks, and no chain ends on a synchronizer's first
+stage. Scan outputs are gated by ``scan_en``. The scan ports stand in the
+RTL, and the chains are stitched in the layout by location after the first
+global placement.
 
 Clock gates are ``ICGx2_ASAP7_75t_L`` cells behind the wrapper
 ``lpm_clock_gate``, with ``scan_en`` on their test enable. They gate the

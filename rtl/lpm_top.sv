@@ -238,9 +238,11 @@ module lpm_top
   end
 
   // slices, north to south
+  // The lookup chains enter u_slice3 at the south edge and leave u_slice0
+  // into the band, in the order in which the slices are placed.
   logic [15:0] scan_chain [4];
 
-  assign scan_out[15:0] = scan_chain[3];
+  assign scan_out[15:0] = scan_chain[0];
   assign scan_out[17:16] = 2'b00;
 
   lpm_slice u_slice0 (
@@ -260,7 +262,7 @@ module lpm_top
     .upd_addr       (upd_addr),
     .upd_data       (upd_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:0]),
+    .scan_in        (scan_chain[1]),
     .scan_out       (scan_chain[0])
   );
 
@@ -281,7 +283,7 @@ module lpm_top
     .upd_addr       (upd_addr),
     .upd_data       (upd_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_chain[0]),
+    .scan_in        (scan_chain[2]),
     .scan_out       (scan_chain[1])
   );
 
@@ -302,7 +304,7 @@ module lpm_top
     .upd_addr       (upd_addr),
     .upd_data       (upd_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_chain[1]),
+    .scan_in        (scan_chain[3]),
     .scan_out       (scan_chain[2])
   );
 
@@ -323,7 +325,7 @@ module lpm_top
     .upd_addr       (upd_addr),
     .upd_data       (upd_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_chain[2]),
+    .scan_in        (scan_in[15:0]),
     .scan_out       (scan_chain[3])
   );
 

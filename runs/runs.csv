@@ -40,3 +40,4 @@ top_routed_first,lpm_top,11_finish (on the routed slice's views; ECO margin 5 ps
 top_hold_take_back,lpm_top,11_finish (ECO takes back hold buffers within 20 ps),15.7,0.0,6.3,0,0,not recorded,21399,ee8fcf0+,top_route.rst
 signoff_slice,lpm_slice,signoff (whole run; SIGNOFF PASS),10.6,0.0,9.1,0,0,5175.3,33021,dbfe073,signoff_runs.rst
 signoff_top,lpm_top,signoff (whole run; SIGNOFF OPEN: equiv and rtl on tool rows),28.6,0.0,5.3,0,0,3595.8,21137,dbfe073,signoff_runs.rst
+chain_order,lpm_top,11_finish (lookup chains through the slices first),21.0,0.0,6.6,0,0,3570.1,20783,b9be986+,scan_chain_order.rst

@@ -58,7 +58,7 @@ to = ["u_response_fifo.out_entry"]
 reason = "FIFO words, read only below the synchronized write pointer, which lags the write by two cycles or more"
 
 # scan inputs in func: every chain head keeps a check in both modes; the
-# ports stand on the south edge, far from the band's first chain flops
+# ports stand on the south edge, and chains 16 and 17 climb to the band
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]

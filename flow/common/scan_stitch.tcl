@@ -217,12 +217,12 @@ foreach clock [dict keys $flops] {
 }
 
 # Plan the chains
-# Each clock's flops fill its own chains, split evenly along a serpentine,
-# and each chain starts at its flop nearest the scan input, since in
-# functional mode the input has 400 ps outside and the SI arcs are timed.
-# A chain on the partition clock ends at the first partition's scan input of
-# the same number, since the partitions carry it on to the scan output. Any
-# other chain ends at its scan output through an AND gate with scan enable.
+# Each clock's flops fill its own chains, split evenly along a serpentine.
+# A chain on the partition clock starts at the last partition's scan output
+# of the same number, since the partitions carry it from the scan input, and
+# any other chain at its scan input port. Each chain starts at its flop
+# nearest that point, and ends at its scan output through an AND gate with
+# scan enable.
 set plan {}
 set chain 0
 dict for {clock count} $scan(clock_chains) {
@@ -234,22 +234,22 @@ dict for {clock count} $scan(clock_chains) {
         error "scan_stitch: $clock has [llength $members] flops for $count chains"
     }
     foreach part [split_list [serpentine $members $column] $count] {
-        set in_port [scan_port $scan(in_port) $chain]
-        set in_net [head_net [$in_port getNet]]
-        set tail ""
+        set source ""
         if {[info exists scan(partitions)] && $clock eq $scan(partition_clock)} {
-            foreach iterm [leaf_sinks $in_net] {
-                if {[[$iterm getInst] getName] eq [lindex $scan(partitions) 0]} {
-                    set tail $iterm
-                }
+            set last [[block] findInst [lindex $scan(partitions) end]]
+            set source [$last findITerm "$scan(out_port)\[$chain\]"]
+            if {$source eq "NULL"} {
+                error "scan_stitch: [lindex $scan(partitions) end] has no $scan(out_port)\[$chain\]"
             }
-            if {$tail eq ""} {
-                error "scan_stitch: $scan(in_port)\[$chain\] reaches no scan input of [lindex $scan(partitions) 0]"
-            }
+            lassign [box_center [$source getBBox]] start_x start_y
+            set in_net ""
+        } else {
+            set in_port [scan_port $scan(in_port) $chain]
+            set in_net [head_net [$in_port getNet]]
+            lassign [box_center [[lindex [$in_port getBPins] 0] getBBox]] start_x start_y
         }
-        lassign [box_center [[lindex [$in_port getBPins] 0] getBBox]] port_x port_y
-        set part [end_off_first_stage [start_near $part $port_x $port_y]]
-        lappend plan [list $chain $part $in_net $tail]
+        set part [end_off_first_stage [start_near $part $start_x $start_y]]
+        lappend plan [list $chain $part $in_net $source]
         incr chain
     }
 }
@@ -267,7 +267,21 @@ set and_master [[ord::get_db] findMaster $scan(and_cell)]
 set record [open $level_dir/scan_chains.txt w]
 puts $record "# chain position inversion instance"
 foreach entry $plan {
-    lassign $entry chain members in_net tail
+    lassign $entry chain members in_net source
+    set out_port [scan_port $scan(out_port) $chain]
+    set out_net [tail_net [$out_port getNet]]
+
+    # Take the partition's scan output off its path to the port
+    if {$source ne ""} {
+        if {[$source getNet] ne $out_net} {
+            error "scan_stitch: [[$source getInst] getName]/[[$source getMTerm] getName] does not drive $scan(out_port)\[$chain\]"
+        }
+        $source disconnect
+        set in_net [odb::dbNet_create [block] "scan_head_$chain"]
+        $source connect $in_net
+        puts $record "$chain in 0 [[$source getInst] getName]/[[$source getMTerm] getName]"
+    }
+
     set position 0
     foreach flop $members {
         set si [$flop findITerm SI]
@@ -278,22 +292,10 @@ foreach entry $plan {
         incr position
     }
 
-    # Hand the chain to the partition
-    if {$tail ne ""} {
-        $tail disconnect
-        $tail connect $in_net
-        set end_name "[[$tail getInst] getName]/[[$tail getMTerm] getName]"
-        puts $record "$chain out [expr {$position % 2}] $end_name"
-        flow_log "chain $chain: $position flops into $end_name"
-        continue
-    }
-
     # Gate the chain output with scan enable, replacing the RTL's constant
     # The gate stands at the scan output, so that the long net ahead of it
     # toggles in functional mode too and gets repeaters. In a fence it stays
     # by the last flop instead, and fixed repeaters carry its output.
-    set out_port [scan_port $scan(out_port) $chain]
-    set out_net [tail_net [$out_port getNet]]
     remove_constant_driver $out_net
     set gate [odb::dbInst_create [block] $and_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $in_net

@@ -203,11 +203,11 @@ set_io_pin_constraint -pin_names [get_ports lookup_rst_n] \
     -region bottom:[expr {$middle - $floorplan(pin_gap)}]-[expr {$middle + $floorplan(pin_gap)}]
 
 # Place the scan ports on the south edge under the southern partition's
-# scan outputs, which end the lookup chains
+# scan inputs, which start the lookup chains
 set last_slice [[block] findInst [lindex $slices end]]
 set scan_x {}
 foreach iterm [$last_slice getITerms] {
-    if {[string match $scan(out_port)* [[$iterm getMTerm] getName]]} {
+    if {[string match $scan(in_port)* [[$iterm getMTerm] getName]]} {
         lappend scan_x [microns [lindex [box_center [$iterm getBBox]] 0]]
     }
 }

@@ -37,8 +37,8 @@ set floorplan(keepout_row_margin) 1.0
 # they cross.
 set floorplan(channel_buffer) BUFx12f_ASAP7_75t_L
 set floorplan(channel_inputs) {upd_* rst_n}
-set floorplan(south_inputs) {scan_in* lookup_rst_n}
-set floorplan(south_outputs) {{scan_out\[16\]} {scan_out\[17\]}}
+set floorplan(south_inputs) {{scan_in\[16\]} {scan_in\[17\]} lookup_rst_n}
+set floorplan(south_outputs) {scan_out*}
 
 # Staging macros
 set floorplan(staging_channel) 8.0
@@ -78,14 +78,14 @@ set route(signal_layers) M2-M7
 set route(clock_layers) M4-M7
 
 # Scan
-# Chains 0 to 15 run on the lookup clock through the top's own segment and
-# then chain k of each partition, north to south. Chains 16 and 17 hold the
-# host clock's flops and end at the top's scan outputs.
+# Chains 0 to 15 run on the lookup clock through chain k of each partition,
+# south to north, and then the top's own segment. Chains 16 and 17 hold the
+# host clock's flops. Every chain ends at the top's scan outputs.
 set scan(chains) 18
 set scan(lookup_chains) 16
 set scan(clock_chains) {lookup_clk 16 host_clk 2}
 set scan(partition_clock) lookup_clk
-set scan(partitions) {u_slice0 u_slice1 u_slice2 u_slice3}
+set scan(partitions) {u_slice3 u_slice2 u_slice1 u_slice0}
 set scan(enable_port) scan_en
 set scan(in_port) scan_in
 set scan(out_port) scan_out
