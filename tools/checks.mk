@@ -11,7 +11,7 @@ CHECK_SIMULATOR := poppy sim -nospecify --timescale 1ns/1ps --threads $(CHECK_TH
 CHECK_LAYOUT_SHELL := laypnr -no_init -no_splash -threads $(CHECK_THREADS)
 CHECK_LAYOUT := $(CHECK_LAYOUT_SHELL) -exit
 CHECK_MODELS := tb/models/asap7_icg.v tb/models/fakeram_256x64.v
-CHECK_PARTITIONS := u_slice0,u_slice1,u_slice2,u_slice3
+CHECK_PARTITIONS := u_slice3,u_slice2,u_slice1,u_slice0
 
 # Stage under check
 # The checks read one stage of both levels, the placement until the later

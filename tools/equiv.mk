@@ -11,31 +11,16 @@ EQUIV_SLICE_STAGES ?= $(SYNTH_DIR)/lpm_slice/stages
 EQUIV_TOP_STAGES ?= $(SYNTH_DIR)/lpm_top/stages
 
 # Scan as the layout inserted it
-# The RTL ties the scan outputs low, and the layout drives them from the
-# chains, so they come off the reference and off the copy of the netlist.
+# The layout drives the scan outputs from the chains, so they come off the
+# reference and off the copy of the netlist.
 # The proof holds scan_en at 0, where every scan flop takes its D input.
 EQUIV_SCAN_ENABLE := scan_en
 EQUIV_SCAN_OUTPUT := scan_out
-
-# Chains that end in a partition
-# The top's own chains end at the scan inputs of u_slice0, which the RTL
-# drives from the top's scan inputs. The copy of the netlist drives them
-# from those ports again, so that the partition's pins compare as in the
-# RTL. The slice's own proof shows that it does not read them while scan_en
-# is 0, and the scan shift simulation covers the chains.
-EQUIV_TOP_CHAIN_PARTITION := u_slice0
-EQUIV_TOP_CHAIN_PORTS := scan_in[15:0]
 
 # $(call drop_output,NETLIST,PORT) turns an output of the netlist's module into a wire
 define drop_output
 perl -0pi -e 's{^(module\s+\S+\s*\()(.*?)(\);)}{$$1 . join(",", grep { !/^\s*$2\s*$$/ } split(/,/, $$2)) . $$3}mse; \
   s{^(\s*)output(\s+(?:\[[^\]]*\]\s*)?$2\s*;)}{$$1wire$$2}m or die "no output $2\n"' $1
-endef
-
-# $(call drive_partition_pin,NETLIST,INSTANCE,PIN,NET) connects one pin of a partition to NET
-define drive_partition_pin
-perl -0pi -e '$$count = s{(\b\S+\s+$2\s*\(.*?\);)}{ my $$text = $$1; $$text =~ s/\.$3\s*\((?:[^()]|\([^()]*\))*\)/.$3($4)/s; $$text }se; \
-  $$count or die "no instance $2\n"' $1
 endef
 
 # $(call run_final_equivalence,TOP,RTL,NETLIST,STAGES,BLACKBOXES,FOLDER,CLOCKS,NETLIST_EDIT)
@@ -82,9 +67,9 @@ endef
 equiv-final-slice:
 	$(call run_final_equivalence,lpm_slice,$(SLICE_RTL),$(EQUIV_SLICE_NETLIST),$(EQUIV_SLICE_STAGES),,$(EQUIV_FINAL_DIR)/lpm_slice,lookup_clk,)
 
-# The partitions stay black boxes, compared at their pins.
+# The partitions stay black boxes, compared at their pins. The chains
+# leave every partition input as the RTL drives it.
 equiv-final-top:
-	$(call run_final_equivalence,lpm_top,$(TOP_RTL),$(EQUIV_TOP_NETLIST),$(EQUIV_TOP_STAGES),lpm_slice,$(EQUIV_FINAL_DIR)/lpm_top,lookup_clk host_clk,\
-	  $(call drive_partition_pin,$(EQUIV_FINAL_DIR)/lpm_top/in/netlist.v,$(EQUIV_TOP_CHAIN_PARTITION),scan_in,$(EQUIV_TOP_CHAIN_PORTS)))
+	$(call run_final_equivalence,lpm_top,$(TOP_RTL),$(EQUIV_TOP_NETLIST),$(EQUIV_TOP_STAGES),lpm_slice,$(EQUIV_FINAL_DIR)/lpm_top,lookup_clk host_clk,)
 
 equiv-final: equiv-final-slice equiv-final-top
