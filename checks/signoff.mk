@@ -1,6 +1,7 @@
 # Sign-off and hand-off
 
-.PHONY: signoff signoff-clean signoff-slice signoff-top handoff handoff-views
+.PHONY: signoff signoff-clean signoff-slice signoff-top handoff handoff-views macro-table check-handoff \
+        check-handoff-bad
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -86,22 +87,44 @@ $(TOP_DIR)/views/lpm_top_%.lib: $(TOP_DIR)/hash/views
 
 handoff-views: $(TOP_VIEWS)
 
+# Memory macro table
+# Both levels are timed again on every call, so that the commit and the
+# state of the tree that the table names are those of the hand-off.
+MACRO_TABLE_DIR := $(BUILD)/macro_table
+MACRO_TABLE := $(MACRO_TABLE_DIR)/macro_table.rst
+
+macro-table:
+	@test -n '$(CHECK_LAYOUT)' || { echo "FAIL macro_table: no layout command in CHECK_LAYOUT"; false; }
+	$(PYTHON) checks/macro_table.py --build $(BUILD) \
+	  --slice-db $(SLICE_DIR)/final.odb --slice-spef $(SLICE_DIR)/final_slow.spef --slice-sdc $(SLICE_FUNC_SDC) \
+	  --top-db $(TOP_DIR)/final.odb --top-spef $(TOP_DIR)/final_slow.spef --top-sdc $(TOP_FUNC_SDC) \
+	  --partition-lib $(TOP_PARTITION_VIEWS)/lpm_slice_slow.lib \
+	  --layout '$(CHECK_LAYOUT) {script}' --work $(MACRO_TABLE_DIR)/work --out $(MACRO_TABLE)
+
 # Collect the hand-off views of each level
 # Each row is a source and its name in the hand-off folder of its level.
+MEMORY_LIST_FILES := memories.json allowed.list macros.list lef.list lib.list verilog.list memories.tcl
+HANDOFF_MEMORIES := $(foreach file,$(MEMORY_LIST_FILES),$(BUILD)/memories/$(file):memories/$(file))
+
 HANDOFF_lpm_slice := \
+  $(SLICE_DIR)/final.odb:lpm_slice.odb \
   $(SLICE_DIR)/final.gds:lpm_slice.gds \
   $(SLICE_DIR)/views/lpm_slice.lef:lpm_slice.lef \
   $(foreach corner,$(VIEW_CORNERS),$(SLICE_DIR)/views/lpm_slice_$(corner).lib:lpm_slice_$(corner).lib) \
   $(SLICE_DIR)/final.v:lpm_slice.v \
   $(foreach corner,$(VIEW_CORNERS),$(SLICE_DIR)/final_$(corner).spef:lpm_slice_$(corner).spef) \
-  $(foreach sdc,$(SLICE_SDC),$(sdc):$(notdir $(sdc)))
+  $(foreach sdc,$(SLICE_SDC),$(sdc):$(notdir $(sdc))) \
+  $(HANDOFF_MEMORIES)
 HANDOFF_lpm_top := \
+  $(TOP_DIR)/final.odb:lpm_top.odb \
   $(TOP_DIR)/final.gds:lpm_top.gds \
   $(TOP_DIR)/views/lpm_top.lef:lpm_top.lef \
   $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/lpm_top_$(corner).lib:lpm_top_$(corner).lib) \
   $(TOP_DIR)/final.v:lpm_top.v \
   $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/final_$(corner).spef:lpm_top_$(corner).spef) \
-  $(foreach sdc,$(TOP_SDC),$(sdc):$(notdir $(sdc)))
+  $(foreach sdc,$(TOP_SDC),$(sdc):$(notdir $(sdc))) \
+  $(HANDOFF_MEMORIES) \
+  $(MACRO_TABLE):macro_table.rst
 
 # $(call handoff_level,LEVEL) copies the level's views and writes their sums.
 # A file of the level's build folder that is older than its final database
@@ -116,18 +139,23 @@ define handoff_level
 	  if [ ! -s "$$source" ]; then echo "handoff: FAIL $1/$$name, no $$source"; missing=$$((missing + 1)); \
 	  elif [ "$${source#$(BUILD)/$1/}" != "$$source" ] && [ "$$source" -ot $$database ]; then \
 	    echo "handoff: FAIL $1/$$name, $$source is older than $$database"; missing=$$((missing + 1)); \
-	  else cp "$$source" $(HANDOFF_DIR)/$1/$$name; echo "handoff: $1/$$name from $$source"; fi; \
+	  else mkdir -p $$(dirname $(HANDOFF_DIR)/$1/$$name) && cp "$$source" $(HANDOFF_DIR)/$1/$$name; \
+	    echo "handoff: $1/$$name from $$source"; fi; \
 	done; \
 	if [ $$missing -ne 0 ]; then echo "handoff: FAIL $1, $$missing files missing or stale, so no manifest is written"; exit 1; fi; \
 	cd $(HANDOFF_DIR)/$1 && sha256sum $(foreach row,$(HANDOFF_$1),$(lastword $(subst :, ,$(row)))) > manifest.sha256; \
 	echo "handoff: $1 complete, sums in $(HANDOFF_DIR)/$1/manifest.sha256"
 endef
 
+# Every step runs even when one before it failed, so that one run shows all
+# that the hand-off lacks.
 handoff:
 	@status=0; \
 	$(SIGNOFF_MAKE) handoff-views || { echo "handoff: the top's views were not written"; status=1; }; \
+	$(SIGNOFF_MAKE) macro-table || { echo "handoff: the macro table was not written"; status=1; }; \
 	$(SIGNOFF_MAKE) handoff-lpm_slice || status=1; \
 	$(SIGNOFF_MAKE) handoff-lpm_top || status=1; \
+	$(SIGNOFF_MAKE) check-handoff || { echo "handoff: FAIL the view check"; status=1; }; \
 	exit $$status
 
 .PHONY: handoff-lpm_slice handoff-lpm_top
@@ -137,3 +165,39 @@ handoff-lpm_slice:
 
 handoff-lpm_top:
 	$(call handoff_level,lpm_top)
+
+# Check the views of the hand-off
+# The partition's views must be the ones that the top was signed off with,
+# as its sign-off configuration names them and its report records their sums.
+# The constraints are the tracked files themselves, and no other hand-off
+# file may be tracked.
+VIEW_CHECK := $(PYTHON) checks/view_check.py --handoff $(HANDOFF_DIR) --def $(TOP_DIR)/final.def \
+  --settings $(TOP_SETTINGS) --signoff-config signoff/lpm_top.toml \
+  --signoff-report $(SIGNOFF_OUT)/lpm_top/report.json $(addprefix --source ,$(SLICE_SDC) $(TOP_SDC))
+
+check-handoff:
+	$(VIEW_CHECK)
+
+# The top's abstract with a 1 um obstruction on M3 at the keep-out's centre
+# in place of its own obstructions, so that only the keep-out item fails
+HANDOFF_BAD_DIR := $(BUILD)/handoff_bad
+
+check-handoff-bad:
+	@mkdir -p $(HANDOFF_BAD_DIR) && rm -f $(HANDOFF_BAD_DIR)/view_check_bad.out
+	@test -s $(HANDOFF_DIR)/lpm_top/lpm_top.lef || { echo "check: no $(HANDOFF_DIR)/lpm_top/lpm_top.lef, run make handoff first"; false; }
+	@awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	     /^BLOCKAGES/ { section = 1 } /^END BLOCKAGES/ { exit } \
+	     section && $$2 == "LAYER" && $$3 == "M3" { \
+	       printf "%.3f %.3f\n", ($$6 + $$10) / 2 / units, ($$7 + $$11) / 2 / units; exit }' \
+	  $(TOP_DIR)/final.def > $(HANDOFF_BAD_DIR)/keepout_centre.txt
+	@test -s $(HANDOFF_BAD_DIR)/keepout_centre.txt || { echo "check: no M3 keep-out blockage in $(TOP_DIR)/final.def"; false; }
+	@awk -v centre="$$(cat $(HANDOFF_BAD_DIR)/keepout_centre.txt)" \
+	  'BEGIN { split(centre, c, " ") } \
+	   /^  OBS/ { skip = 1; next } skip && /^  END/ { skip = 0; next } skip { next } \
+	   /^END lpm_top/ { print "  OBS"; print "    LAYER M3 ;"; \
+	     printf "     RECT  %.3f %.3f %.3f %.3f ;\n", c[1] - 0.5, c[2] - 0.5, c[1] + 0.5, c[2] + 0.5; print "  END" } \
+	   { print }' $(HANDOFF_DIR)/lpm_top/lpm_top.lef > $(HANDOFF_BAD_DIR)/lpm_top_keepout_bad.lef
+	$(call expect_failure,view check on an abstract with an obstruction in the keep-out,$(HANDOFF_BAD_DIR)/view_check_bad.out,\
+	  FAIL keep-out in the abstract: 1 shapes,$(VIEW_CHECK) --top-lef $(HANDOFF_BAD_DIR)/lpm_top_keepout_bad.lef)
+	@grep -q 'PASS pin edges' $(HANDOFF_BAD_DIR)/view_check_bad.out || \
+	  { echo "check: the pin edges of the bad abstract did not pass, so it failed for more than the keep-out"; false; }
