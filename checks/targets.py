@@ -14,10 +14,10 @@ PHYSICAL_CLASSES = {"CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "ENDCAP"}
 PHYSICAL_NAMES = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 
-# The layout session writes the clock arrivals and update paths. The
-# partition is read by its timing view there, so the arrival at its clock pin
-# is the top's insertion up to the partition.
-CLOCK_REPORT_TCL = r"""# Clock arrivals and update paths of the top
+# The layout session writes the clock arrivals and update paths of one
+# corner. The partition is read by its timing view there, so the arrival at
+# its clock pin is the top's insertion up to the partition.
+CLOCK_REPORT_TCL = r"""# Clock arrivals and update paths of the top at one corner
 
 proc fail {message} {
     puts "FAIL targets: $message"
@@ -37,44 +37,73 @@ proc clock_arrival {pin edge} {
     return [get_property $pin arrival_${edge}_rise]
 }
 
+proc band_pins {pins} {
+    set band {}
+    foreach pin $pins {
+        set ref [get_property [get_cells -of_objects $pin] ref_name]
+        if {$ref ne $::env(TARGETS_PARTITION) && $ref ni $::memory_macros} {
+            lappend band $pin
+        }
+    }
+    return $band
+}
+
+proc clock_driver {pin} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return port
+    }
+    return [get_full_name [get_cells -of_objects $driver]]
+}
+
+# Read this corner's cells and partition view alone
+set corner $::env(TARGETS_CORNER)
 source $::env(TARGETS_BUILD)/tech/tech.tcl
 source $::env(TARGETS_BUILD)/memories/memories.tcl
-foreach lib [concat $tech(libs,slow) $memory_libs [list $::env(TARGETS_PARTITION_LIB)]] {
+if {![info exists tech(libs,$corner)]} {
+    fail "no cell libraries for the $corner corner"
+}
+foreach lib [concat $tech(libs,$corner) $memory_libs [list $::env(TARGETS_PARTITION_LIB)]] {
     read_liberty $lib
 }
 read_db $::env(TARGETS_DB)
 set ::clock_tree_built [expr {$::env(TARGETS_CLOCKS) eq "propagated"}]
 read_sdc $::env(TARGETS_SDC)
-source $tech(rc_tcl)
-estimate_parasitics -placement
+
+# Parasitics of this corner, or estimates before routing
+if {$::env(TARGETS_SPEF) ne ""} {
+    read_spef $::env(TARGETS_SPEF)
+    set parasitics extracted
+} else {
+    source $tech(rc_tcl)
+    estimate_parasitics -placement
+    set parasitics estimated
+}
 
 set report [open $::env(TARGETS_REPORT) w]
+puts $report "corner $corner"
 puts $report "clocks $::env(TARGETS_CLOCKS)"
+puts $report "parasitics $parasitics"
 
-# Arrival at each partition's clock pin
+set clock $::env(TARGETS_CLOCK)
 set partition $::env(TARGETS_PARTITION)
 set instances [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $partition"] { get_full_name $cell }]]
 if {![llength $instances]} {
     fail "no instance of $partition"
 }
-foreach instance $instances {
-    set pin [get_pins $instance/$::env(TARGETS_CLOCK_PIN)]
-    if {$pin eq ""} {
-        fail "no pin $instance/$::env(TARGETS_CLOCK_PIN)"
-    }
-    puts $report "partition_clock $instance early_ps [ps [clock_arrival $pin min]] late_ps [ps [clock_arrival $pin max]]"
+set clock_pins [band_pins [all_registers -clock $clock -clock_pins]]
+if {![llength $clock_pins]} {
+    fail "no band register on $clock"
+}
+set falling [band_pins [all_registers -fall_clock $clock -clock_pins]]
+if {[llength $falling]} {
+    fail "[llength $falling] band registers take the falling edge of $clock, whose arrivals are not read"
 }
 
-# Arrival at the band's registers on the same clock
-set count 0
+# Derated arrivals at the band's registers
 set early_min ""
 set late_max ""
-set late_sum 0.0
-foreach pin [all_registers -clock $::env(TARGETS_CLOCK) -clock_pins] {
-    set ref [get_property [get_cells -of_objects $pin] ref_name]
-    if {$ref eq $partition || $ref in $memory_macros} {
-        continue
-    }
+foreach pin $clock_pins {
     set early [clock_arrival $pin min]
     set late [clock_arrival $pin max]
     if {$early_min eq "" || $early < $early_min} {
@@ -83,13 +112,43 @@ foreach pin [all_registers -clock $::env(TARGETS_CLOCK) -clock_pins] {
     if {$late_max eq "" || $late > $late_max} {
         set late_max $late
     }
-    set late_sum [expr {$late_sum + $late}]
-    incr count
 }
-if {!$count} {
-    fail "no band register on $::env(TARGETS_CLOCK)"
+puts $report "band_derated early_min_ps [ps $early_min] late_max_ps [ps $late_max]"
+
+# Skew between band registers joined by a path
+# The worst path from each launching register to every band endpoint gives
+# one pair each. The skew is taken from the derated arrivals less the path's
+# CRPR, without uncertainty, and counts positive where it eats the check's
+# margin (late launch against early capture at setup, the reverse at hold).
+set data_pins [band_pins [all_registers -clock $clock -data_pins]]
+foreach check {setup hold} delay {max min} {
+    set pairs {}
+    set worst ""
+    foreach launch $clock_pins {
+        foreach end [find_timing_paths -from $launch -to $data_pins -path_delay $delay \
+                         -endpoint_path_count 1 -group_path_count 1000000] {
+            if {![$end is_check]} {
+                continue
+            }
+            set capture [get_property $end endpoint_clock_pin]
+            set crpr [expr {abs([sta::time_sta_ui [$end check_crpr]])}]
+            if {$check eq "setup"} {
+                set skew [expr {[clock_arrival $launch max] - [clock_arrival $capture min] - $crpr}]
+            } else {
+                set skew [expr {[clock_arrival $capture max] - [clock_arrival $launch min] - $crpr}]
+            }
+            dict set pairs "$launch $capture" 1
+            if {$worst eq "" || $skew > [lindex $worst 0]} {
+                set worst [list $skew $crpr [get_full_name $launch] [get_full_name $capture]]
+            }
+        }
+    }
+    if {![dict size $pairs]} {
+        fail "no $check check between band registers"
+    }
+    lassign $worst skew crpr from to
+    puts $report "band_pairs $check pairs [dict size $pairs] skew_ps [ps $skew] crpr_ps [ps $crpr] from $from to $to"
 }
-puts $report "band_clock registers $count early_min_ps [ps $early_min] late_max_ps [ps $late_max] late_mean_ps [ps [expr {$late_sum / $count}]]"
 
 # Worst setup slack into each partition's update and reset pins
 foreach instance $instances {
@@ -108,15 +167,55 @@ foreach instance $instances {
     set end [get_full_name [get_property $path endpoint]]
     puts $report "update_path $instance slack_ps [ps [get_property $path slack]] from $start to $end"
 }
+
+# Remove the derates for the spread
+# Early and late arrivals still differ without derates, since the cells'
+# pin capacitance has a range, so the spread takes late arrivals alone.
+unset_timing_derate
+
+# Arrival at each partition's clock pin
+foreach instance $instances {
+    set pin [get_pins $instance/$::env(TARGETS_CLOCK_PIN)]
+    if {$pin eq ""} {
+        fail "no pin $instance/$::env(TARGETS_CLOCK_PIN)"
+    }
+    puts $report "partition_clock $instance late_ps [ps [clock_arrival $pin max]]"
+}
+
+# Arrival at the band's registers without derates
+set first ""
+set last ""
+set sum 0.0
+foreach pin $clock_pins {
+    set late [clock_arrival $pin max]
+    if {$first eq "" || $late < [lindex $first 0]} {
+        set first [list $late $pin]
+    }
+    if {$last eq "" || $late > [lindex $last 0]} {
+        set last [list $late $pin]
+    }
+    set sum [expr {$sum + $late}]
+}
+lassign $first first_ps first_pin
+lassign $last last_ps last_pin
+puts $report "band_clock registers [llength $clock_pins] min_ps [ps $first_ps] max_ps [ps $last_ps]\
+ mean_ps [ps [expr {$sum / [llength $clock_pins]}]] earliest [get_full_name $first_pin] via [clock_driver $first_pin]\
+ latest [get_full_name $last_pin] via [clock_driver $last_pin]"
 close $report
 puts "targets: wrote $::env(TARGETS_REPORT)"
 exit 0
 """
 
-PARTITION_CLOCK = re.compile(r"^partition_clock (\S+) early_ps (-?[\d.]+) late_ps (-?[\d.]+)$")
-BAND_CLOCK = re.compile(r"^band_clock registers (\d+) early_min_ps (-?[\d.]+) late_max_ps (-?[\d.]+) late_mean_ps (-?[\d.]+)$")
-UPDATE_PATH = re.compile(r"^update_path (\S+) slack_ps (-?[\d.]+) from (\S+) to (\S+)$")
+NUMBER = r"(-?[\d.]+)"
+CORNER = re.compile(r"^corner (\S+)$")
 CLOCKS = re.compile(r"^clocks (ideal|propagated)$")
+PARASITICS = re.compile(r"^parasitics (extracted|estimated)$")
+PARTITION_CLOCK = re.compile(rf"^partition_clock (\S+) late_ps {NUMBER}$")
+BAND_CLOCK = re.compile(rf"^band_clock registers (\d+) min_ps {NUMBER} max_ps {NUMBER} mean_ps {NUMBER} "
+                        r"earliest (\S+) via (\S+) latest (\S+) via (\S+)$")
+BAND_DERATED = re.compile(rf"^band_derated early_min_ps {NUMBER} late_max_ps {NUMBER}$")
+BAND_PAIRS = re.compile(rf"^band_pairs (setup|hold) pairs (\d+) skew_ps {NUMBER} crpr_ps {NUMBER} from (\S+) to (\S+)$")
+UPDATE_PATH = re.compile(rf"^update_path (\S+) slack_ps {NUMBER} from (\S+) to (\S+)$")
 
 
 class CheckError(Exception):
@@ -185,29 +284,56 @@ def slvt_share(path, classes):
     return share, slvt, cells
 
 
-def read_clock_report(path):
+def read_clock_report(path, corner):
     if not path.is_file():
         raise CheckError(f"no clock report {path}")
-    clocks = None
-    partitions = {}
-    band = None
-    updates = {}
+    found = {"partitions": {}, "pairs": {}, "updates": {}}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip():
             continue
-        if match := CLOCKS.match(line):
-            clocks = match.group(1)
+        if match := CORNER.match(line):
+            found["corner"] = match.group(1)
+        elif match := CLOCKS.match(line):
+            found["clocks"] = match.group(1)
+        elif match := PARASITICS.match(line):
+            found["parasitics"] = match.group(1)
         elif match := PARTITION_CLOCK.match(line):
-            partitions[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+            found["partitions"][match.group(1)] = float(match.group(2))
         elif match := BAND_CLOCK.match(line):
-            band = (int(match.group(1)), float(match.group(2)), float(match.group(3)), float(match.group(4)))
+            count, first, last, mean = match.group(1, 2, 3, 4)
+            found["band"] = (int(count), float(first), float(last), float(mean), *match.group(5, 6, 7, 8))
+        elif match := BAND_DERATED.match(line):
+            found["derated"] = (float(match.group(1)), float(match.group(2)))
+        elif match := BAND_PAIRS.match(line):
+            found["pairs"][match.group(1)] = (int(match.group(2)), float(match.group(3)), float(match.group(4)),
+                                              match.group(5), match.group(6))
         elif match := UPDATE_PATH.match(line):
-            updates[match.group(1)] = (float(match.group(2)), match.group(3), match.group(4))
+            found["updates"][match.group(1)] = (float(match.group(2)), match.group(3), match.group(4))
         else:
             raise CheckError(f"{path}:{number}: unparsed line '{line[:60]}'")
-    if clocks is None or band is None or not partitions or set(updates) != set(partitions):
-        raise CheckError(f"{path}: a section is missing")
-    return clocks, partitions, band, updates
+    missing = [key for key in ("corner", "clocks", "parasitics", "band", "derated") if key not in found]
+    missing += [f"{check} pairs" for check in ("setup", "hold") if check not in found["pairs"]]
+    if not found["partitions"]:
+        missing.append("partition clocks")
+    if set(found["updates"]) != set(found["partitions"]):
+        missing.append("update paths")
+    if missing:
+        raise CheckError(f"{path}: no {', '.join(missing)}")
+    if found["corner"] != corner:
+        raise CheckError(f"{path}: written for the {found['corner']} corner, not {corner}")
+    return found
+
+
+def corner_files(entries, what, corners):
+    files = {}
+    for entry in entries:
+        corner, _, path = entry.partition("=")
+        if not path or corner not in corners:
+            raise CheckError(f"{what} '{entry}' names no corner of {', '.join(corners)}")
+        if corner in files:
+            raise CheckError(f"two {what}s for the {corner} corner")
+        files[corner] = Path(path)
+    return files
 
 
 def main():
@@ -218,7 +344,12 @@ def main():
     parser.add_argument("--slvt-limit", type=float, default=28.0, help="largest SLVT share of cells, percent")
     parser.add_argument("--top-db", type=Path, help="database of the top, for clocks and update paths")
     parser.add_argument("--partition", default="lpm_slice")
-    parser.add_argument("--partition-lib", type=Path, help="slow timing view of the partition")
+    parser.add_argument("--corners", default="slow,typical,fast",
+                        help="corners, split by commas or spaces, each timed in a layout session of its own")
+    parser.add_argument("--partition-lib", action="append", default=[], metavar="CORNER=LIB",
+                        help="timing view of the partition at a corner")
+    parser.add_argument("--spef", action="append", default=[], metavar="CORNER=SPEF",
+                        help="parasitics of the top at a corner; estimated from the placement without them")
     parser.add_argument("--sdc", type=Path, help="functional constraints of the top")
     parser.add_argument("--clocks", choices=["ideal", "propagated"], default="ideal")
     parser.add_argument("--clock", default="lookup_clk")
@@ -258,54 +389,87 @@ def main():
             except CheckError as error:
                 item(f"slvt:{level}", False, str(error))
 
-    # Clock arrivals and update paths from the layout session
-    if args.top_db:
+    # Clock arrivals and update paths, one layout session a corner
+    corners = [corner for corner in re.split(r"[,\s]+", args.corners) if corner]
+    try:
+        if not args.top_db:
+            raise CheckError("no top database given")
+        if not corners:
+            raise CheckError("no corner given")
+        views = corner_files(args.partition_lib, "partition view", corners)
+        spefs = corner_files(args.spef, "parasitics file", corners)
+        if spefs and set(spefs) != set(corners):
+            raise CheckError(f"parasitics for {', '.join(sorted(spefs))} only, not every corner")
+        if len(set(spefs.values())) != len(spefs):
+            raise CheckError("one parasitics file is given for two corners")
+        for path, what in [(args.top_db, "database"), (args.sdc, "constraints"),
+                           *[(views.get(corner), f"{corner} partition view") for corner in corners],
+                           *[(path, f"{corner} parasitics file") for corner, path in spefs.items()]]:
+            if path is None or not path.is_file():
+                raise CheckError(f"no {what} {path}")
+        if not args.layout:
+            raise CheckError("no layout tool command")
+        script = args.work / "clock_report.tcl"
+        script.write_text("# Generated by checks/targets.py\n\n" + CLOCK_REPORT_TCL)
+    except (CheckError, OSError) as error:
+        item("clock", False, str(error))
+        corners = []
+
+    for corner in corners:
         try:
-            for path, what in [(args.top_db, "database"), (args.partition_lib, "timing view"), (args.sdc, "constraints")]:
-                if path is None or not path.is_file():
-                    raise CheckError(f"no {what} {path}")
-            if not args.layout:
-                raise CheckError("no layout tool command")
-            script = args.work / "clock_report.tcl"
-            script.write_text("# Generated by checks/targets.py\n\n" + CLOCK_REPORT_TCL)
-            report = args.work / "clock_report.txt"
+            report = args.work / f"clock_report_{corner}.txt"
             report.unlink(missing_ok=True)
             environment = dict(os.environ, TARGETS_BUILD=str(args.build), TARGETS_DB=str(args.top_db),
-                               TARGETS_PARTITION=args.partition, TARGETS_PARTITION_LIB=str(args.partition_lib),
+                               TARGETS_CORNER=corner, TARGETS_PARTITION=args.partition,
+                               TARGETS_PARTITION_LIB=str(views[corner]), TARGETS_SPEF=str(spefs.get(corner, "")),
                                TARGETS_SDC=str(args.sdc), TARGETS_CLOCKS=args.clocks, TARGETS_CLOCK=args.clock,
                                TARGETS_CLOCK_PIN=args.clock, TARGETS_UPDATE_PINS=args.update_pins,
                                TARGETS_REPORT=str(report))
-            session_log = args.work / "clock_report.log"
-            log(f"timing {args.top_db} with {args.clocks} clocks, log in {session_log}")
+            session_log = args.work / f"clock_report_{corner}.log"
+            log(f"timing {args.top_db} at the {corner} corner with {args.clocks} clocks, log in {session_log}")
             with open(session_log, "w") as output:
                 result = subprocess.run(args.layout.format(script=script), shell=True, env=environment,
                                         stdout=output, stderr=subprocess.STDOUT, timeout=args.timeout)
             if result.returncode != 0:
                 tail = session_log.read_text(errors="replace").strip().splitlines()[-3:]
                 raise CheckError(f"the layout session exited with {result.returncode}: " + " | ".join(tail))
-            clocks, partitions, band, updates = read_clock_report(report)
-            note = " (ideal clocks, no tree yet)" if clocks == "ideal" else ""
+            found = read_clock_report(report, corner)
+            caveats = ["ideal clocks, no tree yet"] if found["clocks"] == "ideal" else []
+            if found["parasitics"] == "estimated":
+                caveats.append("estimated parasitics")
+            note = f" ({', '.join(caveats)})" if caveats else ""
 
-            lates = {name: late for name, (_, late) in partitions.items()}
+            # Spreads under one derate, held to the limit
+            lates = found["partitions"]
             spread = max(lates.values()) - min(lates.values())
             arrivals = ", ".join(f"{name} {late:.1f}" for name, late in sorted(lates.items()))
-            item("clock:partition_pins", spread <= args.skew_limit,
-                 f"skew {spread:.1f} ps, insertion {arrivals} ps, limit {args.skew_limit:.0f} ps{note}")
+            item(f"clock:partition_pins:{corner}", spread <= args.skew_limit,
+                 f"skew {spread:.1f} ps, late insertion without derates {arrivals} ps, "
+                 f"limit {args.skew_limit:.0f} ps{note}")
 
-            count, early_min, late_max, late_mean = band
-            band_skew = late_max - early_min
-            item("clock:band_registers", band_skew <= args.skew_limit,
-                 f"skew {band_skew:.1f} ps over {count} registers, insertion {early_min:.1f} to {late_max:.1f} ps "
-                 f"(mean {late_mean:.1f}), limit {args.skew_limit:.0f} ps{note}")
+            count, first, last, mean, earliest, early_driver, latest, late_driver = found["band"]
+            item(f"clock:band_registers:{corner}", last - first <= args.skew_limit,
+                 f"skew {last - first:.1f} ps over {count} registers, late insertion without derates "
+                 f"{first:.1f} to {last:.1f} ps (mean {mean:.1f}), limit {args.skew_limit:.0f} ps{note}")
+            log(f"{corner} earliest band register {earliest} at {first:.1f} ps behind {early_driver}, "
+                f"latest {latest} at {last:.1f} ps behind {late_driver}")
 
-            for name, (slack, begin, end) in sorted(updates.items()):
-                item(f"update:{name}", slack >= 0, f"worst setup slack {slack:.1f} ps from {begin} to {end}{note}")
+            # Skew of the exchanging pairs and the derated spread, for information
+            for check in ("setup", "hold"):
+                pairs, skew, crpr, begin, end = found["pairs"][check]
+                log(f"{corner} band pairs, {check}: worst skew {skew:.1f} ps after {crpr:.1f} ps of CRPR, "
+                    f"from {begin} to {end}, over {pairs} register pairs")
+            early_min, late_max = found["derated"]
+            log(f"{corner} band insertion with the derates {early_min:.1f} (early) to {late_max:.1f} ps (late), "
+                f"{late_max - early_min:.1f} ps apart, not judged")
+
+            for name, (slack, begin, end) in sorted(found["updates"].items()):
+                item(f"update:{name}:{corner}", slack >= 0,
+                     f"worst setup slack {slack:.1f} ps from {begin} to {end}{note}")
         except subprocess.TimeoutExpired:
-            item("clock", False, f"the layout session ran past {args.timeout} s")
+            item(f"clock:{corner}", False, f"the layout session ran past {args.timeout} s")
         except (CheckError, OSError) as error:
-            item("clock", False, str(error))
-    else:
-        item("clock", False, "no top database given")
+            item(f"clock:{corner}", False, str(error))
 
     # No withdrawn macro
     if not args.macro_list or not args.macro_file:
