@@ -75,16 +75,26 @@ check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
 	exit $$status
 
 # Targets that the sign-off command does not measure
+# Each corner is timed in a session of its own, with the partition's view
+# and the top's parasitics of that corner. The parasitics are named after the
+# slow corner's file in CHECK_TOP_SPEF, and the placement's estimates stand in
+# when it is empty.
+TARGET_CORNER_FILES := $(foreach corner,$(VIEW_CORNERS), \
+  --partition-lib $(corner)=$(TOP_PARTITION_VIEWS)/lpm_slice_$(corner).lib \
+  $(if $(CHECK_TOP_SPEF),--spef $(corner)=$(subst _slow.spef,_$(corner).spef,$(CHECK_TOP_SPEF))))
+
 check-targets: $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(PYTHON) checks/targets.py \
 	  --def lpm_slice=$(SLICE_DIR)/$(CHECK_STAGE).def --def lpm_top=$(TOP_DIR)/$(CHECK_STAGE).def \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(TOP_PARTITION_LEF)) \
-	  --top-db $(TOP_DIR)/$(CHECK_STAGE).odb --partition-lib $(TOP_PARTITION_VIEWS)/lpm_slice_slow.lib \
+	  --top-db $(TOP_DIR)/$(CHECK_STAGE).odb --corners '$(VIEW_CORNERS)' $(TARGET_CORNER_FILES) \
 	  --sdc constraints/lpm_top_func.sdc --clocks $(CHECK_CLOCKS) --build $(BUILD) \
 	  --layout '$(CHECK_LAYOUT) {script}' \
 	  --macro-list $(BUILD)/memories/allowed.list \
 	  --macro-file $(CHECK_SLICE_NETLIST) --macro-file $(CHECK_TOP_NETLIST) \
 	  --macro-file $(SYNTH_DIR)/lpm_slice.v --macro-file $(SYNTH_TOP_NETLIST) \
+	  --macro-file $(SLICE_DIR)/$(CHECK_STAGE).def --macro-file $(TOP_DIR)/$(CHECK_STAGE).def \
+	  $(if $(filter final,$(CHECK_STAGE)),$(foreach dir,$(SLICE_DIR) $(TOP_DIR),--macro-file $(dir)/final.v --macro-file $(dir)/final_physical.v)) \
 	  --work $(CHECK_STAGE_DIR)/targets
 
 check-own: check-scan check-flat-timing check-targets
@@ -125,10 +135,15 @@ check-targets-bad: $(CHECK_TOP_NETLIST)
 	$(call expect_failure,targets on too many SLVT cells and a 256x128 instance,$(CHECK_BAD_DIR)/targets_bad.out,^FAIL slvt:lpm_top,\
 	  $(PYTHON) checks/targets.py --def lpm_top=tests/cases/targets_slvt_bad.def \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(TOP_PARTITION_LEF)) \
-	  --top-db $(TOP_DIR)/$(CHECK_STAGE).odb --partition-lib $(TOP_PARTITION_VIEWS)/lpm_slice_slow.lib \
-	  --sdc constraints/lpm_top_func.sdc --clocks $(CHECK_CLOCKS) --build $(BUILD) \
+	  --top-db $(TOP_DIR)/$(CHECK_STAGE).odb --corners '$(VIEW_CORNERS)' $(TARGET_CORNER_FILES) \
+	  --sdc constraints/lpm_top_func.sdc --clocks $(CHECK_CLOCKS) --build $(BUILD) --skew-limit 1 \
 	  --layout '$(CHECK_LAYOUT) {script}' --macro-list $(BUILD)/memories/allowed.list \
 	  --macro-file tests/cases/withdrawn_macro.v --work $(CHECK_BAD_DIR)/targets)
 	@grep -q '^FAIL macros' $(CHECK_BAD_DIR)/targets_bad.out || { echo "check: the macro item passed tests/cases/withdrawn_macro.v"; false; }
+	@if [ "$(CHECK_CLOCKS)" != propagated ]; then \
+	  echo "check: the band skew is not tried, since the clocks of $(CHECK_STAGE) are ideal"; \
+	elif grep -e '^FAIL clock:band_registers:slow' $(CHECK_BAD_DIR)/targets_bad.out; then \
+	  echo "check: the band skew failed a limit of 1 ps as it should"; \
+	else echo "check: the band skew passed a limit of 1 ps, see $(CHECK_BAD_DIR)/targets_bad.out"; false; fi
 
 check-own-bad: check-scan-bad check-flat-timing-bad check-targets-bad
