@@ -522,8 +522,14 @@ Either reset starts a flush of both FIFOs. Each side learns of the other's
 reset through a synchronizer. From the moment either domain enters reset,
 neither side acts on a pointer from the other until both sides have cleared
 their pointers and the cleared values have crossed. ``host_rx_tready`` stays
-low until the flush is complete, and rises within 24 ``host_clk`` cycles
-after the later reset is released.
+low until the flush is complete. Counted in rising edges of ``host_clk``,
+with n the lookup period doubled, divided by the host period and rounded
+up, it is low when sampled at edge n + 3 after ``lookup_rst_n`` falls and
+at every later edge of the reset, and after the later reset is released it
+is low at edges 1 to 6 and high from edge n + 7 at the latest. At 690 ps and
+1.0 ns, n is 2 and the bound holds for any phase between the clocks, so
+``host_rx_tready`` is low from the fifth edge after the fall and is first
+sampled high at the seventh, eighth or ninth edge after the release.
 
 Scan
 ----

@@ -269,7 +269,6 @@ module lpm_top_tb;
   longint lookup_reset_edge;
   longint lookup_release_edge;
   real    lookup_reset_acts_time;
-  real    lookup_reset_ends_time;
   logic   lookup_in_reset;
   logic   lookup_judging;
   real    lookup_assert_time;
@@ -527,12 +526,16 @@ module lpm_top_tb;
     node_write_t write;
     int spacing;
     slots_observed = slots_observed + 1;
+
+    // key_ready shows each slice's node writes one cycle late. A slice needs
+    // 21 cycles between two of them, until the token of the first reaches
+    // level 6, and the engine paces them WRITE_SPACING apart.
     if (last_slot_cycle >= 0) begin
       spacing = int'(lookup_cycle - last_slot_cycle);
       if (spacing < spacing_min)
         spacing_min = spacing;
       if (spacing < WRITE_SPACING)
-        fail($sformatf("write slots %0d cycles apart", spacing));
+        fail($sformatf("write slots %0d cycles apart, at least %0d expected", spacing, WRITE_SPACING));
     end
     if (pending_writes.size() == 0) begin
       fail("write slot with no node write pending");
@@ -570,9 +573,6 @@ module lpm_top_tb;
     if (lookup_rst_n && !lookup_rst_sampled)
       lookup_release_edge = lookup_cycle;
     lookup_rst_sampled = lookup_rst_n;
-
-    if (lookup_in_reset && lookup_release_edge >= 0 && lookup_cycle == lookup_release_edge + 4)
-      lookup_reset_ends_time = $realtime;
 
     if (lookup_judging) begin
       slot = 1'b0;
@@ -645,7 +645,6 @@ module lpm_top_tb;
     // the slices reset at edge E+4, after the keys accepted there
     if (lookup_in_reset && lookup_cycle == lookup_reset_edge + 4) begin
       lookup_reset_acts_time = $realtime;
-      lookup_reset_ends_time = -1.0;
       lookup_model_reset();
       lookup_judging = 1'b1;
     end
@@ -689,12 +688,31 @@ module lpm_top_tb;
   logic   lookup_uncertain;
   int     lookup_flush_count;
   int     rise_wait;
-  logic   rise_armed;
   logic   saw_rx_backpressure;
+  logic   rx_last_taken;
 
   localparam int TX_ALWAYS = 0;
   localparam int TX_RANDOM = 1;
   localparam int TX_HOLD = 2;
+
+  // host_rx_tready around the resets, in host_clk edges (the interface,
+  // section Flush handshake). A lookup reset crosses in up to two lookup_clk
+  // periods and one host_clk edge, so the fall and rise limits follow the
+  // lookup period.
+  localparam int READY_LOW_EDGES = 6;
+
+  int fall_edges;
+  int fall_high_latest;
+  int falls_seen;
+  int ready_fall_limit;
+  int ready_rise_limit;
+  int rise_first;
+  int rise_last;
+  int rises_seen;
+
+  function automatic int crossing_edges();
+    return int'($ceil(2.0 * lookup_period / HOST_PERIOD));
+  endfunction
 
   // request packet being received
   logic         packet_open;
@@ -1035,6 +1053,44 @@ module lpm_top_tb;
     end
 
     if (host_judging) begin
+      // a packet closes before the next beat is taken
+      if (rx_last_taken && host_rx_tready !== 1'b0)
+        fail($sformatf("host_rx_tready %b in the cycle after a tlast transfer", host_rx_tready));
+      rx_last_taken = host_rx_tvalid && host_rx_tready === 1'b1 && host_rx_tlast;
+
+      // host_rx_tready low from a fixed edge after lookup_rst_n falls
+      if (fall_edges >= 0 && $realtime > lookup_assert_time) begin
+        fall_edges = fall_edges + 1;
+        if (host_rx_tready !== 1'b0) begin
+          if (fall_edges >= ready_fall_limit)
+            fail($sformatf("host_rx_tready %b at host_clk edge %0d after lookup_rst_n fell, low from edge %0d",
+                           host_rx_tready, fall_edges, ready_fall_limit));
+          if (fall_edges > fall_high_latest)
+            fall_high_latest = fall_edges;
+        end
+      end
+
+      // host_rx_tready low for six edges after the later release, then high by a fixed edge
+      if (rise_wait >= 0 && $realtime > host_release_time) begin
+        rise_wait = rise_wait + 1;
+        if (rise_wait <= READY_LOW_EDGES) begin
+          if (host_rx_tready !== 1'b0)
+            fail($sformatf("host_rx_tready %b at host_clk edge %0d after the later release, low through edge %0d",
+                           host_rx_tready, rise_wait, READY_LOW_EDGES));
+        end else if (host_rx_tready === 1'b1) begin
+          if (rise_wait < rise_first)
+            rise_first = rise_wait;
+          if (rise_wait > rise_last)
+            rise_last = rise_wait;
+          rises_seen = rises_seen + 1;
+          rise_wait = -1;
+        end else if (host_rx_tready !== 1'b0 || rise_wait >= ready_rise_limit) begin
+          fail($sformatf("host_rx_tready %b at host_clk edge %0d after the later release, high by edge %0d",
+                         host_rx_tready, rise_wait, ready_rise_limit));
+          rise_wait = -1;
+        end
+      end
+
       if (host_in_reset && host_cycle >= host_reset_edge + 2 &&
           (host_release_edge < 0 || host_cycle <= host_release_edge + 2)) begin
         if (host_rx_tready !== 1'b0 || host_tx_tvalid !== 1'b0)
@@ -1043,11 +1099,6 @@ module lpm_top_tb;
       end else begin
         if (host_in_reset && host_release_edge >= 0 && host_cycle > host_release_edge + 2)
           host_in_reset = 1'b0;
-
-        // the lookup reset closes the host stream too
-        if (lookup_in_reset && lookup_reset_acts_time > 0.0 && lookup_reset_ends_time < 0.0 &&
-            $realtime > lookup_reset_acts_time + 4.0 * HOST_PERIOD && host_rx_tready !== 1'b0)
-          fail("host_rx_tready high in lookup reset");
 
         if (lookup_uncertain && lookup_reset_acts_time > 0.0 && $realtime > lookup_reset_acts_time &&
             host_rx_tready === 1'b0) begin
@@ -1073,21 +1124,6 @@ module lpm_top_tb;
         tx_hold_active = (host_tx_tvalid === 1'b1) && !host_tx_tready;
         tx_hold_data = host_tx_tdata;
         tx_hold_reset = 1'b0;
-
-        // host_rx_tready rises within 24 cycles of the later release
-        if (rise_armed && $realtime > host_release_time) begin
-          if (host_rx_tready === 1'b1) begin
-            rise_armed = 1'b0;
-            rise_wait = -1;
-          end else begin
-            rise_wait = rise_wait + 1;
-            if (rise_wait > 25) begin
-              fail("host_rx_tready still low 24 host_clk cycles after the resets ended");
-              rise_armed = 1'b0;
-              rise_wait = -1;
-            end
-          end
-        end
       end
     end
   end
@@ -1110,6 +1146,9 @@ module lpm_top_tb;
     lookup_rst_n = 1'b0;
     lookup_assert_time = $realtime;
     lookup_reset_acts_time = -1.0;
+    fall_edges = 0;
+    falls_seen = falls_seen + 1;
+    ready_fall_limit = crossing_edges() + 3;
     halted = 1'b1;
     lookup_uncertain = 1'b1;
     mark_outstanding_optional();
@@ -1124,8 +1163,9 @@ module lpm_top_tb;
 
   function automatic void arm_rise_check();
     host_release_time = $realtime;
-    rise_armed = 1'b1;
+    fall_edges = -1;
     rise_wait = 0;
+    ready_rise_limit = crossing_edges() + 7;
   endfunction
 
   task automatic reset_pulse(input logic lookup_side, input logic host_side, input real length);
@@ -2459,6 +2499,11 @@ module lpm_top_tb;
     end
     note($sformatf("%0d keys accepted, %0d results checked, %0d responses, %0d write slots", keys_accepted,
                    results_checked, responses_received, slots_observed));
+    if (falls_seen > 0)
+      note($sformatf("host_rx_tready last high at host_clk edge %0d after %0d lookup resets fell, low from edge %0d",
+                     fall_high_latest, falls_seen, ready_fall_limit));
+    note($sformatf("host_rx_tready first high at host_clk edge %0d to %0d after %0d releases, high by edge %0d",
+                   rise_first, rise_last, rises_seen, ready_rise_limit));
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -2538,7 +2583,6 @@ module lpm_top_tb;
     lookup_reset_edge = -100;
     lookup_release_edge = -1;
     lookup_reset_acts_time = -1.0;
-    lookup_reset_ends_time = -1.0;
     lookup_in_reset = 1'b0;
     lookup_judging = 1'b0;
     lookup_assert_time = 0.0;
@@ -2584,8 +2628,16 @@ module lpm_top_tb;
     lookup_uncertain = 1'b1;
     lookup_flush_count = 0;
     rise_wait = -1;
-    rise_armed = 1'b0;
     saw_rx_backpressure = 1'b0;
+    rx_last_taken = 1'b0;
+    fall_edges = -1;
+    fall_high_latest = 0;
+    falls_seen = 0;
+    ready_fall_limit = 0;
+    ready_rise_limit = 0;
+    rise_first = 1000;
+    rise_last = 0;
+    rises_seen = 0;
     packet_open = 1'b0;
     packet_head = '0;
     packet_count = 0;
