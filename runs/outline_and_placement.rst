@@ -81,3 +81,42 @@ estimates and on the typical-only SRAM view with its 10% derate.
 
 In runs.csv the commit column names the commit that the working tree stood
 on, and a + marks flow changes that were not yet committed.
+
+Outline against the locked area goal
+------------------------------------
+
+The locked limits hold the slice's die to 28,361 um2, the 54.00 x 525.20 um
+outline fixed at RTL freeze. The strip was 9,726 sites of 0.054 um wide,
+525.204 um, so its die was 28,361.016 um2, and a whole sign-off run on
+commit 5df0347 failed the goal:
+
+.. code-block:: text
+
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 28361 (at most 28361)
+
+The die is now exactly 525.20 um wide and its rows hold 9,725 sites, so
+the outline is the one fixed at freeze. The slice was placed and routed
+again from the floorplan, and its whole sign-off run gives SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 525.204 um (dbfe073 layout)
+     - 525.20 um
+   * - die_area_um2, core_area_um2
+     - 28,361.0, 28,361.0
+     - 28,360.8, 28,358.1
+   * - Setup, hold (sign-off, slow and fast)
+     - +10.6 ps, +9.1 ps
+     - +11.1 ps, +9.9 ps
+   * - Cells, cell area
+     - 33,021, 5,175.3 um2
+     - 32,554, 5,152.4 um2
+   * - Power (sign-off)
+     - 85.9 mW
+     - 86.1 mW
+
+The top's die stays 634.50 x 317.25 um, with the strips 5.19 um from its
+east edge.

@@ -41,3 +41,4 @@ top_hold_take_back,lpm_top,11_finish (ECO takes back hold buffers within 20 ps),
 signoff_slice,lpm_slice,signoff (whole run; SIGNOFF PASS),10.6,0.0,9.1,0,0,5175.3,33021,dbfe073,signoff_runs.rst
 signoff_top,lpm_top,signoff (whole run; SIGNOFF OPEN: equiv and rtl on tool rows),28.6,0.0,5.3,0,0,3595.8,21137,dbfe073,signoff_runs.rst
 chain_order,lpm_top,11_finish (lookup chains through the slices first),21.0,0.0,6.6,0,0,3570.1,20783,b9be986+,scan_chain_order.rst
+slice_die_525_20,lpm_slice,signoff (whole run; SIGNOFF PASS; die 525.20 um),11.1,0.0,9.9,0,0,5152.4,32554,5df0347+,outline_and_placement.rst

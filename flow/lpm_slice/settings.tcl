@@ -9,9 +9,11 @@
 # A = 17,582 um2: 14,045 um2 of 20 macros, 3,387 um2 of cells at
 # RANGE_COUNT 80 (the macro clock gates included) and 151 um2 of taps. At
 # 62% starting utilization the strip is A / (0.62 x 54.00 um) = 525.16 um
-# wide, rounded up to 9,726 sites of 0.054 um.
+# wide. The die is 525.20 um wide, the outline fixed at RTL freeze, and its
+# rows hold 9,725 sites of 0.054 um. A die of 9,726 whole sites (525.204 um)
+# exceeds the outline's area limit of 28,361 um2 by 0.016 um2.
 set floorplan(height) 54.00
-set floorplan(width) 525.204
+set floorplan(width) 525.20
 
 # Macro rows
 # A pair of mirrored macros faces one pin channel between them. Pairs of
