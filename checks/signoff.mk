@@ -10,7 +10,8 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory
 
 # Run every step of sign-off
 # Each step runs even when one before it failed, so that one run shows all
-# the open work.
+# the open work. Both levels' runs record their figures in runs/signoff.csv,
+# since a clean rebuild is the layout that the record stands for.
 define signoff_step_function
 step() { \
   name=$$1; shift; echo "signoff: step $$name"; start=$$(date +%s); \
@@ -30,8 +31,9 @@ signoff:
 	$(signoff_step_function); \
 	step clean $(SIGNOFF_MAKE) signoff-clean; \
 	step routed $(SIGNOFF_MAKE) -k routed; \
-	step signoff-slice $(SIGNOFF_MAKE) signoff-slice; \
-	step signoff-top $(SIGNOFF_MAKE) signoff-top; \
+	step signoff-slice $(SIGNOFF_MAKE) signoff-slice SIGNOFF_FLAGS=--record; \
+	step signoff-top $(SIGNOFF_MAKE) signoff-top SIGNOFF_FLAGS=--record; \
+	step floorplan $(SIGNOFF_MAKE) check-floorplan-slice check-floorplan-top; \
 	step scan-shift $(SIGNOFF_MAKE) check-scan $(SIGNOFF_OWN_CHECK); \
 	step flat-timing $(SIGNOFF_MAKE) check-flat-timing $(SIGNOFF_OWN_CHECK); \
 	step targets $(SIGNOFF_MAKE) check-targets $(SIGNOFF_OWN_CHECK); \
@@ -55,7 +57,7 @@ signoff-clean:
 define signoff_level
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff: $1, log in $(SIGNOFF_OUT)/$1.log"
-	@set -o pipefail; $(SIGNOFF) run signoff/$1.toml --out $(SIGNOFF_OUT)/$1 2>&1 | tee $(SIGNOFF_OUT)/$1.log \
+	@set -o pipefail; $(SIGNOFF) run signoff/$1.toml --out $(SIGNOFF_OUT)/$1 $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT)/$1.log \
 	  | grep -e '^PASS' -e '^FAIL' -e '^OPEN' -e '^SIGNOFF' || true
 	@verdict=$$(grep -v -e '^\s*$$' $(SIGNOFF_OUT)/$1.log | tail -n 1); \
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) echo "signoff: $1 is not signed off: $$verdict"; false;; esac
