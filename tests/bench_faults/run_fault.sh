@@ -42,7 +42,7 @@ print(" ".join(sys.argv[1] + "/" + name for name in files))' "$out" "$1"
 
 # run the bench on the copy, which must fail with the expected message
 if make --no-print-directory -f tools/sim.mk sim SIM_DIR="$out/sim" BENCH_RUNS="$run" \
-    RTL_FILES="$(list_files rtl)" BENCH_FILES="$(list_files bench)"; then
+    RTL_FILES="$(list_files rtl)" BENCH_FILES="$(list_files bench)" CHECK_FILES="$out/tb/lpm_slice_port_checks.sv"; then
   echo "bench fault: $fault NOT CAUGHT, $run passed"
   exit 1
 fi
