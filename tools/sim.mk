@@ -17,6 +17,10 @@ BENCH_TOP ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(SIM_DESI
 BENCH_RUNS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(",".join(r.split()) for r in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))')
 XCHECK_FILES ?= tb/lpm_xcheck_tb.sv
 
+# checks bound into every slice, for these runs only: sign-off's bench check
+# compiles the design file's lists alone
+CHECK_FILES ?= tb/lpm_slice_port_checks.sv
+
 .PHONY: sim sim-verilator xcheck
 
 # $(call bench_verdict,LOG): the run passes on a last line of BENCH PASS alone.
@@ -33,7 +37,7 @@ endef
 # the bench's checks at the ports stay on.
 sim:
 	@mkdir -p $(SIM_DIR)/poppy
-	@for file in $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES); do echo $$file; done > $(SIM_DIR)/poppy/files.f
+	@for file in $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(CHECK_FILES); do echo $$file; done > $(SIM_DIR)/poppy/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  args="$$(echo $$run | tr ',' ' ')"; \
@@ -56,13 +60,14 @@ sim:
 	done; \
 	exit $$failed
 
-# Every run as the sign-off bench check builds and runs it, for quick checks
-$(SIM_DIR)/verilator/$(BENCH_TOP): $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
+# Every run as the sign-off bench check builds and runs it, with the slice
+# checks added, for quick checks
+$(SIM_DIR)/verilator/$(BENCH_TOP): $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(CHECK_FILES)
 	@mkdir -p $(SIM_DIR)/verilator
 	@echo "simulator build: $(BENCH_TOP)"
 	@verilator --binary --timing -j $(SIM_THREADS) --timescale $(SIM_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) --Mdir $(SIM_DIR)/verilator -o $(BENCH_TOP) \
-	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_DIR)/verilator/build.log 2>&1 \
+	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(CHECK_FILES) > $(SIM_DIR)/verilator/build.log 2>&1 \
 	  || { grep -m 10 '%Error' $(SIM_DIR)/verilator/build.log; false; }
 
 sim-verilator: $(SIM_DIR)/verilator/$(BENCH_TOP)
