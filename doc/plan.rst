@@ -356,11 +356,15 @@ the band.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 6e6c4ce, with ``RANGE_COUNT`` 80. The outline
-that 62% starting utilization gives the slice is 54.00 x 525.20 um, and the
-die derived from it above is 634.50 x 317.25 um, whose area the top's
-sign-off run reports as die_area_um2 201,295. From here on every RTL change
-needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit dbfe073, with ``RANGE_COUNT`` 80. Its RTL files
+are those last changed by commit 6e6c4ce. The outline that 62% starting
+utilization gives the slice is 54.00 x 525.20 um, and the die derived from
+it above is 634.50 x 317.25 um. From here on every RTL change needs a
+reason from a report, a review or a failing test. One change has followed:
+the lookup chains run through the slices from ``u_slice3`` to ``u_slice0``
+and then the band (commit c656e1c), because the earlier order made scan
+insertion rewire 16 partition inputs, which sign-off's equivalence checks
+failed.
 
 Memory list
 -----------

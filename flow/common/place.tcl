@@ -50,6 +50,31 @@ foreach bterm [[block] getBTerms] {
     }
     insert_buffer -net [$net getName] -buffer_cell $tech(port_buffer) -buffer_name port_buffer
     incr added
+
+    # Put a scan output's buffer at its port
+    # Placement has already pulled the scan output gates towards their last
+    # flops, up to 140 um from the pins, and a buffer beside the gate drove
+    # that wire into the pin. The slice's view then gave its scan outputs
+    # 330 ps transitions at any load, over the top's 320 ps limit. The wire
+    # behind a buffer at the pin is the level's own, which repair sees.
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match "$scan(out_port)\\\[*" [$bterm getName]]} {
+        continue
+    }
+    set buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq ""} {
+        error "place: no buffer on port [$bterm getName] after insert_buffer"
+    }
+    lassign [box_center [[lindex [$bterm getBPins] 0] getBBox]] x y
+    set die [[block] getDieArea]
+    set x [expr {min(max($x, [$die xMin] + [dbu 2.0]), [$die xMax] - [dbu 2.0])}]
+    set y [expr {min(max($y, [$die yMin] + [dbu 2.0]), [$die yMax] - [dbu 2.0])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 }
 flow_log "ports buffered, $added of them after buffer_ports"
 
