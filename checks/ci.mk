@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-model test-checks test-function test-function-slice test-function-top \
+.PHONY: test test-model test-checks test-bench-faults test-function test-function-slice test-function-top \
         test-flow test-layout-slice test-route-slice test-layout-top test-route-top \
         test-early test-early-slice test-early-top route-gate-slice route-gate-top test-equiv
 
@@ -34,6 +34,7 @@ test:
 	$(ci_step_function); \
 	step model "" $(CI_MAKE) test-model; \
 	step checks "" $(CI_MAKE) test-checks; \
+	step bench-faults "" $(CI_MAKE) test-bench-faults; \
 	step function-slice "" $(CI_MAKE) test-function-slice; \
 	step function-top "" $(CI_MAKE) test-function-top; \
 	step layout-slice "" $(CI_MAKE) test-layout-slice; \
@@ -90,6 +91,17 @@ test-checks: memories
 	$(call route_gate_bad,violations,^FAIL routing: 12 router violations,12 router violations with no pending row)
 	$(call route_gate_bad,missing,^FAIL slack hold fast: 0 lines,a finish log without the fast hold slack)
 	$(call route_gate_bad,slack,^FAIL slack setup slow: -12.4 ps,negative setup slack under a row for hold alone)
+
+# Run the bench on each deliberately broken copy, which it must fail
+BENCH_FAULTS := $(basename $(notdir $(wildcard tests/bench_faults/*.patch)))
+
+test-bench-faults:
+	@test -n "$(BENCH_FAULTS)" || { echo "ci: no broken copy in tests/bench_faults"; false; }
+	@status=0; for fault in $(BENCH_FAULTS); do \
+	  OUT=$(CI_DIR)/bench_faults tests/bench_faults/run_fault.sh $$fault > $(CI_DIR)/bench_fault_$$fault.log 2>&1 \
+	    || { echo "ci: FAIL bench fault $$fault, see $(CI_DIR)/bench_fault_$$fault.log"; tail -3 $(CI_DIR)/bench_fault_$$fault.log; status=1; }; \
+	  grep -h -e 'caught' -e 'NOT CAUGHT' $(CI_DIR)/bench_fault_$$fault.log | tail -1; \
+	done; exit $$status
 
 # Check bench, coverage, mutants and the locked limits at each level
 test-function: test-function-slice test-function-top
