@@ -30,7 +30,9 @@ First review
        index write until the copy is complete.
      - Bench run ``test=commit``: keys in every cycle around a commit, and a
        commit followed at once by an index write to the matched entry.
-       Passes.
+       Passes. The slice port checker in the project's own runs fails an
+       index write in the cycle after a commit (seen to fail on
+       tests/bench_faults/slice_commit_then_write.patch).
    * - R2
      - A /24 with three /32 host routes below it needed five leaf runs in a
        level 6 node that held four, and key 10.1.2.4 selected a leaf that
@@ -94,29 +96,30 @@ First review
      - Every top register stands in the north band. The slices' own input
        registers are the common last stage, and the one-cycle hop from the
        band sets the slices' ``upd_*`` budget.
-     - Timing of the band-to-slice paths at every slice. After the clock
-       tree (commit fde2082) the worst is +69.2 ps, ``u_slice3/rst_n``, at
-       the slow corner with estimated wires. Not yet timed on a routed
-       top.
+     - Timing of the band-to-slice paths at every slice, in the target
+       check of the closure run (commit aeec3d2) on the final databases
+       with extracted wires: the worst is +168.6 ps, ``u_slice3/rst_n``, at
+       the slow corner. Passes at every corner.
    * - R9
      - The clock entered at the south middle but the trunk was drawn from the
        band down, so it reached ``u_slice3`` after about 480 um.
      - medium
      - The trunk runs north from the south port along the centre line and
        taps each slice from the channel north of it.
-     - Clock latency and skew at each slice pin and in the band after the
-       clock tree (commit fde2082): slice pins 170.5 to 183.3 ps and band
-       registers 593 to 607 ps at the slow corner, balanced to the slices'
-       internal insertion. Not yet measured on a routed top.
+     - Clock latency and skew at each slice pin and in the band, in the
+       target check of the closure run (commit aeec3d2) on the routed top:
+       slice pins 163.1 to 166.0 ps and band registers 511.1 to 516.4 ps at
+       the slow corner without derates, balanced to the slices' internal
+       insertion. Both spreads pass the 30 ps limit at every corner.
    * - R10
      - Hold repair on the 1,480 timed macro inputs of a slice, at about five
        buffers each, pushed the 70,000-cell plan over the 80,000-cell limit.
      - medium
      - The layout counts hold repair in the placed cells, and the macro
        clock arrival is set to spare it.
-     - Cell count of ``lpm_slice`` against 80,000: 26,626 after the clock
-       tree and hold repair (commit fde2082). Not yet counted after
-       routing.
+     - Cell count of ``lpm_slice`` against 80,000: 32,500 placed and routed,
+       hold repair included, in the slice's sign-off run of the closure
+       (commit aeec3d2).
 
 Second review
 -------------
@@ -183,7 +186,9 @@ slice would not route on its first outline, and were reviewed again.
        gives the top 100 ps. The slice keeps 295 ps after uncertainty for a
        wire to a register at its edge.
      - Routed top on the routed slice: about 90 ps from the west pin to the
-       slice pin at the slow corner. Flat timing across both levels passes.
+       slice pin at the slow corner. Flat timing across both levels in the
+       closure run passes, with +44.7 ps of setup on the worst key path into
+       ``u_slice0`` at the slow corner.
    * - T2
      - The plan's index section set the entry count to 64 while the
        floorplan was sized at 80, so a bench written from the index section

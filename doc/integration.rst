@@ -9,19 +9,22 @@ Views
 -----
 
 The views below are the hand-off set. ``make handoff`` collects them for
-each level into build/handoff/LEVEL/ with a manifest of their sums, from the
-routed databases that ``make signoff`` builds. Sign-off status is in the
-README.
+each level into build/handoff/LEVEL/ with a manifest of their sums
+(manifest.sha256), from the routed databases that ``make signoff`` builds,
+and then reads them back (checks/view_check.py). Sign-off status is in the
+README. No view is committed, because the Makefile rebuilds them.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Files
+   * - Database
+     - ``LEVEL.odb``, the final routed database
    * - Layout
-     - ``lpm_slice.gds``, ``lpm_top.gds``
+     - ``LEVEL.gds``
    * - Abstract
-     - ``lpm_slice.lef``, ``lpm_top.lef``
+     - ``LEVEL.lef``
    * - Timing
      - ``LEVEL_{slow,typical,fast}.lib``, each corner written in a session of
        its own from the routed database and its parasitics
@@ -33,12 +36,55 @@ README.
    * - Constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
    * - Memory list
-     - build/memories/, written by flow/memory_list.py from the kit
+     - ``memories/``, as flow/memory_list.py writes it
+   * - Macro table
+     - ``macro_table.rst`` (top only), see below
+
+The view check passes only when the sums match, the top's abstract leaves
+M1 to M5 open over the monitor's keep-out, every top pin lies on the edge
+that the floorplan gives it, the slice's LEF and Liberty are byte for byte
+the ones that the top's sign-off run read, and no hand-off file is tracked
+in git. ``make check-handoff-bad`` shows the keep-out item failing on an
+abstract with a shape inside the keep-out.
 
 The ``fakeram_256x64`` cells in the GDS are empty, because the kit ships no
 layout for them. Replace them with the memory compiler's layout at the chip
 level. Every timing figure that rests on the macro's typical-only view is an
 estimate, and the constraints derate it by 10%.
+
+Memory list
+-----------
+
+The memory release in use withdraws the 256x128 single-port shape, so the
+flow never reads macro views from the kit directly. flow/memory_list.py
+reads the kit's memory LEF and Liberty at build time and writes the reduced
+list that every stage takes its macro views from:
+
+.. code-block:: sh
+
+   make memories
+   # or, into a folder of your choice
+   python3 flow/memory_list.py --platform $FLOW_HOME/platforms/asap7 \
+       --out DIR --use fakeram_256x64
+
+It leaves out ``fakeram_256x128`` and any other macro of the withdrawn
+shape, and names ``fakeram_256x64`` as the only memory in use
+(memories.json gives both lists). The target check fails on any 256x128
+instance in the synthesized and final netlists and the final DEF of both
+levels.
+
+Memory macros
+-------------
+
+The table below is written by checks/macro_table.py from the routed
+databases (``make macro-table``), here those of the closure run at commit
+aeec3d2, whose only uncommitted changes were the figures and pictures that
+the run records. Counts and areas come from queries of
+each level's hierarchy. Slacks are at the slow corner in ``func``, with the
+extracted parasitics and 5% OCV of the sign-off constraints. Every slack
+passes through the typical-only SRAM view and so is an estimate.
+
+.. include:: macro_table.rst
 
 Clocks and resets
 -----------------
@@ -118,7 +164,10 @@ Power
 -----
 
 Supplies are VDD and VSS on the M8 and M9 mesh, 1.6 um straps at a 10.8 um
-pitch. The static IR-drop figure of the sign-off run feeds the mesh over
-every top strap, which shows less drop than bumps will. Check the drop again
-with the chip's bump map, against the 1.5% that the top may use of the 3%
-per rail.
+pitch. The static IR drop of the closure run is 1.37% (VSS, at a staging
+macro) and 1.01% (VDD) in the top and 0.31% in the slice, each against
+1.5%. These figures feed the mesh at every top strap and the slice at every
+pin of its grid, with each macro's power as its Liberty states it, so they
+are estimates and show less drop than the chip's bumps will. Check the drop
+again with the chip's bump map and the memory compiler's power figures,
+against the 1.5% that the top may use of the 3% per rail.

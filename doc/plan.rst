@@ -38,6 +38,15 @@ with 5% OCV derates on cells and nets and 10% on the SRAM, whose view is
 typical only. In the ``shift`` mode both clock ports carry the 200 MHz scan
 clock (5 ns) and ``scan_en`` is high. In ``func`` it is low.
 
+Clock skew is held to 30 ps among the band's ``lookup_clk`` registers and
+among the four slices' clock pins. It is measured as timing defines it:
+one corner at a time with that corner's views and parasitics, as the spread
+of the clock arrivals with no derate. The skew of each pair of band
+registers with a path between them, after common path pessimism removal,
+and the spread with the 5% derates are reported beside it but not held to
+the limit, because OCV on the shared trunk is part of every path's own
+timing.
+
 Lookup slice
 ------------
 

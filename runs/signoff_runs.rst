@@ -1,6 +1,95 @@
 Sign-off runs
 =============
 
+Closure run
+-----------
+
+``make signoff`` ran once from a clean clone of commit aeec3d2, with an
+empty build folder, from 20:34 to 22:02 (88 minutes at 8 threads). It
+rebuilt both levels to GDS in 213 s, ran the sign-off command on each with
+``--record`` and then the project's own checks on the final databases:
+
+.. code-block:: text
+
+   SIGNOFF PASS lpm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: PASS signoff-slice, 628 s
+   SIGNOFF PASS lpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: PASS signoff-top, 4274 s
+   signoff: PASS floorplan, 11 s
+   signoff: PASS scan-shift, 21 s        (16 of 16 and 18 of 18 chains)
+   signoff: PASS flat-timing, 46 s
+   signoff: PASS targets, 53 s
+   signoff: PASS xcheck, 1 s
+   signoff: 9 passed, 0 failed
+
+The fixes that led to it, each with its own record: the lookup chains run
+through the slices first (runs/scan_chain_order.rst), the band's skew is
+measured as timing does (runs/band_clock_skew.rst), the slice's die is
+exactly the 525.20 um of the frozen outline (runs/outline_and_placement.rst),
+and each scan output's port buffer stands at its pin. The last followed a
+``--only timing`` run of the top that failed ``electrical`` on 16 pins
+(``u_slice2/scan_out[15]`` at 0.4019 ns against 0.32 ns at SS), because the
+slice's placement had left its scan output buffers up to 140 um from their
+pins and its view gave those outputs 327 ps edges at any load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (dbfe073)
+     - Closure run (aeec3d2)
+   * - ``lpm_slice`` setup, hold
+     - +10.6 ps, +9.1 ps
+     - +18.1 ps (``scan_in[13]`` to an SI pin, func, SS), +8.9 ps
+   * - ``lpm_top`` setup, hold
+     - +28.6 ps, +5.3 ps
+     - +16.3 ps (``host_tx_tready`` to ``u_response_fifo.read_ptr[3]``,
+       func, SS), +6.2 ps
+   * - Flat timing, setup and hold
+     - +12.9 ps, +6.0 ps
+     - +14.8 ps (func, slow), +6.6 ps (fast)
+   * - Band clock spread, no derate (slow, typical, fast)
+     - 11.0, 11.6 and 12.0 ps (the old item read 90.3 ps, derated, on
+       placement estimates)
+     - 5.3, 3.5 and 4.3 ps
+   * - Band pair skew after CRPR, setup (slow, typical, fast)
+     - 25.8, 21.4 and 18.9 ps
+     - 19.3, 14.5 and 11.8 ps (56.6, 41.8 and 33.8 ps removed)
+   * - Band spread with the derates, not judged (slow)
+     - 83.7 ps
+     - 77.3 ps
+   * - Slice pins' clock spread (slow, typical, fast)
+     - 2.8, 2.5 and 4.0 ps
+     - 2.9, 2.5 and 4.0 ps
+   * - Cells, ``lpm_slice`` and ``lpm_top``
+     - 33,021 and 21,137
+     - 32,500 and 20,407
+   * - SLVT share, slice and top
+     - 3.8% and 8.3%
+     - 2.8% and 8.2%
+   * - Static IR drop, slice and top (estimates)
+     - 0.39% and 1.37%
+     - 0.31% and 1.37%
+   * - Power, slice and top (estimates)
+     - 85.9 mW and 363 mW
+     - 85.8 mW and 362.5 mW
+   * - Mutants caught, slice and top
+     - 29 of 30 and 29 of 30
+     - 29 of 30 and 29 of 30
+   * - Coverage of the top, lines and branches
+     - 99.8% and 99.1%
+     - 99.8% and 99.1%
+
+The top's setup slack fell by 12.3 ps on a host-clock input path. It stays
+above the ECO's margin of 20 ps in the flow's own timing but the command
+reads less on its extraction, and no uncertainty, derate or port budget was
+changed to close anything. The top's one survivor is a reserved bit of a
+level 3 word copy (runs/bench_mutants.rst). The figures are in
+runs/signoff.csv, which the two runs wrote.
+
+Earlier runs
+------------
+
 Each level was signed off with a whole run of the sign-off command on the
 routed database of the same commit, the slice first, since the top's
 ``levels`` check needs the slice's passing run on the same GDS and RTL. A
