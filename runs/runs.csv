@@ -44,3 +44,4 @@ chain_order,lpm_top,11_finish (lookup chains through the slices first),21.0,0.0,
 slice_die_525_20,lpm_slice,signoff (whole run; SIGNOFF PASS; die 525.20 um),11.1,0.0,9.9,0,0,5152.4,32554,5df0347+,outline_and_placement.rst
 closure_slice,lpm_slice,signoff (make signoff from a clean clone; SIGNOFF PASS),18.1,0.0,8.9,0,0,5155.1,32500,aeec3d2,signoff_runs.rst
 closure_top,lpm_top,signoff (make signoff from a clean clone; SIGNOFF PASS),16.3,0.0,6.2,0,0,3557.9,20407,aeec3d2,signoff_runs.rst
+release_1_0,lpm_top,signoff --release on the closure databases (SIGNOFF PASS at both levels),16.3,0.0,6.2,0,0,3557.9,20407,aeec3d2,release.rst
