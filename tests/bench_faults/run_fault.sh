@@ -46,7 +46,7 @@ if make --no-print-directory -f tools/sim.mk sim SIM_DIR="$out/sim" BENCH_RUNS="
   echo "bench fault: $fault NOT CAUGHT, $run passed"
   exit 1
 fi
-if ! grep -h -m 3 -F -- "$expect" "$out"/sim/poppy/*.log | grep 'BENCH ERROR'; then
+if ! grep -h -m 3 -F -- "$expect" "$out"/sim/*/*.log | grep 'BENCH ERROR'; then
   echo "bench fault: $fault failed without a BENCH ERROR line containing '$expect'"
   exit 1
 fi
