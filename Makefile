@@ -214,3 +214,4 @@ clean-slice:
 -include flow/route.mk
 include tools/equiv.mk
 include checks/signoff.mk
+include checks/hold.mk

@@ -180,6 +180,9 @@ read_sdc [lindex $::env(FLOW_SDC) 0]
 set_wire_rc -clock -layer $cts(wire_layer)
 estimate_parasitics -placement
 
+# Keep the tree before any repair, for the hold picture by endpoint class
+write_db $level_dir/${flow_stage}_tree.odb
+
 # Repair setup, then hold with a small margin at both corners
 repair_timing -setup -setup_margin $place(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
