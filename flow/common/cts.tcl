@@ -35,8 +35,12 @@ if {[info exists cts(trunk_script)]} {
 }
 
 # Build the register trees
+set cluster_options {}
+if {[info exists cts(cluster_size)]} {
+    set cluster_options [list -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter)]
+}
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -max_skew $cts(max_skew) -apply_ndr none \
-    -distance_between_buffers $cts(buffer_distance)
+    -distance_between_buffers $cts(buffer_distance) {*}$cluster_options
 flow_log "register trees built"
 
 # Time the tree from the clock ports again

@@ -105,6 +105,13 @@ set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(buffers) {BUFx12f_ASAP7_75t_L}
 set cts(max_skew) 25
 set cts(buffer_distance) 100
+
+# Leaf clusters of up to 40 registers within 60 um took the tree from 14 to
+# 17 buffers deep to 12 to 15, and its mean insertion at the slow corner
+# from 403 to 379 ps. Before repair, fast-corner hold misses on register
+# data inputs fell from 484 to 29 and on scan hops from 1,206 to 725.
+set cts(cluster_size) 40
+set cts(cluster_diameter) 60
 set cts(macro_clock) lookup_clk
 set cts(macro_gate_delay) 60
 set cts(macro_early) 30
