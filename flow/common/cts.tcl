@@ -184,6 +184,9 @@ read_sdc [lindex $::env(FLOW_SDC) 0]
 set_wire_rc -clock -layer $cts(wire_layer)
 estimate_parasitics -placement
 
+# Order each scan chain by clock leaf, so that few scan hops cross the tree
+source flow/common/scan_reorder.tcl
+
 # Keep the tree before any repair, for the hold picture by endpoint class
 write_db $level_dir/${flow_stage}_tree.odb
 
