@@ -97,9 +97,9 @@ set place(read_stage_levels) {1 2 3 4 5 6}
 # 51 for clock wires. A macro's gate joins the tree where the macro clock
 # arrives 30 ps before the registers', which covers most of the 50 ps of
 # hold at the macro inputs. The gate's own delay starts at a guess of 60 ps
-# and is then measured. Hold repair may add buffers up to 60% of the cells,
-# because the tree's derates leave thousands of ends between registers, most
-# of them scan hops, a few picoseconds short of hold.
+# and is then measured. Hold repair here keeps 2 ps in hand, because the
+# global route and the ECO repair again on better wires with their own
+# margins.
 set cts(wire_layer) M5
 set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(buffers) {BUFx12f_ASAP7_75t_L}
@@ -116,5 +116,5 @@ set cts(macro_clock) lookup_clk
 set cts(macro_gate_delay) 60
 set cts(macro_early) 30
 set cts(macro_reach) 80
-set cts(hold_margin) 5
+set cts(hold_margin) 2
 set cts(hold_buffer_percent) 60

@@ -16,8 +16,10 @@ set route(congestion_iterations) 100
 set route(first_overflow_limit) 10
 
 # Timing repair on global routes
+# Hold keeps 3 ps in hand. On the same routed database of release 1.0,
+# sign-off read the top's worst hold 0.4 ps worse than the flow's timing.
 set route(setup_margin) 0
-set route(hold_margin) 5
+set route(hold_margin) 3
 set route(hold_buffer_percent) 20
 
 # Timing ECO on the routed database
@@ -27,7 +29,7 @@ set route(hold_buffer_percent) 20
 # 10 ps worse than the top on the slice's timing view, and the changed nets
 # are routed again after the repair.
 set eco(setup_margin) 20
-set eco(hold_margin) 5
+set eco(hold_margin) 3
 set eco(hold_buffer_percent) 5
 set eco(hold_buffer_pattern) {^hold[0-9]+$}
 

@@ -126,5 +126,5 @@ set cts(macro_clock) lookup_clk
 set cts(macro_gate_delay) 60
 set cts(macro_early) 30
 set cts(macro_reach) 250
-set cts(hold_margin) 5
+set cts(hold_margin) 2
 set cts(hold_buffer_percent) 60
