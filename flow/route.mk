@@ -1,6 +1,6 @@
 # Routing, finish and GDS of both levels
 
-.PHONY: route-slice eco-slice finish-slice gds-slice route-top eco-top finish-top gds-top routed
+.PHONY: route-slice eco-slice finish-slice gds-slice route-top eco-top finish-top gds-top routed leakage
 
 # Threads of the route stages
 # Both levels can route side by side with ROUTE_THREADS=4 and make -j2. The
@@ -78,3 +78,8 @@ eco-top: $(TOP_DIR)/10_eco.odb
 finish-top: $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds
 routed: gds-slice gds-top runs/lpm_slice_routed.png runs/lpm_top_routed.png
+
+# Leakage of both routed levels at the typical corner
+leakage: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb
+	$(call run_layout,lpm_slice,leakage,checks/leakage.tcl,$(SLICE_DIR)/final.odb,$(SLICE_FUNC_SDC))
+	$(call run_layout,lpm_top,leakage,checks/leakage.tcl,$(TOP_DIR)/final.odb,$(TOP_FUNC_SDC))

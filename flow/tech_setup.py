@@ -8,8 +8,10 @@ import sys
 from pathlib import Path
 
 # Threshold flavours in use, the first giving flops, taps and tie cells
-FLAVOURS = ("L", "SL")
-FLAVOUR_NAMES = {"L": "LVT", "SL": "SLVT"}
+# RVT comes last and leaks least. Layout swaps cells to it where setup slack
+# allows, since every RVT cell has the footprint of its LVT twin.
+FLAVOURS = ("L", "SL", "R")
+FLAVOUR_NAMES = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 GROUPS = (
     ("AO", "211120", ".lib.gz"),
@@ -20,7 +22,9 @@ GROUPS = (
 )
 
 # Cells barred from synthesis and repair. The fractional drives follow the
-# platform. Flops without a scan twin (DFFHQx4, DFFLQx4, DFFASRHQNx1) and
+# platform. RVT cells enter only by the leakage recovery after routing,
+# because RVT buffers that repair put on the top's long input wires left a
+# path 26 ps short of setup. Flops without a scan twin (DFFHQx4, DFFLQx4, DFFASRHQNx1) and
 # latches are barred so that every flop can be swapped for an SDFH or SDFL
 # cell after the floorplan. Scan flops and clock gates enter only by the scan
 # swap and the RTL.
@@ -34,6 +38,7 @@ DONT_USE = (
     "DFFASRHQN*",
     "DHL*",
     "DLL*",
+    "*_ASAP7_75t_R",
 )
 
 # Layout may size the scan flops that the scan swap put in, so that a flop
@@ -111,6 +116,8 @@ def main():
         "rc_tcl": existing(platform / "setRC.tcl"),
         "rcx_rules": existing(platform / "rcx_patterns.rules"),
         "slvt_suffix": "_ASAP7_75t_SL",
+        "lvt_suffix": "_ASAP7_75t_L",
+        "rvt_suffix": "_ASAP7_75t_R",
     }
     (out / "tech.json").write_text(json.dumps(setup, indent=2) + "\n")
 
@@ -118,7 +125,7 @@ def main():
     with open(out / "tech.tcl", "w") as tcl:
         tcl.write("# written by flow/tech_setup.py\n")
         for key in ("tech_lef", "site", "tap_cell", "tie_high", "tie_low", "port_buffer", "hold_buffer",
-                    "tracks_tcl", "rc_tcl", "rcx_rules", "slvt_suffix"):
+                    "tracks_tcl", "rc_tcl", "rcx_rules", "slvt_suffix", "lvt_suffix", "rvt_suffix"):
             tcl.write(f"set tech({key}) {{{setup[key]}}}\n")
         tcl.write(f"set tech(cell_lefs) {tcl_list(cell_lefs)}\n")
         tcl.write(f"set tech(fill_cells) {tcl_list(setup['fill_cells'])}\n")

@@ -139,6 +139,139 @@ flow_log "antenna violations $antennas"
 
 # Time the new wires
 read_extracted after
+
+# Recover leakage with slower thresholds
+# A cell whose pins all keep setup slack to spare takes its twin of the next
+# higher threshold, SLVT to LVT and then LVT to RVT. The twins have the same
+# footprint and pins, so the routed wires stay. Clock-tree cells keep their
+# threshold, so that the skew that hold was repaired on stays. Swaps on paths
+# that then fall below the margins are taken back.
+set setup_floor [expr {min($eco(setup_margin), [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+set hold_floor [expr {min($eco(hold_margin), [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
+set kept {}
+
+proc clock_tree_cell {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[llength [get_property $pin clocks]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc cell_setup_slack {cell} {
+    set worst ""
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Swapped cells on or beside the paths below the floors
+# A swap beside a path changes the load on it, since the twins differ a
+# little in pin capacitance, so the cells on every net of the path count.
+proc failing_swaps {swapped} {
+    set paths [concat \
+        [find_timing_paths -path_delay max -slack_max [expr {$::setup_floor - 0.01}] -group_path_count 100000 \
+             -endpoint_path_count 1] \
+        [find_timing_paths -path_delay min -slack_max [expr {$::hold_floor - 0.01}] -group_path_count 100000 \
+             -endpoint_path_count 1]]
+    set found {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set net [get_nets -quiet -of_objects [get_property $point pin]]
+            if {$net eq ""} {
+                continue
+            }
+            foreach pin [get_pins -quiet -of_objects $net] {
+                set inst [get_property $pin instance]
+                if {$inst ne "" && [dict exists $swapped [get_full_name $inst]]} {
+                    dict set found [get_full_name $inst] 1
+                }
+            }
+        }
+    }
+    return [list [llength $paths] [dict keys $found]]
+}
+
+proc swap_threshold {from to headroom} {
+    set candidates {}
+    foreach cell [get_cells *] {
+        set master [get_property $cell ref_name]
+        set name [get_full_name $cell]
+        if {![string match *$from $master] || [dict exists $::kept $name]} {
+            continue
+        }
+        set twin [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+        set inst [[block] findInst $name]
+        if {$twin eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE" || [clock_tree_cell $cell]} {
+            continue
+        }
+        set slack [cell_setup_slack $cell]
+        if {$slack ne "" && $slack >= $::setup_floor + $headroom} {
+            lappend candidates $inst $twin
+        }
+    }
+    set swapped {}
+    foreach {inst twin} $candidates {
+        dict set swapped [$inst getName] [list $inst [$inst getMaster]]
+        $inst swapMaster $twin
+    }
+    # A flop swap also changes the load on its clock net, and with it the
+    # skew of paths that pass no swapped cell. A failure that no swap on or
+    # beside its path explains takes back the whole round.
+    set undone 0
+    while {1} {
+        lassign [failing_swaps $swapped] failing names
+        set below [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::setup_floor - 0.01
+            || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $::hold_floor - 0.01}]
+        if {($failing || $below) && ![llength $names]} {
+            set names [dict keys $swapped]
+        }
+        if {![llength $names]} {
+            break
+        }
+        foreach name $names {
+            lassign [dict get $swapped $name] inst master
+            $inst swapMaster $master
+            dict unset swapped $name
+            dict set ::kept $name 1
+            incr undone
+        }
+    }
+    flow_log [format "%s to %s with %.0f ps in hand: %d swapped, %d taken back, setup %.1f ps, hold %.1f ps" \
+        $from $to $headroom [dict size $swapped] $undone [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# Keep the cells of critical paths
+# At the top, the cells of the bounded crossings keep their threshold: their
+# pins showed setup slack to spare while their paths, timed against a
+# set_max_delay, fell to -125 ps once swapped. In a partition, the cells on
+# each end's worst setup path keep theirs, because a partition swapped
+# throughout changed its views enough that the top's ECO then left a host
+# output path 19 to 80 ps short of setup.
+set path_options {}
+if {[llength [all_clocks]] > 1} {
+    set path_options [list -path_group {path delay}]
+}
+foreach path [find_timing_paths -path_delay max {*}$path_options -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set inst [get_property [get_property $point pin] instance]
+        if {$inst ne ""} {
+            dict set kept [get_full_name $inst] 1
+        }
+    }
+}
+flow_log "[dict size $kept] cells of critical paths keep their threshold"
+
+foreach headroom $eco(recovery_headroom) {
+    swap_threshold $tech(slvt_suffix) $tech(lvt_suffix) $headroom
+    swap_threshold $tech(lvt_suffix) $tech(rvt_suffix) $headroom
+}
 report_stage
 set channel [open $level_dir/reports/$flow_stage.rpt a]
 puts $channel "router_violations $violations"

@@ -68,13 +68,21 @@ proc read_physical {} {
 }
 
 # Read the libraries of one corner, or of several corners by name
+# Stages before the ECO leave the RVT libraries out, because the first
+# global placement with them loaded came out 48 ps worse and the tree
+# 75 ps later, although RVT cells are barred from every repair. RVT cells
+# enter only by the leakage recovery in the ECO.
 proc read_libraries {corners} {
     if {[llength $corners] > 1} {
         define_corners {*}$corners
     }
     foreach corner $corners {
         set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-        foreach lib [concat $::tech(libs,$corner) $::memory_libs [partition_libs $corner]] {
+        set cell_libs $::tech(libs,$corner)
+        if {[regexp {^0[1-9]_} $::flow_stage]} {
+            set cell_libs [lsearch -all -inline -not $cell_libs *_RVT_*]
+        }
+        foreach lib [concat $cell_libs $::memory_libs [partition_libs $corner]] {
             read_liberty {*}$option $lib
         }
     }

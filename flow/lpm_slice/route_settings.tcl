@@ -43,3 +43,9 @@ set eco(hold_buffer_pattern) {^hold[0-9]+$}
 # 320 ps limit.
 set eco(slew_margin) 10
 set eco(cap_margin) 10
+
+# Leakage recovery
+# Cells swap to a higher threshold in rounds, first where the slack through
+# them exceeds the setup margin by most, so that a path keeps room for the
+# cells that swap in the later rounds.
+set eco(recovery_headroom) {200 100 50 25}
