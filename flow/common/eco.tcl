@@ -69,10 +69,13 @@ set_case_analysis 0 [get_ports $scan(enable_port)]
 repair_timing -setup -setup_margin $eco(setup_margin)
 repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(hold_buffer_percent)
 
-# Repair slew again behind the hold buffers, which drive weakly
+# Repair slew again behind the hold buffers, which drive weakly, and setup
+# behind the repeaters that this adds on long wires. Left unrepaired, such
+# repeaters on the top's host outputs came out 37 ps short once routed.
 unset_case_analysis [get_ports $scan(enable_port)]
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 set_case_analysis 0 [get_ports $scan(enable_port)]
+repair_timing -setup -setup_margin $eco(setup_margin)
 set locked {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]
@@ -247,26 +250,33 @@ proc swap_threshold {from to headroom} {
         [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# Keep the cells of critical paths
-# At the top, the cells of the bounded crossings keep their threshold: their
-# pins showed setup slack to spare while their paths, timed against a
-# set_max_delay, fell to -125 ps once swapped. In a partition, the cells on
-# each end's worst setup path keep theirs, because a partition swapped
-# throughout changed its views enough that the top's ECO then left a host
-# output path 19 to 80 ps short of setup.
-set path_options {}
-if {[llength [all_clocks]] > 1} {
-    set path_options [list -path_group {path delay}]
-}
-foreach path [find_timing_paths -path_delay max {*}$path_options -group_path_count 100000 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-        set inst [get_property [get_property $point pin] instance]
-        if {$inst ne ""} {
-            dict set kept [get_full_name $inst] 1
+# Keep the cells of bounded crossings and of a partition's ports
+# The crossings' pins showed setup slack to spare while their paths, timed
+# against a set_max_delay, fell to -125 ps once swapped. A partition's port
+# paths keep their cells, so that its timing views stay as the top was
+# closed on them; swapped throughout, the slices took the top from 12% to
+# 35% SLVT cells.
+proc keep_path_cells {paths} {
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set inst [get_property [get_property $point pin] instance]
+            if {$inst ne ""} {
+                dict set ::kept [get_full_name $inst] 1
+            }
         }
     }
 }
-flow_log "[dict size $kept] cells of critical paths keep their threshold"
+if {[llength [all_clocks]] > 1} {
+    keep_path_cells [find_timing_paths -path_delay max -path_group {path delay} -group_path_count 100000 \
+        -endpoint_path_count 1]
+}
+if {[info exists eco(keep_port_paths)] && $eco(keep_port_paths)} {
+    keep_path_cells [find_timing_paths -path_delay min_max -from [all_inputs] -group_path_count 100000 \
+        -endpoint_path_count 1]
+    keep_path_cells [find_timing_paths -path_delay min_max -to [all_outputs] -group_path_count 100000 \
+        -endpoint_path_count 1]
+}
+flow_log "[dict size $kept] cells of bounded crossings and ports keep their threshold"
 
 foreach headroom $eco(recovery_headroom) {
     swap_threshold $tech(slvt_suffix) $tech(lvt_suffix) $headroom

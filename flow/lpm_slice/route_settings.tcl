@@ -49,3 +49,4 @@ set eco(cap_margin) 10
 # them exceeds the setup margin by most, so that a path keeps room for the
 # cells that swap in the later rounds.
 set eco(recovery_headroom) {200 100 50 25}
+set eco(keep_port_paths) 1
