@@ -18,18 +18,21 @@ set route(congestion_iterations) 100
 set route(first_overflow_limit) 10
 
 # Timing repair on global routes
+# Hold keeps nothing in hand here (a margin just under 0). With 1 or 4 ps,
+# the repair added 1,890 to 1,945 buffers for 2 to 11 failing ends, padding
+# ends that met hold. The ECO repairs what the extracted wires leave short.
+set route(setup_margin) 0
+set route(hold_margin) -0.1
+set route(hold_buffer_percent) 20
+
+# Timing ECO on the routed database
 # Hold keeps 4 ps in hand. On the same routed database of release 1.0,
 # sign-off read the worst hold 1.3 ps (fast corner) to 2.1 ps (a macro
 # input) worse than the flow's timing, and flat timing across the levels
 # reads some ends inside the partition a little worse again. The 8 ps kept
 # before put buffers on some 1,100 ends that met hold.
-set route(setup_margin) 0
-set route(hold_margin) 4
-set route(hold_buffer_percent) 20
-
-# Timing ECO on the routed database
-# The last misses, which only the extracted wires show, are repaired with
-# the same hold margin as on the global routes. Setup keeps 10 ps in hand,
+# The last misses, which only the extracted wires show, are repaired here.
+# Setup keeps 10 ps in hand,
 # because sign-off read an update input 2 ps short that the flow read 0.7 ps
 # long, behind five delay cells that the hold repairs before routing had
 # stacked on it.
