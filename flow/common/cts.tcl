@@ -179,6 +179,85 @@ if {[llength $macro_gates]} {
         [llength $macro_gates] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $macro_mean]
 }
 
+# Registers' clock pins below a gate's output, through its tree's buffers
+proc gated_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend found {*}[gated_registers [[$inst findITerm Y] getNet]]
+        } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+            lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $found
+}
+
+proc mean_late_arrival {pins} {
+    set arrivals [lmap pin $pins { late_arrival $pin }]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Hang the launching gates of a copy with the capturing gates' registers
+# Registers behind the launching gates feed those behind the capturing
+# gates through a few cells only. The tree builder clocked the capturing
+# registers behind their large gates up to 40 ps after the launching ones,
+# so that thousands of these ends needed hold buffers. Each launching gate
+# is hung on the ungated tree buffer within reach whose output brings its
+# registers nearest the capturing registers' mean arrival, and its own
+# tree's delay is measured again in each round.
+if {[info exists cts(late_gates)]} {
+    set capture_pins {}
+    foreach name $cts(late_gate_reference) {
+        lappend capture_pins {*}[gated_registers [[[[block] findInst $name] findITerm GCLK] getNet]]
+    }
+    set late_gates {}
+    foreach inst [[block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [string match $cts(late_gates) [$inst getName]]} {
+            lappend late_gates $inst
+        }
+    }
+    set reach [dbu $cts(late_gate_reach)]
+    set tree_buffers {}
+    foreach buffer [ungated_buffers [[[block] findBTerm $cts(macro_clock)] getNet]] {
+        if {![$buffer isDoNotTouch]} {
+            lappend tree_buffers [list $buffer [late_arrival [get_pins [$buffer getName]/Y]]]
+        }
+    }
+    for {set round 0} {$round < 3} {incr round} {
+        set aim [mean_late_arrival $capture_pins]
+        set misses {}
+        foreach gate $late_gates {
+            set registers [gated_registers [[$gate findITerm GCLK] getNet]]
+            set internal [expr {[mean_late_arrival $registers] - [late_arrival [get_pins [$gate getName]/CLK]]}]
+            lassign [$gate getLocation] gate_x gate_y
+            set best ""
+            foreach entry $tree_buffers {
+                lassign $entry buffer arrival
+                lassign [$buffer getLocation] x y
+                if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+                    continue
+                }
+                set miss [expr {$arrival + $internal - $aim}]
+                if {$best eq "" || abs($miss) < abs([lindex $best 0])} {
+                    set best [list $miss $buffer]
+                }
+            }
+            if {$best eq ""} {
+                error "cts: no tree buffer within $cts(late_gate_reach) um of [$gate getName]"
+            }
+            hang $gate [lindex $best 1]
+            lappend misses [lindex $best 0]
+        }
+        estimate_parasitics -placement
+        flow_log [format "round %d: %d launching gates hung for capture at %.1f ps, missed by %.1f to %.1f ps" \
+            $round [llength $late_gates] $aim [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
+    }
+}
+
 # Count the port delays from the mean clock arrival of the finished tree
 read_sdc [lindex $::env(FLOW_SDC) 0]
 set_wire_rc -clock -layer $cts(wire_layer)

@@ -112,6 +112,9 @@ set cts(buffer_distance) 100
 # data inputs fell from 484 to 29 and on scan hops from 1,206 to 725.
 set cts(cluster_size) 40
 set cts(cluster_diameter) 60
+set cts(late_gates) {u_index.shadow*}
+set cts(late_gate_reference) {u_index.u_boundary_gate.u_icg u_index.u_root_gate.u_icg}
+set cts(late_gate_reach) 80
 set cts(macro_clock) lookup_clk
 set cts(macro_gate_delay) 60
 set cts(macro_early) 30
