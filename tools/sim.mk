@@ -70,18 +70,44 @@ $(SIM_DIR)/verilator/$(BENCH_TOP): $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(C
 	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $(CHECK_FILES) > $(SIM_DIR)/verilator/build.log 2>&1 \
 	  || { grep -m 10 '%Error' $(SIM_DIR)/verilator/build.log; false; }
 
+# A run passes only with exit status 0 and a last line of BENCH PASS, so
+# that a crash after a passing line fails.
+SIM_VERILATOR_BIN ?= $(SIM_DIR)/verilator/$(BENCH_TOP)
+SIM_VERILATOR_LOGS ?= $(SIM_DIR)/verilator
+
+.PHONY: sim-verilator-run check-sim-verilator-bad
 sim-verilator: $(SIM_DIR)/verilator/$(BENCH_TOP)
+	@$(MAKE) --no-print-directory -f tools/sim.mk sim-verilator-run
+
+sim-verilator-run:
+	@mkdir -p $(SIM_VERILATOR_LOGS)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  args="$$(echo $$run | tr ',' ' ')"; \
-	  log=$(SIM_DIR)/verilator/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
+	  log=$(SIM_VERILATOR_LOGS)/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
 	  echo "simulator: $$args"; \
 	  start_time=$$(date +%s%N); \
-	  $(SIM_DIR)/verilator/$(BENCH_TOP) $$args $(SIM_PERIOD) > $$log 2>&1; status=$$?; \
+	  $(SIM_VERILATOR_BIN) $$args $(SIM_PERIOD) > $$log 2>&1; status=$$?; \
 	  echo "  $$(( ($$(date +%s%N) - start_time) / 1000000 )) ms, exit $$status"; \
-	  $(call bench_verdict,$$log) || failed=1; \
+	  if [ $$status -ne 0 ]; then echo "  FAIL: exit status $$status, $$log"; failed=1; \
+	  else $(call bench_verdict,$$log) || failed=1; fi; \
 	done; \
 	exit $$failed
+
+# The verdict fails on a stand-in run that prints BENCH PASS and then exits
+# with status 3, and on one that prints it and crashes
+check-sim-verilator-bad:
+	@mkdir -p $(SIM_DIR)/verilator_bad
+	@printf '#!/bin/sh\necho "BENCH PASS"\nexit 3\n' > $(SIM_DIR)/verilator_bad/exits
+	@printf '#!/bin/sh\necho "BENCH PASS"\nkill -SEGV $$$$\n' > $(SIM_DIR)/verilator_bad/crashes
+	@chmod +x $(SIM_DIR)/verilator_bad/exits $(SIM_DIR)/verilator_bad/crashes
+	@for stub in exits crashes; do \
+	  echo "bad input: a run that $$stub after BENCH PASS"; \
+	  if $(MAKE) --no-print-directory -f tools/sim.mk sim-verilator-run SIM_VERILATOR_BIN=$(SIM_DIR)/verilator_bad/$$stub \
+	       SIM_VERILATOR_LOGS=$(SIM_DIR)/verilator_bad/$$stub.logs BENCH_RUNS=+test=smoke > /dev/null 2>&1; then \
+	    echo "FAIL: the verdict passed a run that $$stub"; exit 1; \
+	  else echo "  failed as it must"; fi; \
+	done
 
 # Four-state run: no control output unknown after reset
 xcheck:
