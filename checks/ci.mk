@@ -91,6 +91,7 @@ test-checks: memories
 	$(call route_gate_bad,violations,^FAIL routing: 12 router violations,12 router violations with no pending row)
 	$(call route_gate_bad,missing,^FAIL slack hold fast: 0 lines,a finish log without the fast hold slack)
 	$(call route_gate_bad,slack,^FAIL slack setup slow: -12.4 ps,negative setup slack under a row for hold alone)
+	@$(MAKE) --no-print-directory -f tools/sim.mk check-sim-verilator-bad
 
 # Run the bench on each deliberately broken copy, which it must fail
 BENCH_FAULTS := $(basename $(notdir $(wildcard tests/bench_faults/*.patch)))
