@@ -112,6 +112,35 @@ proc hang {gate buffer} {
     $clock_pin connect [[$buffer findITerm Y] getNet]
 }
 
+# Mean clock arrival of the registers that launch into a gate's macro
+# Most macro inputs come from the word copies' registers behind their own
+# gates, which the tree clocks up to 35 ps before the registers' mean. A
+# macro aimed at the mean less 30 ps still came up to 35 ps after its
+# launching registers at the fast corner, and 599 macro inputs missed hold
+# before repair. The paths are found once the gates hang in a first round,
+# since an unclocked macro has no hold check.
+proc macro_launch_mean {gate fallback} {
+    set macro_pin [lindex [gate_pins $gate] 1]
+    set macro [get_cells -of_objects $macro_pin]
+    set inputs [get_pins -of_objects $macro -filter "direction == input"]
+    set arrivals {}
+    foreach path [find_timing_paths -path_delay min -to $inputs -group_path_count 1000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "direction == input"] {
+            if {[get_property $pin is_clock]} {
+                lappend arrivals [late_arrival $pin]
+            }
+        }
+    }
+    if {![llength $arrivals]} {
+        return $fallback
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 # Hang each macro clock gate on the tree
 # The gate takes the output of the ungated tree buffer near it whose arrival
 # at the slow corner lies closest to the registers' mean arrival, less the
@@ -122,7 +151,9 @@ proc hang {gate buffer} {
 # macro came nearest the aim.
 if {[llength $macro_gates]} {
     set mean [register_mean_arrival $cts(macro_clock)]
-    set aim [expr {$mean - $cts(macro_early)}]
+    foreach gate $macro_gates {
+        set aim($gate) [expr {$mean - $cts(macro_early)}]
+    }
     set reach [dbu $cts(macro_reach)]
     set tree_buffers {}
     foreach buffer [ungated_buffers [[[block] findBTerm $cts(macro_clock)] getNet]] {
@@ -134,10 +165,16 @@ if {[llength $macro_gates]} {
         set delay($gate) $cts(macro_gate_delay)
         set kept($gate) {}
     }
-    for {set round 0} {$round < 3} {incr round} {
+    for {set round 0} {$round < 4} {incr round} {
+        if {$round == 1} {
+            foreach gate $macro_gates {
+                set aim($gate) [expr {[macro_launch_mean $gate $mean] - $cts(macro_early)}]
+                set kept($gate) {}
+            }
+        }
         foreach gate $macro_gates {
             lassign [$gate getLocation] gate_x gate_y
-            set target [expr {$aim - $delay($gate)}]
+            set target [expr {$aim($gate) - $delay($gate)}]
             set best ""
             foreach entry $tree_buffers {
                 lassign $entry buffer arrival
@@ -161,7 +198,7 @@ if {[llength $macro_gates]} {
             lassign [gate_pins $gate] clock_pin macro_pin
             set macro_arrival [late_arrival $macro_pin]
             set delay($gate) [expr {$macro_arrival - [late_arrival $clock_pin]}]
-            set miss [expr {abs($macro_arrival - $aim)}]
+            set miss [expr {abs($macro_arrival - $aim($gate))}]
             if {$kept($gate) eq {} || $miss < [lindex $kept($gate) 0]} {
                 set kept($gate) [list $miss $tried($gate)]
             }
@@ -228,7 +265,7 @@ if {[info exists cts(late_gates)]} {
         }
     }
     for {set round 0} {$round < 3} {incr round} {
-        set aim [mean_late_arrival $capture_pins]
+        set capture_aim [mean_late_arrival $capture_pins]
         set misses {}
         foreach gate $late_gates {
             set registers [gated_registers [[$gate findITerm GCLK] getNet]]
@@ -241,7 +278,7 @@ if {[info exists cts(late_gates)]} {
                 if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
                     continue
                 }
-                set miss [expr {$arrival + $internal - $aim}]
+                set miss [expr {$arrival + $internal - $capture_aim}]
                 if {$best eq "" || abs($miss) < abs([lindex $best 0])} {
                     set best [list $miss $buffer]
                 }
@@ -254,7 +291,7 @@ if {[info exists cts(late_gates)]} {
         }
         estimate_parasitics -placement
         flow_log [format "round %d: %d launching gates hung for capture at %.1f ps, missed by %.1f to %.1f ps" \
-            $round [llength $late_gates] $aim [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
+            $round [llength $late_gates] $capture_aim [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
     }
 }
 
