@@ -206,12 +206,13 @@ The last whole run of the top gave:
    * - Static IR drop (estimate, fed over every top strap)
      - 1.37%
 
-Not run
--------
+What these earlier runs left out
+--------------------------------
 
-``make signoff``, which rebuilds both levels from a clean folder and runs
-all of the above in one go, was not run end to end. Its steps were run one
-by one on the same commit: the flow from a clean clone (the CI run), the
-two whole sign-off runs and the project's own checks on the final
-databases. The band's clock skew misses the project's own 30 ps target
-(signoff/pending).
+At the time of these runs (commit dbfe073), ``make signoff`` had not been
+run end to end: its steps were run one by one on the same commit, and the
+band's clock skew then missed the project's own 30 ps target in
+signoff/pending. Both no longer hold. The closure run above is one
+``make signoff`` from a clean clone, the band's skew is measured per corner
+without derates and meets 30 ps (runs/band_clock_skew.rst), and
+signoff/pending is empty.
