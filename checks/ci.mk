@@ -92,6 +92,10 @@ test-checks: memories
 	$(call route_gate_bad,missing,^FAIL slack hold fast: 0 lines,a finish log without the fast hold slack)
 	$(call route_gate_bad,slack,^FAIL slack setup slow: -12.4 ps,negative setup slack under a row for hold alone)
 	@$(MAKE) --no-print-directory -f tools/sim.mk check-sim-verilator-bad
+	@head -n 11 tests/cases/floorplan_bad_top.def > $(CI_DIR)/cell_classes_cut.def
+	@if $(PYTHON) checks/cell_classes.py --def $(CI_DIR)/cell_classes_cut.def > $(CI_DIR)/cell_classes_cut.log 2>&1; then \
+	  echo "ci: the cell count passed a DEF cut inside its components"; exit 1; \
+	else echo "ci: the cell count refused a DEF cut inside its components as it should"; fi
 
 # Run the bench on each deliberately broken copy, which it must fail
 BENCH_FAULTS := $(basename $(notdir $(wildcard tests/bench_faults/*.patch)))

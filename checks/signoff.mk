@@ -37,6 +37,7 @@ signoff:
 	step scan-shift $(SIGNOFF_MAKE) check-scan $(SIGNOFF_OWN_CHECK); \
 	step flat-timing $(SIGNOFF_MAKE) check-flat-timing $(SIGNOFF_OWN_CHECK); \
 	step targets $(SIGNOFF_MAKE) check-targets $(SIGNOFF_OWN_CHECK); \
+	step cell-classes $(SIGNOFF_MAKE) cell-classes; \
 	step xcheck $(SIGNOFF_MAKE) -f tools/sim.mk xcheck; \
 	if [ -n "$$failed_steps" ]; then echo "signoff: failed steps:$$failed_steps"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \
@@ -203,3 +204,13 @@ check-handoff-bad:
 	  FAIL keep-out in the abstract: 1 shapes,$(VIEW_CHECK) --top-lef $(HANDOFF_BAD_DIR)/lpm_top_keepout_bad.lef)
 	@grep -q 'PASS pin edges' $(HANDOFF_BAD_DIR)/view_check_bad.out || \
 	  { echo "check: the pin edges of the bad abstract did not pass, so it failed for more than the keep-out"; false; }
+
+# Count each level's placed cells by class
+# The figures go to the release table. The hold-fixing share of the top is
+# held to the project's 12%; the slice's stands open (runs/hold_recovery.rst).
+.PHONY: cell-classes
+cell-classes: $(SLICE_DIR)/final.def $(TOP_DIR)/final.def
+	@mkdir -p $(SIGNOFF_OUT)
+	$(PYTHON) checks/cell_classes.py --def $(SLICE_DIR)/final.def --label lpm_slice --json $(SIGNOFF_OUT)/lpm_slice.cells.json
+	$(PYTHON) checks/cell_classes.py --def $(TOP_DIR)/final.def --label lpm_top --json $(SIGNOFF_OUT)/lpm_top.cells.json \
+	  --max-hold-share 12
