@@ -219,3 +219,88 @@ slice would not route on its first outline, and were reviewed again.
        band as placed is 56.114 um.
      - Floorplan check of the top: channels 10.00 and 10.03 um, strips on
        the partition grid.
+
+Clock distribution review
+-------------------------
+
+The clock distribution of release 1.1 (the plan's section Clock
+distribution, and the scan reorder in Scan and clock gating) was read by
+one reviewer who had no part in it and who read only the requirements and
+the changed plan. Each row is a case that the reviewer worked through,
+with what the design does about it and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - An index write to entry i one cycle after a commit reaches the
+       shadow set between the boundary copy and the root copy, so the
+       active entry holds the committed boundary with the new root.
+     - high
+     - None needed: the interface's ordering rules already make an index
+       write after a commit wait until the commit's copy is complete, and
+       the update engine waits 40 edges after a commit leaves it
+       (``COMMIT_WAIT``). The plan's index section refers to that rule.
+     - Bench run ``test=commit``: keys in every cycle around a commit, and
+       a commit followed at once by an index write to the matched entry.
+       The slice port checker fails an index write in the cycle after a
+       commit (tests/bench_faults/slice_commit_then_write.patch).
+   * - C2
+     - Nothing bounds the skew between the band's registers and a slice's
+       port registers, and the key inputs' minimum delay of 0 covers at
+       most 17 ps of it at the fast corner. The gates hung by arrival move
+       the slice's mean.
+     - high
+     - None in the layout. Sign-off's ``clocks`` check holds every slice
+       port register within 34.5 ps of the slice's mean (27.4 ps at the
+       slow corner, a shadow register), and flat timing across the levels
+       times every key, update and result path with both levels' extracted
+       wires.
+     - The project's flat timing in ``make signoff``. On the build of
+       52ed1b2, hold into each slice was +57 to +68 ps at the slow corner,
+       and every corner and mode passed.
+   * - C3
+     - The SRAM gates aimed 30 ps before the slice's mean still clocked
+       the macros after the word copies' registers that launch into them,
+       which the tree clocks early, so macro inputs missed the SRAM's
+       50 ps hold at the fast corner.
+     - medium
+     - Each SRAM gate now aims 30 ps before the mean arrival of the
+       registers on its macro's hold paths (460485f). The top's staging
+       SRAMs are hung the same way.
+     - Hold picture before repair: 599 slice macro inputs under 0 ps at the
+       fast corner before the change. Routed: slice macro inputs at +24 ps
+       or more, top at +17.7 ps or more (runs/hold_recovery.rst).
+   * - C4
+     - The reorder could put a late flop at a chain's end, on a hop across
+       a partition boundary with no lockup latch, or end a chain on a
+       synchronizer's first stage.
+     - medium
+     - None needed: each chain keeps one clock, starts at the flop nearest
+       its scan input, never ends on a synchronizer's first stage, and the
+       top repairs the hops between partitions in both modes with the
+       routed slice's views.
+     - Scan shift through all 16 and 18 chains of the routed netlists, and
+       sign-off's hold in the ``shift`` mode at every corner.
+   * - C5
+     - The hold margins rest on a correlation measured on release 1.0's
+       databases, not on the new ones.
+     - medium
+     - The correlation was measured again on the slice of 7cb8b77: sign-off
+       read +24.0, +13.4 and +6.9 ps at the slow, typical and fast corners
+       where the flow read +25.9, +14.0 and +8.9 ps, within the 4 ps kept.
+     - runs/hold_recovery.rst, section Flow against sign-off.
+   * - C6
+     - The 80 shadow gates hang at one arrival each and cannot meet both
+       active trees, and their later clock costs hold on the index writes
+       from the update registers.
+     - low
+     - None in the layout: the gates meet the active registers' mean
+       within 7 ps, and sign-off times the index write paths.
+     - Sign-off's ``slack`` and ``clocks`` checks in ``make signoff``.

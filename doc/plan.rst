@@ -47,6 +47,49 @@ and the spread with the 5% derates are reported beside it but not held to
 the limit, because OCV on the shared trunk is part of every path's own
 timing.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+In each slice, ``lookup_clk`` is distributed by the tree builder from the
+clock pin, with leaf clusters of up to 40 registers within 60 um. Three
+groups of gates are then hung on the built tree by measured arrival, at the
+slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Hung where
+     - Reason
+   * - The 20 SRAM clock gates
+     - Their macro's clock arrives 30 ps before the registers' mean
+     - The SRAM needs 50 ps of hold at its inputs
+   * - The 80 index shadow-entry gates
+     - Their registers' mean arrival meets that of the active boundary
+       and root registers
+     - The commit copies each shadow register into its active register
+       through a few cells, and the active registers sit behind two gates
+       of 2,000 and 640 registers, whose trees are deeper
+   * - All other gates
+     - Where the tree builder puts them
+     -
+
+Each gate is hung on an ungated tree buffer within reach (80 um) whose
+output brings its registers nearest the aim, and the aim is measured again
+in three rounds. The scan chains are then reordered inside each chain by
+the buffer that drives each flop's clock, so that a scan hop joins flops on
+one leaf buffer wherever the chain allows (see Scan and clock gating).
+
+At the top, the trunk from the south clock port feeds one tap for each
+slice and one for the band, and delay buffers ahead of the taps bring every
+slice's registers and the band's registers to the latest of them, by the
+register latency that each slice's timing view gives.
+
+Hold repair keeps 2 ps in hand behind the tree, none on the global routes
+of the slice and 3 ps at the top, and 4 ps (slice) or 3 ps (top) in the
+ECO on the extracted wires. Sign-off read the worst hold 0.4 to 2.1 ps below
+the flow's own timing on the same databases.
+
 Lookup slice
 ------------
 
@@ -98,7 +141,9 @@ copies the shadow set into the active set field by field: boundaries and
 valid bits as the first key behind the commit enters stage 2, and roots two
 cycles later as that key enters stage 4. Every key therefore uses one set
 from compare to root select. The shadow keeps its contents, so it always
-holds the latest image, and a repeated commit changes nothing. The shadow
+holds the latest image, and a repeated commit changes nothing. An index
+write after a commit waits until the commit's copy is complete (interface,
+section Updates seen at the lookup ports). The shadow
 entries are clock gated by their write enables and the active set by the
 commit.
 
@@ -235,10 +280,13 @@ input, only the scan output ports. Chains 16 and 17 hold the ``host_clk``
 flops. No chain mixes clocks, and no chain ends on a synchronizer's first
 stage. Scan outputs are gated by ``scan_en``. The scan ports stand in the
 RTL, and the chains are stitched in the layout by location after the first
-global placement.
+global placement. Once the clock tree stands, the flops of each chain are
+reordered by the clock buffer that drives them (same members, length and
+inversion), and the chain file that the scan shift check reads is written
+again.
 
-Clock gates are ``ICGx2_ASAP7_75t_L`` cells behind the wrapper
-``lpm_clock_gate``, with ``scan_en`` on their test enable. They gate the
+Clock gates are ``ICGx2_ASAP7_75t_L`` cells (``ICGx4`` at the SRAMs)
+behind the wrapper ``lpm_clock_gate``, with ``scan_en`` on their test enable. They gate the
 index entries, the holding register, the node registers and each macro's
 clock.
 

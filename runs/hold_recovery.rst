@@ -120,6 +120,10 @@ sign-off's ``slack`` check, in ps:
      - 18.6 / 17.1
      - 10.0 / 9.0
      - 6.6 / 6.2
+   * - Slice, 7cb8b77
+     - 25.9 / 24.0
+     - 14.0 / 13.4
+     - 8.9 / 6.9
 
 Sign-off read at most 2.1 ps below the flow. The ECO keeps 4 ps in the
 slice and 3 ps at the top. The tree keeps 2 ps, and the slice's global
