@@ -142,8 +142,8 @@ valid bits as the first key behind the commit enters stage 2, and roots two
 cycles later as that key enters stage 4. Every key therefore uses one set
 from compare to root select. The shadow keeps its contents, so it always
 holds the latest image, and a repeated commit changes nothing. An index
-write after a commit waits until the commit's copy is complete (interface,
-section Updates seen at the lookup ports). The shadow
+write after a commit waits until the commit's copy is complete (the
+interface document, section Updates seen at the lookup ports). The shadow
 entries are clock gated by their write enables and the active set by the
 commit.
 
@@ -286,8 +286,8 @@ inversion), and the chain file that the scan shift check reads is written
 again.
 
 Clock gates are ``ICGx2_ASAP7_75t_L`` cells (``ICGx4`` at the SRAMs)
-behind the wrapper ``lpm_clock_gate``, with ``scan_en`` on their test enable. They gate the
-index entries, the holding register, the node registers and each macro's
+behind the wrapper ``lpm_clock_gate``, with ``scan_en`` on their test
+enable. They gate the index entries, the holding register, the node registers and each macro's
 clock.
 
 Budgets

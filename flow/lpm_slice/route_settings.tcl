@@ -32,10 +32,9 @@ set route(hold_buffer_percent) 20
 # reads some ends inside the partition a little worse again. The 8 ps kept
 # before put buffers on some 1,100 ends that met hold.
 # The last misses, which only the extracted wires show, are repaired here.
-# Setup keeps 10 ps in hand,
-# because sign-off read an update input 2 ps short that the flow read 0.7 ps
-# long, behind five delay cells that the hold repairs before routing had
-# stacked on it.
+# Setup keeps 10 ps in hand, because sign-off read an update input 2 ps
+# short that the flow read 0.7 ps long, behind five delay cells that the
+# hold repairs before routing had stacked on it.
 set eco(setup_margin) 10
 set eco(hold_margin) 4
 set eco(hold_buffer_percent) 5
