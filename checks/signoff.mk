@@ -96,13 +96,17 @@ handoff-views: $(TOP_VIEWS)
 MACRO_TABLE_DIR := $(BUILD)/macro_table
 MACRO_TABLE := $(MACRO_TABLE_DIR)/macro_table.rst
 
+# The run that built the databases, named in the table's header
+MACRO_TABLE_RUN ?= the build folder
+
 macro-table:
 	@test -n '$(CHECK_LAYOUT)' || { echo "FAIL macro_table: no layout command in CHECK_LAYOUT"; false; }
 	$(PYTHON) checks/macro_table.py --build $(BUILD) \
 	  --slice-db $(SLICE_DIR)/final.odb --slice-spef $(SLICE_DIR)/final_slow.spef --slice-sdc $(SLICE_FUNC_SDC) \
 	  --top-db $(TOP_DIR)/final.odb --top-spef $(TOP_DIR)/final_slow.spef --top-sdc $(TOP_FUNC_SDC) \
 	  --partition-lib $(TOP_PARTITION_VIEWS)/lpm_slice_slow.lib \
-	  --layout '$(CHECK_LAYOUT) {script}' --work $(MACRO_TABLE_DIR)/work --out $(MACRO_TABLE)
+	  --layout '$(CHECK_LAYOUT) {script}' --work $(MACRO_TABLE_DIR)/work --out $(MACRO_TABLE) \
+	  --run '$(MACRO_TABLE_RUN)'
 
 # Collect the hand-off views of each level
 # Each row is a source and its name in the hand-off folder of its level.

@@ -45,3 +45,15 @@ slice_die_525_20,lpm_slice,signoff (whole run; SIGNOFF PASS; die 525.20 um),11.1
 closure_slice,lpm_slice,signoff (make signoff from a clean clone; SIGNOFF PASS),18.1,0.0,8.9,0,0,5155.1,32500,aeec3d2,signoff_runs.rst
 closure_top,lpm_top,signoff (make signoff from a clean clone; SIGNOFF PASS),16.3,0.0,6.2,0,0,3557.9,20407,aeec3d2,signoff_runs.rst
 release_1_0,lpm_top,signoff --release on the closure databases (SIGNOFF PASS at both levels),16.3,0.0,6.2,0,0,3557.9,20407,aeec3d2,release.rst
+own_tree_split,lpm_slice,07_cts (own tree by halving; mean insertion 497 ps slow; stopped),not timed,not timed,not timed,not routed,not routed,not recorded,not recorded,440df2a+,hold_recovery.rst
+own_tree_trunk,lpm_slice,07_cts (own trunk and taps; mean insertion 429 ps slow; stopped),not timed,not timed,not timed,not routed,not routed,not recorded,not recorded,440df2a+,hold_recovery.rst
+tree_clusters,lpm_slice,11_finish (leaf clusters of 40 within 60 um),10.6,0.0,9.3,0,0,not recorded,32237,146dc24,hold_recovery.rst
+tree_clusters,lpm_top,11_finish (on the slice of tree_clusters),19.9,0.0,5.7,0,0,not recorded,19984,146dc24,hold_recovery.rst
+scan_reorder,lpm_slice,11_finish (scan order by clock leaf; margins; leakage recovery),10.6,0.0,8.9,0,0,not recorded,26197,52ed1b2,hold_recovery.rst
+scan_reorder,lpm_top,11_finish (scan order by clock leaf; margins; leakage recovery),20.2,0.0,6.6,0,0,not recorded,15903,52ed1b2,hold_recovery.rst
+slice_swapped_throughout,lpm_top,11_finish (slice swapped to RVT beyond its worst paths; failed),-73.5,not recorded,10.4,0,0,not recorded,16500,52ed1b2+,hold_recovery.rst
+grt_no_hold_margin,lpm_slice,11_finish (no hold margin on the global routes),11.7,0.0,7.6,0,0,not recorded,25510,b36e555,hold_recovery.rst
+shadow_gates,lpm_slice,11_finish (shadow gates hung with the active registers),10.9,0.0,8.9,0,0,not recorded,25385,7cb8b77,hold_recovery.rst
+shadow_gates,lpm_top,11_finish (on the slice of shadow_gates),20.2,0.0,7.0,0,0,not recorded,15737,7cb8b77,hold_recovery.rst
+macro_aim,lpm_slice,11_finish (SRAM gates aimed at their launching registers),10.6,0.0,10.9,0,0,not recorded,25230,460485f,hold_recovery.rst
+macro_aim,lpm_top,11_finish (on the slice of macro_aim),20.0,0.0,6.4,0,0,not recorded,15873,460485f,hold_recovery.rst
