@@ -180,7 +180,8 @@ handoff-lpm_top:
 # file may be tracked.
 VIEW_CHECK := $(PYTHON) checks/view_check.py --handoff $(HANDOFF_DIR) --def $(TOP_DIR)/final.def \
   --settings $(TOP_SETTINGS) --signoff-config signoff/lpm_top.toml \
-  --signoff-report $(SIGNOFF_OUT)/lpm_top/report.json $(addprefix --source ,$(SLICE_SDC) $(TOP_SDC))
+  --signoff-report $(SIGNOFF_OUT)/lpm_top/report.json $(addprefix --source ,$(SLICE_SDC) $(TOP_SDC)) \
+	  --document macro_table.rst
 
 check-handoff:
 	$(VIEW_CHECK)

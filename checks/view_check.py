@@ -297,7 +297,7 @@ def check_partition_views(config_path, report_path, folder, partition, root):
         (f" and to the sums in {report_path}" if recorded is not None else "")
 
 
-def check_untracked(folders, root, sources):
+def check_untracked(folders, root, sources, documents):
     result = subprocess.run(["git", "-C", str(root), "ls-files", "-z"], capture_output=True)
     if result.returncode != 0:
         raise CheckError(f"git ls-files failed: {result.stderr.decode(errors='replace').strip()}")
@@ -311,7 +311,7 @@ def check_untracked(folders, root, sources):
         raise CheckError(f"no files in {', '.join(str(folder) for folder in folders)}")
     faults = []
     for path in files:
-        if path.name not in tracked:
+        if path.name not in tracked or path.name in documents:
             continue
         source = source_names.get(path.name)
         if source is not None and str(source) in tracked[path.name] and (root / source).read_bytes() == path.read_bytes():
@@ -319,7 +319,8 @@ def check_untracked(folders, root, sources):
         faults.append(f"{path} is tracked as {', '.join(tracked[path.name])}")
     if faults:
         raise CheckError(f"{len(faults)} views are tracked by git: " + "; ".join(faults[:5]))
-    return f"none of {len(files)} files is tracked, but for {len(source_names)} copies of tracked constraints"
+    return f"none of {len(files)} files is tracked, but for {len(source_names)} copies of tracked constraints" + \
+        (f" and the generated documents {', '.join(sorted(documents))}" if documents else "")
 
 
 def main():
@@ -333,6 +334,8 @@ def main():
     parser.add_argument("--signoff-config", type=Path, required=True, help="the top's sign-off configuration")
     parser.add_argument("--signoff-report", type=Path, help="report.json of the top's sign-off run")
     parser.add_argument("--source", action="append", default=[], help="a tracked project file copied into the hand-off")
+    parser.add_argument("--document", action="append", default=[],
+                        help="a generated document of the hand-off that the project also commits, by file name")
     parser.add_argument("--root", type=Path, default=Path("."), help="repository root")
     args = parser.parse_args()
 
@@ -379,7 +382,7 @@ def main():
     # Compare the partition's views with the signed-off ones
     item("partition views", check_partition_views, args.signoff_config, args.signoff_report,
          partition_folder, args.partition, args.root)
-    item("untracked views", check_untracked, [partition_folder, top_folder], args.root, args.source)
+    item("untracked views", check_untracked, [partition_folder, top_folder], args.root, args.source, set(args.document))
 
     passed = results.count(True)
     failed = results.count(False)

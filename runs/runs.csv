@@ -57,3 +57,5 @@ shadow_gates,lpm_slice,11_finish (shadow gates hung with the active registers),1
 shadow_gates,lpm_top,11_finish (on the slice of shadow_gates),20.2,0.0,7.0,0,0,not recorded,15737,7cb8b77,hold_recovery.rst
 macro_aim,lpm_slice,11_finish (SRAM gates aimed at their launching registers),10.6,0.0,10.9,0,0,not recorded,25230,460485f,hold_recovery.rst
 macro_aim,lpm_top,11_finish (on the slice of macro_aim),20.0,0.0,6.4,0,0,not recorded,15873,460485f,hold_recovery.rst
+release_1_1_slice,lpm_slice,signoff (make signoff from a clean clone; SIGNOFF PASS),16.9,0.0,11.0,0,0,4709.7,25230,a1f820a,release_1_1.rst
+release_1_1_top,lpm_top,signoff (make signoff from a clean clone; SIGNOFF PASS),23.8,0.0,6.1,0,0,3419.8,15873,a1f820a,release_1_1.rst
