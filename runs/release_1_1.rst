@@ -183,5 +183,94 @@ Release runs
 ------------
 
 The release runs of the sign-off command read the databases of the run
-above in the same clone, once its tree held commit 0665eca, whose layout
-inputs are those of a1f820a.
+above in the same clone, with the reference folder beside it, once its tree
+held commit 0665eca (whose layout inputs are those of a1f820a and whose
+runs/signoff.csv is the run's record), the slice from 05:02 to 05:15 and
+the top from 05:15 to 06:37:
+
+.. code-block:: text
+
+   signoff run signoff/lpm_slice.toml --release
+   PASS  goals        2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/lpm_top.toml --release
+   PASS  levels       1 of 1 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS lpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+signoff/pending was empty in that tree. The rows for the release's own
+targets were committed after it (2af3a94), under keys that no sign-off
+check reads.
+
+``make handoff`` then ran in the same build folder at commit fa79a43, whose
+layout inputs are again those of a1f820a. Its first run, at 0665eca, failed
+the view check, because the hand-off's macro table has the name of the
+committed doc/macro_table.rst; the check now takes such generated
+documents by name and fails any other tracked file. The second run:
+
+.. code-block:: text
+
+   view_check: PASS manifest lpm_slice: 19 files match build/handoff/lpm_slice/manifest.sha256
+   view_check: PASS manifest lpm_top: 20 files match build/handoff/lpm_top/manifest.sha256
+   view_check: PASS keep-out in the abstract: no shape on M1 M2 M3 M4 M5 in the keep-out
+   view_check: PASS pin edges: 264 west, 144 east, 200 north, 39 south pins
+   view_check: PASS partition views: 4 views byte-equal to those of signoff/lpm_top.toml and to the sums in build/signoff/lpm_top/report.json
+   view_check: PASS untracked views: none of 39 files is tracked, but for 4 copies of tracked constraints and the generated documents macro_table.rst
+   7 passed, 0 failed
+
+doc/macro_table.rst was written by ``make macro-table`` in the same clone
+at 0665eca, between the two release runs. The manifests follow.
+
+lpm_slice
+~~~~~~~~~
+
+.. code-block:: text
+
+   2f2e257fc8a90b1a7c51a081fe5c82856f0ac07a18005987e7330185e7507aa8  lpm_slice.odb
+   d511b2bc2f7fa82fdde20336e555abfb2b8d4e5c27981dd72bb5a4381cc6a396  lpm_slice.gds
+   9a90f2495b93984fe365ad48fcec144b6ade8ba2e6925103c831e938e4b4175c  lpm_slice.lef
+   50e0616a7a3dc95a421bd8a8832d702cdcaed32b4d0cfa1aa135a1e1370c5b7e  lpm_slice_slow.lib
+   6ecd93f0625bb706a1a17cbd23908478f227508f0ad3a4815945be61efe33900  lpm_slice_typical.lib
+   4934ed77f3850bcd732df49729f63b6ff3c11c357a280d918e4348db69944e94  lpm_slice_fast.lib
+   a094ae2144bb995f332b774e7bdb9bf8e3c57ae1aa5d689c02deb5a86bd08711  lpm_slice.v
+   c0d21c792cbdbc8d44da77863a3889f639ac0021057d99abf27339bd27a2b727  lpm_slice_slow.spef
+   c0d21c792cbdbc8d44da77863a3889f639ac0021057d99abf27339bd27a2b727  lpm_slice_typical.spef
+   c0d21c792cbdbc8d44da77863a3889f639ac0021057d99abf27339bd27a2b727  lpm_slice_fast.spef
+   6214d9cd76e343a595c4d28e06be34dacebd92034abba3fe329354b7b1b6126e  lpm_slice_func.sdc
+   3e9e64f3577d0b135967194bb0fdeeba89a35d77b43ee8a588873d236e2e35d2  lpm_slice_shift.sdc
+   faad4d672a4050e551e0201aa3d3b6937e61a1e0cff6cbbd72847283f9cd7ba9  memories/memories.json
+   c747945d73a591229bc5f0a60a984644dc1d276fb5a6da225230de227a15ffdb  memories/allowed.list
+   ddc056cce633ad1541fa4aba69a79dfaa98ef80a90a8912330fd32052d9982e6  memories/macros.list
+   ed23208af79cf4779870645cd5db44dcbd29c7030135b9ec0b0887f4b3fa0ce5  memories/lef.list
+   740a7b4845ef29d17f85606676d90c6a026e39a473f51a2576f45f0d9a5bd57b  memories/lib.list
+   36e55e85c76af6f94e5c4e2afdc60efe14b1a606031d8444cc32c5d5acea0694  memories/verilog.list
+   21b86d174915a130b5b856104c3104af81c464c7d70ba98ddbcc2aed8da03fd5  memories/memories.tcl
+
+lpm_top
+~~~~~~~
+
+.. code-block:: text
+
+   2a83abbe23d62a60d835f54ea2ee8ce2fcf32745e881c27eafb9bc69b87c35f8  lpm_top.odb
+   9d913a25f077b446f665daf58c4d93d98dfcd07cfec99beb1dd0dc984e4fd900  lpm_top.gds
+   630964f122cc44c5ea0b6a913090f0f3788a7f6ac40c5858a091cb50ef35abc9  lpm_top.lef
+   ee036fe20cf6db8a6d13ff71ae7655a51a445c6fd3e77794856cd2e960863495  lpm_top_slow.lib
+   93d38cf82a86cddcff73e2dc9ac32526aa106872ee18b2ac4372705386c0583d  lpm_top_typical.lib
+   d7652ccad19facf547a07d2b3764ff95ac7bbd4d1bb5bfb490f8d113aafdab9d  lpm_top_fast.lib
+   a1e6c4aa6c8834d28224b43846382127d86ede0d4984e663c30d55e03d1ee6d5  lpm_top.v
+   cfda96af35627ab3729eb2d84312005e4df3715b2238a08be39888749c181a6d  lpm_top_slow.spef
+   cfda96af35627ab3729eb2d84312005e4df3715b2238a08be39888749c181a6d  lpm_top_typical.spef
+   cfda96af35627ab3729eb2d84312005e4df3715b2238a08be39888749c181a6d  lpm_top_fast.spef
+   44f5dd415164f4346ed03752d97d0f62be71779330af09afd369cb5b9c413015  lpm_top_func.sdc
+   c4b7d5484cba445b10ad5f591f8f568949f556eb122735710b9cb978e94e0346  lpm_top_shift.sdc
+   faad4d672a4050e551e0201aa3d3b6937e61a1e0cff6cbbd72847283f9cd7ba9  memories/memories.json
+   c747945d73a591229bc5f0a60a984644dc1d276fb5a6da225230de227a15ffdb  memories/allowed.list
+   ddc056cce633ad1541fa4aba69a79dfaa98ef80a90a8912330fd32052d9982e6  memories/macros.list
+   ed23208af79cf4779870645cd5db44dcbd29c7030135b9ec0b0887f4b3fa0ce5  memories/lef.list
+   740a7b4845ef29d17f85606676d90c6a026e39a473f51a2576f45f0d9a5bd57b  memories/lib.list
+   36e55e85c76af6f94e5c4e2afdc60efe14b1a606031d8444cc32c5d5acea0694  memories/verilog.list
+   21b86d174915a130b5b856104c3104af81c464c7d70ba98ddbcc2aed8da03fd5  memories/memories.tcl
+   81b50d3550d5b4279959bdd40e6181ae6074bb3830103c8a3e61996514ac25c3  macro_table.rst
