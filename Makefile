@@ -212,6 +212,7 @@ clean-slice:
 -include tools/checks.mk
 -include checks/ci.mk
 -include flow/route.mk
+-include flow/eco.mk
 include tools/equiv.mk
 include checks/signoff.mk
 include checks/hold.mk

@@ -295,6 +295,10 @@ Every other header bit is ignored. A data beat carries one 128-bit word.
      - Command
      - Data beats
      - Range checks
+   * - 0x0
+     - Ping: executes nothing and returns the commit count (release 1.2)
+     - 0
+     - none
    * - 0x1
      - Stage: writes the data words to staging addresses A, A+1, ...
      - 1 to 16
@@ -328,7 +332,8 @@ Every request packet gets exactly one response beat, and responses leave in
 request order. The decoder checks each packet in this order, and the first
 failed check gives the status:
 
-1. The opcode is one of the six above (else bad opcode).
+1. The opcode is one of the seven above (else bad opcode). Opcodes 0x7 to
+   0xF are bad opcodes.
 2. The data-beat field equals the command's count, and ``tlast`` comes with
    the last announced beat (else bad length). A packet whose ``tlast`` comes
    early or late is a bad length. A packet that runs past 17 beats without
@@ -352,8 +357,13 @@ Response beat:
      - Opcode of the request
    * - 31:24
      - Status
-   * - 23:20, 63:32
+   * - 39:32
+     - Commit count, in a ping's response with status OK or halted
+   * - 23:20, 63:40
      - Zero
+
+Bits 39:32 are zero in every other response, so bits 63:32 of any response
+that is not a ping's stay zero.
 
 .. list-table::
    :header-rows: 1
@@ -407,10 +417,66 @@ is complete. A response is sent when its command is complete:
        swap has returned its result.
    * - Restart
      - At once.
+   * - Ping
+     - At once, when the engine takes it from the command FIFO.
 
 The engine waits for room in the response FIFO before it starts a command.
 A host that does not take responses therefore stops the engine, and then the
 command FIFO fills and ``host_rx_tready`` falls.
+
+Ping
+~~~~
+
+A ping tests the host path and reads how many commits the lookup side has
+applied, without touching a table. It is a header beat with opcode 0x0 and
+a data-beat field of zero, and ``tlast`` on the header. It takes its place
+in arrival order like every command and is complete as soon as the update
+engine takes it, so its response follows the responses of every command
+ahead of it.
+
+The commit count is the number of commits completed since the last lookup
+reset, modulo 256. A commit counts when it is complete as defined under
+`Command execution`_, that is when its swap is done in every slice and its
+response is sent. The count steps in that cycle, before the engine can take
+the next command, so a ping right after a commit reports the new count. A
+commit that is refused (halted) or that fails a check does not count. A
+commit whose response is dropped by a host reset still counts, because it
+ran to its end. The count is cleared by a lookup reset only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Response of the ping
+   * - Ping in ordinary traffic
+     - Status OK, bits 39:32 the count of the commits ahead of it
+   * - Ping while the lookup side is halted
+     - Status halted, bits 39:32 the count, which is zero then because the
+       lookup reset cleared it and no commit runs while halted
+   * - Ping after a restart, before any commit
+     - Status OK, count zero
+   * - Ping whose data-beat field is not zero, or whose ``tlast`` comes
+       early or late
+     - Status bad length, bits 63:32 zero, nothing executed
+   * - Ping cut by a lookup reset
+     - Status aborted, bits 63:32 zero, as for every command
+   * - Ping in the first cycle after a lookup reset ends
+     - Status halted, count zero
+   * - Ping in the first cycle after a host reset ends
+     - Status OK (or halted if the lookup side is halted), with the count
+       that the lookup side kept through the host reset
+   * - Ping right after a commit
+     - Reports the count with that commit included
+   * - Ping behind a move or a stage of 16 beats
+     - Waits in the command FIFO until the move or stage is complete, and
+       then answers at once
+   * - Ping with the response FIFO full
+     - The engine waits for room as for every command. The ping is taken and
+       answered once the host takes a response, with the count at that time
+   * - Ping queued behind commits
+     - Reports every commit ahead of it, and none behind it
+
+Release 1.1 and earlier answer opcode 0x0 with bad opcode.
 
 Updates seen at the lookup ports
 --------------------------------
