@@ -31,12 +31,16 @@ CHECK_TOP_SPEF ?=
 # the layout stages belong to the flow.
 .PHONY: check-always
 
+# The level's folder is TOP_DIR or SLICE_DIR, so that a check can read an
+# ECO's top beside the slice.
+check_level_dir = $(if $(filter lpm_top,$1),$(TOP_DIR),$(SLICE_DIR))
+
 $(CHECK_STAGE_DIR)/%.v: check-always
 	@mkdir -p $(dir $@)
-	@test -f $(BUILD)/$*/$(CHECK_STAGE).odb || { echo "check: no database $(BUILD)/$*/$(CHECK_STAGE).odb"; false; }
-	@echo "check: netlist of $(BUILD)/$*/$(CHECK_STAGE).odb into $@"
+	@test -f $(call check_level_dir,$*)/$(CHECK_STAGE).odb || { echo "check: no database $(call check_level_dir,$*)/$(CHECK_STAGE).odb"; false; }
+	@echo "check: netlist of $(call check_level_dir,$*)/$(CHECK_STAGE).odb into $@"
 	@rm -f $@.tmp
-	@printf 'read_db %s\nwrite_verilog %s\nexit\n' $(BUILD)/$*/$(CHECK_STAGE).odb $@.tmp | $(CHECK_LAYOUT_SHELL) > $@.log 2>&1
+	@printf 'read_db %s\nwrite_verilog %s\nexit\n' $(call check_level_dir,$*)/$(CHECK_STAGE).odb $@.tmp | $(CHECK_LAYOUT_SHELL) > $@.log 2>&1
 	@test -s $@.tmp || { echo "check: no netlist written, see $@.log"; false; }
 	@mv $@.tmp $@
 
