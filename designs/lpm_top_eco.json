@@ -68,7 +68,11 @@
       "+test=host_reset",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=resets +seed=3"
+      "+test=resets +seed=3",
+      "+test=ping",
+      "+test=ping_commits",
+      "+test=ping_reset",
+      "+test=ping_workload"
     ]
   },
   "spec": "doc/plan.rst",
