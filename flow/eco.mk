@@ -1,6 +1,6 @@
 # Release 1.2 ECO: the Ping command on release 1.1's routed top
 
-.PHONY: eco-sources synth-eco eco eco-top
+.PHONY: eco-sources synth-eco eco-patch eco eco-top
 
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCES := $(ECO_DIR)/src
@@ -38,3 +38,99 @@ $(BUILD)/hash/synth_eco: $(ECO_SOURCES)/stamp $(BUILD)/memories/memories.mk $(BU
 	$(call content_stamp,$@,$(ECO_RTL) $(TOP_FUNC_SDC) tools/synth.tcl tools/flow.mk $(BUILD)/memories/lib.list,$(DONT_USE) $(TOP_BLACKBOXES))
 
 synth-eco: $(ECO_SYNTH_NETLIST)
+
+# Netlist patch
+# The patch is derived from the two syntheses. Every register input, macro
+# input and output port whose function of the registers and inputs differs
+# is rewired, and the fan-in cones of those and of the new registers are
+# copied from the patched synthesis.
+ECO_PATCH := $(ECO_DIR)/patch/patch.tcl
+
+$(ECO_PATCH): $(BUILD)/hash/eco_patch
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/eco/netlist_patch.py --old $(SYNTH_TOP_NETLIST) --new $(ECO_SYNTH_NETLIST) \
+	  $(addprefix --liberty ,$(LIBS_SLOW) $(MEMORY_LIBS)) $(addprefix --macro-lef ,$(MEMORY_LEFS) $(TOP_PARTITION_LEF)) \
+	  --out $@ --report $(ECO_DIR)/patch/report.txt
+
+$(BUILD)/hash/eco_patch: $(ECO_SYNTH_NETLIST) $(SYNTH_TOP_NETLIST) FORCE
+	$(call content_stamp,$@,flow/eco/netlist_patch.py $(ECO_SYNTH_NETLIST) $(SYNTH_TOP_NETLIST) $(TOP_PARTITION_LEF),)
+
+# Layout of the ECO
+# The stages run in a build folder of their own, which shares the
+# technology and memory set-up, so that release 1.1's databases stay.
+ECO_TOP_DIR := $(ECO_DIR)/lpm_top
+ECO_LAYOUT_TARGETS := $(ECO_TOP_DIR)/12_eco.odb $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds runs/lpm_top_eco_routed.png
+
+$(ECO_LAYOUT_TARGETS): private BUILD := $(ECO_DIR)
+$(ECO_LAYOUT_TARGETS): private THREADS := $(ROUTE_THREADS)
+$(ECO_LAYOUT_TARGETS): export ECO_PATCH := $(ECO_PATCH)
+$(ECO_LAYOUT_TARGETS): export ECO_CHAINS := $(TOP_DIR)/scan_chains.txt
+
+$(ECO_DIR)/setup.stamp:
+	@mkdir -p $(ECO_DIR)
+	@ln -sfn ../tech $(ECO_DIR)/tech && ln -sfn ../memories $(ECO_DIR)/memories
+	@touch $@
+
+$(ECO_TOP_DIR)/12_eco.odb: $(ECO_TOP_DIR)/hash/12_eco $(ECO_DIR)/setup.stamp
+	$(call run_layout,lpm_top,12_eco,flow/eco/functional_eco.tcl,$(TOP_DIR)/final.odb,$(TOP_SDC))
+
+$(ECO_TOP_DIR)/hash/12_eco: $(TOP_DIR)/final.odb $(ECO_PATCH) FORCE
+	$(call content_stamp,$@,flow/eco/functional_eco.tcl flow/eco/settings.tcl $(ECO_PATCH) $(TOP_DIR)/final.odb \
+	  $(TOP_DIR)/scan_chains.txt $(TOP_SDC) $(TOP_ROUTE_SETTINGS) $(LAYOUT_COMMON),$(ROUTE_THREADS))
+
+$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/hash/13_finish
+	$(call run_layout,lpm_top,13_finish,flow/common/finish.tcl,$(ECO_TOP_DIR)/12_eco.odb,$(TOP_SDC))
+
+$(ECO_TOP_DIR)/hash/13_finish: $(ECO_TOP_DIR)/12_eco.odb FORCE
+	$(call content_stamp,$@,flow/common/finish.tcl $(ECO_TOP_DIR)/12_eco.odb $(TOP_SDC) $(TOP_ROUTE_SETTINGS) $(LAYOUT_COMMON),$(ROUTE_THREADS))
+
+$(addprefix $(ECO_TOP_DIR)/,$(FINISH_FILES)): $(ECO_TOP_DIR)/final.odb ;
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.odb $(SLICE_DIR)/final.gds $(TOP_PARTITION_LEF) flow/gds_merge.py
+	$(call merge_gds,lpm_top,$(TOP_PARTITION_LEF),$(SLICE_DIR)/final.gds)
+
+runs/lpm_top_eco_routed.png: $(ECO_TOP_DIR)/hash/picture_routed
+	$(call draw_picture,lpm_top,$(ECO_TOP_DIR)/final.def,$@)
+
+$(ECO_TOP_DIR)/hash/picture_routed: $(ECO_TOP_DIR)/final.odb FORCE
+	$(call content_stamp,$@,$(ECO_TOP_DIR)/final.def flow/common/picture.tcl $(TOP_PARTITION_LEF),1200)
+
+eco-patch: $(ECO_PATCH)
+eco-top: $(ECO_TOP_DIR)/final.gds runs/lpm_top_eco_routed.png
+eco: eco-top
+
+# Equivalence of the ECO's netlist with the patched RTL
+# As for the top, the partitions stay black boxes and the proof holds scan
+# enable low.
+.PHONY: equiv-eco
+equiv-eco:
+	$(call run_final_equivalence,lpm_top,$(ECO_RTL),$(ECO_TOP_DIR)/final.v,$(ECO_SYNTH_DIR)/lpm_top/stages,lpm_slice,$(EQUIV_FINAL_DIR)/lpm_top_eco,lookup_clk host_clk,)
+
+# The project's own checks on the ECO's top
+# They read the ECO's final top beside release 1.1's slice, with the
+# patched synthesis, into a check folder of their own.
+ECO_CHECK := TOP_DIR=$(ECO_TOP_DIR) CHECK_DIR=$(ECO_DIR)/owncheck SYNTH_TOP_NETLIST=$(ECO_SYNTH_NETLIST) \
+  CHECK_STAGE=final CHECK_SLICE_SPEF=$(SLICE_DIR)/final_slow.spef CHECK_TOP_SPEF=$(ECO_TOP_DIR)/final_slow.spef
+ECO_MAKE = $(MAKE) --no-print-directory
+
+.PHONY: check-scan-eco check-flat-timing-eco check-targets-eco check-own-eco xcheck-eco sim-eco
+
+check-scan-eco:
+	$(ECO_MAKE) check-scan-top $(ECO_CHECK)
+
+check-flat-timing-eco:
+	$(ECO_MAKE) check-flat-timing $(ECO_CHECK)
+
+check-targets-eco:
+	$(ECO_MAKE) check-targets $(ECO_CHECK)
+
+check-own-eco: check-scan-eco check-flat-timing-eco check-targets-eco
+
+# Simulations of the patched RTL and bench
+ECO_SIM := SIM_DESIGN=designs/lpm_top_eco.json SIM_DIR=$(ECO_DIR)/tb XCHECK_FILES=$(ECO_SOURCES)/tb/lpm_xcheck_tb.sv
+
+xcheck-eco: eco-sources
+	$(ECO_MAKE) -f tools/sim.mk xcheck $(ECO_SIM)
+
+sim-eco: eco-sources
+	$(ECO_MAKE) -f tools/sim.mk sim-verilator $(ECO_SIM)
