@@ -1,6 +1,6 @@
 # Sign-off and hand-off
 
-.PHONY: signoff signoff-clean signoff-slice signoff-top handoff handoff-views macro-table check-handoff \
+.PHONY: signoff signoff-clean signoff-slice signoff-top signoff-eco handoff handoff-views macro-table check-handoff \
         check-handoff-bad
 
 SIGNOFF ?= signoff
@@ -10,8 +10,9 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory
 
 # Run every step of sign-off
 # Each step runs even when one before it failed, so that one run shows all
-# the open work. Both levels' runs record their figures in runs/signoff.csv,
-# since a clean rebuild is the layout that the record stands for.
+# the open work. Both levels' runs and the ECO's record their figures in
+# runs/signoff.csv, since a clean rebuild is the layout that the record
+# stands for. Release 1.1 is rebuilt first and the ECO runs on its top.
 define signoff_step_function
 step() { \
   name=$$1; shift; echo "signoff: step $$name"; start=$$(date +%s); \
@@ -33,12 +34,19 @@ signoff:
 	step routed $(SIGNOFF_MAKE) -k routed; \
 	step signoff-slice $(SIGNOFF_MAKE) signoff-slice SIGNOFF_FLAGS=--record; \
 	step signoff-top $(SIGNOFF_MAKE) signoff-top SIGNOFF_FLAGS=--record; \
+	step eco $(SIGNOFF_MAKE) eco-top; \
+	step equiv-eco $(SIGNOFF_MAKE) equiv-eco; \
+	step signoff-eco $(SIGNOFF_MAKE) signoff-eco SIGNOFF_FLAGS=--record; \
 	step floorplan $(SIGNOFF_MAKE) check-floorplan-slice check-floorplan-top; \
 	step scan-shift $(SIGNOFF_MAKE) check-scan $(SIGNOFF_OWN_CHECK); \
 	step flat-timing $(SIGNOFF_MAKE) check-flat-timing $(SIGNOFF_OWN_CHECK); \
 	step targets $(SIGNOFF_MAKE) check-targets $(SIGNOFF_OWN_CHECK); \
+	step scan-shift-eco $(SIGNOFF_MAKE) check-scan-eco; \
+	step flat-timing-eco $(SIGNOFF_MAKE) check-flat-timing-eco; \
+	step targets-eco $(SIGNOFF_MAKE) check-targets-eco; \
 	step cell-classes $(SIGNOFF_MAKE) cell-classes; \
 	step xcheck $(SIGNOFF_MAKE) -f tools/sim.mk xcheck; \
+	step xcheck-eco $(SIGNOFF_MAKE) xcheck-eco; \
 	if [ -n "$$failed_steps" ]; then echo "signoff: failed steps:$$failed_steps"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -46,7 +54,7 @@ signoff:
 # Remove the build folders of the levels
 # Only the folders that the levels are built from and into are removed,
 # because build/ may hold other work.
-SIGNOFF_CLEAN := $(SLICE_DIR) $(TOP_DIR) $(SYNTH_DIR) $(BUILD)/hash $(BUILD)/tech $(BUILD)/memories $(CHECK_DIR)
+SIGNOFF_CLEAN := $(SLICE_DIR) $(TOP_DIR) $(SYNTH_DIR) $(BUILD)/hash $(BUILD)/tech $(BUILD)/memories $(CHECK_DIR) $(ECO_DIR)
 
 signoff-clean:
 	rm -rf $(SIGNOFF_CLEAN)
@@ -70,23 +78,38 @@ signoff-slice:
 signoff-top:
 	$(call signoff_level,lpm_top)
 
+signoff-eco:
+	$(call signoff_level,lpm_top_eco)
+
+# Release handed off
+# Release 1.2 hands off the ECO's top with release 1.1's slice. The top's
+# build folder, its sign-off configuration and the layout stages that write
+# its views follow HANDOFF_BUILD. HANDOFF_BUILD=$(BUILD) and
+# HANDOFF_TOP_CONFIG=lpm_top hand off release 1.1.
+HANDOFF_BUILD ?= $(ECO_DIR)
+HANDOFF_TOP_CONFIG ?= lpm_top_eco
+HANDOFF_TOP_DIR := $(HANDOFF_BUILD)/lpm_top
+
 # Write the views of the top
 # The slice's views come from its own views stages. The top's are written
 # the same way from its final database, when that database changes.
-TOP_VIEWS := $(TOP_DIR)/views/lpm_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/lpm_top_$(corner).lib)
+TOP_VIEWS := $(HANDOFF_TOP_DIR)/views/lpm_top.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP_DIR)/views/lpm_top_$(corner).lib)
 
-TOP_VIEW_INPUTS := $(TOP_DIR)/final.odb $(TOP_FUNC_SDC) $(TOP_PARTITION_FILES) flow/common/abstract.tcl flow/common/timing_view.tcl
+TOP_VIEW_INPUTS := $(HANDOFF_TOP_DIR)/final.odb $(TOP_FUNC_SDC) $(TOP_PARTITION_FILES) flow/common/abstract.tcl \
+                   flow/common/timing_view.tcl
 
-$(TOP_DIR)/hash/views: FORCE
+$(TOP_VIEWS): private BUILD := $(HANDOFF_BUILD)
+
+$(HANDOFF_TOP_DIR)/hash/views: FORCE
 	$(call content_stamp,$@,$(TOP_VIEW_INPUTS),$(VIEW_CORNERS))
 
-$(TOP_DIR)/views/lpm_top.lef: $(TOP_DIR)/hash/views
-	@test -f $(TOP_DIR)/final.odb || { echo "handoff: no $(TOP_DIR)/final.odb to write the top's abstract from"; false; }
-	$(call run_layout,lpm_top,views_lef,flow/common/abstract.tcl,$(TOP_DIR)/final.odb,$(TOP_FUNC_SDC))
+$(HANDOFF_TOP_DIR)/views/lpm_top.lef: $(HANDOFF_TOP_DIR)/hash/views
+	@test -f $(HANDOFF_TOP_DIR)/final.odb || { echo "handoff: no $(HANDOFF_TOP_DIR)/final.odb to write the top's abstract from"; false; }
+	$(call run_layout,lpm_top,views_lef,flow/common/abstract.tcl,$(HANDOFF_TOP_DIR)/final.odb,$(TOP_FUNC_SDC))
 
-$(TOP_DIR)/views/lpm_top_%.lib: $(TOP_DIR)/hash/views
-	@test -f $(TOP_DIR)/final.odb || { echo "handoff: no $(TOP_DIR)/final.odb to write the top's $* view from"; false; }
-	$(call run_layout,lpm_top,views_$*,flow/common/timing_view.tcl,$(TOP_DIR)/final.odb,$(TOP_FUNC_SDC))
+$(HANDOFF_TOP_DIR)/views/lpm_top_%.lib: $(HANDOFF_TOP_DIR)/hash/views
+	@test -f $(HANDOFF_TOP_DIR)/final.odb || { echo "handoff: no $(HANDOFF_TOP_DIR)/final.odb to write the top's $* view from"; false; }
+	$(call run_layout,lpm_top,views_$*,flow/common/timing_view.tcl,$(HANDOFF_TOP_DIR)/final.odb,$(TOP_FUNC_SDC))
 
 handoff-views: $(TOP_VIEWS)
 
@@ -103,7 +126,7 @@ macro-table:
 	@test -n '$(CHECK_LAYOUT)' || { echo "FAIL macro_table: no layout command in CHECK_LAYOUT"; false; }
 	$(PYTHON) checks/macro_table.py --build $(BUILD) \
 	  --slice-db $(SLICE_DIR)/final.odb --slice-spef $(SLICE_DIR)/final_slow.spef --slice-sdc $(SLICE_FUNC_SDC) \
-	  --top-db $(TOP_DIR)/final.odb --top-spef $(TOP_DIR)/final_slow.spef --top-sdc $(TOP_FUNC_SDC) \
+	  --top-db $(HANDOFF_TOP_DIR)/final.odb --top-spef $(HANDOFF_TOP_DIR)/final_slow.spef --top-sdc $(TOP_FUNC_SDC) \
 	  --partition-lib $(TOP_PARTITION_VIEWS)/lpm_slice_slow.lib \
 	  --layout '$(CHECK_LAYOUT) {script}' --work $(MACRO_TABLE_DIR)/work --out $(MACRO_TABLE) \
 	  --run '$(MACRO_TABLE_RUN)'
@@ -123,28 +146,29 @@ HANDOFF_lpm_slice := \
   $(foreach sdc,$(SLICE_SDC),$(sdc):$(notdir $(sdc))) \
   $(HANDOFF_MEMORIES)
 HANDOFF_lpm_top := \
-  $(TOP_DIR)/final.odb:lpm_top.odb \
-  $(TOP_DIR)/final.gds:lpm_top.gds \
-  $(TOP_DIR)/views/lpm_top.lef:lpm_top.lef \
-  $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/lpm_top_$(corner).lib:lpm_top_$(corner).lib) \
-  $(TOP_DIR)/final.v:lpm_top.v \
-  $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/final_$(corner).spef:lpm_top_$(corner).spef) \
+  $(HANDOFF_TOP_DIR)/final.odb:lpm_top.odb \
+  $(HANDOFF_TOP_DIR)/final.gds:lpm_top.gds \
+  $(HANDOFF_TOP_DIR)/views/lpm_top.lef:lpm_top.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP_DIR)/views/lpm_top_$(corner).lib:lpm_top_$(corner).lib) \
+  $(HANDOFF_TOP_DIR)/final.v:lpm_top.v \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP_DIR)/final_$(corner).spef:lpm_top_$(corner).spef) \
   $(foreach sdc,$(TOP_SDC),$(sdc):$(notdir $(sdc))) \
   $(HANDOFF_MEMORIES) \
   $(MACRO_TABLE):macro_table.rst
 
-# $(call handoff_level,LEVEL) copies the level's views and writes their sums.
+# $(call handoff_level,LEVEL,FOLDER) copies the level's views from its build
+# folder and writes their sums.
 # A file of the level's build folder that is older than its final database
 # belongs to an earlier layout and counts as missing. A level with a missing
 # file gets no manifest.
 define handoff_level
 	@rm -rf $(HANDOFF_DIR)/$1 && mkdir -p $(HANDOFF_DIR)/$1
-	@missing=0; database=$(BUILD)/$1/final.odb; \
+	@missing=0; database=$2/final.odb; \
 	if [ ! -f $$database ]; then echo "handoff: FAIL $1, no $$database"; missing=1; fi; \
 	for row in $(HANDOFF_$1); do \
 	  source=$${row%%:*}; name=$${row#*:}; \
 	  if [ ! -s "$$source" ]; then echo "handoff: FAIL $1/$$name, no $$source"; missing=$$((missing + 1)); \
-	  elif [ "$${source#$(BUILD)/$1/}" != "$$source" ] && [ "$$source" -ot $$database ]; then \
+	  elif [ "$${source#$2/}" != "$$source" ] && [ "$$source" -ot $$database ]; then \
 	    echo "handoff: FAIL $1/$$name, $$source is older than $$database"; missing=$$((missing + 1)); \
 	  else mkdir -p $$(dirname $(HANDOFF_DIR)/$1/$$name) && cp "$$source" $(HANDOFF_DIR)/$1/$$name; \
 	    echo "handoff: $1/$$name from $$source"; fi; \
@@ -168,19 +192,19 @@ handoff:
 .PHONY: handoff-lpm_slice handoff-lpm_top
 
 handoff-lpm_slice:
-	$(call handoff_level,lpm_slice)
+	$(call handoff_level,lpm_slice,$(SLICE_DIR))
 
 handoff-lpm_top:
-	$(call handoff_level,lpm_top)
+	$(call handoff_level,lpm_top,$(HANDOFF_TOP_DIR))
 
 # Check the views of the hand-off
 # The partition's views must be the ones that the top was signed off with,
 # as its sign-off configuration names them and its report records their sums.
 # The constraints are the tracked files themselves, and no other hand-off
 # file may be tracked.
-VIEW_CHECK := $(PYTHON) checks/view_check.py --handoff $(HANDOFF_DIR) --def $(TOP_DIR)/final.def \
-  --settings $(TOP_SETTINGS) --signoff-config signoff/lpm_top.toml \
-  --signoff-report $(SIGNOFF_OUT)/lpm_top/report.json $(addprefix --source ,$(SLICE_SDC) $(TOP_SDC)) \
+VIEW_CHECK := $(PYTHON) checks/view_check.py --handoff $(HANDOFF_DIR) --def $(HANDOFF_TOP_DIR)/final.def \
+  --settings $(TOP_SETTINGS) --signoff-config signoff/$(HANDOFF_TOP_CONFIG).toml \
+  --signoff-report $(SIGNOFF_OUT)/$(HANDOFF_TOP_CONFIG)/report.json $(addprefix --source ,$(SLICE_SDC) $(TOP_SDC)) \
 	  --document macro_table.rst
 
 check-handoff:
@@ -197,8 +221,8 @@ check-handoff-bad:
 	     /^BLOCKAGES/ { section = 1 } /^END BLOCKAGES/ { exit } \
 	     section && $$2 == "LAYER" && $$3 == "M3" { \
 	       printf "%.3f %.3f\n", ($$6 + $$10) / 2 / units, ($$7 + $$11) / 2 / units; exit }' \
-	  $(TOP_DIR)/final.def > $(HANDOFF_BAD_DIR)/keepout_centre.txt
-	@test -s $(HANDOFF_BAD_DIR)/keepout_centre.txt || { echo "check: no M3 keep-out blockage in $(TOP_DIR)/final.def"; false; }
+	  $(HANDOFF_TOP_DIR)/final.def > $(HANDOFF_BAD_DIR)/keepout_centre.txt
+	@test -s $(HANDOFF_BAD_DIR)/keepout_centre.txt || { echo "check: no M3 keep-out blockage in $(HANDOFF_TOP_DIR)/final.def"; false; }
 	@awk -v centre="$$(cat $(HANDOFF_BAD_DIR)/keepout_centre.txt)" \
 	  'BEGIN { split(centre, c, " ") } \
 	   /^  OBS/ { skip = 1; next } skip && /^  END/ { skip = 0; next } skip { next } \
@@ -214,8 +238,10 @@ check-handoff-bad:
 # The figures go to the release table. The hold-fixing share of the top is
 # held to the project's 12%; the slice's stands open (runs/hold_recovery.rst).
 .PHONY: cell-classes
-cell-classes: $(SLICE_DIR)/final.def $(TOP_DIR)/final.def
+cell-classes: $(SLICE_DIR)/final.def $(TOP_DIR)/final.def $(ECO_TOP_DIR)/final.def
 	@mkdir -p $(SIGNOFF_OUT)
 	$(PYTHON) checks/cell_classes.py --def $(SLICE_DIR)/final.def --label lpm_slice --json $(SIGNOFF_OUT)/lpm_slice.cells.json
 	$(PYTHON) checks/cell_classes.py --def $(TOP_DIR)/final.def --label lpm_top --json $(SIGNOFF_OUT)/lpm_top.cells.json \
+	  --max-hold-share 12
+	$(PYTHON) checks/cell_classes.py --def $(ECO_TOP_DIR)/final.def --label lpm_top_eco --json $(SIGNOFF_OUT)/lpm_top_eco.cells.json \
 	  --max-hold-share 12

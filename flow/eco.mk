@@ -96,7 +96,7 @@ $(ECO_TOP_DIR)/hash/picture_routed: $(ECO_TOP_DIR)/final.odb FORCE
 	$(call content_stamp,$@,$(ECO_TOP_DIR)/final.def flow/common/picture.tcl $(TOP_PARTITION_LEF),1200)
 
 eco-patch: $(ECO_PATCH)
-eco-top: $(ECO_TOP_DIR)/final.gds runs/lpm_top_eco_routed.png
+eco-top: $(ECO_TOP_DIR)/final.gds runs/lpm_top_eco_routed.png runs/lpm_top_eco_cells.png
 eco: eco-top
 
 # Equivalence of the ECO's netlist with the patched RTL
@@ -134,3 +134,14 @@ xcheck-eco: eco-sources
 
 sim-eco: eco-sources
 	$(ECO_MAKE) -f tools/sim.mk sim-verilator $(ECO_SIM)
+
+# Picture of the band with the ECO's cells highlighted
+runs/lpm_top_eco_cells.png: $(ECO_TOP_DIR)/final.odb flow/eco/picture_eco.tcl
+	@echo "picture: $@"
+	@mkdir -p $(ECO_TOP_DIR)/pictures $(ECO_TOP_DIR)/logs
+	@set -o pipefail; QT_QPA_PLATFORM=offscreen FLOW_LEVEL=lpm_top FLOW_STAGE=picture FLOW_BUILD=$(ECO_DIR) \
+	FLOW_DEF=$(ECO_TOP_DIR)/final.def ECO_ADDED=$(ECO_TOP_DIR)/reports/eco_added.txt \
+	FLOW_IMAGE=$(ECO_TOP_DIR)/pictures/$(notdir $@) FLOW_IMAGE_WIDTH=2400 \
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco/picture_eco.tcl 2>&1 \
+	  | tee $(ECO_TOP_DIR)/logs/picture_eco.log | sed -n '/^flow:/p'
+	convert $(ECO_TOP_DIR)/pictures/$(notdir $@) -resize 1200x $@

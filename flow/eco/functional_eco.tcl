@@ -648,8 +648,8 @@ proc route_changes {label} {
     if {![file exists $report]} {
         error "eco: no violations report written"
     }
-    flow_log "$label: router violations $violations, report in $report"
-    return $violations
+    flow_log "$label: $violations router violations"
+    return [list $violations $report]
 }
 
 # Time the routed wires
@@ -665,7 +665,7 @@ proc read_extracted {label} {
 }
 
 set rerouted {}
-route_changes patch
+lassign [route_changes patch] patch_violations
 read_extracted patch
 
 # Repair the patch on its extracted wires
@@ -697,7 +697,9 @@ lock_start_cells LOCKED
 detailed_placement
 lock_start_cells PLACED
 check_placement
-set violations [route_changes repair]
+lassign [route_changes repair] violations violations_report
+set violations [expr {max($violations, $patch_violations)}]
+flow_log "router violations $violations, report in $violations_report"
 set antennas [check_antennas -report_file $level_dir/reports/$flow_stage.antenna.rpt]
 flow_log "antenna violations $antennas"
 read_extracted after
@@ -724,6 +726,13 @@ foreach inst [[block] getInsts] {
         incr new_cells
     }
 }
+set channel [open $level_dir/reports/eco_added.txt w]
+foreach inst [[block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        puts $channel "[$inst getName] [[$inst getMaster] getName]"
+    }
+}
+close $channel
 set channel [open $level_dir/reports/eco_summary.txt w]
 puts $channel "cells_added $new_cells"
 puts $channel "cells_removed [dict size $removed]"
