@@ -304,3 +304,125 @@ with what the design does about it and the run that covers it.
      - None in the layout: the gates meet the active registers' mean
        within 7 ps, and sign-off times the index write paths.
      - Sign-off's ``slack`` and ``clocks`` checks in ``make signoff``.
+
+Ping review
+-----------
+
+Release 1.2 changes the host path, so the changed plan and interface were
+reviewed by one reviewer who had no part in the change and read only the
+requirements, the plan and the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - A commit behind a long node write completes after a host reset has
+       ended. The interface counted it, but the plan stepped the count only
+       when a commit sends its response, which the host reset drops.
+     - high
+     - The plan and the interface now say that the count steps in the
+       engine's answer cycle of an executed commit, whether the response is
+       sent or dropped. The RTL steps it so.
+     - Bench run ``test=ping_reset``: a host reset during a commit, then a
+       ping whose count includes it.
+   * - P2
+     - Packets whose ``tlast`` is taken while a reset is still crossing
+       between the clocks had no stated outcome, and a command taken just
+       before a host reset may or may not run.
+     - high
+     - The interface now says where the flush starts at the host port (the
+       first edge at which ``host_rx_tready`` is sampled low for it), that a
+       packet closed before that edge is queued and dropped unless the
+       engine took it, and that the order is free for a command closed in
+       the last edges before a host reset, which a later ping's count
+       settles.
+     - Bench runs ``test=ping_reset`` and ``test=resets`` (three seeds): the
+       count after a host reset is checked against the range of commits
+       that may have run, and the next ping settles it.
+   * - P3
+     - The interface gave the index 64 entries, the plan and RTL 80. An
+       index write to entry 70 is answered OK.
+     - high
+     - The interface now says 80.
+     - Bench run ``test=packets``: index writes to entries below and at
+       ``RANGE_COUNT``.
+   * - P4
+     - A restart while not halted, then a ping: the count kept by the rule,
+       but zero by the row for a ping after a restart.
+     - medium
+     - The row now covers only the restart that ends the halted state, and
+       says that any other restart changes nothing.
+     - Bench run ``test=ping``: a restart while not halted, then a ping.
+   * - P5
+     - The plan put five registers into each lookup chain and four into each
+       host chain, 88 places for 80 registers.
+     - medium
+     - The plan now gives the rule (an equal share of each clock's new
+       registers, rounded up) and its result: 72 lookup registers five to a
+       chain into 15 of the 16 lookup chains, and four to each host chain.
+     - The ECO's log and chain file; the scan shift simulation of the ECO's
+       top passes all 18 chains.
+   * - P6
+     - The bound of cells added (600) left 2 cells of margin and did not
+       say which pins get hold buffers.
+     - medium
+     - The bound is now 650: the patch's 219 cells, one repair buffer on
+       each of their output nets, one hold buffer at each new register's D
+       and SI pins, and 52 cells of margin. Fillers do not count.
+     - Sign-off's ``goals`` check of the ECO's configuration.
+   * - P7
+     - The bound of nets rerouted (1,050) left out existing nets that the
+       new cells join.
+     - medium
+     - The bound is now 1,150 and counts every net whose pins change,
+       existing nets that the patch joins included.
+     - Sign-off's ``goals`` check of the ECO's configuration.
+   * - P8
+     - A reset of 16 ns was said to be 23 ``lookup_clk`` cycles, while 23
+       cycles of 690 ps are 15.87 ns.
+     - medium
+     - None: 16 ns holds 23 whole cycles of 690 ps, which is what the
+       sentence counts.
+     - Bench runs ``test=resets``: resets of the stated length.
+   * - P9
+     - A key can still be taken at edge E+4 of a lookup reset, when the
+       slice's own reset register is already asserted, so its result is
+       lost. The requirements bar a port from taking a transfer while the
+       logic behind it is in reset.
+     - medium
+     - None in this release: the slice is frozen at release 1.1 and the
+       interface states the behaviour (section Lookup reset). A fix drops
+       ``key_ready`` one edge earlier in the slice. It stays open in
+       signoff/pending.
+     - Bench run ``test=lookup_reset`` checks the stated behaviour.
+   * - P10
+     - The ECO seemed to patch only the RTL, so the model and bench would
+       answer opcode 0x0 with bad opcode.
+     - medium
+     - None needed: the model and bench changes are patches in ``eco/``
+       too. The plan now says so.
+     - ``make test-model-eco`` and the ECO configuration's ``bench`` check.
+   * - P11
+     - A ping "in the first cycle after a reset ends" cannot be taken, since
+       ``host_rx_tready`` is low for six edges after the release.
+     - low
+     - The rows now speak of the first ping accepted after each reset.
+     - Bench run ``test=ping_reset``: a ping offered as the only beat after
+       each reset, taken at the first edge with ``host_rx_tready`` high.
+   * - P12
+     - The commit count was missing from the interface's register table and
+       from the reset lists.
+     - low
+     - Added to both.
+     - Bench runs ``test=ping_reset`` and ``test=resets``.
+   * - P13
+     - The plan gave the response FIFO 64-bit entries.
+     - low
+     - The plan now says 28 bits, and 36 from release 1.2.
+     - None needed.

@@ -104,7 +104,7 @@ the top 24 bits of the key, and six trie levels walk the remaining 24 bits,
 Range index
 ~~~~~~~~~~~
 
-The index has ``RANGE_COUNT`` entries (64 in this release). An entry holds a
+The index has ``RANGE_COUNT`` entries (80 in this release). An entry holds a
 24-bit boundary, an 8-bit root (a level 1 node address) and a valid bit. The
 index key is ``key[47:24]`` (VRF and the top 8 bits of the destination). The
 selected entry is the highest-numbered valid entry whose boundary is less
@@ -340,6 +340,9 @@ failed check gives the status:
    ``tlast`` is read and dropped through its ``tlast``.
 3. The range checks of the table hold (else bad range).
 
+A packet cut by a lookup reset is answered aborted, whatever these checks
+would give (see `Lookup reset`_).
+
 No beat of a packet reaches the update engine before its good ``tlast``. A
 packet that fails a check writes nothing. It crosses as a no-op that returns
 only its status, behind the packets ahead of it.
@@ -436,9 +439,10 @@ ahead of it.
 
 The commit count is the number of commits completed since the last lookup
 reset, modulo 256. A commit counts when it is complete as defined under
-`Command execution`_, that is when its swap is done in every slice and its
-response is sent. The count steps in that cycle, before the engine can take
-the next command, so a ping right after a commit reports the new count. A
+`Command execution`_, that is when its swap is done in every slice and the
+engine answers it, whether its response is sent or dropped by a host reset.
+The count steps in that cycle, before the engine can take the next command,
+so a ping right after a commit reports the new count. A
 commit that is refused (halted) or that fails a check does not count. A
 commit whose response is dropped by a host reset still counts, because it
 ran to its end. The count is cleared by a lookup reset only.
@@ -453,16 +457,20 @@ ran to its end. The count is cleared by a lookup reset only.
    * - Ping while the lookup side is halted
      - Status halted, bits 39:32 the count, which is zero then because the
        lookup reset cleared it and no commit runs while halted
-   * - Ping after a restart, before any commit
-     - Status OK, count zero
+   * - Ping after the restart that ends the halted state, before any commit
+     - Status OK, count zero. A restart while not halted changes nothing, so
+       a ping after it reports the count kept
    * - Ping whose data-beat field is not zero, or whose ``tlast`` comes
        early or late
      - Status bad length, bits 63:32 zero, nothing executed
    * - Ping cut by a lookup reset
-     - Status aborted, bits 63:32 zero, as for every command
-   * - Ping in the first cycle after a lookup reset ends
+     - Status aborted, bits 63:32 zero, as for every command. A ping is cut
+       only while its packet is open, that is when ``tlast`` did not come
+       with its header. A ping that waits in the command FIFO when the
+       flush starts is dropped without response, as every queued command
+   * - The first ping accepted after a lookup reset ends
      - Status halted, count zero
-   * - Ping in the first cycle after a host reset ends
+   * - The first ping accepted after a host reset ends
      - Status OK (or halted if the lookup side is halted), with the count
        that the lookup side kept through the host reset
    * - Ping right after a commit
@@ -542,13 +550,17 @@ A lookup reset alone:
   misses until the next commit; the node memories keep their words, which
   you must consider stale;
 - resets the update engine: a command in progress, such as a move, stops
-  where it is and gets no response;
+  where it is and gets no response, and the commit count is cleared;
 - flushes both FIFOs: queued commands are dropped without response, and
   queued responses are dropped, except the one already offered on
   ``host_tx``, which stays until it is taken;
 - does not reset the host-side decoder. If a request packet is open when the
   flush starts, the decoder reads and drops its remaining beats through
-  ``tlast`` and then answers it with the aborted status;
+  ``tlast`` and then answers it with the aborted status. At the host port
+  the flush starts at the first edge at which ``host_rx_tready`` is sampled
+  low for it. A packet whose ``tlast`` is taken before that edge is queued,
+  and the flush drops it without response unless the engine has already
+  taken it;
 - halts the engine. Every later command is answered with the halted status
   and not executed, until a restart command. A packet that fails a check
   still returns its own status. After the restart, you must reload the node
@@ -573,7 +585,10 @@ A host reset alone:
 - does not stop a command already in the update engine. It runs to its end
   and its response is dropped;
 - leaves the lookups running: keys are accepted and answered as before, and
-  the tables and the halted state are unchanged.
+  the tables, the halted state and the commit count are unchanged. A
+  command whose ``tlast`` is taken in the last edges before the host reset
+  is sampled may or may not reach the engine, so the order is free there. A
+  later ping's count shows whether a commit among them ran.
 
 Both resets
 ~~~~~~~~~~~
@@ -710,3 +725,7 @@ seen at the ports:
      - 1 bit
      - Set by a lookup reset, cleared by restart
      - Set
+   * - Commit count (release 1.2)
+     - 8 bits, read by a ping
+     - Stepped by every completed commit
+     - Zero after a lookup reset, kept through a host reset

@@ -218,7 +218,7 @@ The top holds the host path in a band along the north edge:
 
 - the host decoder on ``host_clk``, which checks every request packet;
 - the command FIFO (32 entries of 128 bits) and the response FIFO (8 entries
-  of 64 bits), both asynchronous with Gray-coded pointers, and the host-side
+  of 28 bits, 36 from release 1.2), both asynchronous with Gray-coded pointers, and the host-side
   response output register;
 - the update engine on ``lookup_clk``, which executes commands one at a time
   in arrival order and paces write slots with one counter;
@@ -430,3 +430,81 @@ A script reads the kit's memory views at build time and writes the reduced
 list without the 256x128 shape. The flow takes macro views only from that
 list, and a check fails if any netlist holds an instance that the list does
 not have.
+
+Release 1.2: the Ping command
+-----------------------------
+
+Release 1.2 adds the Ping command (opcode 0x0) to the host path, as the
+interface describes it under Ping. The tables' format, the slice and the
+layout of release 1.1 stay. The change is made as an ECO on release 1.1's
+routed top, so the frozen RTL, constraints and flow scripts still rebuild
+release 1.1. The RTL change is a patch in ``eco/`` that the build applies to
+a copy.
+
+The change touches three units of the band:
+
+- The decoder accepts opcode 0x0 with a data-beat field of zero and no
+  range check. Only the next state of its opcode check changes.
+- The update engine keeps an 8-bit commit count. A lookup reset clears it,
+  and it steps in the engine's answer cycle of an executed commit, whether
+  the response is pushed or dropped by a host reset. That is the cycle
+  before the engine can take another command. A ping runs
+  as a command that executes nothing and answers at once. Its response
+  carries the count when its status is OK or halted. Both statuses have
+  bits 1:0 clear and every failed status sets one of them, so the count is
+  gated by the opcode and two status bits.
+- The response FIFO's entries grow from 28 to 36 bits, with the count in
+  bits 35:28, and the host-side output register with them. The new bits are
+  written by the same per-entry clock gates and read under the same Gray
+  pointers as the old ones, so the crossing keeps its scheme. The top drives
+  ``host_tx_tdata[39:32]`` from them, where release 1.1 drove zeros.
+
+The patched synthesis has 9,607 cells and 5,248 registers, against 9,430 and
+5,168 for release 1.1: 80 registers (8 for the count, 64 in the FIFO
+entries, 8 in the output register) and 97 gates more, 31 um2 of cell area.
+The derived patch (``make eco-patch``) rewires 9 endpoints, the next state
+of the opcode check and the 8 output ports, and adds 219 cells, the 80
+registers and 139 gates of their fan-in cones.
+
+ECO bounds
+~~~~~~~~~~
+
+The model and bench changes are patches in ``eco/`` too, applied to the same
+copy, and the ECO's sign-off runs the patched bench on the patched RTL.
+
+The ECO adds the patch's cells on free sites next to the cells that they
+join, hangs each new register on the nearest existing leaf of its own clock
+or clock gate, and puts it into a scan chain of its clock after the nearest
+register of that chain. Each chain of a clock takes at most an equal share,
+rounded up: the 72 new lookup registers go five to a chain into 15 of the
+16 lookup chains, and the 8 host registers four to each host chain. The
+ECO writes the chain file again. Timing repair then works on the patch's
+cells and nets alone. The sign-off configuration of the ECO bounds its
+figures, which count cells and nets of the netlist, fillers aside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells moved
+     - 0
+     - No cell of release 1.1 moves.
+   * - Cells added
+     - 650
+     - The patch's 219 cells, one repair buffer on each of their 219 output
+       nets, one hold buffer at each new register's D and SI pins (160),
+       and 52 cells of margin for the scan hops out of the new registers
+       and the paths that the new loads slow.
+   * - Nets rerouted
+     - 1,150
+     - Every net whose pins change. The patch itself changes 285 nets (its
+       own, the existing nets that its cells join, the 10 clock leaves and
+       the scan hops). Each repair cell adds a net and changes one, and the
+       bound above leaves 431 repair cells.
+
+The removed cells are the eight buffers that drove ``host_tx_tdata[39:32]``
+from a tie cell and the gate that fed the opcode check's register. The
+fillers under the new cells go as well, and the finish fills the free sites
+again.
