@@ -59,3 +59,4 @@ macro_aim,lpm_slice,11_finish (SRAM gates aimed at their launching registers),10
 macro_aim,lpm_top,11_finish (on the slice of macro_aim),20.0,0.0,6.4,0,0,not recorded,15873,460485f,hold_recovery.rst
 release_1_1_slice,lpm_slice,signoff (make signoff from a clean clone; SIGNOFF PASS),16.9,0.0,11.0,0,0,4709.7,25230,a1f820a,release_1_1.rst
 release_1_1_top,lpm_top,signoff (make signoff from a clean clone; SIGNOFF PASS),23.8,0.0,6.1,0,0,3419.8,15873,a1f820a,release_1_1.rst
+release_1_0_rebuilt,lpm_slice,11_finish and signoff --only clocks (clock skew 31.3 ps; port register skew 11.0 ps; databases byte-equal to release 1.0),17.8,0.0,10.2,0,0,5155.1,32500,440df2a,slice_port_skew.rst
