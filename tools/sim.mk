@@ -31,7 +31,7 @@ define bench_verdict
 	  else echo "  FAIL: $1"; grep -m 5 -e 'BENCH ERROR' -e 'ERROR' -e 'Error' $1; false; fi; }
 endef
 
-# Every run in the four-state simulator. The reset runs also start once from
+# Every run in the four-state simulator. The reset and ping runs also start once from
 # a random two-state state of lpm_top. The design's own assertions are off in
 # those runs, because internal invariants do not hold before reset has acted;
 # the bench's checks at the ports stay on.
@@ -44,7 +44,7 @@ sim:
 	  name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
 	  seed=$$(echo $$run | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); seed=$${seed:-1}; \
 	  starts="four"; \
-	  case $$run in *reset*) starts="four two";; esac; \
+	  case $$run in *reset*|*ping*) starts="four two";; esac; \
 	  for start in $$starts; do \
 	    log=$(SIM_DIR)/poppy/$$name.$$start.log; \
 	    extra=""; \
