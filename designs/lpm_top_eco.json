@@ -69,10 +69,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=resets +seed=3",
-      "+test=ping",
-      "+test=ping_commits",
-      "+test=ping_reset",
-      "+test=ping_workload"
+      "+test=ping"
     ]
   },
   "spec": "doc/plan.rst",

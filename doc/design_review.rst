@@ -329,7 +329,7 @@ requirements, the plan and the interface.
      - The plan and the interface now say that the count steps in the
        engine's answer cycle of an executed commit, whether the response is
        sent or dropped. The RTL steps it so.
-     - Bench run ``test=ping_reset``: a host reset during a commit, then a
+     - Bench run ``test=ping`` (its reset part): a host reset during a commit, then a
        ping whose count includes it.
    * - P2
      - Packets whose ``tlast`` is taken while a reset is still crossing
@@ -342,7 +342,7 @@ requirements, the plan and the interface.
        engine took it, and that the order is free for a command closed in
        the last edges before a host reset, which a later ping's count
        settles.
-     - Bench runs ``test=ping_reset`` and ``test=resets`` (three seeds): the
+     - Bench runs ``test=ping`` (its reset part) and ``test=resets`` (three seeds): the
        count after a host reset is checked against the range of commits
        that may have run, and the next ping settles it.
    * - P3
@@ -413,14 +413,14 @@ requirements, the plan and the interface.
        ``host_rx_tready`` is low for six edges after the release.
      - low
      - The rows now speak of the first ping accepted after each reset.
-     - Bench run ``test=ping_reset``: a ping offered as the only beat after
+     - Bench run ``test=ping`` (its reset part): a ping offered as the only beat after
        each reset, taken at the first edge with ``host_rx_tready`` high.
    * - P12
      - The commit count was missing from the interface's register table and
        from the reset lists.
      - low
      - Added to both.
-     - Bench runs ``test=ping_reset`` and ``test=resets``.
+     - Bench runs ``test=ping`` and ``test=resets``.
    * - P13
      - The plan gave the response FIFO 64-bit entries.
      - low

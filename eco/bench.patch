@@ -23,7 +23,48 @@
    function automatic int level_size(input int level);
      return (level <= 2) ? 256 : 512;
    endfunction
-@@ -663,12 +672,18 @@
+@@ -305,6 +314,11 @@
+   int     running_epoch;
+   longint first_accept_after_release;
+ 
++  // acceptance cycles on either side of a watched commit's swap
++  int     swap_epoch;
++  longint swap_old_cycle;
++  longint swap_new_cycle;
++
+   // throughput window
+   logic   window_open;
+   longint window_cycles;
+@@ -394,6 +408,20 @@
+     endcase
+   endfunction
+ 
++  // The last cycle whose keys matched the older sets alone, and the first
++  // that took the watched set, bound its swap from both sides.
++  function automatic void watch_swap(input int low, input int count, input logic [CANDIDATES-1:0] common,
++                                     input int chosen);
++    if (swap_epoch < low || swap_epoch >= low + count)
++      return;
++    if (chosen >= swap_epoch) begin
++      if (swap_new_cycle < 0)
++        swap_new_cycle = lookup_cycle - LATENCY;
++    end else if (!common[swap_epoch - low]) begin
++      swap_old_cycle = lookup_cycle - LATENCY;
++    end
++  endfunction
++
+   // compare the results of one acceptance cycle, all slices together
+   function automatic void check_results();
+     logic [3:0] due;
+@@ -487,6 +515,7 @@
+           fail($sformatf("slices used different index sets for keys accepted at cycle %0d", lookup_cycle - LATENCY));
+       end else begin
+         running_epoch = chosen;
++        watch_swap(low, count, common, chosen);
+       end
+     end
+   endfunction
+@@ -663,12 +692,18 @@
      logic        commit;
      logic [9:0]  stage_address;
      logic [4:0]  stage_count;
@@ -42,7 +83,15 @@
    int          next_seq;
    int          responses_received;
  
-@@ -709,6 +724,9 @@
+@@ -688,7 +723,6 @@
+   logic   lookup_uncertain;
+   int     lookup_flush_count;
+   int     rise_wait;
+-  logic   saw_rx_backpressure;
+   logic   rx_last_taken;
+ 
+   localparam int TX_ALWAYS = 0;
+@@ -709,6 +743,9 @@
    int rise_first;
    int rise_last;
    int rises_seen;
@@ -52,7 +101,7 @@
  
    function automatic int crossing_edges();
      return int'($ceil(2.0 * lookup_period / HOST_PERIOD));
-@@ -793,6 +811,19 @@
+@@ -793,6 +830,19 @@
      return send_command(make_header(OP_RESTART, 0, 0, 0, 0, 0, 0, 0, 0));
    endfunction
  
@@ -72,7 +121,7 @@
    // stage words from stage_source into staging addresses from address
    logic [127:0] stage_source [0:511];
  
-@@ -824,7 +855,7 @@
+@@ -824,7 +874,7 @@
      int opcode = int'(head[3:0]);
      int field = int'(head[8:4]);
      int wanted;
@@ -81,7 +130,7 @@
        return ST_BAD_OPCODE;
      if (opcode == 1) begin
        if (field < 1 || field > MAX_DATA_BEATS || data_beats != field)
-@@ -880,9 +911,16 @@
+@@ -880,9 +930,16 @@
          open_epoch_from_shadow();
          epoch_started = epoch_count - 1;
          epoch = epoch_count - 1;
@@ -99,7 +148,7 @@
      endcase
    endfunction
  
-@@ -926,6 +964,10 @@
+@@ -926,6 +983,10 @@
        if (status == ST_OK)
          execute_packet(packet_head, 1'b1, needed, epoch);
      end
@@ -110,7 +159,7 @@
      expect_record.writes_needed = 32'(needed);
      expect_record.epoch = 16'(epoch);
      expect_record.commit = (epoch != 0);
-@@ -937,6 +979,8 @@
+@@ -937,6 +998,8 @@
  
    function automatic void accept_beat(input logic [127:0] data, input logic last);
      if (!packet_open) begin
@@ -119,7 +168,7 @@
        packet_open = 1'b1;
        packet_head = data;
        packet_count = 0;
-@@ -964,18 +1008,48 @@
+@@ -964,18 +1027,48 @@
      pending_writes = kept;
    endfunction
  
@@ -169,7 +218,7 @@
      while (expected_responses.size() > 0 && !found) begin
        if (int'(expected_responses[0].seq) == seq) begin
          found = 1'b1;
-@@ -996,6 +1070,8 @@
+@@ -996,6 +1089,8 @@
      if (status > 8'h07 || !record.allowed[status[2:0]])
        fail($sformatf("response seq %04h opcode %h status %02h, allowed mask %b", seq, record.opcode, status,
                       record.allowed));
@@ -178,7 +227,7 @@
      if (record.commit && status == ST_OK && int'(record.epoch) > epoch_confirmed)
        epoch_confirmed = int'(record.epoch);
      if (record.definite)
-@@ -1083,6 +1159,7 @@
+@@ -1083,6 +1178,7 @@
            if (rise_wait > rise_last)
              rise_last = rise_wait;
            rises_seen = rises_seen + 1;
@@ -186,7 +235,7 @@
            rise_wait = -1;
          end else if (host_rx_tready !== 1'b0 || rise_wait >= ready_rise_limit) begin
            fail($sformatf("host_rx_tready %b at host_clk edge %0d after the later release, high by edge %0d",
-@@ -1104,6 +1181,11 @@
+@@ -1104,14 +1200,17 @@
              host_rx_tready === 1'b0) begin
            lookup_uncertain = 1'b0;
            lookup_flush_count = lookup_flush_count + 1;
@@ -198,7 +247,15 @@
          end
  
          if (host_rx_tvalid && host_rx_tready === 1'b1) begin
-@@ -1142,7 +1224,29 @@
+           rx_taken = 1'b1;
+           accept_beat(host_rx_tdata, host_rx_tlast);
+         end
+-        if (host_rx_tready === 1'b0 && !host_in_reset && !lookup_in_reset && rise_wait < 0)
+-          saw_rx_backpressure = 1'b1;
+ 
+         // an offered response stays until taken, or until a host reset
+         if (tx_hold_active && !tx_hold_reset && !host_in_reset) begin
+@@ -1142,7 +1241,29 @@
        pending_writes[i].sure = 1'b0;
    endfunction
  
@@ -228,7 +285,7 @@
      lookup_rst_n = 1'b0;
      lookup_assert_time = $realtime;
      lookup_reset_acts_time = -1.0;
-@@ -1155,6 +1259,7 @@
+@@ -1155,6 +1276,7 @@
    endfunction
  
    function automatic void begin_host_reset();
@@ -236,7 +293,31 @@
      host_rst_n = 1'b0;
      host_uncertain = 1'b1;
      send_queue.delete();
-@@ -1339,6 +1444,12 @@
+@@ -1267,6 +1389,23 @@
+     end
+   endtask
+ 
++  // a full command FIFO holds host_rx_tready low with a beat waiting
++  task automatic wait_rx_stalled(input string what);
++    int stalled = 0;
++    int guard = 0;
++    while (stalled < 32) begin
++      @(posedge host_clk);
++      stalled = (host_rx_tvalid && host_rx_tready === 1'b0) ? stalled + 1 : 0;
++      guard = guard + 1;
++      if (guard > 20000) begin
++        fail($sformatf("host_rx_tready never stayed low with %s", what));
++        return;
++      end
++    end
++    note($sformatf("host_rx_tready low for %0d edges with %s, %0d beats still to send", stalled, what,
++                   send_queue.size()));
++  endtask
++
+   // files from the route compiler
+   logic [131:0] file_beat [0:FILE_BEATS-1];
+   logic [75:0]  file_key [0:POOL_SIZE-1];
+@@ -1339,6 +1478,12 @@
        note($sformatf("model agrees with the route compiler on %0d keys", key_pool_size));
    endtask
  
@@ -249,7 +330,7 @@
    task automatic restart_engine();
      int seq;
      wait_rx_ready();
-@@ -1829,15 +1940,16 @@
+@@ -1829,15 +1974,16 @@
      key_source = SOURCE_FOCUS;
      key_mode = KEYS_RANDOM;
  
@@ -269,7 +350,7 @@
  
      // R6: short, long and missing tlast on every command, with the shadow
      // ahead of the active set so that a wrong commit shows
-@@ -1850,10 +1962,13 @@
+@@ -1850,10 +1996,13 @@
      send_bad_lengths(OP_INDEX_WRITE, 0, 1);
      send_bad_lengths(OP_COMMIT, 0, 1);
      send_bad_lengths(OP_RESTART, 0, 1);
@@ -284,7 +365,29 @@
      seq = send_command(make_header(4'hF, 0, 0, 0, 0, 0, 0, 0, 0));
      seq = new_packet(make_header(4'h8, 2, 1, 0, 0, 0, 0, 0, 0), 3);
      build_beat[1] = random_word();
-@@ -2174,6 +2289,7 @@
+@@ -1893,17 +2042,13 @@
+     wait_writes("range edges");
+     lookup_cycles(40);
+ 
+-    // full command FIFO: responses held back until host_rx_tready falls
++    // Full command FIFO: responses held back until host_rx_tready stays low
++    // with a beat waiting. The drop after every tlast lasts a single edge,
++    // so it does not count.
+     tx_ready_mode = TX_HOLD;
+-    saw_rx_backpressure = 1'b0;
+     for (int i = 0; i < 120; i++)
+       seq = send_index_write(SCRATCH_ENTRY + (i % 4), 24'(i), 8'(i), 1'b0);
+-    for (int i = 0; i < 4000 && !saw_rx_backpressure; i++)
+-      @(posedge host_clk);
+-    if (!saw_rx_backpressure)
+-      fail("host_rx_tready never fell with responses held back");
+-    else
+-      note("command FIFO filled and host_rx_tready fell");
++    wait_rx_stalled("120 index writes queued");
+     host_cycles(50);
+     tx_ready_mode = TX_RANDOM;
+     wait_responses("queued index writes");
+@@ -2174,6 +2319,7 @@
      reset_pulse(lookup_side, host_side, RESET_NS);
  
      // first access the moment host_rx_tready rises
@@ -292,7 +395,7 @@
      if (lookup_side)
        seq = send_node_write(6, SCRATCH_NODE, random_word());
      seq = send_restart();
-@@ -2182,6 +2298,8 @@
+@@ -2182,6 +2328,8 @@
      seq = send_commit();
      wait_writes("tiny table");
      wait_status(seq, ST_OK, "tiny table commit");
@@ -301,7 +404,7 @@
      lookup_cycles(LATENCY + 10);
    endtask
  
-@@ -2471,6 +2589,443 @@
+@@ -2471,9 +2619,527 @@
      note($sformatf("24 fills cut, %0d results checked, %0d hits", results_checked, results_hit));
    endtask
  
@@ -361,23 +464,6 @@
 +      note($sformatf("%s: ping answered %0d host_clk edges after the command ahead of it", what, gap));
 +  endtask
 +
-+  // hold every response until the command FIFO has stayed full for a while
-+  task automatic wait_rx_stalled(input string what);
-+    int stalled = 0;
-+    int guard = 0;
-+    while (stalled < 32) begin
-+      @(posedge host_clk);
-+      stalled = (host_rx_tvalid && host_rx_tready === 1'b0) ? stalled + 1 : 0;
-+      guard = guard + 1;
-+      if (guard > 20000) begin
-+        fail($sformatf("host_rx_tready never stayed low with %s", what));
-+        return;
-+      end
-+    end
-+    note($sformatf("host_rx_tready low for %0d edges with %s, %0d beats still to send", stalled, what,
-+                   send_queue.size()));
-+  endtask
-+
 +  task automatic test_ping();
 +    int seq;
 +    int commits;
@@ -385,9 +471,13 @@
 +    int stage_seq;
 +    int ping_seq;
 +    int received;
-+    int bad_seq [0:11];
-+    int bad_field [0:11];
-+    int bad_length [0:11];
++    int slots_before;
++    int errors_before;
++    int bad_seq [0:12];
++    int bad_field [0:12];
++    int bad_length [0:12];
++    int field_seq [$];
++    logic [7:0] root;
 +    logic [127:0] head;
 +    power_on();
 +
@@ -437,19 +527,68 @@
 +    wait_writes("mixed traffic");
 +    note($sformatf("mixed traffic: %0d commits, %0d responses", commits, responses_received));
 +
-+    // bad lengths: a data-beat field with and without its beats, tlast late
-+    // (also past the longest packet) and tlast early
++    // restarts while running keep the count, also queued behind a commit
++    seq = send_restart();
++    wait_status(seq, ST_OK, "restart while running");
++    seq = send_ping();
++    wait_ping(seq, ST_OK, commits, "ping after a restart while running");
++    seq = send_commit();
++    commits = commits + 1;
++    seq = send_restart();
++    seq = send_ping();
++    wait_ping(seq, ST_OK, commits, "ping behind a commit and a restart");
++
++    // Bad lengths: a data-beat field of 1, 16 and 31 with and without its
++    // beats, tlast late (also past the longest packet) and tlast early. The
++    // count is not zero here, so a count leaking into these responses shows.
 +    tx_ready_mode = TX_ALWAYS;
-+    bad_field = '{1, 16, 3, 1, 16, 31, 0, 0, 0, 0, 0, 4};
-+    bad_length = '{2, 17, 4, 1, 1, 1, 2, 9, 17, 18, 25, 3};
-+    for (int i = 0; i < 12; i++)
++    bad_field = '{1, 16, 31, 3, 1, 16, 31, 0, 0, 0, 0, 0, 4};
++    bad_length = '{2, 17, 32, 4, 1, 1, 1, 2, 9, 17, 18, 25, 3};
++    for (int i = 0; i < 13; i++)
 +      bad_seq[i] = send_shaped(PING_OPCODE, bad_field[i], bad_length[i]);
 +    seq = send_ping();
 +    wait_responses("pings of bad length");
-+    for (int i = 0; i < 12; i++)
-+      wait_status(bad_seq[i], ST_BAD_LENGTH, $sformatf("ping with field %0d in %0d beats", bad_field[i],
-+                                                       bad_length[i]));
++    for (int i = 0; i < 13; i++)
++      wait_ping(bad_seq[i], ST_BAD_LENGTH, 0, $sformatf("ping with field %0d in %0d beats", bad_field[i],
++                                                        bad_length[i]));
 +    wait_ping(seq, ST_OK, commits, "ping after the pings of bad length");
++
++    // Pings with every other header field set, also the bits between the
++    // fields. Run as index writes they would point the live entries at
++    // other roots, and run as moves they would take write slots. The commit
++    // behind them makes any change to the shadow set show in the lookups.
++    slots_before = slots_observed;
++    head = '1;
++    head[8:0] = {5'd0, PING_OPCODE};
++    field_seq.push_back(send_command(head));
++    for (int entry = 1; entry < RANGE_COUNT; entry++) begin
++      if (epoch_valid[epoch_confirmed][entry]) begin
++        root = (epoch_root[epoch_confirmed][entry] == 8'd1) ? 8'd2 : 8'd1;
++        head = make_header(PING_OPCODE, 0, 1 + entry % 6, entry, SCRATCH_STAGING + entry, entry, 1'b1,
++                           epoch_boundary[epoch_confirmed][entry], root);
++        head[15:9] = '1;
++        head[47:35] = '1;
++        head[63:57] = '1;
++        head[79:73] = '1;
++        head[94:90] = '1;
++        field_seq.push_back(send_command(head));
++      end
++    end
++    seq = send_commit();
++    commits = commits + 1;
++    wait_writes("pings with every field set");
++    foreach (field_seq[i])
++      wait_ping(field_seq[i], ST_OK, commits - 1, $sformatf("ping %0d with every field set", i));
++    wait_status(seq, ST_OK, "commit behind the pings with every field set");
++    errors_before = errors;
++    lookup_cycles(300);
++    if (errors != errors_before)
++      fail("lookups after the pings with every field set differ from the tables before them");
++    if (slots_observed != slots_before)
++      fail($sformatf("pings with every field set took %0d write slots", slots_observed - slots_before));
++    seq = send_ping();
++    wait_ping(seq, ST_OK, commits, "ping after the pings with every field set");
++    note($sformatf("%0d pings with every field set, %0d keys checked", field_seq.size(), results_checked));
 +
 +    // behind a move of 16 words, and behind a stage of 16 beats
 +    stage_altered(6, 0, 16, 64, 18'h00C3C);
@@ -553,6 +692,11 @@
 +    int cut_seq;
 +    int commits;
 +    int settled;
++    int bad_seq [0:5];
++    int bad_field [0:5];
++    int bad_length [0:5];
++    longint assert_cycle;
++    longint release_cycle;
 +    power_on();
 +    seq = send_ping();
 +    wait_ping(seq, ST_HALTED, 0, "ping after power-up");
@@ -570,9 +714,10 @@
 +    // a host reset keeps the count
 +    ping_after_reset(1'b0, 1'b1, ST_OK, commits, "first ping after a host reset");
 +
-+    // A commit behind a level 6 node write runs for some 45 cycles after
-+    // the write slot. The host reset comes 8 cycles into it, so the commit
-+    // runs to its end with its response dropped, and counts.
++    // A commit behind a level 6 node write runs for about 55 cycles after
++    // the write slot. The host reset comes 8 cycles into it and has ended
++    // before the commit completes. The commit's response is still dropped,
++    // and the commit counts.
 +    seq = send_node_write(6, SCRATCH_NODE, random_word());
 +    commit_seq = send_commit();
 +    wait_slots(1);
@@ -582,6 +727,35 @@
 +    if (response_seen[commit_seq])
 +      fail("the commit's response survived the host reset");
 +
++    // A commit that completes while the host reset is held. The index write
++    // ahead of it sends every key to root 3, so that its swap shows in the
++    // results, and the swap must fall after the assertion and early enough
++    // for the keys ahead of it to return before the release.
++    seq = send_index_write(SCRATCH_ENTRY, 24'h0, 8'd3, 1'b1);
++    wait_status(seq, ST_OK, "index write ahead of the commit");
++    seq = send_node_write(6, SCRATCH_NODE, random_word());
++    commit_seq = send_commit();
++    wait_slots(1);
++    swap_epoch = epoch_started;
++    swap_old_cycle = -1;
++    swap_new_cycle = -1;
++    wait_reset_moment();
++    assert_cycle = lookup_cycle;
++    reset_pulse(1'b0, 1'b1, RESET_NS + 64.0 * lookup_period);
++    release_cycle = lookup_cycle;
++    commits = commits + 1;
++    seq = send_ping();
++    wait_ping(seq, ST_OK, commits, "first ping after a long host reset during a commit");
++    if (response_seen[commit_seq])
++      fail("the commit's response survived the long host reset");
++    if (swap_old_cycle < assert_cycle || swap_new_cycle < 0 || swap_new_cycle + LATENCY > release_cycle)
++      fail($sformatf("commit swapped between cycles %0d and %0d, expected after %0d and by %0d", swap_old_cycle,
++                     swap_new_cycle, assert_cycle, release_cycle - LATENCY));
++    else
++      note($sformatf("commit swapped at cycle %0d or %0d, host reset from cycle %0d to %0d", swap_old_cycle + 1,
++                     swap_new_cycle, assert_cycle, release_cycle));
++    swap_epoch = -1;
++
 +    // a lookup reset clears the count, and refused or bad commits add nothing
 +    ping_after_reset(1'b1, 1'b0, ST_HALTED, 0, "first ping after a lookup reset");
 +    seq = send_commit();
@@ -590,8 +764,17 @@
 +    wait_status(seq, ST_BAD_LENGTH, "long commit while halted");
 +    seq = send_ping();
 +    wait_ping(seq, ST_HALTED, 0, "ping after a refused commit");
-+    seq = send_shaped(PING_OPCODE, 0, 3);
-+    wait_status(seq, ST_BAD_LENGTH, "long ping while halted");
++
++    // pings of bad length while halted answer bad length, with no count
++    bad_field = '{0, 1, 1, 16, 16, 31};
++    bad_length = '{3, 1, 2, 1, 17, 1};
++    for (int i = 0; i < 6; i++)
++      bad_seq[i] = send_shaped(PING_OPCODE, bad_field[i], bad_length[i]);
++    for (int i = 0; i < 6; i++)
++      wait_ping(bad_seq[i], ST_BAD_LENGTH, 0, $sformatf("ping with field %0d in %0d beats while halted",
++                                                        bad_field[i], bad_length[i]));
++    seq = send_ping();
++    wait_ping(seq, ST_HALTED, 0, "ping after the pings of bad length while halted");
 +    restart_engine();
 +    seq = send_ping();
 +    wait_ping(seq, ST_OK, 0, "ping after the restart");
@@ -744,8 +927,49 @@
 +
    // run control
  
-   function automatic void finish_run();
-@@ -2560,6 +3115,8 @@
+-  function automatic void finish_run();
++  // checks at the end of a test, with the figures only at the end of the run
++  function automatic void check_test_end(input logic figures);
+     if (pending_writes.size() != 0 && !allow_unknown)
+       fail($sformatf("%0d node writes never got their write slot", pending_writes.size()));
+     if (unknown_results != 0 && !allow_unknown)
+@@ -2481,17 +3147,20 @@
+     if (results_checked > 0) begin
+       if (latency_min != latency_max || latency_max != LATENCY)
+         fail($sformatf("lookup latency from %0d to %0d cycles", latency_min, latency_max));
+-      $display("FIGURE lookup_latency_cycles %0d", latency_max);
++      if (figures)
++        $display("FIGURE lookup_latency_cycles %0d", latency_max);
+     end
+-    if (slots_observed >= 2)
++    if (slots_observed >= 2 && figures)
+       $display("FIGURE write_spacing_cycles %0d", spacing_min);
+     if (window_done) begin
+       real per_cycle;
+       real share;
+       per_cycle = real'(window_keys) / real'(window_cycles);
+       share = real'(window_slots) / real'(window_cycles);
+-      $display("FIGURE lookups_per_cycle %0.4f", per_cycle);
+-      $display("FIGURE table_write_share %0.4f", share);
++      if (figures) begin
++        $display("FIGURE lookups_per_cycle %0.4f", per_cycle);
++        $display("FIGURE table_write_share %0.4f", share);
++      end
+       if (per_cycle < 3.875)
+         fail("lookups per cycle below 3.875");
+       if (share < 0.028)
+@@ -2504,6 +3173,10 @@
+                      fall_high_latest, falls_seen, ready_fall_limit));
+     note($sformatf("host_rx_tready first high at host_clk edge %0d to %0d after %0d releases, high by edge %0d",
+                    rise_first, rise_last, rises_seen, ready_rise_limit));
++  endfunction
++
++  function automatic void finish_run();
++    check_test_end(1'b1);
+     if (errors == 0) begin
+       $display("BENCH PASS");
+       $finish;
+@@ -2560,6 +3233,8 @@
      for (int i = 0; i < 65536; i++) begin
        response_seen[i] = 1'b0;
        response_status[i] = '0;
@@ -754,7 +978,7 @@
      end
      for (int i = 0; i < 8; i++) begin
        recent_slot_cycle[i] = 0;
-@@ -2574,6 +3131,9 @@
+@@ -2574,6 +3249,9 @@
      epoch_confirmed = 0;
      epoch_started = 0;
      halted = 1'b1;
@@ -764,7 +988,25 @@
      writes_pushed = 0;
      writes_retired = 0;
      command_count = 0;
-@@ -2638,6 +3198,9 @@
+@@ -2604,6 +3282,9 @@
+     unknown_results = 0;
+     running_epoch = 0;
+     first_accept_after_release = -1;
++    swap_epoch = -1;
++    swap_old_cycle = -1;
++    swap_new_cycle = -1;
+     window_open = 1'b0;
+     window_cycles = 0;
+     window_keys = 0;
+@@ -2628,7 +3309,6 @@
+     lookup_uncertain = 1'b1;
+     lookup_flush_count = 0;
+     rise_wait = -1;
+-    saw_rx_backpressure = 1'b0;
+     rx_last_taken = 1'b0;
+     fall_edges = -1;
+     fall_high_latest = 0;
+@@ -2638,6 +3318,9 @@
      rise_first = 1000;
      rise_last = 0;
      rises_seen = 0;
@@ -774,11 +1016,50 @@
      packet_open = 1'b0;
      packet_head = '0;
      packet_count = 0;
-@@ -2667,6 +3230,10 @@
+@@ -2656,6 +3339,38 @@
+ 
+   endfunction
+ 
++  // Close one test of a run and clear the bench for the next. The clear
++  // falls off both clocks' edges, so that no monitor sees half of it, and
++  // the next test's power_on() resets the design.
++  task automatic next_test(input string name);
++    int kept_errors;
++    check_test_end(1'b0);
++    wait_reset_moment();
++    kept_errors = errors;
++    clear_state();
++    errors = kept_errors;
++    test_name = name;
++    expected_responses.delete();
++    send_queue.delete();
++    pending_writes.delete();
++    slot_deadline_needed.delete();
++    slot_deadline_cycle.delete();
++    for (int s = 0; s < SLICES; s++)
++      in_flight[s].delete();
++    note($sformatf("next test at %0.3f ns, %0d errors so far", $realtime, errors));
++  endtask
++
++  // the four ping tests in one run
++  task automatic run_ping_tests();
++    test_ping();
++    next_test("ping_commits");
++    test_ping_commits();
++    next_test("ping_reset");
++    test_ping_reset();
++    next_test("ping_workload");
++    test_ping_workload();
++  endtask
++
+   task automatic run_test();
+     case (test_name)
+       "smoke": test_smoke();
+@@ -2667,6 +3382,10 @@
        "host_reset": test_host_reset();
        "resets": test_resets();
        "fill_reset": test_fill_reset();
-+      "ping": test_ping();
++      "ping": run_ping_tests();
 +      "ping_commits": test_ping_commits();
 +      "ping_reset": test_ping_reset();
 +      "ping_workload": test_ping_workload();
