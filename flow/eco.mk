@@ -139,9 +139,11 @@ sim-eco: eco-sources
 runs/lpm_top_eco_cells.png: $(ECO_TOP_DIR)/final.odb flow/eco/picture_eco.tcl
 	@echo "picture: $@"
 	@mkdir -p $(ECO_TOP_DIR)/pictures $(ECO_TOP_DIR)/logs
+	@rm -f $(ECO_TOP_DIR)/pictures/$(notdir $@)
 	@set -o pipefail; QT_QPA_PLATFORM=offscreen FLOW_LEVEL=lpm_top FLOW_STAGE=picture FLOW_BUILD=$(ECO_DIR) \
 	FLOW_DEF=$(ECO_TOP_DIR)/final.def ECO_ADDED=$(ECO_TOP_DIR)/reports/eco_added.txt \
 	FLOW_IMAGE=$(ECO_TOP_DIR)/pictures/$(notdir $@) FLOW_IMAGE_WIDTH=2400 \
-	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco/picture_eco.tcl 2>&1 \
-	  | tee $(ECO_TOP_DIR)/logs/picture_eco.log | sed -n '/^flow:/p'
+	timeout 900 $(OPENROAD) -gui -no_init -no_splash -threads $(THREADS) flow/eco/picture_eco.tcl 2>&1 \
+	  | tee $(ECO_TOP_DIR)/logs/picture_eco.log | sed -n -e '/^flow:/p' -e '/^picture:/p'
+	@test -s $(ECO_TOP_DIR)/pictures/$(notdir $@) || { echo "picture: no image written"; false; }
 	convert $(ECO_TOP_DIR)/pictures/$(notdir $@) -resize 1200x $@

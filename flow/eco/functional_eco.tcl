@@ -21,6 +21,10 @@ foreach inst [[block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 set start_cells [dict size $before]
+set start_nets {}
+foreach net [[block] getNets] {
+    dict set start_nets [$net getName] 1
+}
 flow_log "$start_cells cells in the routed top"
 
 # Read the patch
@@ -35,6 +39,24 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 flow_log "[llength $operations] operations in $patch_file"
+
+# Names of the layout
+# The layout keeps the netlist's escaped names, with each bracket of a name
+# that is not a bus written as \[ and \], so a name of the patch is written
+# the same way before it is looked up or created.
+proc db_name {name} {
+    if {[string first "\\" $name] >= 0} {
+        return $name
+    }
+    return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+proc patch_inst {name} {
+    set inst [[block] findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name in the layout"
+    }
+    return $inst
+}
 
 # Find the layout's net for a reference of the patch
 # A register's or macro's output keeps its net. An input port that feeds
@@ -54,10 +76,7 @@ proc reference_net {reference} {
         }
         pin {
             lassign [lrange $reference 1 2] inst_name pin_name
-            set inst [[block] findInst $inst_name]
-            if {$inst eq "NULL"} {
-                error "eco: no instance $inst_name in the layout"
-            }
+            set inst [patch_inst $inst_name]
             set iterm [$inst findITerm $pin_name]
             if {$iterm eq "NULL"} {
                 error "eco: no pin $pin_name on $inst_name"
@@ -100,7 +119,7 @@ foreach operation $operations {
     switch [lindex $operation 0] {
         rewire {
             lassign [lrange $operation 1 2] inst_name pin_name
-            set iterm [[[block] findInst $inst_name] findITerm $pin_name]
+            set iterm [[patch_inst $inst_name] findITerm $pin_name]
             set old_net [$iterm getNet]
             if {$old_net ne "NULL"} {
                 foreach driver [$old_net getITerms] {
@@ -137,6 +156,7 @@ foreach operation $operations {
     switch [lindex $operation 0] {
         cell - flop {
             lassign [lrange $operation 1 2] inst_name master_name
+            set inst_name [db_name $inst_name]
             if {[lindex $operation 0] eq "flop"} {
                 if {![regexp {^DFF([HL])QNx(\d)(_ASAP7_75t_\w+)$} $master_name -> edge drive suffix]} {
                     error "eco: register $inst_name is a $master_name, which has no scan twin"
@@ -160,11 +180,11 @@ foreach operation $operations {
         pin {
             lassign [lrange $operation 1 3] inst_name pin_name
             set net [reference_net [lrange $operation 3 end]]
-            [[[block] findInst $inst_name] findITerm $pin_name] connect $net
+            [[patch_inst $inst_name] findITerm $pin_name] connect $net
             dict set touched_nets [$net getName] 1
         }
         clock {
-            dict set clocks [lindex $operation 1] [lrange $operation 3 end]
+            dict set clocks [db_name [lindex $operation 1]] [lrange $operation 3 end]
         }
     }
 }
@@ -173,7 +193,7 @@ foreach operation $operations {
         rewire {
             lassign [lrange $operation 1 2] inst_name pin_name
             set net [reference_net [lrange $operation 3 end]]
-            [[[block] findInst $inst_name] findITerm $pin_name] connect $net
+            [[patch_inst $inst_name] findITerm $pin_name] connect $net
             dict set touched_nets [$net getName] 1
         }
         output {
@@ -276,7 +296,7 @@ flow_log "[dict size $removed] cells removed, listed in $removed_report"
 # repeaters of even count, that clock registers. The register joins the
 # leaf whose driver is nearest, so that it lands inside that leaf's
 # cluster and keeps the skew that hold was repaired on.
-proc clock_leaves {net} {
+proc tree_leaves {net sink_pin} {
     set leaves {}
     set queue [list [list $net 0]]
     set seen {}
@@ -294,9 +314,9 @@ proc clock_leaves {net} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq $sink_pin} {
                 incr registers
-            } elseif {[regexp {^(BUF|INV|CKINV|CLKBUF)} $master]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|CLKBUF|HB)} $master]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} {
                     lappend queue [list $out [expr {$inverted ^ [regexp {INV} $master]}]]
@@ -321,7 +341,7 @@ set leaf_sets {}
 foreach name $flops {
     set source [dict get $clocks $name]
     if {![dict exists $leaf_sets $source]} {
-        dict set leaf_sets $source [clock_leaves [reference_net $source]]
+        dict set leaf_sets $source [tree_leaves [reference_net $source] CLK]
         if {![llength [dict get $leaf_sets $source]]} {
             error "eco: no clock leaf behind $source"
         }
@@ -476,6 +496,39 @@ foreach name $flops {
 }
 flow_log "[llength $flops] registers hung on [dict size $hung] clock leaves"
 
+# Join each new register's scan enable to a near leaf of its tree
+# The scan enable port feeds a buffer tree, and a register joined at the
+# port would load the long wire from the south edge. Each leaf takes a few
+# new loads at most, so that its buffer keeps its slew.
+set enable_leaves [tree_leaves $enable_net SE]
+set enable_hung {}
+foreach name $flops {
+    set inst [dict get $added $name]
+    lassign [inst_center $inst] x y
+    set best ""
+    foreach leaf $enable_leaves {
+        if {[dict exists $enable_hung [$leaf getName]]
+            && [dict get $enable_hung [$leaf getName]] >= $eco_patch(enable_leaf_loads)} {
+            continue
+        }
+        lassign [net_driver_center $leaf] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $leaf]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no scan enable leaf for $name"
+    }
+    set leaf [lindex $best 1]
+    set pin [$inst findITerm SE]
+    $pin disconnect
+    $pin connect $leaf
+    dict set touched_nets [$leaf getName] 1
+    dict incr enable_hung [$leaf getName]
+}
+flow_log "[llength $flops] registers joined to [dict size $enable_hung] scan enable leaves"
+
 # Put each new register into a chain of its clock
 # It follows the nearest register of that chain, whose scan path it takes
 # over, so that each chain grows only by the registers added to it.
@@ -512,7 +565,7 @@ proc clock_port_of {source} {
     if {[lindex $source 0] eq "port"} {
         return [lindex $source 1]
     }
-    set net [[[[block] findInst [lindex $source 1]] findITerm CLK] getNet]
+    set net [[[patch_inst [lindex $source 1]] findITerm CLK] getNet]
     while {![llength [$net getBTerms]]} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -669,9 +722,12 @@ lassign [route_changes patch] patch_violations
 read_extracted patch
 
 # Repair the patch on its extracted wires
-# Cells of the routed top keep their size and place, so repair sizes only
-# the new cells and buffers the nets around them. Scan enable stays free in
-# the hold repair, so that the new scan hops are repaired too.
+# Cells of the routed top keep their size and place, and nets of the
+# routed top that the patch does not touch keep their wires, so repair
+# sizes only the new cells and buffers only the patch's nets. Hold gets a
+# wider margin there. Scan enable stays free in the slew and hold repair,
+# so that the new scan hops are repaired too.
+set patch_nets $rerouted
 global_route -start_incremental
 set touched_nets {}
 foreach name [dict keys $before] {
@@ -680,13 +736,25 @@ foreach name [dict keys $before] {
         $inst setDoNotTouch 1
     }
 }
+set held_nets {}
+foreach net [[block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] eq "SIGNAL" && [dict exists $start_nets $name] && ![dict exists $patch_nets $name]
+        && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
 unset_case_analysis [get_ports $scan(enable_port)]
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 set_case_analysis 0 [get_ports $scan(enable_port)]
 repair_timing -setup -setup_margin $eco(setup_margin)
 unset_case_analysis [get_ports $scan(enable_port)]
-repair_timing -hold -hold_margin $eco(hold_margin)
+repair_timing -hold -hold_margin $eco_patch(hold_margin)
 set_case_analysis 0 [get_ports $scan(enable_port)]
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 foreach name [dict keys $before] {
     set inst [[block] findInst $name]
     if {$inst ne "NULL"} {
@@ -703,6 +771,9 @@ flow_log "router violations $violations, report in $violations_report"
 set antennas [check_antennas -report_file $level_dir/reports/$flow_stage.antenna.rpt]
 flow_log "antenna violations $antennas"
 read_extracted after
+unset_case_analysis [get_ports $scan(enable_port)]
+flow_log [format "after the ECO, scan enable free: hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set_case_analysis 0 [get_ports $scan(enable_port)]
 
 # Report what the ECO changed
 set resized 0
