@@ -478,9 +478,13 @@ or clock gate, and puts it into a scan chain of its clock after the nearest
 register of that chain. Each chain of a clock takes at most an equal share,
 rounded up: the 72 new lookup registers go five to a chain into 15 of the
 16 lookup chains, and the 8 host registers four to each host chain. The
-ECO writes the chain file again. Timing repair then works on the patch's
-cells and nets alone. The sign-off configuration of the ECO bounds its
-figures, which count cells and nets of the netlist, fillers aside:
+ECO writes the chain file again. Each new register's scan enable joins a
+leaf of the scan enable tree near it, eight new loads to a leaf at most.
+Timing repair then works on the patch's cells and nets alone, with a hold
+margin of 10 ps there against the flow's 3 ps, because sign-off read the
+first ECO's new scan hop 6.7 ps worse than the repair had left it. The
+sign-off configuration of the ECO bounds its figures, which count cells and
+nets of the netlist, fillers aside:
 
 .. list-table::
    :header-rows: 1
