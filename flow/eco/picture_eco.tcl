@@ -22,10 +22,10 @@ if {[catch {
     if {![llength $names]} {
         error "picture: no added cells in $::env(ECO_ADDED)"
     }
-    # One regular expression of every name, since each selection walks the
-    # whole layout
+    # The selection takes a glob, so each bracket, backslash or star of a
+    # name is matched by any one character
     set x_min ""
-    set patterns {}
+    set selected 0
     foreach name $names {
         # The DEF reader may keep a name's escapes or drop them
         set inst [[block] findInst $name]
@@ -35,7 +35,7 @@ if {[catch {
         if {$inst eq "NULL"} {
             error "picture: no cell $name in the layout"
         }
-        lappend patterns [regsub -all {[][\\.$^*+?(){}|]} [$inst getName] {\\&}]
+        incr selected [select -type Inst -name [regsub -all {[][\\*?]} [$inst getName] ?] -highlight 0]
         set box [$inst getBBox]
         if {$x_min eq ""} {
             lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
@@ -46,14 +46,17 @@ if {[catch {
             set y_max [expr {max($y_max, [$box yMax])}]
         }
     }
-    select -type Inst -name "^([join $patterns |])\$" -highlight 0
-    flow_log "[llength $names] added cells highlighted"
+    if {$selected < [llength $names]} {
+        error "picture: $selected of [llength $names] added cells selected"
+    }
+    flow_log "$selected added cells highlighted"
 
-    # Draw the band around them
+    # Draw the band around them, cells only, so that the highlights show
     set margin [dbu 20.0]
     set area [list [microns [expr {$x_min - $margin}]] [microns [expr {$y_min - $margin}]] \
         [microns [expr {$x_max + $margin}]] [microns [expr {$y_max + $margin}]]]
     save_image -area $area -width $::env(FLOW_IMAGE_WIDTH) -display_option {Nets/Power false} \
+        -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
         -display_option {Nets/Ground false} $::env(FLOW_IMAGE)
     if {![file exists $::env(FLOW_IMAGE)]} {
         error "picture: no image written"
