@@ -159,6 +159,7 @@ test-route-top:
 test-eco:
 	@echo "ci: ECO of the routed top"
 	$(MAKE) $(ECO_TOP_DIR)/final.odb
+	$(MAKE) check-eco-patch-bad
 
 # Check the constraints and taps of each placed level
 test-early: test-early-slice test-early-top

@@ -147,3 +147,20 @@ runs/lpm_top_eco_cells.png: $(ECO_TOP_DIR)/final.odb flow/eco/picture_eco.tcl
 	  | tee $(ECO_TOP_DIR)/logs/picture_eco.log | sed -n -e '/^flow:/p' -e '/^picture:/p'
 	@test -s $(ECO_TOP_DIR)/pictures/$(notdir $@) || { echo "picture: no image written"; false; }
 	convert $(ECO_TOP_DIR)/pictures/$(notdir $@) -resize 1200x $@
+
+# The patch derivation on a bad input: a patched netlist that has lost a
+# register of release 1.1 must be refused, since the layout keeps every
+# register
+.PHONY: check-eco-patch-bad
+check-eco-patch-bad: $(ECO_PATCH)
+	@mkdir -p $(ECO_DIR)/bad
+	@awk '/u_update_engine.halted\$$_DFFE_PP_/ { skip = 1 } skip && /\);/ { skip = 0; next } !skip' \
+	  $(ECO_SYNTH_NETLIST) > $(ECO_DIR)/bad/lpm_top_lost_register.v
+	@! cmp -s $(ECO_SYNTH_NETLIST) $(ECO_DIR)/bad/lpm_top_lost_register.v || { echo "check: the bad netlist was not cut"; false; }
+	@if $(PYTHON) flow/eco/netlist_patch.py --old $(SYNTH_TOP_NETLIST) --new $(ECO_DIR)/bad/lpm_top_lost_register.v \
+	    $(addprefix --liberty ,$(LIBS_SLOW) $(MEMORY_LIBS)) $(addprefix --macro-lef ,$(MEMORY_LEFS) $(TOP_PARTITION_LEF)) \
+	    --out $(ECO_DIR)/bad/patch.tcl --report $(ECO_DIR)/bad/report.txt > $(ECO_DIR)/bad/patch.log 2>&1; then \
+	  echo "check: the patch derivation passed a netlist without u_update_engine.halted"; exit 1; \
+	elif grep -q 'removes endpoints' $(ECO_DIR)/bad/patch.log; then \
+	  echo "check: the patch derivation refused a netlist without a register as it should"; \
+	else echo "check: the patch derivation failed for another reason, see $(ECO_DIR)/bad/patch.log"; exit 1; fi
