@@ -60,3 +60,4 @@ macro_aim,lpm_top,11_finish (on the slice of macro_aim),20.0,0.0,6.4,0,0,not rec
 release_1_1_slice,lpm_slice,signoff (make signoff from a clean clone; SIGNOFF PASS),16.9,0.0,11.0,0,0,4709.7,25230,a1f820a,release_1_1.rst
 release_1_1_top,lpm_top,signoff (make signoff from a clean clone; SIGNOFF PASS),23.8,0.0,6.1,0,0,3419.8,15873,a1f820a,release_1_1.rst
 release_1_0_rebuilt,lpm_slice,11_finish and signoff --only clocks (clock skew 31.3 ps; port register skew 11.0 ps; databases byte-equal to release 1.0),17.8,0.0,10.2,0,0,5155.1,32500,440df2a,slice_port_skew.rst
+release_1_2_eco,lpm_top,signoff (make signoff from a clean clone; ECO configuration lpm_top_eco; SIGNOFF PASS; 298 cells added; 9 removed; 0 moved; 380 nets rerouted),22.8,0.0,3.7,0,0,3467.5,16162,7a3f385,release_1_2.rst

@@ -33,3 +33,21 @@ lpm_top,setup_slack_ns,0.023826
 lpm_top,synth_cells,9422
 lpm_top,timed_endpoints,23462
 lpm_top,wire_length_um,224180
+lpm_top_eco,bench_lookup_latency_cycles,25
+lpm_top_eco,bench_lookups_per_cycle,3.875
+lpm_top_eco,bench_table_write_share,0.0312
+lpm_top_eco,bench_write_spacing_cycles,32
+lpm_top_eco,cell_area_um2,3467.47
+lpm_top_eco,core_area_um2,201295
+lpm_top_eco,die_area_um2,201295
+lpm_top_eco,excepted_endpoints,752
+lpm_top_eco,exceptions,21
+lpm_top_eco,hold_slack_ns,0.003718
+lpm_top_eco,lookup_latency_spread,0
+lpm_top_eco,max_delays_ns,0.94
+lpm_top_eco,period_ns,0.69
+lpm_top_eco,power_mw,363.075
+lpm_top_eco,setup_slack_ns,0.022785
+lpm_top_eco,synth_cells,9599
+lpm_top_eco,timed_endpoints,23798
+lpm_top_eco,wire_length_um,231232
