@@ -6,8 +6,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-model test-checks test-bench-faults test-function test-function-slice test-function-top \
         test-flow test-layout-slice test-route-slice test-layout-top test-route-top \
-        test-early test-early-slice test-early-top route-gate-slice route-gate-top test-equiv \
-        test-model-eco test-function-eco test-eco route-gate-eco
+        test-early test-early-slice test-early-top route-gate-slice route-gate-top test-equiv
 
 # Run every step of CI
 # Each step is a make call of its own, so that one failure does not hide the
@@ -48,11 +47,7 @@ test:
 	step route-gate-top "route-top" $(CI_MAKE) route-gate-top; \
 	step equiv-slice "route-slice" $(CI_MAKE) equiv-final-slice; \
 	step equiv-top "route-top" $(CI_MAKE) equiv-final-top; \
-	step model-eco "" $(CI_MAKE) test-model-eco; \
-	step function-eco "" $(CI_MAKE) test-function-eco; \
-	step eco "route-top" $(CI_MAKE) test-eco; \
-	step route-gate-eco "eco" $(CI_MAKE) route-gate-eco; \
-	step equiv-eco "eco" $(CI_MAKE) equiv-eco; \
+	step eco-patch-bad "route-slice" $(CI_MAKE) check-eco-patch-bad; \
 	if [ -n "$$failed_steps" ]; then echo "ci: failed steps:$$failed_steps"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -61,11 +56,6 @@ test:
 test-model:
 	@echo "ci: model tests"
 	$(PYTHON) -m pytest -q tests
-
-# Run the patched model's tests in the patched copy
-test-model-eco: eco-sources
-	@echo "ci: patched model tests"
-	cd $(ECO_SOURCES) && $(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 # Show each project check failing on its deliberate bad input
 # $(call route_gate_bad,CASE,PATTERN,WHAT) runs the route gate on one bad log
@@ -130,11 +120,6 @@ test-function-top:
 	@echo "ci: sign-off function checks of lpm_top ($(CI_FUNCTION))"
 	$(SIGNOFF) run signoff/lpm_top.toml --only $(CI_FUNCTION) --out $(CI_DIR)/lpm_top_function
 
-# The ECO's configuration runs the patched bench on the patched RTL
-test-function-eco: eco-sources
-	@echo "ci: sign-off function checks of lpm_top_eco ($(CI_FUNCTION))"
-	$(SIGNOFF) run signoff/lpm_top_eco.toml --only $(CI_FUNCTION) --out $(CI_DIR)/lpm_top_eco_function
-
 # Build both levels at full size through detailed routing and the finish
 # The top reads the views of the routed slice, so the slice goes first.
 test-flow: test-layout-slice test-route-slice test-layout-top test-route-top
@@ -155,12 +140,6 @@ test-route-top:
 	@echo "ci: top routing and finish"
 	$(MAKE) finish-top
 
-# The Ping ECO on the routed top, through its finish
-test-eco:
-	@echo "ci: ECO of the routed top"
-	$(MAKE) $(ECO_TOP_DIR)/final.odb
-	$(MAKE) check-eco-patch-bad
-
 # Check the constraints and taps of each placed level
 test-early: test-early-slice test-early-top
 
@@ -178,10 +157,6 @@ route-gate-slice:
 
 route-gate-top:
 	$(PYTHON) checks/route_gate.py lpm_top --build $(BUILD) --pending signoff/pending
-
-route-gate-eco:
-	$(PYTHON) checks/route_gate.py lpm_top --build $(ECO_DIR) --route-stage 12_eco --finish-stage 13_finish \
-	  --pending signoff/pending
 
 # Prove the final netlists equal to the RTL
 test-equiv: equiv-final-slice equiv-final-top

@@ -1,6 +1,6 @@
 # Sign-off and hand-off
 
-.PHONY: signoff signoff-clean signoff-slice signoff-top signoff-eco handoff handoff-views macro-table check-handoff \
+.PHONY: signoff signoff-clean signoff-slice signoff-top handoff handoff-views macro-table check-handoff \
         check-handoff-bad
 
 SIGNOFF ?= signoff
@@ -10,9 +10,9 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory
 
 # Run every step of sign-off
 # Each step runs even when one before it failed, so that one run shows all
-# the open work. Both levels' runs and the ECO's record their figures in
+# the open work. Both levels' runs record their figures in
 # runs/signoff.csv, since a clean rebuild is the layout that the record
-# stands for. Release 1.1 is rebuilt first and the ECO runs on its top.
+# stands for.
 define signoff_step_function
 step() { \
   name=$$1; shift; echo "signoff: step $$name"; start=$$(date +%s); \
@@ -34,19 +34,12 @@ signoff:
 	step routed $(SIGNOFF_MAKE) -k routed; \
 	step signoff-slice $(SIGNOFF_MAKE) signoff-slice SIGNOFF_FLAGS=--record; \
 	step signoff-top $(SIGNOFF_MAKE) signoff-top SIGNOFF_FLAGS=--record; \
-	step eco $(SIGNOFF_MAKE) eco-top; \
-	step equiv-eco $(SIGNOFF_MAKE) equiv-eco; \
-	step signoff-eco $(SIGNOFF_MAKE) signoff-eco SIGNOFF_FLAGS=--record; \
 	step floorplan $(SIGNOFF_MAKE) check-floorplan-slice check-floorplan-top; \
 	step scan-shift $(SIGNOFF_MAKE) check-scan $(SIGNOFF_OWN_CHECK); \
 	step flat-timing $(SIGNOFF_MAKE) check-flat-timing $(SIGNOFF_OWN_CHECK); \
 	step targets $(SIGNOFF_MAKE) check-targets $(SIGNOFF_OWN_CHECK); \
-	step scan-shift-eco $(SIGNOFF_MAKE) check-scan-eco; \
-	step flat-timing-eco $(SIGNOFF_MAKE) check-flat-timing-eco; \
-	step targets-eco $(SIGNOFF_MAKE) check-targets-eco; \
 	step cell-classes $(SIGNOFF_MAKE) cell-classes; \
 	step xcheck $(SIGNOFF_MAKE) -f tools/sim.mk xcheck; \
-	step xcheck-eco $(SIGNOFF_MAKE) xcheck-eco; \
 	if [ -n "$$failed_steps" ]; then echo "signoff: failed steps:$$failed_steps"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -78,16 +71,13 @@ signoff-slice:
 signoff-top:
 	$(call signoff_level,lpm_top)
 
-signoff-eco:
-	$(call signoff_level,lpm_top_eco)
-
 # Release handed off
-# Release 1.2 hands off the ECO's top with release 1.1's slice. The top's
-# build folder, its sign-off configuration and the layout stages that write
-# its views follow HANDOFF_BUILD. HANDOFF_BUILD=$(BUILD) and
-# HANDOFF_TOP_CONFIG=lpm_top hand off release 1.1.
-HANDOFF_BUILD ?= $(ECO_DIR)
-HANDOFF_TOP_CONFIG ?= lpm_top_eco
+# The top's build folder, its sign-off configuration and the layout stages
+# that write its views follow HANDOFF_BUILD, so that a top changed by a
+# functional ECO (flow/eco.mk) can be handed off with
+# HANDOFF_BUILD=$(ECO_DIR) and its own configuration.
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_TOP_CONFIG ?= lpm_top
 HANDOFF_TOP_DIR := $(HANDOFF_BUILD)/lpm_top
 
 # Write the views of the top
@@ -238,10 +228,8 @@ check-handoff-bad:
 # The figures go to the release table. The hold-fixing share of the top is
 # held to the project's 12%; the slice's stands open (runs/hold_recovery.rst).
 .PHONY: cell-classes
-cell-classes: $(SLICE_DIR)/final.def $(TOP_DIR)/final.def $(ECO_TOP_DIR)/final.def
+cell-classes: $(SLICE_DIR)/final.def $(TOP_DIR)/final.def
 	@mkdir -p $(SIGNOFF_OUT)
 	$(PYTHON) checks/cell_classes.py --def $(SLICE_DIR)/final.def --label lpm_slice --json $(SIGNOFF_OUT)/lpm_slice.cells.json
 	$(PYTHON) checks/cell_classes.py --def $(TOP_DIR)/final.def --label lpm_top --json $(SIGNOFF_OUT)/lpm_top.cells.json \
-	  --max-hold-share 12
-	$(PYTHON) checks/cell_classes.py --def $(ECO_TOP_DIR)/final.def --label lpm_top_eco --json $(SIGNOFF_OUT)/lpm_top_eco.cells.json \
 	  --max-hold-share 12

@@ -68,7 +68,8 @@
       "+test=host_reset",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=resets +seed=3"
+      "+test=resets +seed=3",
+      "+test=ping"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,6 +1,14 @@
-# Release 1.2 ECO: the Ping command on release 1.1's routed top
+# Functional ECO on the routed top
+#
+# A change to the top's function after tape-out is written as patches in
+# eco/ (RTL, model and bench), which make applies to a copy under build/eco.
+# The netlist patch is derived from the two syntheses, and a scripted stage
+# applies it to the routed top. Release 1.2 added the Ping command so; the
+# release that made it part of the sources keeps these rules for the next
+# change, and eco/ holds no patch until then. A change brings its own design
+# file (ECO_DESIGN) and sign-off configuration.
 
-.PHONY: eco-sources synth-eco eco-patch eco eco-top
+.PHONY: eco-sources synth-eco eco-patch functional-eco
 
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCES := $(ECO_DIR)/src
@@ -13,6 +21,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_FROZEN := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py)) tests/test_model.py
 
 $(ECO_SOURCES)/stamp: $(BUILD)/hash/eco_sources
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/, so there is no change to apply"; false; }
 	@echo "eco: patched sources in $(ECO_SOURCES)"
 	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	@tar cf - $(ECO_FROZEN) | tar xf - -C $(ECO_SOURCES)
@@ -59,7 +68,8 @@ $(BUILD)/hash/eco_patch: $(ECO_SYNTH_NETLIST) $(SYNTH_TOP_NETLIST) FORCE
 # The stages run in a build folder of their own, which shares the
 # technology and memory set-up, so that release 1.1's databases stay.
 ECO_TOP_DIR := $(ECO_DIR)/lpm_top
-ECO_LAYOUT_TARGETS := $(ECO_TOP_DIR)/12_eco.odb $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds runs/lpm_top_eco_routed.png
+ECO_PICTURES := $(ECO_DIR)/pictures
+ECO_LAYOUT_TARGETS := $(ECO_TOP_DIR)/12_eco.odb $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(ECO_PICTURES)/lpm_top_eco_routed.png
 
 $(ECO_LAYOUT_TARGETS): private BUILD := $(ECO_DIR)
 $(ECO_LAYOUT_TARGETS): private THREADS := $(ROUTE_THREADS)
@@ -89,15 +99,14 @@ $(addprefix $(ECO_TOP_DIR)/,$(FINISH_FILES)): $(ECO_TOP_DIR)/final.odb ;
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.odb $(SLICE_DIR)/final.gds $(TOP_PARTITION_LEF) flow/gds_merge.py
 	$(call merge_gds,lpm_top,$(TOP_PARTITION_LEF),$(SLICE_DIR)/final.gds)
 
-runs/lpm_top_eco_routed.png: $(ECO_TOP_DIR)/hash/picture_routed
+$(ECO_PICTURES)/lpm_top_eco_routed.png: $(ECO_TOP_DIR)/hash/picture_routed
 	$(call draw_picture,lpm_top,$(ECO_TOP_DIR)/final.def,$@)
 
 $(ECO_TOP_DIR)/hash/picture_routed: $(ECO_TOP_DIR)/final.odb FORCE
 	$(call content_stamp,$@,$(ECO_TOP_DIR)/final.def flow/common/picture.tcl $(TOP_PARTITION_LEF),1200)
 
 eco-patch: $(ECO_PATCH)
-eco-top: $(ECO_TOP_DIR)/final.gds runs/lpm_top_eco_routed.png runs/lpm_top_eco_cells.png
-eco: eco-top
+functional-eco: $(ECO_TOP_DIR)/final.gds $(ECO_PICTURES)/lpm_top_eco_routed.png $(ECO_PICTURES)/lpm_top_eco_cells.png
 
 # Equivalence of the ECO's netlist with the patched RTL
 # As for the top, the partitions stay black boxes and the proof holds scan
@@ -127,7 +136,8 @@ check-targets-eco:
 check-own-eco: check-scan-eco check-flat-timing-eco check-targets-eco
 
 # Simulations of the patched RTL and bench
-ECO_SIM := SIM_DESIGN=designs/lpm_top_eco.json SIM_DIR=$(ECO_DIR)/tb XCHECK_FILES=$(ECO_SOURCES)/tb/lpm_xcheck_tb.sv
+ECO_DESIGN ?= designs/lpm_top_eco.json
+ECO_SIM := SIM_DESIGN=$(ECO_DESIGN) SIM_DIR=$(ECO_DIR)/tb XCHECK_FILES=$(ECO_SOURCES)/tb/lpm_xcheck_tb.sv
 
 xcheck-eco: eco-sources
 	$(ECO_MAKE) -f tools/sim.mk xcheck $(ECO_SIM)
@@ -136,7 +146,7 @@ sim-eco: eco-sources
 	$(ECO_MAKE) -f tools/sim.mk sim-verilator $(ECO_SIM)
 
 # Picture of the band with the ECO's cells highlighted
-runs/lpm_top_eco_cells.png: $(ECO_TOP_DIR)/final.odb flow/eco/picture_eco.tcl
+$(ECO_PICTURES)/lpm_top_eco_cells.png: $(ECO_TOP_DIR)/final.odb flow/eco/picture_eco.tcl
 	@echo "picture: $@"
 	@mkdir -p $(ECO_TOP_DIR)/pictures $(ECO_TOP_DIR)/logs
 	@rm -f $(ECO_TOP_DIR)/pictures/$(notdir $@)
@@ -148,15 +158,16 @@ runs/lpm_top_eco_cells.png: $(ECO_TOP_DIR)/final.odb flow/eco/picture_eco.tcl
 	@test -s $(ECO_TOP_DIR)/pictures/$(notdir $@) || { echo "picture: no image written"; false; }
 	convert $(ECO_TOP_DIR)/pictures/$(notdir $@) -resize 1200x $@
 
-# The patch derivation on a bad input: a patched netlist that has lost a
-# register of release 1.1 must be refused, since the layout keeps every
-# register
+# The patch derivation on a bad input: a netlist that has lost a register of
+# the routed top must be refused, since the layout keeps every register. The
+# bad netlist is the top's own synthesis with one register cut out, so the
+# check runs without a change in eco/.
 .PHONY: check-eco-patch-bad
-check-eco-patch-bad: $(ECO_PATCH)
+check-eco-patch-bad: $(SYNTH_TOP_NETLIST)
 	@mkdir -p $(ECO_DIR)/bad
 	@awk '/u_update_engine.halted\$$_DFFE_PP_/ { skip = 1 } skip && /\);/ { skip = 0; next } !skip' \
-	  $(ECO_SYNTH_NETLIST) > $(ECO_DIR)/bad/lpm_top_lost_register.v
-	@! cmp -s $(ECO_SYNTH_NETLIST) $(ECO_DIR)/bad/lpm_top_lost_register.v || { echo "check: the bad netlist was not cut"; false; }
+	  $(SYNTH_TOP_NETLIST) > $(ECO_DIR)/bad/lpm_top_lost_register.v
+	@! cmp -s $(SYNTH_TOP_NETLIST) $(ECO_DIR)/bad/lpm_top_lost_register.v || { echo "check: the bad netlist was not cut"; false; }
 	@if $(PYTHON) flow/eco/netlist_patch.py --old $(SYNTH_TOP_NETLIST) --new $(ECO_DIR)/bad/lpm_top_lost_register.v \
 	    $(addprefix --liberty ,$(LIBS_SLOW) $(MEMORY_LIBS)) $(addprefix --macro-lef ,$(MEMORY_LEFS) $(TOP_PARTITION_LEF)) \
 	    --out $(ECO_DIR)/bad/patch.tcl --report $(ECO_DIR)/bad/report.txt > $(ECO_DIR)/bad/patch.log 2>&1; then \

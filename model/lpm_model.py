@@ -25,6 +25,7 @@ STRIDE = 4
 LEAF_RUNS = (4, 4, 4, 4, 4, 5)
 
 # host command opcodes
+OP_PING = 0x0
 OP_STAGE = 0x1
 OP_NODE_WRITE = 0x2
 OP_MOVE = 0x3
@@ -39,6 +40,17 @@ ST_BAD_LENGTH = 0x02
 ST_BAD_RANGE = 0x03
 ST_HALTED = 0x04
 ST_ABORTED = 0x05
+
+# data beats of each command
+DATA_BEATS = {
+    OP_PING: (0,),
+    OP_STAGE: tuple(range(1, MAX_DATA_BEATS + 1)),
+    OP_NODE_WRITE: (1,),
+    OP_MOVE: (0,),
+    OP_INDEX_WRITE: (0,),
+    OP_COMMIT: (0,),
+    OP_RESTART: (0,),
+}
 
 MISS = (0, 0)
 
@@ -397,8 +409,13 @@ def restart_packet(seq):
     return packet(header(OP_RESTART, 0, seq))
 
 
-def response(seq, opcode, status):
-    return (seq & 0xFFFF) | ((opcode & 0xF) << 16) | ((status & 0xFF) << 24)
+def ping_packet(seq):
+    return packet(header(OP_PING, 0, seq))
+
+
+def response(seq, opcode, status, commits=0):
+    word = (seq & 0xFFFF) | ((opcode & 0xF) << 16) | ((status & 0xFF) << 24)
+    return word | ((commits & 0xFF) << 32)
 
 
 def load_packets(table, seq=0, stage_levels=(), staging_base=0):
@@ -437,3 +454,114 @@ def _address_runs(words):
         else:
             runs.append((address, [words[address]]))
     return runs
+
+
+# command path
+
+def in_range(head, data_beats):
+    opcode = head & 0xF
+    level = (head >> 32) & 0x7
+    address = (head >> 48) & 0x1FF
+    source = (head >> 64) & 0x1FF
+    count = (head >> 80) & 0x3FF
+    size = LEVEL_SIZES[level - 1] if 1 <= level <= LEVELS else 0
+    if opcode == OP_STAGE:
+        return address + data_beats <= STAGING_WORDS
+    if opcode == OP_NODE_WRITE:
+        return address < size
+    if opcode == OP_MOVE:
+        return 1 <= count <= STAGING_WORDS and source + count <= STAGING_WORDS and address + count <= size
+    if opcode == OP_INDEX_WRITE:
+        return address < RANGE_COUNT
+    return True
+
+
+class Block:
+    """Decoder and update engine, one packet and its response at a time.
+
+    Each command completes before the next beat arrives, so both FIFOs are
+    empty at every reset and no queued command or response is dropped.
+    """
+
+    def __init__(self):
+        self.table = Table()
+        self.shadow = [(0, 0, 0)] * RANGE_COUNT
+        self.staging = {}
+        self.halted = True
+        self.commits = 0
+        self.open_beats = []
+        self.cut = False
+
+    def lookup_reset(self):
+        self.table.index = [(0, 0, 0)] * RANGE_COUNT
+        self.shadow = [(0, 0, 0)] * RANGE_COUNT
+        self.halted = True
+        self.commits = 0
+        if self.open_beats:
+            self.cut = True
+
+    def host_reset(self):
+        self.open_beats = []
+        self.cut = False
+
+    def beat(self, data, last):
+        """Take one request beat, and return the response at its tlast."""
+        self.open_beats.append(data)
+        if not last:
+            return None
+        beats, self.open_beats = self.open_beats, []
+        cut, self.cut = self.cut, False
+        head = beats[0]
+        opcode = head & 0xF
+        seq = (head >> 16) & 0xFFFF
+        field = (head >> 4) & 0x1F
+
+        # checks in the decoder's order
+        if cut:
+            status = ST_ABORTED
+        elif opcode not in DATA_BEATS:
+            status = ST_BAD_OPCODE
+        elif field not in DATA_BEATS[opcode] or field != len(beats) - 1:
+            status = ST_BAD_LENGTH
+        elif not in_range(head, field):
+            status = ST_BAD_RANGE
+        elif self.halted and opcode != OP_RESTART:
+            status = ST_HALTED
+        else:
+            status = ST_OK
+            self.execute(head, beats[1:])
+
+        if opcode == OP_PING and status in (ST_OK, ST_HALTED):
+            return response(seq, opcode, status, self.commits)
+        return response(seq, opcode, status)
+
+    def send(self, beats):
+        responses = [self.beat(data, last) for data, last in beats]
+        return [word for word in responses if word is not None]
+
+    def execute(self, head, data):
+        opcode = head & 0xF
+        level = (head >> 32) & 0x7
+        address = (head >> 48) & 0x1FF
+        if opcode == OP_STAGE:
+            for offset, word in enumerate(data):
+                self.staging[address + offset] = word
+        elif opcode == OP_NODE_WRITE:
+            self.table.nodes[level - 1][address] = data[0]
+        elif opcode == OP_MOVE:
+            # Drop the node word of a staging word never written. The buffer is
+            # not reset, so the model cannot know what the move copies.
+            nodes = self.table.nodes[level - 1]
+            source = (head >> 64) & 0x1FF
+            for offset in range((head >> 80) & 0x3FF):
+                if source + offset in self.staging:
+                    nodes[address + offset] = self.staging[source + offset]
+                else:
+                    nodes.pop(address + offset, None)
+        elif opcode == OP_INDEX_WRITE:
+            self.shadow[address] = ((head >> 96) & 0xFFFFFF, head >> 120, (head >> 95) & 1)
+        elif opcode == OP_COMMIT:
+            self.table.index = list(self.shadow)
+            self.commits = (self.commits + 1) % 256
+        elif opcode == OP_RESTART:
+            self.halted = False

@@ -73,7 +73,7 @@ module lpm_host_decoder
     case (opcode)
       OP_STAGE: beats_ok = beats >= 5'd1 && beats <= 5'(MAX_DATA_BEATS);
       OP_NODE_WRITE: beats_ok = beats == 5'd1;
-      OP_MOVE, OP_INDEX_WRITE, OP_COMMIT, OP_RESTART: ;
+      OP_PING, OP_MOVE, OP_INDEX_WRITE, OP_COMMIT, OP_RESTART: ;
       default: opcode_ok = 1'b0;
     endcase
   end

@@ -31,6 +31,7 @@ package lpm_pkg;
   localparam logic [1:0] UPD_COMMIT = 2'd2;
 
   // host command opcodes
+  localparam logic [3:0] OP_PING = 4'h0;
   localparam logic [3:0] OP_STAGE = 4'h1;
   localparam logic [3:0] OP_NODE_WRITE = 4'h2;
   localparam logic [3:0] OP_MOVE = 4'h3;
@@ -49,5 +50,8 @@ package lpm_pkg;
   // packets
   localparam int MAX_DATA_BEATS = 16;
   localparam int STAGING_WORDS = 512;
+
+  // response entry: status, opcode and sequence number, then the commit count
+  localparam int RESPONSE_BITS = 36;
 
 endpackage

@@ -137,7 +137,7 @@ module lpm_top
   // update engine
   logic                      response_room;
   logic                      response_push;
-  logic [27:0]               response_entry;
+  logic [RESPONSE_BITS-1:0]  response_entry;
   logic                      staging_ce;
   logic                      staging_we;
   logic [8:0]                staging_addr;
@@ -186,10 +186,12 @@ module lpm_top
 
   // response FIFO and output register
   logic        response_valid;
-  logic [27:0] response_beat;
+  logic [RESPONSE_BITS-1:0] response_beat;
   logic        response_taken;
 
-  lpm_response_fifo u_response_fifo (
+  lpm_response_fifo #(
+    .WIDTH(RESPONSE_BITS)
+  ) u_response_fifo (
     .scan_en     (scan_en),
     .lookup_clk  (lookup_clk),
     .lookup_flush(lookup_flush),
@@ -208,7 +210,7 @@ module lpm_top
   // synchronizer, so that no beat transfers while the host side resets.
   assign host_tx_tvalid = response_valid && host_rst_sync_n;
   assign host_tx_tlast = 1'b1;
-  assign host_tx_tdata = {32'd0, response_beat[27:20], 4'd0, response_beat[19:0]};
+  assign host_tx_tdata = {24'd0, response_beat[35:28], response_beat[27:20], 4'd0, response_beat[19:0]};
   assign response_taken = host_tx_tvalid && host_tx_tready;
 
   // update band register

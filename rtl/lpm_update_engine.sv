@@ -17,7 +17,7 @@ module lpm_update_engine
   // response FIFO
   input  logic                      response_room,
   output logic                      response_push,
-  output logic [27:0]               response_entry,
+  output logic [RESPONSE_BITS-1:0] response_entry,
 
   // staging buffer
   output logic                      staging_ce,
@@ -224,7 +224,28 @@ module lpm_update_engine
   end
 
   assign response_push = state == RESPOND && !drop_response && !lookup_flush;
-  assign response_entry = {status, opcode, sequence_number};
+
+  // commit count
+  // A commit counts in the cycle of its response, so a ping that follows
+  // it sees the new count. A lookup reset clears it.
+  logic [7:0] commit_count;
+
+  always_ff @(posedge lookup_clk) begin
+    if (lookup_reset) begin
+      commit_count <= 8'd0;
+    end else if (state == RESPOND && executing && opcode == OP_COMMIT) begin
+      commit_count <= commit_count + 8'd1;
+    end
+  end
+
+  // A ping's response carries the count when it is OK or halted. Both
+  // statuses have bits 1:0 clear, and every failed status sets one of them.
+  logic       ping_response;
+  logic [7:0] response_count;
+
+  assign ping_response = opcode == OP_PING && status[1:0] == 2'b00;
+  assign response_count = ping_response ? commit_count : 8'd0;
+  assign response_entry = {response_count, status, opcode, sequence_number};
 
   // command sequence
   always_ff @(posedge lookup_clk) begin

@@ -51,6 +51,8 @@ from = ["u_command_fifo.g_entry[*].entry_value"]
 to = ["u_command_fifo.head_entry"]
 reason = "FIFO words, read only below the synchronized write pointer, which lags the write by two cycles or more"
 
+# the response entries are 36 bits wide, the commit count in bits 35:28; the
+# new bits are written and read with the old ones, under the same pointers
 [[crossing]]
 scheme = "qualified"
 from = ["u_response_fifo.g_entry[*].entry_value"]
@@ -66,5 +68,5 @@ input_ns = [0.0, 0.300]
 
 [[allow]]
 what = "constant_output"
-names = ["host_tx_tdata[23]", "host_tx_tdata[22]", "host_tx_tdata[21]", "host_tx_tdata[20]", "host_tx_tdata[63]", "host_tx_tdata[62]", "host_tx_tdata[61]", "host_tx_tdata[60]", "host_tx_tdata[59]", "host_tx_tdata[58]", "host_tx_tdata[57]", "host_tx_tdata[56]", "host_tx_tdata[55]", "host_tx_tdata[54]", "host_tx_tdata[53]", "host_tx_tdata[52]", "host_tx_tdata[51]", "host_tx_tdata[50]", "host_tx_tdata[49]", "host_tx_tdata[48]", "host_tx_tdata[47]", "host_tx_tdata[46]", "host_tx_tdata[45]", "host_tx_tdata[44]", "host_tx_tdata[43]", "host_tx_tdata[42]", "host_tx_tdata[41]", "host_tx_tdata[40]", "host_tx_tdata[39]", "host_tx_tdata[38]", "host_tx_tdata[37]", "host_tx_tdata[36]", "host_tx_tdata[35]", "host_tx_tdata[34]", "host_tx_tdata[33]", "host_tx_tdata[32]", "host_tx_tlast"]
-reason = "the response beat's bits 23:20 and 63:32 are zero, and every response is one beat, so tlast is high with each (the interface, section Host stream)"
+names = ["host_tx_tdata[23]", "host_tx_tdata[22]", "host_tx_tdata[21]", "host_tx_tdata[20]", "host_tx_tdata[63]", "host_tx_tdata[62]", "host_tx_tdata[61]", "host_tx_tdata[60]", "host_tx_tdata[59]", "host_tx_tdata[58]", "host_tx_tdata[57]", "host_tx_tdata[56]", "host_tx_tdata[55]", "host_tx_tdata[54]", "host_tx_tdata[53]", "host_tx_tdata[52]", "host_tx_tdata[51]", "host_tx_tdata[50]", "host_tx_tdata[49]", "host_tx_tdata[48]", "host_tx_tdata[47]", "host_tx_tdata[46]", "host_tx_tdata[45]", "host_tx_tdata[44]", "host_tx_tdata[43]", "host_tx_tdata[42]", "host_tx_tdata[41]", "host_tx_tdata[40]", "host_tx_tlast"]
+reason = "the response beat's bits 23:20 and 63:40 are zero, and every response is one beat, so tlast is high with each (the interface, sections Host stream and Checks and responses)"

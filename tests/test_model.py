@@ -175,3 +175,198 @@ def test_load_packets_rebuild_table():
             index[address] = ((head >> 96) & 0xFFFFFF, head >> 120, (head >> 95) & 1)
     assert nodes == table.nodes
     assert index == table.index
+
+
+# command path
+
+def started_block():
+    block = m.Block()
+    assert block.send(m.restart_packet(0)) == [m.response(0, m.OP_RESTART, m.ST_OK)]
+    return block
+
+
+def ping(block, seq=0x77):
+    (word,) = block.send(m.ping_packet(seq))
+    assert word & 0xFFFF == seq and (word >> 16) & 0xF == m.OP_PING
+    assert (word >> 20) & 0xF == 0 and word >> 40 == 0
+    return (word >> 24) & 0xFF, (word >> 32) & 0xFF
+
+
+def commit(block, seq=1):
+    return block.send(m.commit_packet(seq))
+
+
+def test_ping_returns_commit_count():
+    block = started_block()
+    assert ping(block) == (m.ST_OK, 0)
+    for count in range(1, 4):
+        assert commit(block, count) == [m.response(count, m.OP_COMMIT, m.ST_OK)]
+        assert ping(block) == (m.ST_OK, count)
+    assert block.send(m.ping_packet(0xBEEF)) == [m.response(0xBEEF, m.OP_PING, m.ST_OK, 3)]
+
+
+def test_commit_count_wraps():
+    block = started_block()
+    seen = []
+    for count in range(1, 301):
+        commit(block, count)
+        seen.append(ping(block)[1])
+    assert seen[254:257] == [255, 0, 1]
+    assert seen[-1] == 300 % 256
+    print("300 commits, count %d" % seen[-1])
+
+
+def test_refused_and_failed_commits_not_counted():
+    block = m.Block()
+    assert commit(block) == [m.response(1, m.OP_COMMIT, m.ST_HALTED)]
+    block.send(m.restart_packet(2))
+    assert ping(block) == (m.ST_OK, 0)
+
+    # announce a data beat, or send one unannounced
+    bad = [
+        m.packet(m.header(m.OP_COMMIT, 1, 3), [0]),
+        m.packet(m.header(m.OP_COMMIT, 1, 4)),
+        m.packet(m.header(m.OP_COMMIT, 0, 5), [0]),
+    ]
+    for beats in bad:
+        (word,) = block.send(beats)
+        assert (word >> 24) & 0xFF == m.ST_BAD_LENGTH
+    assert ping(block) == (m.ST_OK, 0)
+    commit(block, 6)
+    assert ping(block) == (m.ST_OK, 1)
+
+
+def test_ping_while_halted():
+    block = m.Block()
+    assert ping(block) == (m.ST_HALTED, 0)
+    block = started_block()
+    commit(block)
+    block.lookup_reset()
+    assert ping(block) == (m.ST_HALTED, 0)
+    assert commit(block) == [m.response(1, m.OP_COMMIT, m.ST_HALTED)]
+    assert ping(block) == (m.ST_HALTED, 0)
+
+
+def test_ping_after_restart():
+    block = started_block()
+    commit(block)
+    block.lookup_reset()
+    block.send(m.restart_packet(9))
+    assert ping(block) == (m.ST_OK, 0)
+    commit(block)
+    assert ping(block) == (m.ST_OK, 1)
+
+
+def test_ping_bad_length():
+    block = started_block()
+    commit(block)
+    cases = {
+        "field 1, tlast on header": m.packet(m.header(m.OP_PING, 1, 7)),
+        "field 1, one data beat": m.packet(m.header(m.OP_PING, 1, 7), [0]),
+        "field 16, 16 data beats": m.packet(m.header(m.OP_PING, 16, 7), [0] * 16),
+        "field 0, tlast late": m.packet(m.header(m.OP_PING, 0, 7), [0]),
+        "field 0, 20 beats": m.packet(m.header(m.OP_PING, 0, 7), [0] * 19),
+    }
+    for name, beats in cases.items():
+        assert block.send(beats) == [m.response(7, m.OP_PING, m.ST_BAD_LENGTH)], name
+        print("%s: bad length" % name)
+    assert ping(block) == (m.ST_OK, 1)
+
+
+def test_ping_cut_by_lookup_reset():
+    block = started_block()
+    commit(block)
+    beats = m.packet(m.header(m.OP_PING, 0, 0x31), [0, 0])
+    assert block.beat(*beats[0]) is None
+    block.lookup_reset()
+    assert block.send(beats[1:]) == [m.response(0x31, m.OP_PING, m.ST_ABORTED)]
+    assert ping(block) == (m.ST_HALTED, 0)
+
+
+def test_host_reset_keeps_count():
+    block = started_block()
+    for seq in range(5):
+        commit(block, seq)
+
+    # drop an open packet without response
+    beats = m.packet(m.header(m.OP_PING, 0, 0x40), [0])
+    assert block.beat(*beats[0]) is None
+    block.host_reset()
+    assert ping(block) == (m.ST_OK, 5)
+
+    block.lookup_reset()
+    block.host_reset()
+    assert ping(block) == (m.ST_HALTED, 0)
+
+
+def test_lookup_reset_clears_count():
+    block = started_block()
+    for seq in range(5):
+        commit(block, seq)
+    block.lookup_reset()
+    block.send(m.restart_packet(1))
+    assert ping(block) == (m.ST_OK, 0)
+
+
+def test_other_responses_keep_high_bits_zero():
+    block = started_block()
+    for seq in range(3):
+        commit(block, seq)
+    packets = [
+        m.stage_packet(1, 0, [1, 2]),
+        m.stage_packet(2, 511, [1, 2]),
+        m.packet(m.header(m.OP_STAGE, 0, 3)),
+        m.node_write_packet(4, 3, 511, 5),
+        m.node_write_packet(5, 7, 0, 5),
+        m.move_packet(6, 6, 0, 0, 2),
+        m.move_packet(7, 1, 255, 0, 2),
+        m.index_write_packet(8, 0, 0x10, 1, 1),
+        m.index_write_packet(9, m.RANGE_COUNT, 0x10, 1, 1),
+        m.commit_packet(10),
+        m.restart_packet(11),
+        m.packet(m.header(0x9, 0, 12)),
+    ]
+    statuses = set()
+    for beats in packets:
+        (word,) = block.send(beats)
+        statuses.add((word >> 24) & 0xFF)
+        assert word >> 32 == 0 and (word >> 20) & 0xF == 0, hex(word)
+
+    # halted and aborted
+    block.lookup_reset()
+    (word,) = block.send(m.commit_packet(13))
+    statuses.add((word >> 24) & 0xFF)
+    assert word >> 32 == 0
+    beats = m.stage_packet(14, 0, [1, 2])
+    block.beat(*beats[0])
+    block.lookup_reset()
+    (word,) = block.send(beats[1:])
+    statuses.add((word >> 24) & 0xFF)
+    assert word >> 32 == 0
+    assert statuses == {m.ST_OK, m.ST_BAD_OPCODE, m.ST_BAD_LENGTH, m.ST_BAD_RANGE,
+                        m.ST_HALTED, m.ST_ABORTED}
+
+
+def test_high_opcodes_are_bad():
+    block = started_block()
+    commit(block)
+    for opcode in range(0x7, 0x10):
+        assert block.send(m.packet(m.header(opcode, 0, opcode))) == [
+            m.response(opcode, opcode, m.ST_BAD_OPCODE)]
+    assert ping(block) == (m.ST_OK, 1)
+
+
+def test_block_loads_table():
+    rng = random.Random(6)
+    routes = random_routes(rng, 30)
+    table = m.compile_routes(routes)
+    block = started_block()
+    packets = m.load_packets(table, seq=1, stage_levels=(2, 6)) + [m.commit_packet(0xFFFF)]
+    for beats in packets:
+        (word,) = block.send(beats)
+        assert (word >> 24) & 0xFF == m.ST_OK, hex(word)
+    assert block.table.nodes == table.nodes
+    assert block.table.index == table.index
+    for key in probe_keys(rng, routes, 100):
+        assert m.lookup(block.table, key) == m.brute_force(routes, key), hex(key)
+    print("%d packets loaded" % len(packets))
