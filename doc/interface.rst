@@ -537,12 +537,33 @@ Lookup reset
 If ``lookup_rst_n`` is sampled low at ``lookup_clk`` edge E, every slice
 register is reset at edge E+4 (two synchronizer stages, one register in the
 north band and the slice's own reset register), in all four slices on the
-same edge. ``key_ready`` and ``result_valid`` are therefore low when sampled
-at edge E+5 and later, so a key can still be accepted at edge E+4, and every
-key whose result would fall due at edge E+5 or later returns no result. If
+same edge. Each slice also reads the band register's reset one edge ahead
+of its own reset register and loads ``key_ready`` low at edge E+3. No key
+is therefore accepted at edge E+4, at which the slice's logic is reset, nor
+at any later edge of the reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - ``key_ready`` sampled
+     - ``result_valid`` sampled
+   * - E+3
+     - high, unless a write slot; the last key that can be accepted
+     - as before the reset
+   * - E+4
+     - low
+     - as before the reset; a result due at E+4 is returned
+   * - E+5 and later, through E'+4
+     - low
+     - low
+
+Every key whose result would fall due at edge E+5 or later returns no
+result, so the keys accepted from edge E-20 through E+3 are lost. If
 ``lookup_rst_n`` is sampled high at edge E', the slices leave reset at edge
 E'+4. ``key_ready`` is loaded high at that edge, so that the first key can
-be accepted at edge E'+5.
+be accepted at edge E'+5. Latency and throughput outside the reset are
+unchanged.
 
 A lookup reset alone:
 
@@ -657,7 +678,8 @@ of one slice above, without the slice index. It has these other ports:
    * - ``rst_n``
      - in
      - Reset, active low, synchronous to ``lookup_clk``. The slice registers
-       it once more before use.
+       it once more before its logic uses it, and loads ``key_ready`` low
+       from it directly, one edge earlier.
    * - ``upd_valid``
      - in
      - Update valid, for one cycle for each update

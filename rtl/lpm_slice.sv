@@ -68,7 +68,12 @@ module lpm_slice
   assign index_write = upd_valid_q && upd_op_q == UPD_INDEX;
   assign commit = upd_valid_q && upd_op_q == UPD_COMMIT;
 
-  // write slot
+  // write slot and key ready
+  // key_ready also falls with the reset input itself, one edge before the
+  // reset register acts, so that no key is accepted at the edge at which
+  // the slice's logic is reset (the interface, section Lookup reset). On
+  // release it rises at the same edge as before, since the reset register
+  // still holds it low until then.
   logic write_slot;
 
   always_ff @(posedge lookup_clk) begin
@@ -76,7 +81,7 @@ module lpm_slice
       key_ready <= 1'b0;
       write_slot <= 1'b0;
     end else begin
-      key_ready <= !node_write;
+      key_ready <= rst_n && !node_write;
       write_slot <= node_write;
     end
   end
