@@ -1,4 +1,4 @@
-// Slice update port checks
+// Slice port checks
 
 `timescale 1ns/1ps
 
@@ -8,7 +8,8 @@ module lpm_slice_port_checks
   input logic       lookup_clk,
   input logic       rst_n,
   input logic       upd_valid,
-  input logic [1:0] upd_op
+  input logic [1:0] upd_op,
+  input logic       key_ready
 );
 
   // A node write keeps its token in the slice for 20 cycles (write_slot,
@@ -54,6 +55,7 @@ module lpm_slice_port_checks
   // The slice registers rst_n once before its update input register, so an
   // update counts only with rst_n high at this edge and the one before.
   logic rst_n_q = 1'b0;
+  logic rst_n_q2 = 1'b0;
   logic taken;
   logic node_write;
   logic index_write;
@@ -61,6 +63,7 @@ module lpm_slice_port_checks
 
   always_ff @(posedge lookup_clk) begin
     rst_n_q <= rst_n;
+    rst_n_q2 <= rst_n_q;
   end
 
   assign taken = upd_valid === 1'b1 && rst_n === 1'b1 && rst_n_q === 1'b1;
@@ -108,11 +111,23 @@ module lpm_slice_port_checks
     end
   end
 
+  // key_ready_at_reset
+  // The slice loads key_ready low at the edge that samples rst_n low, one
+  // edge ahead of its reset register, and high again at the first edge at
+  // which the reset register is high. It must therefore be low at both
+  // edges after every edge that samples rst_n low.
+  always_ff @(posedge lookup_clk) begin
+    if (enabled && (rst_n_q === 1'b0 || rst_n_q2 === 1'b0) && key_ready !== 1'b0) begin
+      report($sformatf("key_ready %b with rst_n sampled low at one of the two edges before", key_ready));
+    end
+  end
+
 endmodule
 
 bind lpm_slice lpm_slice_port_checks u_port_checks (
   .lookup_clk(lookup_clk),
   .rst_n     (rst_n),
   .upd_valid (upd_valid),
-  .upd_op    (upd_op)
+  .upd_op    (upd_op),
+  .key_ready (key_ready)
 );

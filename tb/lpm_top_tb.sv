@@ -314,6 +314,13 @@ module lpm_top_tb;
   int     running_epoch;
   longint first_accept_after_release;
 
+  // ports at edges E+3 and E+4 of the last lookup reset, and where the keys
+  // offered there would fall due
+  logic [3:0] reset_keys_offered [0:1];
+  logic [3:0] reset_keys_ready [0:1];
+  logic [3:0] reset_keys_answered [0:1];
+  int         reset_keys_lost;
+
   // acceptance cycles on either side of a watched commit's swap
   int     swap_epoch;
   longint swap_old_cycle;
@@ -534,10 +541,15 @@ module lpm_top_tb;
     end
   endfunction
 
+  // drop the keys due at edge E+5 or later, accepted from E-20 through E+3
   function automatic void lookup_model_reset();
+    reset_keys_lost = 0;
     for (int s = 0; s < SLICES; s++) begin
-      while (in_flight[s].size() > 0 && in_flight[s][in_flight[s].size() - 1].accept_cycle + LATENCY > 64'(lookup_cycle))
+      while (in_flight[s].size() > 0 &&
+             in_flight[s][in_flight[s].size() - 1].accept_cycle + LATENCY >= 64'(lookup_reset_edge + 5)) begin
         void'(in_flight[s].pop_back());
+        reset_keys_lost = reset_keys_lost + 1;
+      end
     end
     for (int e = 0; e < RANGE_COUNT; e++) begin
       shadow_valid[e] = 1'b0;
@@ -598,6 +610,13 @@ module lpm_top_tb;
       lookup_reset_edge = lookup_cycle;
       lookup_release_edge = -1;
       lookup_in_reset = 1'b1;
+
+      // defaults that fail the checks of a reset whose edges went unseen
+      for (int k = 0; k < 2; k++) begin
+        reset_keys_offered[k] = 4'h0;
+        reset_keys_ready[k] = 4'h0;
+        reset_keys_answered[k] = 4'hF;
+      end
     end
     if (lookup_rst_n && !lookup_rst_sampled)
       lookup_release_edge = lookup_cycle;
@@ -614,8 +633,25 @@ module lpm_top_tb;
                          result_hit[s], result_next_hop[18 * s +: 18], result_tag[16 * s +: 16]));
       end
 
-      if (lookup_in_reset && lookup_cycle >= lookup_reset_edge + 5 &&
-          (lookup_release_edge < 0 || lookup_cycle <= lookup_release_edge + 4)) begin
+      // record the last edges a key could be taken, and their due edges
+      for (int k = 0; k < 2; k++) begin
+        if (lookup_cycle == lookup_reset_edge + 3 + k) begin
+          reset_keys_offered[k] = key_valid;
+          reset_keys_ready[k] = key_ready;
+        end
+        if (lookup_cycle == lookup_reset_edge + 3 + k + LATENCY)
+          reset_keys_answered[k] = result_valid;
+      end
+
+      // At E+4 the slices reset with key_ready already low, so that no key
+      // is taken there. A result due at E+4 is still returned.
+      if (lookup_in_reset && lookup_cycle == lookup_reset_edge + 4) begin
+        if (key_ready !== 4'h0)
+          fail($sformatf("key_ready %b at edge E+4 of the lookup reset (cycle %0d), low expected", key_ready,
+                         lookup_cycle));
+        check_results();
+      end else if (lookup_in_reset && lookup_cycle >= lookup_reset_edge + 5 &&
+                   (lookup_release_edge < 0 || lookup_cycle <= lookup_release_edge + 4)) begin
         if (key_ready !== 4'h0)
           fail($sformatf("key_ready %b in lookup reset", key_ready));
         if (result_valid !== 4'h0)
@@ -631,9 +667,7 @@ module lpm_top_tb;
           slot = 1'b1;
         else if (key_ready !== 4'hF)
           fail($sformatf("key_ready %b differs between slices", key_ready));
-        if (slot && !lookup_in_reset)
-          observe_slot();
-        else if (slot && lookup_cycle <= lookup_reset_edge + 4)
+        if (slot)
           observe_slot();
         check_results();
         for (int s = 0; s < SLICES; s++) begin
@@ -671,7 +705,7 @@ module lpm_top_tb;
       end
     end
 
-    // the slices reset at edge E+4, after the keys accepted there
+    // the slices reset at edge E+4, after the results due there
     if (lookup_in_reset && lookup_cycle == lookup_reset_edge + 4) begin
       lookup_reset_acts_time = $realtime;
       lookup_model_reset();
@@ -2105,6 +2139,35 @@ module lpm_top_tb;
     note($sformatf("%0d responses, %0d keys checked", responses_received, results_checked));
   endtask
 
+  // Keys on every slice at edges E+3 and E+4 of the last lookup reset. The
+  // one at E+3 is taken unless a write slot falls there, the one at E+4 is
+  // not, and neither returns a result. Without write slots the keys of the
+  // 24 acceptance cycles from E-20 through E+3 are lost. The first key after
+  // the release is taken at E'+5.
+  task automatic check_reset_keys(input logic slot_free, input string what);
+    while (lookup_cycle <= lookup_reset_edge + 4 + LATENCY || lookup_release_edge < 0 ||
+           lookup_cycle <= lookup_release_edge + 5)
+      @(posedge lookup_clk);
+    if (first_accept_after_release != lookup_release_edge + 5)
+      fail($sformatf("%s: first key after the release accepted at cycle %0d, release sampled at %0d", what,
+                     first_accept_after_release, lookup_release_edge));
+    if (reset_keys_offered[0] !== 4'hF || reset_keys_offered[1] !== 4'hF)
+      fail($sformatf("%s: key_valid %b at edge E+3 and %b at E+4, keys on every slice expected", what,
+                     reset_keys_offered[0], reset_keys_offered[1]));
+    if (reset_keys_ready[0] !== 4'hF && (slot_free || reset_keys_ready[0] !== 4'h0))
+      fail($sformatf("%s: key_ready %b at edge E+3, the last edge that takes a key", what, reset_keys_ready[0]));
+    if (reset_keys_ready[1] !== 4'h0)
+      fail($sformatf("%s: key_ready %b at edge E+4, no key may be taken there", what, reset_keys_ready[1]));
+    if (reset_keys_answered[0] !== 4'h0 || reset_keys_answered[1] !== 4'h0)
+      fail($sformatf("%s: result_valid %b and %b where the keys of edges E+3 and E+4 would fall due", what,
+                     reset_keys_answered[0], reset_keys_answered[1]));
+    if (slot_free && reset_keys_lost != SLICES * (LATENCY - 1))
+      fail($sformatf("%s: %0d keys in flight at the reset, %0d expected", what, reset_keys_lost,
+                     SLICES * (LATENCY - 1)));
+    note($sformatf("%s: key_ready %b at edge E+3 and %b at E+4, %0d keys lost", what, reset_keys_ready[0],
+                   reset_keys_ready[1], reset_keys_lost));
+  endtask
+
   task automatic test_lookup_reset();
     int entry;
     int held_seq;
@@ -2145,14 +2208,13 @@ module lpm_top_tb;
     // case 1: the reset cuts the stage packet after 7 of 16 data beats
     @(negedge lookup_clk);
     note("lookup reset with a move, a held response and an open packet");
+    key_mode = KEYS_EVERY_CYCLE;
     reset_pulse(1'b1, 1'b0, RESET_NS);
     release_edge = lookup_release_edge;
     seq = push_built(8, 16);
     wait_rx_ready();
     lookup_cycles(10);
-    if (first_accept_after_release != lookup_release_edge + 5)
-      fail($sformatf("first key after reset accepted at cycle %0d, release seen at %0d", first_accept_after_release,
-                     lookup_release_edge));
+    check_reset_keys(1'b0, "reset during a move");
 
     // the held response is still there and goes out first
     if (host_tx_tvalid !== 1'b1)
@@ -2217,10 +2279,14 @@ module lpm_top_tb;
     lookup_cycles(40);
     if (results_hit == hits)
       fail("no hits before the second lookup reset");
+    if (pending_writes.size() != 0)
+      fail("node writes pending before the second lookup reset");
     @(negedge lookup_clk);
     note($sformatf("lookup reset with a live table, entry %0d last written", entry));
+    key_mode = KEYS_EVERY_CYCLE;
     reset_pulse(1'b1, 1'b0, RESET_NS);
     wait_rx_ready();
+    check_reset_keys(1'b1, "reset with a live table");
     hits = int'(results_hit);
     lookup_cycles(40);
     restart_engine();
@@ -3282,6 +3348,12 @@ module lpm_top_tb;
     unknown_results = 0;
     running_epoch = 0;
     first_accept_after_release = -1;
+    for (int k = 0; k < 2; k++) begin
+      reset_keys_offered[k] = 4'h0;
+      reset_keys_ready[k] = 4'h0;
+      reset_keys_answered[k] = 4'h0;
+    end
+    reset_keys_lost = 0;
     swap_epoch = -1;
     swap_old_cycle = -1;
     swap_new_cycle = -1;
