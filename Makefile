@@ -137,8 +137,24 @@ $(eval $(call layout_stage,lpm_slice,02_pdn,flow/lpm_slice/pdn.tcl,$(SLICE_DIR)/
 $(eval $(call layout_stage,lpm_slice,03_scan_swap,flow/common/scan_swap.tcl,$(SLICE_DIR)/02_pdn.odb,$(SLICE_SDC),$(SLICE_SETTINGS)))
 $(eval $(call layout_stage,lpm_slice,04_global_place,flow/common/global_place.tcl,$(SLICE_DIR)/03_scan_swap.odb,$(SLICE_SDC),$(SLICE_SETTINGS)))
 $(eval $(call layout_stage,lpm_slice,05_scan_stitch,flow/common/scan_stitch.tcl,$(SLICE_DIR)/04_global_place.odb,$(SLICE_SDC),$(SLICE_SETTINGS)))
-$(eval $(call layout_stage,lpm_slice,06_place,flow/common/place.tcl,$(SLICE_DIR)/05_scan_stitch.odb,$(SLICE_SDC),$(SLICE_SETTINGS)))
+$(eval $(call layout_stage,lpm_slice,06_place,flow/common/place.tcl,$(SLICE_DIR)/05_scan_stitch.odb,$(SLICE_SDC),$(SLICE_SETTINGS) flow/common/spares.tcl $(SLICE_DIR)/spare_sites.txt))
 $(eval $(call layout_stage,lpm_slice,07_cts,flow/common/cts.tcl,$(SLICE_DIR)/06_place.odb,$(SLICE_SDC),$(SLICE_SETTINGS) flow/common/scan_reorder.tcl))
+
+# Spare group sites
+# They are found from the rows of the floorplan, and placement adds the
+# groups there.
+# $(call spare_sites,LEVEL_DIR,SETTINGS)
+define spare_sites
+$1/spare_sites.txt: $1/hash/spare_sites
+	$$(PYTHON) flow/spare_sites.py --def $1/02_pdn.def --settings $2 --out $$@
+
+$1/hash/spare_sites: $1/02_pdn.odb FORCE
+	$$(call content_stamp,$$@,flow/spare_sites.py $1/02_pdn.def $2,)
+
+$1/hash/06_place: $1/spare_sites.txt
+endef
+
+$(eval $(call spare_sites,$(SLICE_DIR),$(SLICE_SETTINGS)))
 
 floorplan-slice: $(SLICE_DIR)/01_floorplan.odb
 pdn-slice: $(SLICE_DIR)/02_pdn.odb

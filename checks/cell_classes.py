@@ -20,11 +20,12 @@ HOLD_NAME = re.compile(r"^hold[0-9]+$")
 CLOCK_NAME = re.compile(r"^(clkbuf_|clock_trunk_|clock_tap_)")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)|DFF")
 SYNTHESIS_NAME = re.compile(r"^_[0-9]+_$")
+SPARE_NAME = re.compile(r"^spare_[0-9]+_(tie|[0-9]+)$")
 FLAVOURS = {"R": "rvt_cells", "L": "lvt_cells", "SL": "slvt_cells"}
-CLASSES = ("hold_cells", "clock_cells", "registers", "repair_buffers", "logic_cells")
+CLASSES = ("hold_cells", "clock_cells", "registers", "repair_buffers", "logic_cells", "spare_cells")
 FIGURES = ("placed_cells", "hold_cells", "hold_share_pct", "clock_cells", "registers", "repair_buffers",
-           "logic_cells", "rvt_cells", "lvt_cells", "slvt_cells", "other_vt_cells", "slvt_share_pct",
-           "macros", "partitions", "physical_cells", "components")
+           "logic_cells", "spare_cells", "spare_share_pct", "rvt_cells", "lvt_cells", "slvt_cells", "other_vt_cells",
+           "slvt_share_pct", "macros", "partitions", "physical_cells", "components")
 
 
 def fail(message):
@@ -93,6 +94,8 @@ def classify(name, master, drivers):
         return "macros"
     if master == PARTITION:
         return "partitions"
+    if SPARE_NAME.match(plain):
+        return "spare_cells"
     if HOLD_NAME.match(plain) or master.startswith("HB"):
         return "hold_cells"
     if name in drivers or master.startswith("ICG") or CLOCK_NAME.match(plain):
@@ -122,6 +125,7 @@ def count(components, drivers):
     if not figures["placed_cells"]:
         fail("no placed standard cells")
     figures["hold_share_pct"] = round(100 * figures["hold_cells"] / figures["placed_cells"], 1)
+    figures["spare_share_pct"] = round(100 * figures["spare_cells"] / figures["placed_cells"], 2)
     figures["slvt_share_pct"] = round(100 * figures["slvt_cells"] / figures["placed_cells"], 1)
     return figures
 

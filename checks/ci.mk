@@ -89,6 +89,16 @@ test-checks: memories
 	  echo "ci: the floorplan check refused tests/cases/floorplan_bad_top.def as it should"; \
 	else echo "ci: the floorplan check failed tests/cases/floorplan_bad_top.def for another reason"; \
 	  cat $(CI_DIR)/floorplan_bad_top.log; exit 1; fi
+	@if $(PYTHON) checks/floorplan_check.py lpm_slice --def tests/cases/spares_bad_slice.def \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)) \
+	    --settings $(SLICE_SETTINGS) > $(CI_DIR)/spares_bad_slice.log 2>&1; then \
+	  echo "ci: the floorplan check passed a spare input on a functional net and a group without its tie"; exit 1; \
+	elif grep -q '^FAIL spares:ties' $(CI_DIR)/spares_bad_slice.log && \
+	     grep -q '^FAIL spares:groups' $(CI_DIR)/spares_bad_slice.log; then \
+	  echo "ci: the floorplan check refused tests/cases/spares_bad_slice.def as it should"; \
+	  grep -e '^FAIL spares:ties' -e '^FAIL spares:groups' $(CI_DIR)/spares_bad_slice.log; \
+	else echo "ci: the floorplan check failed tests/cases/spares_bad_slice.def for another reason"; \
+	  cat $(CI_DIR)/spares_bad_slice.log; exit 1; fi
 	$(call route_gate_bad,violations,^FAIL routing: 12 router violations,12 router violations with no pending row)
 	$(call route_gate_bad,missing,^FAIL slack hold fast: 0 lines,a finish log without the fast hold slack)
 	$(call route_gate_bad,slack,^FAIL slack setup slow: -12.4 ps,negative setup slack under a row for hold alone)

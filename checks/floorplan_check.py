@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import re
 import sys
 from pathlib import Path
@@ -23,6 +24,7 @@ CHAIN_IMBALANCE = 1
 PLAIN_CELL = re.compile(r"^(BUF|INV|CKINV|HB\d|TAPCELL|FILLER|DECAP)")
 REGISTER_CELL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)")
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_NAME = re.compile(r"^spare_(\d+)_(tie|\d+)$")
 
 # Pin sides of each level: port name pattern, edge, and where along it
 TOP_PINS = [
@@ -76,7 +78,7 @@ def section(text, name):
 
 
 def read_lef(paths):
-    layers, masters, order = {}, {}, []
+    layers, masters, order, sites = {}, {}, [], {}
     for path in paths:
         text = Path(path).read_text()
         for match in re.finditer(r"^\s*LAYER (\S+)\s*$(.*?)^\s*END \1\s*$", text, re.S | re.M):
@@ -87,15 +89,25 @@ def read_lef(paths):
                 order.append(name)
             elif re.search(r"TYPE\s+(CUT|MASTERSLICE)", body):
                 order.append(name)
+        for match in re.finditer(r"^SITE (\S+)\s*$(.*?)^END \1\s*$", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sites[match.group(1)] = float(size.group(2))
         for match in re.finditer(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", text, re.S | re.M):
             name, body = match.groups()
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+(\w+)(?:\s+(\w+))?", body)
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                use = re.search(r"USE\s+(\w+)", pin_body)
+                pins[pin] = (direction.group(1) if direction else "", use.group(1) if use else "SIGNAL")
             masters[name] = {
                 "width": float(size.group(1)), "height": float(size.group(2)),
                 "class": " ".join(part for part in kind.groups() if part) if kind else "",
+                "pins": pins,
             }
-    return layers, masters, order
+    return layers, masters, order, sites
 
 
 def transform(rect, orient, origin):
@@ -194,15 +206,26 @@ def routed_shapes(words, scale, widths, vias, special):
     return shapes
 
 
+def connections(words):
+    """(instance, pin) pairs of a net statement, ahead of its options."""
+    pairs, index = [], 2
+    while index < len(words) and words[index] == "(" and ")" in words[index:]:
+        close = words.index(")", index)
+        if close - index >= 3:
+            pairs.append((words[index + 1].replace("\\", ""), words[index + 2]))
+        index = close + 1
+    return pairs
+
+
 def read_def(path, masters, widths):
     text = Path(path).read_text()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / scale for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     design = {"scale": scale, "die": tuple(die), "components": [], "pins": [], "wires": [], "rows": [],
-              "blockages": []}
+              "blockages": [], "hard_blockages": [], "nets": {}, "pin_nets": {}}
     for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, _, count, _, step, _ = match.groups()
-        design["rows"].append((float(x) / scale, float(y) / scale, float(x) / scale + int(count) * int(step) / scale))
+        design["rows"].append((float(x) / scale, float(y) / scale, float(x) / scale + int(count) * int(step) / scale, site))
     for section_name in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS", "BLOCKAGES"):
         if section(text, section_name) is None and section_name in ("COMPONENTS", "PINS"):
             raise SystemExit(f"FAIL def: {path} has no {section_name} section")
@@ -251,12 +274,19 @@ def read_def(path, masters, widths):
             if words and words[0] == "-":
                 for layer, rect in routed_shapes(words, scale, widths, vias, special):
                     design["wires"].append((words[1], special, layer, rect))
+                if not special:
+                    name = words[1].replace("\\", "")
+                    design["nets"][name] = connections(words)
+                    for pair in design["nets"][name]:
+                        design["pin_nets"][pair] = name
     for words in statements(section(text, "BLOCKAGES") or ""):
         joined = " ".join(words)
         kind = re.match(r"- (LAYER (\S+)|PLACEMENT)", joined)
         for values in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", joined):
             if kind:
                 design["blockages"].append((kind.group(2) or "PLACEMENT", tuple(float(v) / scale for v in values)))
+            if kind and not kind.group(2) and not re.search(r"\+ (SOFT|PARTIAL)", joined):
+                design["hard_blockages"].append(tuple(float(v) / scale for v in values))
     return design
 
 
@@ -368,6 +398,20 @@ def check_chains(path, design, expected, groups, first_stage, report):
                 f"{len(chains)} chains, {expected} expected" + (f", missing {missing}" if missing else ""))
     unknown = [cell for cells in chains.values() for cell in cells if cell.replace("\\", "") not in names]
     report.item(not unknown, "chains:cells", "every chained flop is placed" if not unknown else f"{len(unknown)} not in the DEF: {unknown[:3]}")
+
+    # Spare registers off the chains, every other register on one
+    chained = {cell.replace("\\", "") for cells in chains.values() for cell in cells}
+    registers = [c["name"] for c in design["components"]
+                 if REGISTER_CELL.match(c["master"]) and not c["master"].startswith("ICG")]
+    spares = [name for name in registers if SPARE_NAME.match(name)]
+    chained_spares = [name for name in spares if name in chained]
+    loose = [name for name in registers if not SPARE_NAME.match(name) and name not in chained]
+    problems = ([f"registers on no chain ({len(loose)}): {loose[:3]}"] if loose else []) + \
+               ([f"spare registers on a chain ({len(chained_spares)}): {chained_spares[:3]}"] if chained_spares else [])
+    report.item(not problems, "chains:spares",
+                f"{len(registers) - len(spares)} registers on the chains, {len(spares)} spare registers on none, "
+                "since spare registers stay off the chains until a change uses them" if not problems else ", ".join(problems))
+
     # A chain may not end on a synchronizer's first stage, whose output must
     # reach nothing but its second stage.
     if first_stage is not None:
@@ -429,13 +473,15 @@ def check_top(design, settings, order, report):
         band_bottom = slices[0]["box"][3]
 
     # Registers in the band, plain cells elsewhere
+    # Spare cells may stand in any free row, so both rules pass them over.
     cells = [c for c in design["components"] if c["class"].startswith("CORE") and c["box"]]
-    stray = [c["name"] for c in cells if REGISTER_CELL.match(c["master"]) and c["box"][1] < band_bottom]
-    registers = sum(1 for c in cells if REGISTER_CELL.match(c["master"]))
+    fixed = [c for c in cells if not SPARE_NAME.match(c["name"])]
+    stray = [c["name"] for c in fixed if REGISTER_CELL.match(c["master"]) and c["box"][1] < band_bottom]
+    registers = sum(1 for c in fixed if REGISTER_CELL.match(c["master"]))
     report.item(not stray and registers > 0, "band:registers",
                 f"{registers} registers and clock gates, all above y = {band_bottom:.2f} um" if not stray
                 else f"{len(stray)} below the band: {stray[:3]}")
-    busy = [f"{c['name']} ({c['master']})" for c in cells if c["box"][3] <= band_bottom and not PLAIN_CELL.match(c["master"])]
+    busy = [f"{c['name']} ({c['master']})" for c in fixed if c["box"][3] <= band_bottom and not PLAIN_CELL.match(c["master"])]
     report.item(not busy, "channels:plain", "channels and margins hold repeaters, clock buffers and taps only"
                 if not busy else f"{len(busy)} logic cells outside the band: {busy[:3]}")
 
@@ -487,6 +533,120 @@ def check_slice(design, settings, order, report):
     check_pins(design, SLICE_PINS, report)
 
 
+def check_spares(design, settings, masters, sites, report):
+    names = ["spares(cells)", "spares(tie_cell)", "spares(reach)", "spares(sample_step)", "spares(max_share)"]
+    values = [setting(settings, name, report) for name in names]
+    if None in values:
+        return
+    words, tie_cell = values[0].split(), values[1]
+    reach, step, max_share = map(float, values[2:])
+    mix = [master for master, count in zip(words[::2], words[1::2]) for _ in range(int(count))]
+
+    # Sort the spare cells into their groups
+    groups, stray = {}, []
+    for component in design["components"]:
+        if not component["name"].startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(component["name"])
+        if not match:
+            stray.append(component["name"])
+            continue
+        key = match.group(2) if match.group(2) == "tie" else int(match.group(2))
+        groups.setdefault(int(match.group(1)), {})[key] = component
+
+    # Count them against the placed standard cells
+    spares = sum(len(members) for members in groups.values()) + len(stray)
+    placed = sum(1 for c in design["components"]
+                 if c["class"].startswith("CORE") and c["box"] and not PHYSICAL_CELL.match(c["master"]))
+    share = 100.0 * spares / placed if placed else 100.0
+    report.item(share <= max_share, "spares:count",
+                f"{spares} spare cells in {len(groups)} groups, {share:.2f}% of {placed} placed standard cells, "
+                f"at most {max_share:g}%")
+
+    # Check each group's mix
+    wrong = []
+    for group, members in sorted(groups.items()):
+        tie = members.get("tie")
+        if tie is None:
+            wrong.append(f"spare_{group}_tie missing")
+        elif tie["master"] != tie_cell:
+            wrong.append(f"spare_{group}_tie is {tie['master']}")
+        for index, master in enumerate(mix):
+            cell = members.get(index)
+            if cell is None:
+                wrong.append(f"spare_{group}_{index} missing")
+            elif cell["master"] != master:
+                wrong.append(f"spare_{group}_{index} is {cell['master']}, not {master}")
+        stray += [f"spare_{group}_{key}" for key in members if key != "tie" and key >= len(mix)]
+    wrong += [f"{name} stray" for name in sorted(stray)]
+    if not groups:
+        wrong.append("no spare group")
+    report.item(not wrong, "spares:groups",
+                f"{len(groups)} groups of {len(mix)} cells and a {tie_cell}, no stray spare instance"
+                if not wrong else f"{len(wrong)} found: {', '.join(wrong[:4])}")
+
+    # Measure every free row point to its nearest group centre
+    centres = {}
+    for group, members in groups.items():
+        boxes = [c["box"] for c in members.values() if c["box"]]
+        if boxes:
+            centres[group] = (sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)),
+                              sum(b[1] + b[3] for b in boxes) / (2 * len(boxes)))
+    if not centres:
+        report.item(False, "spares:reach", "no placed spare group")
+    else:
+        blocked = design["hard_blockages"] + [c["box"] for c in design["components"]
+                                              if c["class"].startswith("BLOCK") and c["box"]]
+        points, worst = 0, (-1.0, None, None)
+        for x0, y, x1, site in design["rows"]:
+            middle = y + sites.get(site, 0.0) / 2
+            across = [b for b in blocked if b[1] <= middle <= b[3]]
+            offsets = [(group, centre_x, (middle - centre_y) ** 2) for group, (centre_x, centre_y) in centres.items()]
+            first = math.ceil(x0 / step - 1e-6)
+            for index in range(first, math.floor(x1 / step + 1e-6) + 1):
+                x = index * step
+                if any(b[0] <= x <= b[2] for b in across):
+                    continue
+                points += 1
+                distance, group = min(((x - centre_x) ** 2 + dy, group) for group, centre_x, dy in offsets)
+                if distance > worst[0]:
+                    worst = (distance, (x, middle), group)
+        distance = math.sqrt(max(worst[0], 0.0))
+        where = f"({worst[1][0]:.1f}, {worst[1][1]:.2f}) um" if worst[1] else "none"
+        report.item(points > 0 and distance <= reach, "spares:reach",
+                    f"{points} row points every {step:g} um, the worst at {where} is {distance:.1f} um "
+                    f"from group {worst[2]}, at most {reach:g}")
+
+    # Check the tie nets and the spare outputs
+    problems = []
+    for group, members in sorted(groups.items()):
+        net = f"spare_{group}_low"
+        pairs = design["nets"].get(net, [])
+        drivers = [pin for inst, pin in pairs if inst == f"spare_{group}_tie"]
+        if len(drivers) != 1:
+            problems.append(f"{net} driven by {len(drivers)} tie pins")
+        inputs = set()
+        for key, cell in members.items():
+            if key == "tie":
+                continue
+            for pin, (direction, use) in masters[cell["master"]].get("pins", {}).items():
+                on = design["pin_nets"].get((cell["name"], pin))
+                if direction == "INPUT" and use not in ("POWER", "GROUND"):
+                    inputs.add((cell["name"], pin))
+                    if on != net:
+                        problems.append(f"{cell['name']}/{pin} on {on or 'no net'}, not {net}")
+                elif direction == "OUTPUT" and on and len(design["nets"][on]) > 1:
+                    problems.append(f"{cell['name']}/{pin} drives {on}")
+        others = [f"{inst}/{pin}" for inst, pin in pairs if inst != f"spare_{group}_tie" and (inst, pin) not in inputs]
+        if others:
+            problems.append(f"{net} also reaches {', '.join(others[:2])}")
+    if not groups:
+        problems.append("no spare group")
+    report.item(not problems, "spares:ties",
+                f"{len(groups)} tie nets, each driven by its own tie cell and reaching only its group's inputs, "
+                "no spare output connected" if not problems else f"{len(problems)} found: {', '.join(problems[:4])}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=["lpm_top", "lpm_slice"])
@@ -502,7 +662,7 @@ def main():
             return 1
     print(f"floorplan check of {options.level}: {options.def_file}")
     report = Report()
-    widths, masters, order = read_lef(options.lef)
+    widths, masters, order, sites = read_lef(options.lef)
     if not order:
         print("FAIL input: no routing layers in the LEFs given")
         return 1
@@ -521,6 +681,7 @@ def main():
         check_top(design, settings, order, report)
     else:
         check_slice(design, settings, order, report)
+    check_spares(design, settings, masters, sites, report)
     chains = setting(settings, "scan(chains)", report)
     if chains is not None:
         chains = int(chains)

@@ -22,6 +22,12 @@ foreach blockage [[block] getBlockages] {
 }
 flow_log "dropped $limits density limits"
 
+# Add the spare cells
+# They come after global placement, at sites spread over the free rows, so
+# that repair and legalization work around them.
+source flow/common/spares.tcl
+insert_spares $level_dir/spare_sites.txt
+
 # Buffer every port
 # Each digital port must meet a buffer, not logic. The scan outputs, which
 # the chain stitching drives from their gates, and inputs that drive a

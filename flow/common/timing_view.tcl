@@ -37,10 +37,11 @@ if {[file exists $spef]} {
 
 # Note the mean clock arrival at the registers
 # The top balances its trunk on this figure. The view's own clock tree paths
-# give only the earliest and the latest register.
+# give only the earliest and the latest register. Spare registers, whose
+# clock pin is tied, have no clock and are left out.
 set total 0.0
 set count 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
     if {[[[[block] findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
         continue
     }

@@ -92,6 +92,17 @@ set place(density) 0.70
 set place(setup_margin) 0
 set place(read_stage_levels) {1 2 3 4 5 6}
 
+# Spare cells
+# A group holds two scan registers and the gate classes that the Ping ECO
+# used most, tied low by one tie cell: 12 cells in 6.2 um of row. Groups
+# cover the free rows at the reach less the legalize margin.
+set spares(cells) {SDFHx1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 OA222x2_ASAP7_75t_L 1 AO32x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1}
+set spares(tie_cell) TIELOx1_ASAP7_75t_L
+set spares(reach) 40
+set spares(legalize_margin) 5
+set spares(sample_step) 2
+set spares(max_share) 2.0
+
 # Clock tree
 # The tree is estimated on M5, which has 19 ohm/um against the platform's
 # 51 for clock wires. A macro's gate joins the tree where the macro clock

@@ -102,6 +102,17 @@ set place(density) 0.80
 set place(setup_margin) 0
 set place(partition_inputs) {upd_* rst_n}
 
+# Spare cells
+# A group holds two scan registers and the gate classes that the Ping ECO
+# used most, tied low by one tie cell: 12 cells in 6.2 um of row. Groups
+# cover the free rows at the reach less the legalize margin.
+set spares(cells) {SDFHx1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 OA222x2_ASAP7_75t_L 1 AO32x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1}
+set spares(tie_cell) TIELOx1_ASAP7_75t_L
+set spares(reach) 85
+set spares(legalize_margin) 3
+set spares(sample_step) 4
+set spares(max_share) 2.0
+
 # Clock tree
 # The lookup clock trunk is built by script from the south port up the
 # centre line, with a tap in each channel, and the band's tree grows from
@@ -128,3 +139,4 @@ set cts(macro_early) 30
 set cts(macro_reach) 250
 set cts(hold_margin) 2
 set cts(hold_buffer_percent) 60
+
