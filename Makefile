@@ -138,7 +138,7 @@ $(eval $(call layout_stage,lpm_slice,03_scan_swap,flow/common/scan_swap.tcl,$(SL
 $(eval $(call layout_stage,lpm_slice,04_global_place,flow/common/global_place.tcl,$(SLICE_DIR)/03_scan_swap.odb,$(SLICE_SDC),$(SLICE_SETTINGS)))
 $(eval $(call layout_stage,lpm_slice,05_scan_stitch,flow/common/scan_stitch.tcl,$(SLICE_DIR)/04_global_place.odb,$(SLICE_SDC),$(SLICE_SETTINGS)))
 $(eval $(call layout_stage,lpm_slice,06_place,flow/common/place.tcl,$(SLICE_DIR)/05_scan_stitch.odb,$(SLICE_SDC),$(SLICE_SETTINGS) flow/common/spares.tcl $(SLICE_DIR)/spare_sites.txt))
-$(eval $(call layout_stage,lpm_slice,07_cts,flow/common/cts.tcl,$(SLICE_DIR)/06_place.odb,$(SLICE_SDC),$(SLICE_SETTINGS) flow/common/scan_reorder.tcl))
+$(eval $(call layout_stage,lpm_slice,07_cts,flow/common/cts.tcl,$(SLICE_DIR)/06_place.odb,$(SLICE_SDC),$(SLICE_SETTINGS) flow/common/scan_reorder.tcl flow/common/leaf_balance.tcl))
 
 # Spare group sites
 # They are found from the rows of the floorplan, and placement adds the

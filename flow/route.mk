@@ -14,7 +14,7 @@ SLICE_ROUTE_SETTINGS := $(SLICE_SETTINGS) flow/lpm_slice/route_settings.tcl
 
 $(eval $(call layout_stage,lpm_slice,08_global_route,flow/common/global_route.tcl,$(SLICE_DIR)/07_cts.odb,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS)))
 $(eval $(call layout_stage,lpm_slice,09_detail_route,flow/common/detail_route.tcl,$(SLICE_DIR)/08_global_route.odb,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS)))
-$(eval $(call layout_stage,lpm_slice,10_eco,flow/common/eco.tcl,$(SLICE_DIR)/09_detail_route.odb,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS)))
+$(eval $(call layout_stage,lpm_slice,10_eco,flow/common/eco.tcl,$(SLICE_DIR)/09_detail_route.odb,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS) flow/common/leaf_balance.tcl))
 $(eval $(call layout_step,lpm_slice,11_finish,flow/common/finish.tcl,$(SLICE_DIR)/10_eco.odb,$(SLICE_SDC),$(SLICE_ROUTE_SETTINGS),$(SLICE_DIR)/final.odb))
 
 # Top stages
@@ -22,7 +22,7 @@ TOP_ROUTE_SETTINGS := $(TOP_INPUTS) flow/lpm_top/route_settings.tcl
 
 $(eval $(call layout_stage,lpm_top,08_global_route,flow/common/global_route.tcl,$(TOP_DIR)/07_cts.odb,$(TOP_SDC),$(TOP_ROUTE_SETTINGS)))
 $(eval $(call layout_stage,lpm_top,09_detail_route,flow/common/detail_route.tcl,$(TOP_DIR)/08_global_route.odb,$(TOP_SDC),$(TOP_ROUTE_SETTINGS)))
-$(eval $(call layout_stage,lpm_top,10_eco,flow/common/eco.tcl,$(TOP_DIR)/09_detail_route.odb,$(TOP_SDC),$(TOP_ROUTE_SETTINGS)))
+$(eval $(call layout_stage,lpm_top,10_eco,flow/common/eco.tcl,$(TOP_DIR)/09_detail_route.odb,$(TOP_SDC),$(TOP_ROUTE_SETTINGS) flow/common/leaf_balance.tcl))
 $(eval $(call layout_step,lpm_top,11_finish,flow/common/finish.tcl,$(TOP_DIR)/10_eco.odb,$(TOP_SDC),$(TOP_ROUTE_SETTINGS),$(TOP_DIR)/final.odb))
 
 ROUTE_TARGETS := $(foreach dir,$(SLICE_DIR) $(TOP_DIR),$(foreach stage,08_global_route 09_detail_route 10_eco,\

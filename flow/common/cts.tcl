@@ -39,6 +39,17 @@ set cluster_options {}
 if {[info exists cts(cluster_size)]} {
     set cluster_options [list -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter)]
 }
+# Let the chosen gates drive their registers as leaves of the tree
+if {[info exists cts(leaf_gates)]} {
+    set leaf_gates {}
+    foreach inst [[block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [string match $cts(leaf_gates) [$inst getName]]} {
+            lappend leaf_gates [$inst getName]
+        }
+    }
+    set_cts_config -leaf_gates $leaf_gates
+    flow_log "[llength $leaf_gates] clock gates drive their registers as leaves"
+}
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -max_skew $cts(max_skew) -apply_ndr none \
     -distance_between_buffers $cts(buffer_distance) {*}$cluster_options
 flow_log "register trees built"
@@ -238,6 +249,12 @@ proc mean_late_arrival {pins} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# Balance the leaves of the band's clock to the latest
+if {[info exists cts(leaf_balance_clock)]} {
+    source flow/common/leaf_balance.tcl
+    balance_leaves $cts(leaf_balance_clock) $cts(leaf_balance_buffer) $cts(leaf_balance_step) 1
+}
+
 # Hang the launching gates of a copy with the capturing gates' registers
 # Registers behind the launching gates feed those behind the capturing
 # gates through a few cells only. The tree builder clocked the capturing
@@ -258,15 +275,30 @@ if {[info exists cts(late_gates)]} {
         }
     }
     set reach [dbu $cts(late_gate_reach)]
-    set tree_buffers {}
+    set candidates {}
     foreach buffer [ungated_buffers [[[block] findBTerm $cts(macro_clock)] getNet]] {
         if {![$buffer isDoNotTouch]} {
-            lappend tree_buffers [list $buffer [late_arrival [get_pins [$buffer getName]/Y]]]
+            lappend candidates $buffer
         }
     }
-    for {set round 0} {$round < 3} {incr round} {
-        set capture_aim [mean_late_arrival $capture_pins]
+
+    # Measure each gate's miss once hung, since a gate moves the arrivals
+    # of the buffer that it joins, and keep the round's place that came
+    # nearest
+    proc late_gate_misses {gates capture_pins} {
+        set aim [mean_late_arrival $capture_pins]
         set misses {}
+        foreach gate $gates {
+            lappend misses [expr {[mean_late_arrival [gated_registers [[$gate findITerm GCLK] getNet]]] - $aim}]
+        }
+        return $misses
+    }
+    foreach gate $late_gates {
+        set kept($gate) {}
+    }
+    for {set round 0} {$round < 4} {incr round} {
+        set capture_aim [mean_late_arrival $capture_pins]
+        set tree_buffers [lmap buffer $candidates { list $buffer [late_arrival [get_pins [$buffer getName]/Y]] }]
         foreach gate $late_gates {
             set registers [gated_registers [[$gate findITerm GCLK] getNet]]
             set internal [expr {[mean_late_arrival $registers] - [late_arrival [get_pins [$gate getName]/CLK]]}]
@@ -287,12 +319,25 @@ if {[info exists cts(late_gates)]} {
                 error "cts: no tree buffer within $cts(late_gate_reach) um of [$gate getName]"
             }
             hang $gate [lindex $best 1]
-            lappend misses [lindex $best 0]
+            set tried($gate) [lindex $best 1]
         }
         estimate_parasitics -placement
+        set misses [late_gate_misses $late_gates $capture_pins]
+        foreach gate $late_gates miss $misses {
+            if {$kept($gate) eq {} || abs($miss) < abs([lindex $kept($gate) 0])} {
+                set kept($gate) [list $miss $tried($gate)]
+            }
+        }
         flow_log [format "round %d: %d launching gates hung for capture at %.1f ps, missed by %.1f to %.1f ps" \
             $round [llength $late_gates] $capture_aim [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
     }
+    foreach gate $late_gates {
+        hang $gate [lindex $kept($gate) 1]
+    }
+    estimate_parasitics -placement
+    set misses [late_gate_misses $late_gates $capture_pins]
+    flow_log [format "%d launching gates kept where they came nearest: missed by %.1f to %.1f ps" \
+        [llength $late_gates] [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
 }
 
 # Count the port delays from the mean clock arrival of the finished tree

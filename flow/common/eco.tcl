@@ -58,6 +58,15 @@ if {[dict size $taken_back]} {
 }
 flow_log "[dict size $taken_back] hold buffers taken back from paths short of setup"
 
+# Balance the clock leaves on the extracted wires
+# The tree's own balance works on estimated wires, and the band's leaves
+# came up to 30 ps apart once routed. The new buffers' nets count their
+# pins alone until they are routed.
+if {[info exists eco(leaf_balance_clock)]} {
+    source flow/common/leaf_balance.tcl
+    balance_leaves $eco(leaf_balance_clock) $eco(leaf_balance_buffer) $eco(leaf_balance_step) 0
+}
+
 # Repair slew and capacitance, setup, then hold, on the extracted wires
 # Cells that the repair leaves alone are locked, so that legalization moves
 # only the new and the resized ones. Scan enable is freed for the slew

@@ -44,3 +44,8 @@ set eco(cap_margin) 10
 # them exceeds the setup margin by most, so that a path keeps room for the
 # cells that swap in the later rounds.
 set eco(recovery_headroom) {200 100 50 25}
+
+# Clock leaf balance on the extracted wires, as in the clock tree stage
+set eco(leaf_balance_clock) lookup_clk
+set eco(leaf_balance_buffer) BUFx2_ASAP7_75t_L
+set eco(leaf_balance_step) 22

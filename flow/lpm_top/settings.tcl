@@ -140,3 +140,13 @@ set cts(macro_reach) 250
 set cts(hold_margin) 2
 set cts(hold_buffer_percent) 60
 
+# The response FIFO's entry gates drive their 36 registers each as leaves
+# of the tree. Delay buffers then bring every early leaf of the band to
+# the latest. The builder left the gates' registers 37 ps after the
+# ungated ones at the slow corner, each gate with a leaf buffer of its own,
+# and gates as leaves up to 35 ps ahead of them, against the band's skew
+# target of 30 ps.
+set cts(leaf_gates) {u_response_fifo.g_entry*}
+set cts(leaf_balance_clock) lookup_clk
+set cts(leaf_balance_buffer) BUFx2_ASAP7_75t_L
+set cts(leaf_balance_step) 22
