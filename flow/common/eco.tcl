@@ -254,6 +254,31 @@ proc swap_threshold {from to headroom} {
             incr undone
         }
     }
+
+    # Take back the swaps that drive a pin over its slew limit
+    # The constraints hold scan enable constant, so that its tree has no
+    # slew to time. Sign-off times it, and found the slower twins of delay
+    # cells on that tree 20 ps over the limit, so the limits are read with
+    # scan enable free.
+    unset_case_analysis [get_ports $::scan(enable_port)]
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set_case_analysis 0 [get_ports $::scan(enable_port)]
+    foreach line [split $text "\n"] {
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+            set name [get_full_name [get_cells -of_objects $driver]]
+            if {[dict exists $swapped $name]} {
+                lassign [dict get $swapped $name] inst master
+                $inst swapMaster $master
+                dict unset swapped $name
+                dict set ::kept $name 1
+                incr undone
+            }
+        }
+    }
     flow_log [format "%s to %s with %.0f ps in hand: %d swapped, %d taken back, setup %.1f ps, hold %.1f ps" \
         $from $to $headroom [dict size $swapped] $undone [sta::time_sta_ui [sta::worst_slack_cmd max]] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]]]
