@@ -396,11 +396,14 @@ requirements, the plan and the interface.
        lost. The requirements bar a port from taking a transfer while the
        logic behind it is in reset.
      - medium
-     - None in this release: the slice is frozen at release 1.1 and the
-       interface states the behaviour (section Lookup reset). A fix drops
-       ``key_ready`` one edge earlier in the slice. It stays open in
-       signoff/pending.
-     - Bench run ``test=lookup_reset`` checks the stated behaviour.
+     - None in release 1.2, whose slice is frozen at release 1.1. Release
+       1.3 loads ``key_ready`` from the slice's reset input as well, so it
+       is low at E+4 and through the reset (the interface, section Lookup
+       reset).
+     - Bench run ``test=lookup_reset`` offers keys on all four slices at
+       E+3 and E+4, every run checks ``key_ready`` low from E+4, and the
+       slice port checker flags it high after ``rst_n`` is sampled low.
+       The broken copy ``key_ready_at_reset_edge`` fails all three.
    * - P10
      - The ECO seemed to patch only the RTL, so the model and bench would
        answer opcode 0x0 with bad opcode.
@@ -425,4 +428,123 @@ requirements, the plan and the interface.
      - The plan gave the response FIFO 64-bit entries.
      - low
      - The plan now says 28 bits, and 36 from release 1.2.
+     - None needed.
+
+Release 1.3 review
+------------------
+
+Release 1.3 changes the lookup reset at the key port, adds spare cells and
+balances the band's clock leaves, so the changed plan and interface were
+reviewed by one reviewer who had no part in the changes and read only the
+requirements, the plan and the interface. The reviewer found no key
+accepted at an edge at which the slice's logic is reset, in any case
+worked: a write slot at E+2, E+3 or E+4, the minimum reset length, a
+one-edge glitch, and both resets together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A reset released at E' and asserted again at E'+1: the table gave
+       ``key_ready`` high at that reset's E+3 and the text had it loaded
+       high at E'+4, while the slice keeps it low throughout.
+     - medium
+     - The interface states one rule: ``key_ready`` is high at edge u only
+       if ``lookup_rst_n`` was sampled high at u-5 and u-4 and no write
+       slot falls at u.
+     - Bench runs ``test=resets`` (random reset edges, every run checks
+       ``key_ready`` against the reset's edges) and the slice port checker.
+       The back-to-back case itself is not driven by a directed test.
+   * - R2
+     - ``key_ready`` is low at E'+4, after the slices have left reset,
+       against "low in reset and in write slots only"; "every result due
+       at E+5 or later" was too broad.
+     - low
+     - The port table says low from E+4 through E'+4, and the text names
+       the keys lost (accepted E-20 through E+3).
+     - Bench run ``test=lookup_reset``.
+   * - R3
+     - The order of the leaf balance and hold repair was not given; a delay
+       buffer added after hold repair would take 23 ps from hold paths
+       into its leaf.
+     - medium
+     - The plan says the balance runs ahead of the repair in both stages.
+     - Sign-off's slack check of the top (runs/release_1_3.rst).
+   * - R4
+     - The balance moves the band later than the trunk's taps set it
+       against the slices.
+     - medium
+     - The plan gives the band's mean arrival and the slices' pin arrivals
+       of the release run and times the band-to-slice paths flat.
+     - Flat timing on the final databases.
+   * - R5
+     - The number of buffers per leaf was not given; rounding can move a
+       leaf past the aim.
+     - low
+     - The plan gives the rule (whole buffers under the miss, then
+       nearest) and the half-buffer overshoot.
+     - The project's target check of band skew.
+   * - R6
+     - Spare cells serve no function, and spare registers stay off the
+       chains, against the requirements' every cell serving the function
+       and full scan.
+     - medium
+     - The plan records the spares as the written exception, with full
+       scan held for every functional register.
+     - The floorplan and scan check (``chains:spares``).
+   * - R7
+     - The top's reach: the plan said no reach under about 80 um stays under
+       2%, and a model gave 23 groups (1.60%) at 80 um.
+     - medium
+     - The site finder gives 23 groups, 276 cells, at 80 um, over 2% of the
+       13,602 cells placed when the groups go in; the plan says so. The
+       model's 1.60% counted the final cells.
+     - The floorplan check's ``spares:count``.
+   * - R8
+     - Most top groups stand south of the band, up to 260 um from a clock
+       leaf, so their registers cannot be clocked within the Ping ECO's
+       40 um.
+     - medium
+     - None in this release. The plan states the limit and why the groups
+       are kept alike.
+     - Open.
+   * - R9
+     - Capacity: 42 spare registers and 21 buffers at the top against the
+       Ping change's 80 registers and 79 repair cells, and no stage maps a
+       change onto spares.
+     - medium
+     - The plan states each level's capacity, that a change of the Ping
+       command's size needs the all-layer ECO, and that a metal-only ECO
+       stage is still to be written.
+     - Open.
+   * - R10
+     - No rule for spares in the equivalence and timing checks; a used
+       spare register keeps its group's name.
+     - medium
+     - The plan records that sign-off's checks passed with the spares and
+       that the proofs pair registers freely.
+     - Sign-off runs of both levels (runs/release_1_3.rst).
+   * - R11
+     - The tie net gives only logic 0, and ``SDFHx1`` has only QN.
+     - low
+     - The plan says a 1 comes from the group's NOR2 or an inverter, and
+       that a register needing Q takes an inverter.
+     - None needed.
+   * - R12
+     - The band's height was given as 56.1 um where the stack gives
+       56.25 um.
+     - low
+     - The plan gives 56.11 um from y = 261.14 um, where the strips'
+       0.048 um grid leaves the band's edge.
+     - The floorplan stage's log.
+   * - R13
+     - The reset-length table summed to 11.8 ns against the text's 9 ns.
+     - low
+     - The plan says the slice distribution runs alongside the handshake.
      - None needed.

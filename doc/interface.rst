@@ -64,7 +64,8 @@ Lookup ports
      - Tag of slice s in ``key_tag[16s+15:16s]``, returned with its result.
    * - ``key_ready[3:0]``
      - out
-     - Slice s accepts a key. Low in reset and in write slots only.
+     - Slice s accepts a key. Low from edge E+4 through E'+4 of a lookup
+       reset (see `Lookup reset`_) and in write slots only.
    * - ``result_valid[3:0]``
      - out
      - Result of slice s is valid, for exactly one cycle.
@@ -558,12 +559,17 @@ at any later edge of the reset:
      - low
      - low
 
-Every key whose result would fall due at edge E+5 or later returns no
-result, so the keys accepted from edge E-20 through E+3 are lost. If
-``lookup_rst_n`` is sampled high at edge E', the slices leave reset at edge
-E'+4. ``key_ready`` is loaded high at that edge, so that the first key can
-be accepted at edge E'+5. Latency and throughput outside the reset are
-unchanged.
+The keys accepted from edge E-20 through E+3, whose results would fall
+due from E+5 on, return no result. If ``lookup_rst_n`` is sampled high at
+edge E', the slices leave reset at edge E'+4. ``key_ready`` is loaded high
+at that edge, so that the first key can be accepted at edge E'+5. Latency
+and throughput outside the reset are unchanged.
+
+Both cases follow from one rule, which also holds for resets that follow
+each other closely: ``key_ready[s]`` is high when sampled at edge u only if
+``lookup_rst_n`` was sampled high at both edges u-5 and u-4, and no write
+slot of slice s falls at u. A reset released at E' and asserted again at
+E'+1, for example, keeps ``key_ready`` low throughout.
 
 A lookup reset alone:
 

@@ -76,7 +76,9 @@ slow corner:
 
 Each gate is hung on an ungated tree buffer within reach (80 um) whose
 output brings its registers nearest the aim, and the aim is measured again
-in three rounds. The scan chains are then reordered inside each chain by
+in four rounds. Each gate keeps the place of the round in which its
+registers came nearest the aim, measured once hung, because a gate moves
+the arrivals of the buffer that it joins. The scan chains are then reordered inside each chain by
 the buffer that drives each flop's clock, so that a scan hop joins flops on
 one leaf buffer wherever the chain allows (see Scan and clock gating).
 
@@ -84,6 +86,30 @@ At the top, the trunk from the south clock port feeds one tap for each
 slice and one for the band, and delay buffers ahead of the taps bring every
 slice's registers and the band's registers to the latest of them, by the
 register latency that each slice's timing view gives.
+
+In the band, the response FIFO's eight entry gates drive their 36
+registers each directly, as leaves of the tree. The leaves of the band's
+``lookup_clk`` tree are then balanced to the latest: every leaf driver,
+buffer or gate, whose registers arrive early gets delay buffers
+(``BUFx2``, about 23 ps each at the slow corner) ahead of its clock input.
+This runs once on the estimated wires after the tree and again in the
+timing ECO on the extracted wires, because the routed leaves came up to
+30 ps apart where the estimate had them 22 ps apart. In both stages it runs
+ahead of the timing repair, so that hold and setup are repaired on the
+balanced tree, and the ECO routes the new buffers' nets with the repair's.
+The aim is the latest leaf of the first round. The first round adds the
+whole number of buffers that fits under each leaf's miss, and the next two
+round to the nearest buffer with the delay that the first one measured,
+so that a leaf can end up to half a buffer (about 12 ps) past the aim.
+Only registers' leaves count: the staging macros' gates keep the early
+place that their hold needs.
+
+The balance moves the band's registers later than the trunk's taps had
+set them against the slices. The band's mean arrival at the slow corner,
+without derates, was 514.5 ps in the release run, and the slices'
+partition pins 165.5 to 168.4 ps. The paths between the band and the
+slices are timed flat across both levels on the final databases, and kept
+at least the slack that runs/release_1_3.rst gives.
 
 Hold repair keeps 2 ps in hand behind the tree, none on the global routes
 of the slice and 3 ps at the top, and 4 ps (slice) or 3 ps (top) in the
@@ -262,7 +288,9 @@ reset must clear, the flush handshake:
    * - Slice reset distribution
      - 4 ``lookup_clk`` cycles (2.8 ns)
 
-The handshake takes at most 9 ns, and 16 ns leaves a margin of 7 ns. The
+The slice reset distribution runs alongside the handshake, so the
+handshake's chain of 9 ns is the longest, and 16 ns leaves a margin of
+7 ns. The
 slice pipeline clears in one cycle once its reset register is low, because
 every stage's valid bit resets synchronously.
 
@@ -388,7 +416,9 @@ channels and the band of at least 56 um:
 
 The die is wider than the strips need, so the strips stand against the east
 edge with a 5 um margin, where the result paths are tight, and the 104 um
-west margin holds the key ports' wires and buffers. The band is 56.1 um.
+west margin holds the key ports' wires and buffers. The band is 56.11 um
+tall, from y = 261.14 um, where the strips' placement grid of 0.048 um
+leaves its south edge.
 
 Inside a strip the levels' macro rows stand about 1 um apart, and the
 index takes the 103 um that they leave at the west end. Rows narrower than
@@ -417,11 +447,24 @@ The RTL is frozen at commit dbfe073, with ``RANGE_COUNT`` 80. Its RTL files
 are those last changed by commit 6e6c4ce. The outline that 62% starting
 utilization gives the slice is 54.00 x 525.20 um, and the die derived from
 it above is 634.50 x 317.25 um. From here on every RTL change needs a
-reason from a report, a review or a failing test. One change has followed:
-the lookup chains run through the slices from ``u_slice3`` to ``u_slice0``
-and then the band (commit c656e1c), because the earlier order made scan
-insertion rewire 16 partition inputs, which sign-off's equivalence checks
-failed.
+reason from a report, a review or a failing test. These changes have
+followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The lookup chains run through the slices from ``u_slice3`` to
+       ``u_slice0`` and then the band (commit c656e1c)
+     - The earlier order made scan insertion rewire 16 partition inputs,
+       which sign-off's equivalence checks failed
+   * - The Ping command (release 1.3, from the patch of release 1.2)
+     - The interface's section Ping; release 1.2 carried it as an ECO
+   * - ``key_ready`` is loaded from the slice's reset input as well
+       (release 1.3)
+     - Design review P9: a key was taken at the edge at which the slice's
+       logic is reset
 
 Memory list
 -----------
@@ -430,6 +473,185 @@ A script reads the kit's memory views at build time and writes the reduced
 list without the 256x128 shape. The flow takes macro views only from that
 list, and a check fails if any netlist holds an instance that the list does
 not have.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new base built from RTL at all layers. It carries three
+changes against release 1.2, and nothing else in the RTL changes.
+
+Ping command in the sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Ping command of release 1.2 (section Release 1.2 below) is part of the
+RTL, the reference model and the bench, so the base no longer depends on a
+netlist patch. Its registers are placed with the rest of the band and
+clocked by the tree that the flow builds, and the cones that the netlist
+patch duplicated are gone. The functional ECO's rules stay in
+flow/eco.mk and flow/eco for the next change, with no patch in ``eco/``.
+
+Lookup reset edge
+~~~~~~~~~~~~~~~~~
+
+A slice learns of a lookup reset one edge before its logic is reset,
+because its reset input comes from the band's reset register and the slice
+registers it once more before use. ``key_ready`` is now loaded from the
+reset input as well as from the write slot, so it is low when sampled at
+edge E+4, the first edge at which the slice's registers are reset, and at
+every later edge of the reset. Its rise at E'+4 is unchanged, because the
+slice's reset register still holds it low until then. The latency of 25
+cycles, the throughput and the first key after the release (E'+5) are
+unchanged (the interface, section Lookup reset). All four slices see the
+same reset input edge.
+
+The change adds one path inside the slice, from the ``rst_n`` pin to the
+``key_ready`` register, under the same 400 ps input budget as the reset
+register. It costs neither port anything:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, slow corner, routed slice
+     - Release 1.1
+     - Release 1.3
+   * - ``rst_n`` to the reset register
+     - +56.4 ps
+     - +60.8 ps
+   * - ``rst_n`` to the ``key_ready`` register
+     - none
+     - +59.3 ps
+   * - ``key_ready`` register to its port
+     - +79.3 ps
+     - +113.9 ps
+
+The key inputs are unchanged. The figures come from the flow's routed
+databases of each release, timed against the slice's functional
+constraints with the extracted wires of the slow corner.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let the next functional change be made in the metal layers
+alone. They serve no function until a change uses them. Groups of them are
+placed in both levels after global placement, by flow/common/spares.tcl at
+the sites that flow/spare_sites.py finds.
+
+A group holds the gate classes that the Ping ECO needed most, and two
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a group
+     - Count
+     - Basis in the Ping ECO (runs/release_1_2.rst)
+   * - ``SDFHx1`` scan register
+     - 2
+     - 80 of its 219 cells were registers
+   * - ``INVx2``
+     - 2
+     - 42 of its 139 gates were inverters
+   * - ``AND2x2``, ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 14 AND2, and simple gates among the 57 others
+   * - ``OA222x2``, ``AO32x1``, ``AO22x1``
+     - 1 each
+     - 16 OA222 and 10 AO32, the usual next-state and select gates
+   * - ``BUFx4``
+     - 1
+     - 57 of its 79 repair cells were slew and load buffers
+   * - ``TIELOx1``
+     - 1
+     - Ties the group's inputs
+
+A group takes 6.2 um of row. Every input of its 11 cells is on the
+group's own tie-low net, and no output is connected. A change cuts an
+input from the tie net and joins it to its signal in the metal layers, and
+joins an output to its loads, so that the tie cell stays within reach of
+every input. A logic 1 comes from the group's NOR2, whose inputs are low,
+or from one of its inverters. ``SDFHx1`` has only the inverted output QN,
+so a change that needs Q takes one of the group's inverters as well.
+
+The slice holds 28 spare registers and 140 spare gates, the top 42 and
+210. A change as large as the Ping command (80 registers, 139 gates and 79
+repair cells) is beyond them and needs the functional ECO on all layers,
+whose rules stay in flow/eco.mk. The flow has no metal-only ECO stage yet:
+a change that fits the spares needs one that maps its cells onto the
+nearest free spares of each kind, as the netlist patch does onto new
+cells, with bounds of its own.
+
+The groups are spread so that every point of the free rows lies within a
+stated reach of a group's centre. The Ping ECO legalized its new cells up
+to 54 um from the place they were wanted and hung its registers within
+40 um of a clock leaf, so the slice's reach is 40 um. The top's rows cover
+78,171 um2 around the partitions, almost all of them empty. At a reach
+of 80 um the cover takes 23 groups (276 cells), over 2% of the 13,602
+cells placed when the groups go in, so the top's reach is 85 um, with 21
+groups. flow/spare_sites.py samples the free rows (2 um apart
+in the slice, 4 um at the top) and covers them greedily at the reach less
+a legalization margin (5 um in the slice, where the rows are full, and
+3 um at the top), and then drops every group that the others make
+redundant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reach
+     - Groups
+     - Cells
+     - Share of placed cells
+     - Share of free row area
+   * - ``lpm_slice``
+     - 40 um
+     - 14
+     - 168
+     - 0.64% (of 26,179)
+     - 0.30%
+   * - ``lpm_top``
+     - 85 um
+     - 21
+     - 252
+     - 1.46% (of 17,279)
+     - 0.05%
+
+The shares are those of the final databases of the run recorded in
+runs/release_1_3.rst. At most 2% of a level's placed cells may be spares,
+counted when they are placed.
+
+The top's groups stand all over its rows, while its registers and clock
+leaves stand in the band. A spare register in a group south of the band
+is up to 260 um from the nearest clock leaf of the band, so a change that
+uses one there needs a longer clock wire than the Ping ECO's 40 um. The
+groups are kept alike, so that the gates of every group can serve a change
+in the channels or the west margin.
+
+The requirements ask that every cell serve the function and that scan be
+full. The spare cells are the written exception to the first: they serve
+no function until a change uses them. Full scan holds for every
+functional register, and the spare registers, which hold no state of the
+design, are listed apart by the floorplan and scan check.
+
+The gates, the tie cells and the tie nets are dont_touch, so that repair
+neither resizes nor buffers them and the threshold swap of the timing ECO
+leaves them. The registers are not dont_touch, because the tree builder
+stops on a dont_touch register. Their clock pins are on the tie net, so
+they are no sinks of the tree and have no timing paths that repair could
+act on. Spare registers join no scan chain. A later change that uses one
+joins its clock pin to the nearest leaf of its clock or clock gate and its
+scan enable to the nearest leaf of the scan enable tree, as the Ping ECO
+did for its new registers, and puts it into a chain of its clock after the
+chain's nearest register. The floorplan and scan check holds the spares'
+count, group mix, reach and ties on the placed level, and lists the spare
+registers as off the chains while it holds every other register to one.
+The cell-class count gives spares a class of their own.
+
+Sign-off reads the spares like other cells. Its structure, equivalence,
+RTL and gate simulation checks passed on both levels with them
+(runs/release_1_3.rst): the unloaded outputs and the registers with a tied
+clock drive nothing that a check compares. The equivalence proofs pair
+registers freely rather than by name, so a spare register that a later
+change uses can keep its name.
 
 Release 1.2: the Ping command
 -----------------------------
