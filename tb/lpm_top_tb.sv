@@ -277,6 +277,11 @@ module lpm_top_tb;
   logic   lookup_rst_sampled;
   longint lookup_reset_edge;
   longint lookup_release_edge;
+  longint lookup_prior_release_edge;
+
+  // lookup_rst_n as sampled at the last 32 edges, bit k at the k-th edge back
+  logic [31:0] lookup_rst_history;
+  logic        lookup_ready_held;
   real    lookup_reset_acts_time;
   logic   lookup_in_reset;
   logic   lookup_judging;
@@ -320,6 +325,13 @@ module lpm_top_tb;
   logic [3:0] reset_keys_ready [0:1];
   logic [3:0] reset_keys_answered [0:1];
   int         reset_keys_lost;
+  int         reset_ready_edges;
+
+  // key ports at every edge of a traced window
+  localparam int TRACE_EDGES = 96;
+  longint     trace_first;
+  logic [3:0] trace_valid [0:TRACE_EDGES-1];
+  logic [3:0] trace_ready [0:TRACE_EDGES-1];
 
   // acceptance cycles on either side of a watched commit's swap
   int     swap_epoch;
@@ -541,9 +553,14 @@ module lpm_top_tb;
     end
   endfunction
 
-  // drop the keys due at edge E+5 or later, accepted from E-20 through E+3
+  // Drop the keys due at edge E+5 or later, accepted from E-20 through E+3.
+  // An earlier reset close before E keeps key_ready low at some of those
+  // edges, so count the edges at which the reset rule let a key in.
   function automatic void lookup_model_reset();
     reset_keys_lost = 0;
+    reset_ready_edges = 0;
+    for (int k = 5; k <= 28; k++)
+      reset_ready_edges = reset_ready_edges + int'(lookup_rst_history[k] && lookup_rst_history[k + 1]);
     for (int s = 0; s < SLICES; s++) begin
       while (in_flight[s].size() > 0 &&
              in_flight[s][in_flight[s].size() - 1].accept_cycle + LATENCY >= 64'(lookup_reset_edge + 5)) begin
@@ -606,8 +623,10 @@ module lpm_top_tb;
     lookup_cycle = lookup_cycle + 1;
 
     // reset edges as the first synchronizer flop sees them
+    lookup_rst_history = {lookup_rst_history[30:0], lookup_rst_n};
     if (!lookup_rst_n && lookup_rst_sampled) begin
       lookup_reset_edge = lookup_cycle;
+      lookup_prior_release_edge = lookup_release_edge;
       lookup_release_edge = -1;
       lookup_in_reset = 1'b1;
 
@@ -621,6 +640,20 @@ module lpm_top_tb;
     if (lookup_rst_n && !lookup_rst_sampled)
       lookup_release_edge = lookup_cycle;
     lookup_rst_sampled = lookup_rst_n;
+
+    // key_ready low after lookup_rst_n is sampled low at edge u-5 or u-4
+    // This holds from the first edge of the run, because the synchronizer
+    // loads key_ready low from a known level even in a random start.
+    lookup_ready_held = !lookup_rst_history[5] || !lookup_rst_history[4];
+    if (lookup_ready_held && key_ready !== 4'h0)
+      fail($sformatf("key_ready %b at cycle %0d, lookup_rst_n sampled %b at edges u-5 and u-4", key_ready,
+                     lookup_cycle, lookup_rst_history[5:4]));
+
+    // trace the key ports
+    if (trace_first >= 0 && lookup_cycle >= trace_first && lookup_cycle < trace_first + TRACE_EDGES) begin
+      trace_valid[lookup_cycle - trace_first] = key_valid;
+      trace_ready[lookup_cycle - trace_first] = key_ready;
+    end
 
     if (lookup_judging) begin
       slot = 1'b0;
@@ -663,10 +696,13 @@ module lpm_top_tb;
           if (key_ready !== 4'hF)
             fail($sformatf("key_ready %b in the first cycle after lookup reset", key_ready));
         end
-        if (key_ready === 4'h0)
-          slot = 1'b1;
-        else if (key_ready !== 4'hF)
-          fail($sformatf("key_ready %b differs between slices", key_ready));
+        // a low key_ready is a write slot unless the reset rule holds it low
+        if (!lookup_ready_held) begin
+          if (key_ready === 4'h0)
+            slot = 1'b1;
+          else if (key_ready !== 4'hF)
+            fail($sformatf("key_ready %b differs between slices", key_ready));
+        end
         if (slot)
           observe_slot();
         check_results();
@@ -2142,8 +2178,9 @@ module lpm_top_tb;
   // Keys on every slice at edges E+3 and E+4 of the last lookup reset. The
   // one at E+3 is taken unless a write slot falls there, the one at E+4 is
   // not, and neither returns a result. Without write slots the keys of the
-  // 24 acceptance cycles from E-20 through E+3 are lost. The first key after
-  // the release is taken at E'+5.
+  // acceptance cycles from E-20 through E+3 are lost, 24 of them unless an
+  // earlier reset came close. The first key after the release is taken at
+  // E'+5.
   task automatic check_reset_keys(input logic slot_free, input string what);
     while (lookup_cycle <= lookup_reset_edge + 4 + LATENCY || lookup_release_edge < 0 ||
            lookup_cycle <= lookup_release_edge + 5)
@@ -2161,11 +2198,117 @@ module lpm_top_tb;
     if (reset_keys_answered[0] !== 4'h0 || reset_keys_answered[1] !== 4'h0)
       fail($sformatf("%s: result_valid %b and %b where the keys of edges E+3 and E+4 would fall due", what,
                      reset_keys_answered[0], reset_keys_answered[1]));
-    if (slot_free && reset_keys_lost != SLICES * (LATENCY - 1))
+    if (slot_free && reset_keys_lost != SLICES * reset_ready_edges)
       fail($sformatf("%s: %0d keys in flight at the reset, %0d expected", what, reset_keys_lost,
-                     SLICES * (LATENCY - 1)));
+                     SLICES * reset_ready_edges));
     note($sformatf("%s: key_ready %b at edge E+3 and %b at E+4, %0d keys lost", what, reset_keys_ready[0],
                    reset_keys_ready[1], reset_keys_lost));
+  endtask
+
+  // Two lookup resets of the minimum length, with lookup_rst_n sampled high
+  // at exactly one edge E' between them, and keys on every slice in every
+  // cycle. The second reset is sampled at E'+1, before the slices leave the
+  // first, so key_ready stays low from the first reset's E+4 through the
+  // second release's E'+4 and the next key is taken at E'+5.
+  task automatic check_close_resets();
+    longint trace_start;
+    longint first_edge;
+    longint between_edge;
+    longint second_edge;
+    longint release_edge;
+    int first_lost;
+    int first_ready_edges;
+    int index;
+    int taken;
+
+    if (pending_writes.size() != 0)
+      fail("node writes pending before the close lookup resets");
+    key_mode = KEYS_EVERY_CYCLE;
+    @(negedge lookup_clk);
+    trace_start = lookup_cycle + 1;
+    trace_first = trace_start;
+    repeat (4) @(negedge lookup_clk);
+
+    // first reset, released for one edge
+    note("two lookup resets with lookup_rst_n sampled high at one edge between them");
+    begin_lookup_reset();
+    @(negedge lookup_clk);
+    first_edge = lookup_reset_edge;
+    while (lookup_cycle < first_edge + 4)
+      @(negedge lookup_clk);
+    first_lost = reset_keys_lost;
+    first_ready_edges = reset_ready_edges;
+    #(lookup_assert_time + RESET_NS - $realtime);
+    lookup_rst_n = 1'b1;
+    @(posedge lookup_clk);
+    #(lookup_period / 4.0);
+
+    // second reset from the next edge on
+    begin_lookup_reset();
+    #(RESET_NS);
+    lookup_rst_n = 1'b1;
+    arm_rise_check();
+    while (lookup_release_edge < 0 || lookup_cycle <= lookup_release_edge + 5)
+      @(negedge lookup_clk);
+    trace_first = -1;
+    between_edge = lookup_prior_release_edge;
+    second_edge = lookup_reset_edge;
+    release_edge = lookup_release_edge;
+    note($sformatf("close resets: low from cycle %0d, high at %0d, low again from %0d, released at %0d", first_edge,
+                   between_edge, second_edge, release_edge));
+
+    // stimulus as intended
+    if (between_edge <= first_edge || second_edge != between_edge + 1)
+      fail($sformatf("bench limit: lookup_rst_n sampled high at cycles %0d to %0d, one edge expected",
+                     between_edge, second_edge - 1));
+    if (first_edge + 3 < trace_start || release_edge + 5 >= trace_start + TRACE_EDGES)
+      fail("bench limit: the close resets run past the trace");
+    for (longint cycle = first_edge + 3; cycle <= release_edge + 5; cycle++) begin
+      index = int'(cycle - trace_start);
+      if (trace_valid[index] !== 4'hF) begin
+        fail($sformatf("bench limit: key_valid %b at cycle %0d, keys on every slice expected", trace_valid[index],
+                       cycle));
+        break;
+      end
+    end
+
+    // the key at the first reset's E+3 is the last one taken
+    index = int'(first_edge + 3 - trace_start);
+    if (trace_ready[index] !== 4'hF)
+      fail($sformatf("close resets: key_ready %b at the first reset's E+3, high expected", trace_ready[index]));
+
+    // no key from the first reset's E+4 through the second release's E'+4
+    taken = 0;
+    for (longint cycle = first_edge + 4; cycle <= release_edge + 4; cycle++) begin
+      index = int'(cycle - trace_start);
+      if (trace_ready[index] !== 4'h0) begin
+        taken = taken + 1;
+        if (taken <= 4)
+          fail($sformatf("close resets: key_ready %b at cycle %0d, edge E+%0d of the first reset, low through %0d",
+                         trace_ready[index], cycle, cycle - first_edge, release_edge + 4));
+      end
+    end
+    if (taken != 0)
+      fail($sformatf("close resets: key_ready high at %0d of the %0d edges that the resets hold it low", taken,
+                     release_edge - first_edge + 1));
+
+    // the first key after the second release at its E'+5
+    index = int'(release_edge + 5 - trace_start);
+    if (trace_ready[index] !== 4'hF)
+      fail($sformatf("close resets: key_ready %b at the second release's E'+5, high expected", trace_ready[index]));
+    if (first_accept_after_release != release_edge + 5)
+      fail($sformatf("close resets: first key after the release accepted at cycle %0d, expected %0d",
+                     first_accept_after_release, release_edge + 5));
+
+    // keys lost: the first reset's 24 cycles, none at the second
+    if (first_ready_edges != LATENCY - 1 || first_lost != SLICES * first_ready_edges)
+      fail($sformatf("close resets: %0d keys lost at the first reset over %0d edges, %0d expected", first_lost,
+                     first_ready_edges, SLICES * (LATENCY - 1)));
+    if (reset_ready_edges != 0 || reset_keys_lost != 0)
+      fail($sformatf("close resets: %0d keys lost at the second reset over %0d edges, none expected",
+                     reset_keys_lost, reset_ready_edges));
+    note($sformatf("close resets: key_ready low from cycle %0d through %0d, %0d and %0d keys lost", first_edge + 4,
+                   release_edge + 4, first_lost, reset_keys_lost));
   endtask
 
   task automatic test_lookup_reset();
@@ -2296,6 +2439,16 @@ module lpm_top_tb;
     lookup_cycles(60);
     if (results_hit != hits)
       fail($sformatf("%0d keys hit after a lookup reset with no table reloaded", results_hit - hits));
+
+    // case 5: two resets with one edge between them, then halted as after one
+    check_close_resets();
+    wait_rx_ready();
+    seq = send_commit();
+    wait_status(seq, ST_HALTED, "commit after the close resets");
+    restart_engine();
+    seq = send_commit();
+    wait_status(seq, ST_OK, "commit after the close resets and a restart");
+    lookup_cycles(40);
     key_mode = KEYS_OFF;
     lookup_cycles(LATENCY + 2);
     note($sformatf("%0d keys checked", results_checked));
@@ -3324,8 +3477,10 @@ module lpm_top_tb;
     recent_slot_next = 0;
     lookup_cycle = 0;
     lookup_rst_sampled = 1'b1;
+    lookup_rst_history = '1;
     lookup_reset_edge = -100;
     lookup_release_edge = -1;
+    lookup_prior_release_edge = -1;
     lookup_reset_acts_time = -1.0;
     lookup_in_reset = 1'b0;
     lookup_judging = 1'b0;
@@ -3354,6 +3509,12 @@ module lpm_top_tb;
       reset_keys_answered[k] = 4'h0;
     end
     reset_keys_lost = 0;
+    reset_ready_edges = 0;
+    trace_first = -1;
+    for (int i = 0; i < TRACE_EDGES; i++) begin
+      trace_valid[i] = 4'h0;
+      trace_ready[i] = 4'h0;
+    end
     swap_epoch = -1;
     swap_old_cycle = -1;
     swap_new_cycle = -1;
@@ -3413,14 +3574,18 @@ module lpm_top_tb;
 
   // Close one test of a run and clear the bench for the next. The clear
   // falls off both clocks' edges, so that no monitor sees half of it, and
-  // the next test's power_on() resets the design.
+  // the next test's power_on() resets the design. The reset history goes on
+  // across the clear, because the design's synchronizer does.
   task automatic next_test(input string name);
     int kept_errors;
+    logic [31:0] kept_history;
     check_test_end(1'b0);
     wait_reset_moment();
     kept_errors = errors;
+    kept_history = lookup_rst_history;
     clear_state();
     errors = kept_errors;
+    lookup_rst_history = kept_history;
     test_name = name;
     expected_responses.delete();
     send_queue.delete();
