@@ -458,9 +458,11 @@ one-edge glitch, and both resets together.
      - The interface states one rule: ``key_ready`` is high at edge u only
        if ``lookup_rst_n`` was sampled high at u-5 and u-4 and no write
        slot falls at u.
-     - Bench runs ``test=resets`` (random reset edges, every run checks
-       ``key_ready`` against the reset's edges) and the slice port checker.
-       The back-to-back case itself is not driven by a directed test.
+     - Every run checks the rule at every edge. Bench run
+       ``test=lookup_reset`` drives a reset released for one edge and
+       asserted again, with keys on every slice every cycle; a copy that
+       ignores ``rst_n`` only in that case passed the earlier bench and
+       fails this one.
    * - R2
      - ``key_ready`` is low at E'+4, after the slices have left reset,
        against "low in reset and in write slots only"; "every result due
