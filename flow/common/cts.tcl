@@ -40,11 +40,13 @@ if {[info exists cts(cluster_size)]} {
     set cluster_options [list -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter)]
 }
 # Let the chosen gates drive their registers as leaves of the tree
+# They take a cell strong enough for the clock edge at all their registers.
 if {[info exists cts(leaf_gates)]} {
     set leaf_gates {}
     foreach inst [[block] getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]] && [string match $cts(leaf_gates) [$inst getName]]} {
             lappend leaf_gates [$inst getName]
+            $inst swapMaster [[ord::get_db] findMaster $cts(leaf_gate_cell)]
         }
     }
     set_cts_config -leaf_gates $leaf_gates
@@ -249,10 +251,10 @@ proc mean_late_arrival {pins} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Balance the leaves of the band's clock to the latest
+# Balance the chosen leaves of the band's clock to the others
 if {[info exists cts(leaf_balance_clock)]} {
     source flow/common/leaf_balance.tcl
-    balance_leaves $cts(leaf_balance_clock) $cts(leaf_balance_buffer) $cts(leaf_balance_step) 1
+    balance_leaves $cts(leaf_balance_clock) $cts(leaf_balance_buffer) $cts(leaf_balance_step) 1 $cts(leaf_balance_drivers)
 }
 
 # Hang the launching gates of a copy with the capturing gates' registers
@@ -354,6 +356,7 @@ write_db $level_dir/${flow_stage}_tree.odb
 # Repair setup, then hold with a small margin at both corners
 repair_timing -setup -setup_margin $place(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+restore_port_buffers
 flow_log "timing repaired behind the tree"
 
 # Legalize, and write the estimated parasitics of each corner for flat

@@ -58,13 +58,12 @@ if {[dict size $taken_back]} {
 }
 flow_log "[dict size $taken_back] hold buffers taken back from paths short of setup"
 
-# Balance the clock leaves on the extracted wires
-# The tree's own balance works on estimated wires, and the band's leaves
-# came up to 30 ps apart once routed. The new buffers' nets count their
-# pins alone until they are routed.
+# Balance the chosen clock leaves again on the extracted wires
+# The tree stage balanced them on estimated wires. The new buffers' nets
+# count their pins alone until they are routed.
 if {[info exists eco(leaf_balance_clock)]} {
     source flow/common/leaf_balance.tcl
-    balance_leaves $eco(leaf_balance_clock) $eco(leaf_balance_buffer) $eco(leaf_balance_step) 0
+    balance_leaves $eco(leaf_balance_clock) $eco(leaf_balance_buffer) $eco(leaf_balance_step) 0 $eco(leaf_balance_drivers)
 }
 
 # Repair slew and capacitance, setup, then hold, on the extracted wires
@@ -85,6 +84,7 @@ unset_case_analysis [get_ports $scan(enable_port)]
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 set_case_analysis 0 [get_ports $scan(enable_port)]
 repair_timing -setup -setup_margin $eco(setup_margin)
+restore_port_buffers
 set locked {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]

@@ -99,6 +99,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $route(hold_buffer_percent)
+restore_port_buffers
 detailed_placement
 check_placement
 log_begin $route_log.repair

@@ -28,28 +28,40 @@ proc leaf_groups {clock} {
     dict for {driver arrivals} $groups {
         dict set means $driver [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     }
+    set ::leaf_arrivals $groups
     return $means
 }
 
-# Bring every early leaf of a clock to the latest
-# Each leaf driver, buffer or gate, whose registers come early gets delay
-# buffers ahead of its clock input, as many as the miss takes. The aim is
-# the latest leaf of the first round. The first guess of a buffer's delay
-# errs long, so that no leaf overshoots before the delay is learned from
-# the first round. With estimate set, the placement's parasitics are
-# estimated again after each round. Without it the parasitics read stay,
-# and the new short nets count their pins alone.
-proc balance_leaves {clock buffer_cell step estimate} {
-    set latest ""
+# Bring the chosen leaves of a clock to the others
+# Each leaf driver whose name matches the pattern, buffer or gate, gets
+# delay buffers ahead of its clock input while its registers come early
+# against the mean arrival of the other leaves' registers, as many as the
+# miss takes. The other leaves, and so the mean that the trunk balanced
+# against the partitions, stay as they are. The first round adds the whole
+# number of buffers under each miss, with a first guess of a buffer's delay
+# that errs long, and the next two round to the nearest buffer of the delay
+# that the first measured. With estimate set, the placement's parasitics
+# are estimated again after each round. Without it the parasitics read
+# stay, and the new short nets count their pins alone.
+proc balance_leaves {clock buffer_cell step estimate pattern} {
     for {set round 0} {$round < 3} {incr round} {
         set means [leaf_groups $clock]
-        if {$latest eq ""} {
-            set latest [tcl::mathfunc::max {*}[dict values $means]]
-        }
-        set added {}
+        set others {}
         dict for {driver mean} $means {
+            if {![string match $pattern $driver]} {
+                lappend others {*}[dict get $::leaf_arrivals $driver]
+            }
+        }
+        set aim [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+        set added {}
+        set misses {}
+        dict for {driver mean} $means {
+            if {![string match $pattern $driver]} {
+                continue
+            }
+            lappend misses [expr {$mean - $aim}]
             set inst [[block] findInst $driver]
-            set count [expr {int(($latest - $mean) / $step + ($round > 0 ? 0.5 : 0.0))}]
+            set count [expr {int(($aim - $mean) / $step + ($round > 0 ? 0.5 : 0.0))}]
             if {$count < 1 || [$inst isDoNotTouch]} {
                 continue
             }
@@ -59,10 +71,12 @@ proc balance_leaves {clock buffer_cell step estimate} {
             }
             dict set added $driver $count
         }
-        flow_log [format "leaf balance round %d: %d leaves from %.1f to %.1f ps, aim %.1f ps, %d delay buffers ahead of %d of them" \
-            $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] \
-            [tcl::mathfunc::max {*}[dict values $means]] $latest [tcl::mathop::+ 0 {*}[dict values $added]] \
-            [dict size $added]]
+        if {![llength $misses]} {
+            error "leaf balance: no leaf of $clock matches $pattern"
+        }
+        flow_log [format "leaf balance round %d: %d leaves %.1f to %.1f ps from the others' mean of %.1f ps, %d delay buffers ahead of %d of them" \
+            $round [llength $misses] [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses] $aim \
+            [tcl::mathop::+ 0 {*}[dict values $added]] [dict size $added]]
         if {![dict size $added]} {
             break
         }
@@ -75,9 +89,7 @@ proc balance_leaves {clock buffer_cell step estimate} {
             set after [leaf_groups $clock]
             set moved {}
             dict for {driver count} $added {
-                if {[dict exists $after $driver]} {
-                    lappend moved [expr {([dict get $after $driver] - [dict get $means $driver]) / $count}]
-                }
+                lappend moved [expr {([dict get $after $driver] - [dict get $means $driver]) / $count}]
             }
             set step [expr {max(3.0, [tcl::mathop::+ {*}$moved] / [llength $moved])}]
             flow_log [format "leaf balance: %.1f ps a delay buffer" $step]

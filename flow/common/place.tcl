@@ -84,6 +84,31 @@ foreach bterm [[block] getBTerms] {
 }
 flow_log "ports buffered, $added of them after buffer_ports"
 
+# Keep the buffers of the asynchronous inputs
+# A reset input meets only its synchronizer's first stage behind its
+# buffer, and the top's tree-stage repair took the buffer of host_rst_n
+# out, which sign-off's port check then failed.
+set kept 0
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[string match $scan(sync_first_stage) [[$load getInst] getName]]} {
+                $buffer setDoNotTouch 1
+                incr kept
+            }
+        }
+    }
+}
+flow_log "$kept buffers of asynchronous inputs kept from repair"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -389,6 +389,36 @@ proc report_level_paths {} {
 }
 
 # Write the checkpoint, and a DEF of it for the open tools
+# Buffer again every port that repair has left without its buffer
+# Timing repair may take out a port's buffer, as it did on host_rst_n in
+# the top's tree stage, and sign-off wants a buffer at every digital port.
+# A hold repair's delay cell at the port serves as its buffer. Clock ports
+# are the tree's.
+proc restore_port_buffers {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set restored {}
+    foreach bterm [[block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+        if {[llength $cells] == 1 && [regexp {^(BUF|HB)} [lindex $cells 0]]} {
+            continue
+        }
+        insert_buffer -net [$net getName] -buffer_cell $::tech(port_buffer) -buffer_name port_buffer
+        lappend restored [$bterm getName]
+    }
+    if {[llength $restored]} {
+        flow_log "port buffers restored on [llength $restored] ports: [lrange $restored 0 4]"
+    }
+}
+
 proc save_checkpoint {} {
     set base $::level_dir/$::flow_stage
     write_db $base.odb.tmp

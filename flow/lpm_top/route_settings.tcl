@@ -47,5 +47,6 @@ set eco(recovery_headroom) {200 100 50 25}
 
 # Clock leaf balance on the extracted wires, as in the clock tree stage
 set eco(leaf_balance_clock) lookup_clk
+set eco(leaf_balance_drivers) {u_response_fifo.g_entry*}
 set eco(leaf_balance_buffer) BUFx2_ASAP7_75t_L
 set eco(leaf_balance_step) 22

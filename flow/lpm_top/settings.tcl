@@ -141,12 +141,18 @@ set cts(hold_margin) 2
 set cts(hold_buffer_percent) 60
 
 # The response FIFO's entry gates drive their 36 registers each as leaves
-# of the tree. Delay buffers then bring every early leaf of the band to
-# the latest. The builder left the gates' registers 37 ps after the
-# ungated ones at the slow corner, each gate with a leaf buffer of its own,
-# and gates as leaves up to 35 ps ahead of them, against the band's skew
-# target of 30 ps.
+# of the tree, and delay buffers ahead of them bring those registers to the
+# mean of the band's other registers. The builder gave each gate a level
+# of leaf buffers and clocked its registers 37 ps after the band's ungated
+# ones at the slow corner, against the band's skew target of 30 ps. As
+# leaves, the gates take the strongest gate cell, since ICGx2 gave their
+# registers 140 ps clock edges at the typical corner against the limit of
+# 60 ps. The other leaves stay, because delaying them moved the band's
+# registers 20 ps after the slices' and the result ports 11 ps short of
+# setup in flat timing.
 set cts(leaf_gates) {u_response_fifo.g_entry*}
+set cts(leaf_gate_cell) ICGx8DC_ASAP7_75t_L
 set cts(leaf_balance_clock) lookup_clk
+set cts(leaf_balance_drivers) {u_response_fifo.g_entry*}
 set cts(leaf_balance_buffer) BUFx2_ASAP7_75t_L
 set cts(leaf_balance_step) 22
