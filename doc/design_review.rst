@@ -482,15 +482,19 @@ one-edge glitch, and both resets together.
      - The balance moves the band later than the trunk's taps set it
        against the slices.
      - medium
-     - The plan gives the band's mean arrival and the slices' pin arrivals
-       of the release run and times the band-to-slice paths flat.
+     - The balance now moves only the response FIFO's gates, to the mean
+       of the band's other registers, so the band's mean stays where the
+       trunk balanced it. Delaying every leaf to the latest had moved the
+       band 20 ps after the slices and the result ports 11 ps short of
+       setup in flat timing.
      - Flat timing on the final databases.
    * - R5
      - The number of buffers per leaf was not given; rounding can move a
        leaf past the aim.
      - low
-     - The plan gives the rule (whole buffers under the miss, then
-       nearest) and the half-buffer overshoot.
+     - The plan gives the rule: whole buffers under the miss in the first
+       round, then the nearest number, so a gate can end up to half a
+       buffer past the aim.
      - The project's target check of band skew.
    * - R6
      - Spare cells serve no function, and spare registers stay off the

@@ -88,28 +88,25 @@ slice's registers and the band's registers to the latest of them, by the
 register latency that each slice's timing view gives.
 
 In the band, the response FIFO's eight entry gates drive their 36
-registers each directly, as leaves of the tree. The leaves of the band's
-``lookup_clk`` tree are then balanced to the latest: every leaf driver,
-buffer or gate, whose registers arrive early gets delay buffers
-(``BUFx2``, about 23 ps each at the slow corner) ahead of its clock input.
-This runs once on the estimated wires after the tree and again in the
-timing ECO on the extracted wires, because the routed leaves came up to
-30 ps apart where the estimate had them 22 ps apart. In both stages it runs
-ahead of the timing repair, so that hold and setup are repaired on the
-balanced tree, and the ECO routes the new buffers' nets with the repair's.
-The aim is the latest leaf of the first round. The first round adds the
-whole number of buffers that fits under each leaf's miss, and the next two
-round to the nearest buffer with the delay that the first one measured,
-so that a leaf can end up to half a buffer (about 12 ps) past the aim.
-Only registers' leaves count: the staging macros' gates keep the early
-place that their hold needs.
-
-The balance moves the band's registers later than the trunk's taps had
-set them against the slices. The band's mean arrival at the slow corner,
-without derates, was 514.5 ps in the release run, and the slices'
-partition pins 165.5 to 168.4 ps. The paths between the band and the
-slices are timed flat across both levels on the final databases, and kept
-at least the slack that runs/release_1_3.rst gives.
+registers each directly, as leaves of the tree, from ``ICGx8DC`` cells.
+With a level of leaf buffers below each gate, as the tree builder first
+made them, those registers came 37 ps after the band's ungated registers
+at the slow corner, and from ``ICGx2`` cells alone their clock edges took
+140 ps at the typical corner, against the limit of 60 ps. A leaf balance
+then puts delay buffers (``BUFx2``, about 22 ps each at the slow corner)
+ahead of any of these gates whose registers arrive early against the mean
+arrival of the band's other registers, the whole number of buffers under
+the miss in a first round and then the nearest number with the delay that
+the first round measured: once on the estimated wires after
+the tree and again in the timing ECO on the extracted wires. It runs ahead
+of the timing repair in both stages, so that hold and setup are repaired
+on the balanced tree, and the ECO routes the new buffers' nets with the
+repair's. Only the gates move, so the band's mean arrival stays where the
+trunk balanced it against the slices: an earlier form that delayed every
+early leaf to the latest moved the band's registers 20 ps after the
+slices' and left the result ports 11 ps short of setup in flat timing.
+In the release run the gates' registers came 4 to 17 ps late against the
+others after the tree, so the balance added no buffer.
 
 Hold repair keeps 2 ps in hand behind the tree, none on the global routes
 of the slice and 3 ps at the top, and 4 ps (slice) or 3 ps (top) in the
