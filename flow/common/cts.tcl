@@ -34,6 +34,23 @@ if {[info exists cts(trunk_script)]} {
     source $cts(trunk_script)
 }
 
+# Release the fences before the tree, where the level asks for it
+# A fence serves global placement. The tree builder legalizes its buffers
+# outside every region whose group they don't join. Every cell already
+# stands inside its fence here, and later legalizing moves cells by a few
+# microns only. The trunk script reads its regions first.
+if {[info exists cts(release_fences)] && $cts(release_fences)} {
+    set released 0
+    foreach group [[block] getGroups] {
+        odb::dbGroup_destroy $group
+        incr released
+    }
+    foreach region [[block] getRegions] {
+        odb::dbRegion_destroy $region
+    }
+    flow_log "$released fence groups released before the tree"
+}
+
 # Build the register trees
 set cluster_options {}
 if {[info exists cts(cluster_size)]} {

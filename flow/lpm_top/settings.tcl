@@ -140,6 +140,17 @@ set cts(macro_reach) 250
 set cts(hold_margin) 2
 set cts(hold_buffer_percent) 60
 
+# The band's fence is released before the tree. Held, it kept all 476 of
+# the top's clock buffers in the channel below the band, 45 to 110 um from
+# the registers that they clock, and 82 host clock pins had 63 to 73 ps
+# edges at the typical corner against the limit of 60 ps (release 1.3's
+# first run). Released, the host clock's edges came to 27 ps at most and
+# its skew from 83 to 20 ps, the band's hold buffers from 2,500 to about
+# 1,400, in a scratch build of the same sources. The floorplan check
+# still holds every register to the band. The slice keeps its word bus
+# fence through its tree: released there too, it added 356 hold buffers.
+set cts(release_fences) 1
+
 # The response FIFO's entry gates drive their 36 registers each as leaves
 # of the tree, and delay buffers ahead of them bring those registers to the
 # mean of the band's other registers. The builder gave each gate a level
