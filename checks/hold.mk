@@ -13,7 +13,7 @@ HOLD_REPORTS := $(foreach level,$(HOLD_LEVELS),$(foreach label,tree final,$(fore
 .PHONY: hold-picture
 hold-picture: $(HOLD_REPORTS)
 
-hold_level = $(word 2,$(subst /, ,$1))
+hold_level = $(notdir $(patsubst %/reports/,%,$(dir $1)))
 hold_label = $(word 3,$(subst _, ,$(notdir $(basename $1))))
 hold_corner = $(word 4,$(subst _, ,$(notdir $(basename $1))))
 hold_db = $(BUILD)/$1/$(if $(filter tree,$2),07_cts_tree.odb,final.odb)
