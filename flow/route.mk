@@ -77,9 +77,29 @@ route-top: $(TOP_DIR)/09_detail_route.odb
 eco-top: $(TOP_DIR)/10_eco.odb
 finish-top: $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds
-routed: gds-slice gds-top runs/lpm_slice_routed.png runs/lpm_top_routed.png
+routed: gds-slice gds-top runs/lpm_slice_routed.png runs/lpm_top_routed.png spare-pictures
 
 # Leakage of both routed levels at the typical corner
 leakage: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb
 	$(call run_layout,lpm_slice,leakage,checks/leakage.tcl,$(SLICE_DIR)/final.odb,$(SLICE_FUNC_SDC))
 	$(call run_layout,lpm_top,leakage,checks/leakage.tcl,$(TOP_DIR)/final.odb,$(TOP_FUNC_SDC))
+
+# Pictures of the placed levels with their spare cell groups marked
+# Each is drawn from the placement stage's DEF, where the spares are put,
+# and committed under runs/ with the release that it shows.
+.PHONY: spare-pictures
+spare-pictures: runs/lpm_slice_spares.png runs/lpm_top_spares.png
+
+# $(call draw_spares,LEVEL,LEFS)
+define draw_spares
+	@mkdir -p $(BUILD)/$1/pictures
+	$(PYTHON) flow/spare_picture.py --def $(BUILD)/$1/06_place.def $(addprefix --lef ,$2) \
+	  --settings flow/$1/settings.tcl --title $1 --svg $(BUILD)/$1/pictures/$1_spares.svg
+	convert $(BUILD)/$1/pictures/$1_spares.svg -resize 1200x -depth 8 $@
+endef
+
+runs/lpm_slice_spares.png: $(SLICE_DIR)/06_place.odb flow/spare_picture.py flow/lpm_slice/settings.tcl
+	$(call draw_spares,lpm_slice,$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS))
+
+runs/lpm_top_spares.png: $(TOP_DIR)/06_place.odb flow/spare_picture.py flow/lpm_top/settings.tcl
+	$(call draw_spares,lpm_top,$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(TOP_PARTITION_LEF))
