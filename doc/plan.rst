@@ -87,6 +87,17 @@ slice and one for the band, and delay buffers ahead of the taps bring every
 slice's registers and the band's registers to the latest of them, by the
 register latency that each slice's timing view gives.
 
+The band's fence, a placement region that holds every cell of the top's
+netlist in the band through placement, is released once the trunk is drawn
+and before the tree builder runs, since the builder places its buffers only
+outside a fence whose group they don't join. With the fence held, all of
+the top's clock buffers stood in the channel below the band, 45 to 110 um
+from their registers, and ``host_clk`` registers saw 70.7 ps clock edges
+at the typical corner against the limit of 60 ps. Every cell is placed by
+then, and the floorplan check still holds the registers to the band. The
+slice's word bus fence is kept through its tree, because releasing it
+there added 356 hold buffers for no clock limit that it missed.
+
 In the band, the response FIFO's eight entry gates drive their 36
 registers each directly, as leaves of the tree, from ``ICGx8DC`` cells.
 With a level of leaf buffers below each gate, as the tree builder first
