@@ -26,14 +26,19 @@ endef
 # Every corner has the same extraction, so the slow corner's file serves all.
 SIGNOFF_OWN_CHECK := CHECK_STAGE=final CHECK_SLICE_SPEF=$(SLICE_DIR)/final_slow.spef CHECK_TOP_SPEF=$(TOP_DIR)/final_slow.spef
 
+# SIGNOFF_RELEASE=--release applies the release bars in both levels' runs,
+# in which no item may stay open, so that one clean run is also the
+# release run.
+SIGNOFF_RELEASE ?=
+
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@passed=0; failed=0; failed_steps=""; \
 	$(signoff_step_function); \
 	step clean $(SIGNOFF_MAKE) signoff-clean; \
 	step routed $(SIGNOFF_MAKE) -k routed; \
-	step signoff-slice $(SIGNOFF_MAKE) signoff-slice SIGNOFF_FLAGS=--record; \
-	step signoff-top $(SIGNOFF_MAKE) signoff-top SIGNOFF_FLAGS=--record; \
+	step signoff-slice $(SIGNOFF_MAKE) signoff-slice SIGNOFF_FLAGS="--record $(SIGNOFF_RELEASE)"; \
+	step signoff-top $(SIGNOFF_MAKE) signoff-top SIGNOFF_FLAGS="--record $(SIGNOFF_RELEASE)"; \
 	step floorplan $(SIGNOFF_MAKE) check-floorplan-slice check-floorplan-top; \
 	step scan-shift $(SIGNOFF_MAKE) check-scan $(SIGNOFF_OWN_CHECK); \
 	step flat-timing $(SIGNOFF_MAKE) check-flat-timing $(SIGNOFF_OWN_CHECK); \
