@@ -26,10 +26,12 @@ endef
 # Every corner has the same extraction, so the slow corner's file serves all.
 SIGNOFF_OWN_CHECK := CHECK_STAGE=final CHECK_SLICE_SPEF=$(SLICE_DIR)/final_slow.spef CHECK_TOP_SPEF=$(TOP_DIR)/final_slow.spef
 
-# SIGNOFF_RELEASE=--release applies the release bars in both levels' runs,
-# in which no item may stay open, so that one clean run is also the
-# release run.
-SIGNOFF_RELEASE ?=
+# Both levels' runs record their figures in runs/signoff.csv. A release
+# run compares its figures with that record instead, and may not write it:
+# once the record of a clean run is committed, make signoff
+# SIGNOFF_RUN_FLAGS=--release makes the clean run a release run, in which
+# no item may stay open.
+SIGNOFF_RUN_FLAGS ?= --record
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -37,8 +39,8 @@ signoff:
 	$(signoff_step_function); \
 	step clean $(SIGNOFF_MAKE) signoff-clean; \
 	step routed $(SIGNOFF_MAKE) -k routed; \
-	step signoff-slice $(SIGNOFF_MAKE) signoff-slice SIGNOFF_FLAGS="--record $(SIGNOFF_RELEASE)"; \
-	step signoff-top $(SIGNOFF_MAKE) signoff-top SIGNOFF_FLAGS="--record $(SIGNOFF_RELEASE)"; \
+	step signoff-slice $(SIGNOFF_MAKE) signoff-slice SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)"; \
+	step signoff-top $(SIGNOFF_MAKE) signoff-top SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)"; \
 	step floorplan $(SIGNOFF_MAKE) check-floorplan-slice check-floorplan-top; \
 	step scan-shift $(SIGNOFF_MAKE) check-scan $(SIGNOFF_OWN_CHECK); \
 	step flat-timing $(SIGNOFF_MAKE) check-flat-timing $(SIGNOFF_OWN_CHECK); \
