@@ -103,3 +103,9 @@ runs/lpm_slice_spares.png: $(SLICE_DIR)/06_place.odb flow/spare_picture.py flow/
 
 runs/lpm_top_spares.png: $(TOP_DIR)/06_place.odb flow/spare_picture.py flow/lpm_top/settings.tcl
 	$(call draw_spares,lpm_top,$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(TOP_PARTITION_LEF))
+
+# Distance from each spare register to the nearest clock leaf, both levels
+.PHONY: spare-clock-reach
+spare-clock-reach: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb
+	$(call run_layout,lpm_slice,spare_clock_reach,checks/spare_clock_reach.tcl,$(SLICE_DIR)/final.odb,$(SLICE_FUNC_SDC))
+	$(call run_layout,lpm_top,spare_clock_reach,checks/spare_clock_reach.tcl,$(TOP_DIR)/final.odb,$(TOP_FUNC_SDC))
