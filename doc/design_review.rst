@@ -519,7 +519,9 @@ one-edge glitch, and both resets together.
      - medium
      - None in this release. The plan states the limit and why the groups
        are kept alike.
-     - Open.
+     - Open. ``make spare-clock-reach`` on the release run's databases:
+       the top's 42 spare registers stand 4.1 to 597 um from the nearest
+       clock leaf, 2 of them within 40 um.
    * - R9
      - Capacity: 42 spare registers and 21 buffers at the top against the
        Ping change's 80 registers and 79 repair cells, and no stage maps a

@@ -620,19 +620,23 @@ redundant.
      - 85 um
      - 21
      - 252
-     - 1.46% (of 17,279)
+     - 1.59% (of 15,820)
      - 0.05%
 
-The shares are those of the final databases of the run recorded in
+The shares are those of the final databases of the release run recorded in
 runs/release_1_3.rst. At most 2% of a level's placed cells may be spares,
 counted when they are placed.
 
 The top's groups stand all over its rows, while its registers and clock
-leaves stand in the band. A spare register in a group south of the band
-is up to 260 um from the nearest clock leaf of the band, so a change that
-uses one there needs a longer clock wire than the Ping ECO's 40 um. The
-groups are kept alike, so that the gates of every group can serve a change
-in the channels or the west margin.
+leaves stand in the band. In the release run none of its 21 groups stands
+in the band itself: the cover puts them in the channels, the west margin
+and along the band's south edge. ``make spare-clock-reach`` puts the top's
+42 spare registers 4.1 to 597 um from the nearest clock leaf, two of them
+within the Ping ECO's 40 um, and the slice's 28 spare registers 1.2 to
+7.7 um from one. A change that needs registers at the top must so add a
+long clock wire or use the two registers of group 6 (design review R8,
+open). The groups are kept alike, so that the gates of every group can
+serve a change in the channels or the west margin.
 
 The requirements ask that every cell serve the function and that scan be
 full. The spare cells are the written exception to the first: they serve

@@ -4,12 +4,73 @@ Release 1.3
 Release 1.3 is a new base of both levels, built from RTL at all layers. It
 has the Ping command in its RTL, model and bench, takes no key at the edge
 at which a lookup reset reaches the slice (design review P9), and places
-spare cell groups in both levels (the plan, section Release 1.3). One
-``make signoff`` from a clean clone of commit b7ef137, with an empty build
-folder, ran from 18:00 to 19:33 (93 minutes at 8 threads). The slice is
-signed off. The top is not: sign-off failed its ``clocks`` check on clock
-edges, and the cell-class step failed the top's hold share of the
-project's own target. Both misses stand in signoff/pending.
+spare cell groups in both levels (the plan, section Release 1.3).
+
+Release run
+-----------
+
+One ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean clone of
+commit 7512e91, with an empty build folder, ran from 22:32 to 00:08
+(96 minutes at 8 threads) and gave SIGNOFF PASS for both levels, with
+every own check passing. Each level's sign-off in it was a ``signoff run
+--release``, with the release bars applied and no item allowed to stay
+open; the ``record`` check of each compared its figures with
+runs/signoff.csv, which holds those that the clean run of d123ec2 recorded
+(see below), and found each within its tolerance.
+
+.. code-block:: text
+
+   signoff: PASS routed, 307 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: PASS signoff-slice, 719 s
+   PASS  slack        36 of 36 items passed, 2859 s
+   PASS  clocks       13 of 13 items passed, 3832 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: PASS signoff-top, 4596 s
+   signoff: PASS floorplan, 11 s
+   signoff: PASS scan-shift, 28 s
+   signoff: PASS flat-timing, 54 s
+   signoff: PASS targets, 54 s
+   signoff: PASS cell-classes, 16 s
+   signoff: PASS xcheck, 1 s
+   signoff: 10 passed, 0 failed
+
+The lock check compared the locked limits with the reference copy beside
+the clone. The pictures of the routed levels and of the spare groups
+(``make routed``) are the run's. ``make handoff`` in the same clone, with
+a clean tree, wrote both levels' views and the memory macro table of the
+integration notes, and its view check passed, 7 of 7.
+
+The layout is the same, file for file, as that of commit d123ec2, whose
+clean-clone ``make signoff`` (86 minutes) is the second run below: the
+final DEFs of both levels have the same checksum in both build folders.
+
+.. image:: lpm_top_spares.png
+   :width: 600
+
+.. image:: lpm_slice_spares.png
+   :width: 600
+
+The pictures (``make spare-pictures``, flow/spare_picture.py) mark each
+spare group of the placed level in red, with a circle of the level's reach
+around it: 21 groups at the top within 85 um and 14 in the slice within
+40 um, over the placed cells in grey and the macros and partitions in
+blue. None of the top's groups stands in the band itself: they cover the
+channels, the west margin and the band's south edge. ``make
+spare-clock-reach`` on the release databases puts the slice's 28 spare
+registers 1.2 to 7.7 um from the nearest clock leaf and the top's 42
+4.1 to 597.2 um, 2 of them within the Ping ECO's 40 um; design review R8
+stays open on it.
+
+Earlier runs of the release
+---------------------------
+
+The first ``make signoff`` from a clean clone, of commit b7ef137, ran from
+18:00 to 19:33 (93 minutes at 8 threads). The slice was signed off. The
+top was not: sign-off failed its ``clocks`` check on clock edges, and the
+cell-class step failed the top's hold share of the project's own target.
 
 .. code-block:: text
 
@@ -20,129 +81,214 @@ project's own target. Both misses stand in signoff/pending.
            fail slew/func/TT: 70.702 ps (at most 60), u_command_fifo.g_entry[30].entry_value[113]$_DFF_P_/CLK; 82 of 5248 pins over
    SIGNOFF FAIL lpm_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
    signoff: FAIL signoff-top, 4337 s
-   signoff: PASS floorplan, 14 s
-   signoff: PASS scan-shift, 24 s
-   signoff: PASS flat-timing, 53 s
-   signoff: PASS targets, 59 s
    FAIL lpm_top hold_share_pct 14.7 (limit 12)
    signoff: FAIL cell-classes, 17 s
-   signoff: PASS xcheck, 1 s
    signoff: 8 passed, 2 failed
 
-The lock check compared the locked limits with the reference copy beside
-the clone. runs/signoff.csv is as the run recorded it. ``make handoff`` in
-that clone wrote both levels' views and passed its view check, 7 of 7, but
-the top it hands off is not signed off. ``signoff run --release`` was not
-run for release 1.3. The memory macro table in the integration notes is
-still release 1.1's; the hand-off's table of this run was not taken in.
+The second, from a clean clone of commit d123ec2 with the fix below, ran
+from 20:57 to 22:23 (86 minutes). Both levels passed every item, and every
+own check passed, but the top's verdict was still FAIL, because its
+pending row for the clock edges had nothing left under it:
+
+.. code-block:: text
+
+   SIGNOFF PASS lpm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  clocks       13 of 14 items passed, 3270 s
+           fail pending/slew/*/TT: nothing fails under the pending row lpm_top:clocks:slew/*/TT: remove the row
+   SIGNOFF FAIL lpm_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: PASS cell-classes, 16 s
+   signoff: 9 passed, 1 failed
+
+The row and the hold share's row left signoff/pending (commit d65428d),
+and the release run followed.
 
 Clock edges at the top
 ----------------------
 
-The 82 pins lie behind five leaf buffers of the ``host_clk`` tree, four of
-them below the command FIFO's entry gates, each driving 20 to 29
-registers. The buffers' own output edges are 22 to 26 ps at the typical
-corner, and their clusters span about 50 x 50 um, so the wire takes the
-far registers' edges to 70.7 ps. The top's tree has no cluster limits of
-its own (the slice's are 40 registers within 60 um), and release 1.1's
-tree of the same settings passed. A cluster diameter for the top's tree is
-the likely fix; it was not tried, because a whole sign-off of the top
-takes 72 minutes and the session had no room for another. The flow's own
-probe had checked the edges of ``lookup_clk`` registers only (56.8 ps
-worst).
+The 82 pins of the first run lay behind five leaf buffers of the
+``host_clk`` tree, whose registers stood within 7 x 5 to 23 x 17 um. The
+buffers themselves did not: none of the top's 476 tree buffers stood in
+the band, and the leaf buffers of the band's registers stood in the
+channel just below it (y = 258.7 to 260.8 um), the five 45 to 110 um from
+the registers that they clocked, with 95 to 133 um of wire on each leaf
+net. The tree builder places its buffers only outside a fence
+whose group they don't join, and the band is such a fence, put in at the
+floorplan to hold the top's cells in the band through placement. The
+flow's own probe had read the edges of ``lookup_clk`` registers only.
 
-Release 1.2 against 1.3
------------------------
-
-Release 1.2's figures are those of its release run (runs/release_1_2.rst):
-release 1.1's slice and the ECO's top. Cell classes come from
-``checks/cell_classes.py`` on the final DEFs, band skew from the project's
-target check, and the rest from the sign-off command.
+The top now releases the fence once the trunk has read it and before the
+tree builder runs (``cts(release_fences)`` in the top's settings; the
+plan, section Clock distribution). On the same sources in a scratch build:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Slice 1.2
+     - Fence held (run of b7ef137)
+     - Fence released (d123ec2)
+   * - Worst ``host_clk`` register clock edge, typical (ps, own probe)
+     - 72.7
+     - 24.7
+   * - Worst clock edge of any register, typical (ps, sign-off)
+     - 70.7
+     - 45.5 (a response FIFO gate's leaf)
+   * - ``host_clk`` skew after the tree, slow / fast (ps)
+     - 83.4 / 72.6
+     - 19.3 / 15.0
+   * - Band skew after the tree, slow / fast (ps)
+     - 31.0 / 34.4
+     - 16.5 / 18.7
+   * - Hold-fixing cells of the top
+     - 2,500 (14.7%)
+     - 1,474 (9.3%)
+   * - Placed cells of the top
+     - 16,971
+     - 15,820
+
+The slice's word bus fence was released in a first try too. Its tree's
+skew fell from 42.3 to 31.8 ps, but its hold-fixing cells rose from 5,640
+to 5,996 and its hold slack from the ECO fell from 10.4 to 7.8 ps, with no
+clock limit missed before, so the slice keeps its fence through the tree.
+
+Releases 1.1, 1.2 and 1.3
+-------------------------
+
+Release 1.2's slice is release 1.1's, so the slice has two columns.
+Release 1.1's and 1.2's figures are those of their release runs
+(runs/release_1_1.rst, runs/release_1_2.rst), and 1.3's those of the
+release run above. Cell classes come from ``checks/cell_classes.py`` on
+the final DEFs, band skew from the project's target check, cell leakage
+from ``make leakage`` (on the run of d123ec2, whose databases are the
+release run's), and the rest from the sign-off command. Power and leakage
+rest on the memories' Liberty and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice 1.1
      - Slice 1.3
+     - Top 1.1
      - Top 1.2
      - Top 1.3
    * - Sign-off
      - PASS
      - PASS
      - PASS
-     - FAIL (``clocks``)
+     - PASS
+     - PASS (release bars)
    * - Setup slack, slow corner (ps)
      - +16.9
      - +17.5
+     - +23.8
      - +22.8
-     - +23.6
+     - +24.3
    * - Hold slack, fast corner (ps)
      - +11.0
      - +9.3
+     - +6.1
      - +3.7
-     - +5.7
+     - +5.8
    * - Flat timing, setup / hold (ps)
      - \-
      - \-
+     - +10.6 / +6.4
      - +10.6 / +3.8
      - +10.2 / +5.8
    * - Band clock skew, slow corner (ps)
      -
      -
+     - 10.6
      - 23.0
-     - 18.5
-   * - Placed cells
+     - 13.1
+   * - Placed cells, spares left out
      - 25,230
-     - 26,179
+     - 26,011
+     - 15,873
      - 16,162
-     - 16,971
-   * - Spare cells (share)
+     - 15,568
+   * - Spare cells (share of placed cells)
      - none
      - 168 (0.64%)
      - none
-     - 252 (1.48%)
-   * - Hold-fixing cells (share)
-     - 18.7%
-     - 21.5%
+     - none
+     - 252 (1.59%)
+   * - Hold-fixing cells (share, spares left out)
+     - 4,719 (18.7%)
+     - 5,640 (21.7%)
+     - 1,609 (10.1%)
      - 10.2%
-     - 14.7%
+     - 1,474 (9.5%)
    * - SLVT cells
-     - 1.0%
-     - 1.9%
+     - 248 (1.0%)
+     - 487 (1.9%)
+     - 1,439 (9.1%)
      - not recorded
-     - 15.5%
+     - 1,963 (12.4%)
    * - Slice register clock arrival, slow (ps)
      - 348.9
      - 343.4
      -
      -
+     -
+   * - Worst register clock edge, typical (ps)
+     - not recorded
+     - 28.4
+     - not recorded
+     - not recorded
+     - 45.5
+   * - Power outside the macros (mW, estimate)
+     - 11.02
+     - 10.74
+     - 6.67
+     - not recorded
+     - 6.12
    * - Leakage, whole level (mW, estimate)
      - 2.60
      - 2.60
+     - 0.58
      - 0.58
      - 0.59
    * - Cell leakage, typical corner (uW)
      - 14.8
      - 16.8
      - 57.2
-     - 67.1
-   * - Static IR drop
+     - not recorded
+     - 70.5
+   * - Static IR drop (estimate)
      - 0.55%
      - 0.28%
      - 1.37%
-     - 1.47%
+     - 1.37%
+     - 1.37%
    * - Mutants caught
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
 
-Release 1.2's slice is release 1.1's. Cell leakage comes from ``make
-leakage`` on a build of the same flow in a scratch folder, whose top and
-slice reproduced the release run's slack figures. The slice's hold share
-rose with the new clock tree of its launching gates; the top's with the
-Ping command's registers, which now carry hold buffers of their own.
+Release 1.1's own targets ask that hold-fixing cells, placed cells, cell
+leakage and power outside the macros stay within 5% of release 1.1's,
+spares left out, or have a recorded cause:
+
+* Slice placed cells, +3.1%, and power outside the macros, -2.5%: within.
+* Slice hold-fixing cells, +19.5%: missed, and the cause is not isolated
+  by a run of its own. Of the slice's tree, only the placing of the
+  index's launching gates changed since release 1.1 (each gate now keeps
+  the round in which it came nearest its aim); the hold picture below
+  gives where the ends lie now.
+* Slice cell leakage, +13.5%: the 487 SLVT cells leak 5.0 of the 16.8 uW
+  (release 1.1: 248 SLVT cells).
+* Top placed cells, -1.9%, hold-fixing cells, -8.4%, and power outside
+  the macros, -8.2%: within, or better.
+* Top cell leakage, +23%: the 1,963 SLVT cells leak 44.1 of the 70.5 uW
+  (release 1.1: 1,439). Timing repair before detailed routing chose them;
+  the ECO's threshold recovery swaps back only cells with 25 ps or more in
+  hand.
+
+The spares are in the whole level's leakage and power, whose other cells
+dwarf them: 252 and 168 low-Vt cells of a few nanowatts each.
 
 Band clock skew
 ---------------
@@ -184,12 +330,66 @@ check on the final database (flat timing and clock edges where noted):
      - 18.5 ps
      - Kept; the gates came 4 to 17 ps late, so no buffer was added
 
-The skew is below release 1.2's 23.0 ps but not back at release 1.1's
-10.6 ps. At the slow corner with derates, the band's ungated leaves end
-506.6 to 523.8 ps as the tree builder leaves them, and the registers of two
-gates (entries 5 and 7) come at 522.8 to 526.1 ps, about 10 ps after the
-other gates'. The balance can only delay, so it cannot bring a late gate
-back, and the tree builder gives no control of a single branch's delay.
+With the band's fence held through the tree, the last of these gave
+18.5 ps in the first run: the band's leaf buffers stood in the channel
+below the band, and the registers of two gates (entries 5 and 7) came
+about 10 ps after the other gates'. With the fence released (section
+Clock edges at the top) the leaves stand among their registers, and the
+release run's band skew is 13.1 ps at the slow corner, 13.9 ps at the
+typical and 14.7 ps at the fast one, without derates (target 30 ps;
+release 1.1: 10.6 ps, 1.2: 23.0 ps). The earliest band registers are
+those of a response FIFO gate's leaf and the latest those of an ungated
+leaf; the leaf balance added no buffer, since no gate came a whole delay
+buffer early. The slices' clock pins stand within 2.8 ps of each other.
+
+Hold paths by class
+-------------------
+
+``make hold-picture`` on the release databases (one corner a session,
+extracted parasitics), ends with up to 50 ps of hold slack, by class, and
+the worst slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Scan hop
+     - Data input
+     - Macro pin
+     - Port input
+   * - Slice, fast
+     - 8,714, worst +10.4 ps
+     - 4,281, +12.9 ps
+     - 747, +17.2 ps
+     - 322, +5.6 ps
+   * - Slice, slow
+     - 376, +25.1 ps
+     - 33, +34.1 ps
+     - none
+     - 92, +15.5 ps
+   * - Top, fast
+     - 5,230, +5.8 ps
+     - 1,260, +16.4 ps
+     - 134, +18.9 ps
+     - 384, +20.1 ps
+   * - Top, slow
+     - 4,481, +19.0 ps
+     - 6, +44.9 ps
+     - none
+     - 19, +44.0 ps
+
+No end is under 0 ps and none is under 5 ps; 22 scan hops of the top and
+18 port inputs of the slice are under 8 ps at the fast corner. The top's
+worst, at +5.8 ps (sign-off read the same), is a scan hop inside one
+response FIFO entry, ``g_entry[5].entry_value[19]`` to
+``entry_value[24]``, both on the same gate's leaf: launch 273.2 ps,
+capture 315.3 ps, 40.5 ps of common path pessimism removed. Release 1.2's
+worst, a scan hop between two entries whose leaves the ECO had loaded
+(+3.7 ps), is not back in that form: the worst hop between two entries is
+now ``g_entry[0]`` to ``g_entry[4]``, +18.9 ps at the slow corner and
++12.1 ps at the typical one in sign-off. The slice's worst is a port
+input, ``key_data[34]`` to ``index_key_s1[82]`` (+5.6 ps in the picture,
++9.3 ps in sign-off, whose port budget differs).
 
 SLVT share
 ----------
@@ -199,8 +399,8 @@ target of 28%. The router's setup repair sizes every cell of the design
 together once any end fails before detailed routing, and after one
 failing end in global route it swapped about 1,900 cells to SLVT. The top's
 global route stage now sizes only the cells of failing paths (the hook
-listed in tools/README.rst), which gave the kept build 15.5% SLVT cells at
-the same slack.
+listed in tools/README.rst), which gave the first run's top 15.5% SLVT
+cells at the same slack, and the release run's 12.4%.
 
 Failures on the way
 -------------------
@@ -218,6 +418,11 @@ Failures on the way
   their slew under scan enable's case analysis. The swap now takes back
   every swap that drives a pin over its slew limit, read with scan enable
   free.
+* A first release run, of commit bc5ea24, asked each level's sign-off for
+  ``--release`` and ``--record`` together. The command refused both
+  (SIGNOFF ERROR: a release compares its figures with the record and may
+  not write it), so the figures of the clean run of d123ec2 were
+  committed as the record and the flag became ``SIGNOFF_RUN_FLAGS``.
 * The broken bench copy ``ready_rise_limit`` was no longer caught by the
   resets run of seed 1, in which ``host_rx_tready`` never rises as late as
   edge 9 after a release. It now runs with seed 2, where it does.
@@ -225,8 +430,8 @@ Failures on the way
 Other runs
 ----------
 
-* CI from a clean clone of commit c522a37, the release run's flow with
-  later documents: 16 of 16 steps in 18.5 minutes.
+* CI from a clean clone of commit 621b79e, the release run's flow but for
+  the signoff target's release switch: 16 of 16 steps in 14.7 minutes.
 * The bench with the back-to-back reset case (commit a675295), which the
   release run's commit has: sign-off's ``bench``, ``coverage`` and
   ``mutants`` checks passed at both levels, 29 of 30 and 20 of 20 mutants

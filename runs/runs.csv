@@ -61,5 +61,8 @@ release_1_1_slice,lpm_slice,signoff (make signoff from a clean clone; SIGNOFF PA
 release_1_1_top,lpm_top,signoff (make signoff from a clean clone; SIGNOFF PASS),23.8,0.0,6.1,0,0,3419.8,15873,a1f820a,release_1_1.rst
 release_1_0_rebuilt,lpm_slice,11_finish and signoff --only clocks (clock skew 31.3 ps; port register skew 11.0 ps; databases byte-equal to release 1.0),17.8,0.0,10.2,0,0,5155.1,32500,440df2a,slice_port_skew.rst
 release_1_2_eco,lpm_top,signoff (make signoff from a clean clone; ECO configuration lpm_top_eco; SIGNOFF PASS; 298 cells added; 9 removed; 0 moved; 380 nets rerouted),22.8,0.0,3.7,0,0,3467.5,16162,7a3f385,release_1_2.rst
-release_1_3_slice,lpm_slice,signoff (make signoff from a clean clone; SIGNOFF PASS; 168 spare cells),17.5,0.0,9.3,0,0,4779.3,26179,b7ef137,release_1_3.rst
-release_1_3_top,lpm_top,signoff (make signoff from a clean clone; SIGNOFF FAIL on clocks: 82 clock pins at 70.7 ps against 60 ps at TT; band skew 18.5 ps; 252 spare cells),23.6,0.0,5.7,0,0,3350.6,16971,b7ef137,release_1_3.rst
+release_1_3_first_slice,lpm_slice,signoff (make signoff from a clean clone; SIGNOFF PASS; 168 spare cells),17.5,0.0,9.3,0,0,4779.3,26179,b7ef137,release_1_3.rst
+release_1_3_first_top,lpm_top,signoff (make signoff from a clean clone; SIGNOFF FAIL on clocks: 82 clock pins at 70.7 ps against 60 ps at TT; band skew 18.5 ps; 252 spare cells),23.6,0.0,5.7,0,0,3350.6,16971,b7ef137,release_1_3.rst
+release_1_3_second_top,lpm_top,signoff (make signoff from a clean clone; band fence released before the tree; SIGNOFF FAIL only on the pending row of clock edges that nothing failed under; band skew 13.1 ps),24.3,0.0,5.8,0,0,3272.9,15820,d123ec2,release_1_3.rst
+release_1_3_slice,lpm_slice,signoff (make signoff SIGNOFF_RUN_FLAGS=--release from a clean clone; SIGNOFF PASS with the release bars; 168 spare cells),17.5,0.0,9.3,0,0,4779.3,26179,7512e91,release_1_3.rst
+release_1_3_top,lpm_top,signoff (make signoff SIGNOFF_RUN_FLAGS=--release from a clean clone; SIGNOFF PASS with the release bars; band fence released before the tree; band skew 13.1 ps; 252 spare cells),24.3,0.0,5.8,0,0,3272.9,15820,7512e91,release_1_3.rst
