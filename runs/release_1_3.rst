@@ -431,7 +431,9 @@ Other runs
 ----------
 
 * CI from a clean clone of commit 621b79e, the release run's flow but for
-  the signoff target's release switch: 16 of 16 steps in 14.7 minutes.
+  the signoff target's release switch: 16 of 16 steps in 14.7 minutes;
+  and of commit 69587fd, with the release records: 16 of 16 in
+  14.8 minutes.
 * The bench with the back-to-back reset case (commit a675295), which the
   release run's commit has: sign-off's ``bench``, ``coverage`` and
   ``mutants`` checks passed at both levels, 29 of 30 and 20 of 20 mutants
