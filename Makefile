@@ -142,14 +142,15 @@ $(eval $(call layout_stage,lpm_slice,07_cts,flow/common/cts.tcl,$(SLICE_DIR)/06_
 
 # Spare group sites
 # They are found from the rows of the floorplan, and placement adds the
-# groups there.
-# $(call spare_sites,LEVEL_DIR,SETTINGS)
+# groups there. A level whose settings name a register region also reads
+# the globally placed registers, given as the third argument.
+# $(call spare_sites,LEVEL_DIR,SETTINGS[,PLACED_DEF])
 define spare_sites
 $1/spare_sites.txt: $1/hash/spare_sites
-	$$(PYTHON) flow/spare_sites.py --def $1/02_pdn.def --settings $2 --out $$@
+	$$(PYTHON) flow/spare_sites.py --def $1/02_pdn.def --settings $2 $(if $3,--placed $3) --out $$@
 
-$1/hash/spare_sites: $1/02_pdn.odb FORCE
-	$$(call content_stamp,$$@,flow/spare_sites.py $1/02_pdn.def $2,)
+$1/hash/spare_sites: $1/02_pdn.odb $(if $3,$(3:.def=.odb)) FORCE
+	$$(call content_stamp,$$@,flow/spare_sites.py $1/02_pdn.def $2 $3,)
 
 $1/hash/06_place: $1/spare_sites.txt
 endef

@@ -99,6 +99,16 @@ test-checks: memories
 	  grep -e '^FAIL spares:ties' -e '^FAIL spares:groups' $(CI_DIR)/spares_bad_slice.log; \
 	else echo "ci: the floorplan check failed tests/cases/spares_bad_slice.def for another reason"; \
 	  cat $(CI_DIR)/spares_bad_slice.log; exit 1; fi
+	@if $(PYTHON) checks/floorplan_check.py lpm_top --def tests/cases/spares_bad_top.def \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) \
+	    --settings $(TOP_SETTINGS) > $(CI_DIR)/spares_bad_top.log 2>&1; then \
+	  echo "ci: the floorplan check passed a band register far from every whole group and a gates group with a register"; exit 1; \
+	elif grep -q '^FAIL spares:register_reach' $(CI_DIR)/spares_bad_top.log && \
+	     grep -q '^FAIL spares:groups' $(CI_DIR)/spares_bad_top.log; then \
+	  echo "ci: the floorplan check refused tests/cases/spares_bad_top.def as it should"; \
+	  grep -e '^FAIL spares:register_reach' -e '^FAIL spares:groups' $(CI_DIR)/spares_bad_top.log; \
+	else echo "ci: the floorplan check failed tests/cases/spares_bad_top.def for another reason"; \
+	  cat $(CI_DIR)/spares_bad_top.log; exit 1; fi
 	$(call route_gate_bad,violations,^FAIL routing: 12 router violations,12 router violations with no pending row)
 	$(call route_gate_bad,missing,^FAIL slack hold fast: 0 lines,a finish log without the fast hold slack)
 	$(call route_gate_bad,slack,^FAIL slack setup slow: -12.4 ps,negative setup slack under a row for hold alone)

@@ -222,7 +222,11 @@ def read_def(path, masters, widths):
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / scale for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     design = {"scale": scale, "die": tuple(die), "components": [], "pins": [], "wires": [], "rows": [],
-              "blockages": [], "hard_blockages": [], "nets": {}, "pin_nets": {}}
+              "blockages": [], "hard_blockages": [], "nets": {}, "pin_nets": {}, "regions": {}}
+    for words in statements(section(text, "REGIONS") or ""):
+        if words and words[0] == "-":
+            boxes = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", " ".join(words))
+            design["regions"][words[1]] = [tuple(float(v) / scale for v in box) for box in boxes]
     for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, _, count, _, step, _ = match.groups()
         design["rows"].append((float(x) / scale, float(y) / scale, float(x) / scale + int(count) * int(step) / scale, site))
@@ -540,7 +544,22 @@ def check_spares(design, settings, masters, sites, report):
         return
     words, tie_cell = values[0].split(), values[1]
     reach, step, max_share = map(float, values[2:])
-    mix = [master for master, count in zip(words[::2], words[1::2]) for _ in range(int(count))]
+
+    def mix_of(cells):
+        words = cells.split()
+        return [master for master, count in zip(words[::2], words[1::2]) for _ in range(int(count))]
+
+    # A whole group holds spares(cells); a level that covers a register
+    # region with whole groups has groups of spares(gate_cells) elsewhere
+    mixes = {"whole": mix_of(values[0])}
+    region_name = settings.get("spares(register_region)")
+    if region_name:
+        gate_cells = setting(settings, "spares(gate_cells)", report)
+        register_reach = setting(settings, "spares(register_reach)", report)
+        if gate_cells is None or register_reach is None:
+            return
+        mixes["gates"] = mix_of(gate_cells)
+        register_reach = float(register_reach)
 
     # Sort the spare cells into their groups
     groups, stray = {}, []
@@ -563,14 +582,18 @@ def check_spares(design, settings, masters, sites, report):
                 f"{spares} spare cells in {len(groups)} groups, {share:.2f}% of {placed} placed standard cells, "
                 f"at most {max_share:g}%")
 
-    # Check each group's mix
-    wrong = []
+    # Check each group's mix: its cells must be one mix's, in order
+    wrong, kinds = [], {}
     for group, members in sorted(groups.items()):
         tie = members.get("tie")
         if tie is None:
             wrong.append(f"spare_{group}_tie missing")
         elif tie["master"] != tie_cell:
             wrong.append(f"spare_{group}_tie is {tie['master']}")
+        count = len([key for key in members if key != "tie"])
+        kind = next((name for name, mix in mixes.items() if len(mix) == count), "whole")
+        kinds[group] = kind
+        mix = mixes[kind]
         for index, master in enumerate(mix):
             cell = members.get(index)
             if cell is None:
@@ -581,8 +604,10 @@ def check_spares(design, settings, masters, sites, report):
     wrong += [f"{name} stray" for name in sorted(stray)]
     if not groups:
         wrong.append("no spare group")
+    counts = ", ".join(f"{sum(1 for k in kinds.values() if k == name)} {name} groups of {len(mix)} cells"
+                       for name, mix in mixes.items())
     report.item(not wrong, "spares:groups",
-                f"{len(groups)} groups of {len(mix)} cells and a {tie_cell}, no stray spare instance"
+                f"{counts}, each with a {tie_cell}, no stray spare instance"
                 if not wrong else f"{len(wrong)} found: {', '.join(wrong[:4])}")
 
     # Measure every free row point to its nearest group centre
@@ -616,6 +641,29 @@ def check_spares(design, settings, masters, sites, report):
         report.item(points > 0 and distance <= reach, "spares:reach",
                     f"{points} row points every {step:g} um, the worst at {where} is {distance:.1f} um "
                     f"from group {worst[2]}, at most {reach:g}")
+
+    # Measure every flip-flop of the register region to its nearest whole
+    # group, whose two registers a change that adds a register there takes
+    if region_name:
+        region = design["regions"].get(region_name)
+        whole = [centres[group] for group in centres if kinds.get(group) == "whole"]
+        register_masters = {name for name in masters if re.match(r"S?DF", name)}
+        inside = []
+        for c in design["components"]:
+            if c["box"] and c["master"] in register_masters and not SPARE_NAME.match(c["name"]) \
+                    and c["class"].startswith("CORE") and region:
+                x, y = (c["box"][0] + c["box"][2]) / 2, (c["box"][1] + c["box"][3]) / 2
+                if any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in region):
+                    inside.append((c["name"], x, y))
+        if not region or not inside or not whole:
+            report.item(False, "spares:register_reach",
+                        f"region {region_name}: {'not in the DEF' if not region else ''}"
+                        f"{'' if inside else ' no register in it'}{'' if whole else ' no whole group'}")
+        else:
+            worst = max((min(math.hypot(x - gx, y - gy) for gx, gy in whole), name) for name, x, y in inside)
+            report.item(worst[0] <= register_reach, "spares:register_reach",
+                        f"{len(inside)} flip-flops in {region_name}, the worst, {worst[1]}, is {worst[0]:.1f} um "
+                        f"from a whole group's centre, at most {register_reach:g}")
 
     # Check the tie nets and the spare outputs
     problems = []

@@ -42,6 +42,7 @@ signoff:
 	step signoff-slice $(SIGNOFF_MAKE) signoff-slice SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)"; \
 	step signoff-top $(SIGNOFF_MAKE) signoff-top SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)"; \
 	step floorplan $(SIGNOFF_MAKE) check-floorplan-slice check-floorplan-top; \
+	step spare-clock-reach $(SIGNOFF_MAKE) spare-clock-reach; \
 	step scan-shift $(SIGNOFF_MAKE) check-scan $(SIGNOFF_OWN_CHECK); \
 	step flat-timing $(SIGNOFF_MAKE) check-flat-timing $(SIGNOFF_OWN_CHECK); \
 	step targets $(SIGNOFF_MAKE) check-targets $(SIGNOFF_OWN_CHECK); \

@@ -4,8 +4,14 @@
 # the tree, so its distance to the nearest leaf driver bounds the clock
 # wire that the change must add. A leaf driver is the driver of a net that
 # clocks a functional register. The distance is the Manhattan distance
-# between the cells' origins. This is a report for the release record, not
-# a check: it fails only when it finds no spare register or no leaf.
+# between the cells' origins. The check fails when a spare register stands
+# farther than SPARE_CLOCK_REACH um from every leaf driver, and when it
+# finds no spare register, no leaf or no limit.
+
+if {![info exists ::env(SPARE_CLOCK_REACH)] || ![string is double -strict $::env(SPARE_CLOCK_REACH)]} {
+    error "spare clock reach: no limit in SPARE_CLOCK_REACH"
+}
+set limit $::env(SPARE_CLOCK_REACH)
 
 source flow/common/session.tcl
 open_design typical
@@ -74,7 +80,12 @@ foreach row [lsort -real -index 3 $rows] {
     lappend distances $distance
 }
 close $channel
-set within [llength [lsearch -all -inline -not -exact [lmap d $distances { expr {$d <= 40.0} }] 0]]
-flow_log [format "%d spare registers, %d leaves: nearest leaf %.1f to %.1f um, %d within 40 um; report in %s" \
+set within [llength [lsearch -all -inline -not -exact [lmap d $distances { expr {$d <= $limit} }] 0]]
+flow_log [format "%d spare registers, %d leaves: nearest leaf %.1f to %.1f um, %d within %g um; report in %s" \
     [llength $rows] [dict size $leaves] [tcl::mathfunc::min {*}$distances] [tcl::mathfunc::max {*}$distances] \
-    $within $report]
+    $within $limit $report]
+if {$within < [llength $rows]} {
+    error [format "spare clock reach: %d of %d spare registers stand farther than %g um from every clock leaf" \
+        [expr {[llength $rows] - $within}] [llength $rows] $limit]
+}
+flow_log "PASS spare clock reach"

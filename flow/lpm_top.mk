@@ -24,7 +24,7 @@ $(eval $(call layout_stage,lpm_top,03_scan_swap,flow/common/scan_swap.tcl,$(TOP_
 $(eval $(call layout_stage,lpm_top,04_global_place,flow/common/global_place.tcl,$(TOP_DIR)/03_scan_swap.odb,$(TOP_SDC),$(TOP_INPUTS)))
 $(eval $(call layout_stage,lpm_top,05_scan_stitch,flow/common/scan_stitch.tcl,$(TOP_DIR)/04_global_place.odb,$(TOP_SDC),$(TOP_INPUTS)))
 $(eval $(call layout_stage,lpm_top,06_place,flow/common/place.tcl,$(TOP_DIR)/05_scan_stitch.odb,$(TOP_SDC),$(TOP_INPUTS) flow/common/spares.tcl $(TOP_DIR)/spare_sites.txt))
-$(eval $(call spare_sites,$(TOP_DIR),$(TOP_SETTINGS)))
+$(eval $(call spare_sites,$(TOP_DIR),$(TOP_SETTINGS),$(TOP_DIR)/05_scan_stitch.def))
 $(eval $(call layout_stage,lpm_top,07_cts,flow/common/cts.tcl,$(TOP_DIR)/06_place.odb,$(TOP_SDC),$(TOP_INPUTS) flow/lpm_top/clock_trunk.tcl flow/common/scan_reorder.tcl flow/common/leaf_balance.tcl))
 
 $(TOP_DIR)/hash/01_floorplan: $(TOP_PARTITION_FILES)

@@ -105,7 +105,28 @@ runs/lpm_top_spares.png: $(TOP_DIR)/06_place.odb flow/spare_picture.py flow/lpm_
 	$(call draw_spares,lpm_top,$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(TOP_PARTITION_LEF))
 
 # Distance from each spare register to the nearest clock leaf, both levels
-.PHONY: spare-clock-reach
+# A change that takes a spare register joins its clock pin to the nearest
+# leaf, and the Ping ECO hung its new registers within 40 um of one, so
+# every spare register must stand within 40 um of a leaf driver.
+# spare-clock-reach-bad runs the check on the slice with a limit of 1 um,
+# below the nearest distance of any spare register, and must see it fail.
+SPARE_CLOCK_REACH := 40
+
+.PHONY: spare-clock-reach spare-clock-reach-bad
+spare-clock-reach: export SPARE_CLOCK_REACH := $(SPARE_CLOCK_REACH)
 spare-clock-reach: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb
 	$(call run_layout,lpm_slice,spare_clock_reach,checks/spare_clock_reach.tcl,$(SLICE_DIR)/final.odb,$(SLICE_FUNC_SDC))
 	$(call run_layout,lpm_top,spare_clock_reach,checks/spare_clock_reach.tcl,$(TOP_DIR)/final.odb,$(TOP_FUNC_SDC))
+
+spare-clock-reach-bad: $(SLICE_DIR)/final.odb
+	@if $(MAKE) --no-print-directory spare-clock-reach-slice-only SPARE_CLOCK_REACH=1 > $(SLICE_DIR)/logs/spare_clock_reach_bad.out 2>&1; then \
+	  echo "check: the spare clock reach passed a limit of 1 um"; exit 1; \
+	elif grep -q "farther than 1 um" $(SLICE_DIR)/logs/spare_clock_reach_bad.log; then \
+	  echo "check: the spare clock reach failed a limit of 1 um as it should"; \
+	  grep "farther than" $(SLICE_DIR)/logs/spare_clock_reach_bad.log; \
+	else echo "check: the spare clock reach failed for another reason"; cat $(SLICE_DIR)/logs/spare_clock_reach_bad.out; exit 1; fi
+
+.PHONY: spare-clock-reach-slice-only
+spare-clock-reach-slice-only: export SPARE_CLOCK_REACH := $(SPARE_CLOCK_REACH)
+spare-clock-reach-slice-only:
+	$(call run_layout,lpm_slice,spare_clock_reach_bad,checks/spare_clock_reach.tcl,$(SLICE_DIR)/final.odb,$(SLICE_FUNC_SDC))

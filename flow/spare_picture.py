@@ -2,10 +2,13 @@
 
 The picture is an SVG, turned into a PNG by the caller: the die (black
 outline), the macros and partitions (blue), the placed cells as grey
-shading by their share of each 4 um bin, every spare group as a red
-square at its cells' centre, and the reach of each group as a faint red
-circle. It has no text, so that it needs no font. It reads the placed DEF, the
-LEFs that size its cells and the level's settings for the reach.
+shading by their share of each 4 um bin, every spare group as a square at
+its cells' centre, and the reach of each group as a circle. A group with
+registers is red; on a level with a register region its circle is the
+register reach, drawn darker. A group of gates alone is orange, with the
+reach as a faint circle. It has no text, so that it needs no font. It
+reads the placed DEF, the LEFs that size its cells and the level's
+settings for the reaches.
 """
 
 import argparse
@@ -63,11 +66,18 @@ def main():
             print(f"spare picture: {path} is missing")
             return 1
 
-    reach = read_settings(options.settings).get("spares(reach)")
+    settings = read_settings(options.settings)
+    reach = settings.get("spares(reach)")
     if reach is None:
         print(f"spare picture: no spares(reach) in {options.settings}")
         return 1
     reach = float(reach)
+    register_reach = reach
+    if settings.get("spares(register_region)"):
+        if "spares(register_reach)" not in settings:
+            print(f"spare picture: no spares(register_reach) in {options.settings}")
+            return 1
+        register_reach = float(settings["spares(register_reach)"])
     _, masters, _, _ = read_lef(options.lef)
     die, components = read_placed(options.def_file, masters)
     width, height = die[2] - die[0], die[3] - die[1]
@@ -81,6 +91,7 @@ def main():
         return (die[3] - y) * scale + pad
 
     groups = defaultdict(list)
+    with_registers = set()
     cells = defaultdict(float)
     blocks = []
     for component in components:
@@ -88,6 +99,8 @@ def main():
         match = SPARE_NAME.match(component["name"])
         if match:
             groups[int(match.group(1))].append(box)
+            if re.match(r"S?DF", component["master"]):
+                with_registers.add(int(match.group(1)))
         elif component["class"].startswith("BLOCK"):
             blocks.append(component)
         elif component["class"].startswith("CORE") and not re.match(r"^(TAPCELL|FILLER|DECAP)", component["master"]):
@@ -117,15 +130,20 @@ def main():
         boxes = groups[index]
         cx = sum((b[0] + b[2]) / 2 for b in boxes) / len(boxes)
         cy = sum((b[1] + b[3]) / 2 for b in boxes) / len(boxes)
-        out.append(f'<circle cx="{px(cx):.1f}" cy="{py(cy):.1f}" r="{reach * scale:.1f}" fill="none" '
-                   'stroke="#e06060" stroke-width="1" stroke-opacity="0.5"/>')
+        if index in with_registers and register_reach != reach:
+            out.append(f'<circle cx="{px(cx):.1f}" cy="{py(cy):.1f}" r="{register_reach * scale:.1f}" fill="none" '
+                       'stroke="#b00000" stroke-width="2" stroke-opacity="0.8"/>')
+        else:
+            out.append(f'<circle cx="{px(cx):.1f}" cy="{py(cy):.1f}" r="{reach * scale:.1f}" fill="none" '
+                       'stroke="#e06060" stroke-width="1" stroke-opacity="0.5"/>')
     for index in sorted(groups):
         boxes = groups[index]
         cx = sum((b[0] + b[2]) / 2 for b in boxes) / len(boxes)
         cy = sum((b[1] + b[3]) / 2 for b in boxes) / len(boxes)
         half = MARK_UM / 2
         out.append(f'<rect x="{px(cx - half):.1f}" y="{py(cy + half):.1f}" width="{MARK_UM * scale:.1f}" '
-                   f'height="{MARK_UM * scale:.1f}" fill="#d00000" stroke="black" stroke-width="1"/>')
+                   f'height="{MARK_UM * scale:.1f}" fill="{"#d00000" if index in with_registers else "#f0a000"}" '
+                   'stroke="black" stroke-width="1"/>')
     count = sum(len(boxes) for boxes in groups.values())
     out.append(f"<title>{options.title}: {len(groups)} spare groups ({count} cells)</title>")
     out.append("</svg>")

@@ -51,6 +51,36 @@ def sample(rows, blocked, step, row_height):
     return sorted(points)
 
 
+def fixed_cover(buckets, points, radius, fixed):
+    """Whether each point lies within the radius of a fixed site."""
+    inside = [False] * len(points)
+    for x, y in fixed:
+        for i in buckets.near(x, y, radius):
+            inside[i] = True
+    return inside
+
+
+def read_registers(path, region_name):
+    """Placed registers of a DEF that stand in the named region, in um."""
+    units, region, registers = None, None, []
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        match = re.match(r"\s*- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+        if match and match.group(1) == region_name and region is None:
+            region = tuple(int(v) for v in match.groups()[1:])
+        match = re.match(r"\s*- (\S+) (S?DF\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+        if match and not match.group(1).startswith("spare_"):
+            registers.append((int(match.group(3)), int(match.group(4))))
+    if units is None or region is None:
+        sys.exit(f"spare_sites: no units or no region {region_name} in {path}")
+    inside = [(x / units, y / units) for x, y in registers
+              if region[0] <= x <= region[2] and region[1] <= y <= region[3]]
+    if not inside:
+        sys.exit(f"spare_sites: no placed register in region {region_name} of {path}")
+    return inside
+
+
 class Buckets:
     def __init__(self, points, size):
         self.points, self.size, self.cells = points, size, {}
@@ -68,16 +98,18 @@ class Buckets:
                         yield index
 
 
-def cover(points, radius):
+def cover(points, radius, fixed=()):
     """Greedy cover: put each group on the point that covers the most points
-    not yet covered, then drop every group whose points the others cover."""
+    not yet covered, then drop every group whose points the others cover.
+    Points within the radius of a fixed site count as covered already."""
     buckets = Buckets(points, radius)
     neighbours = [list(buckets.near(x, y, radius)) for x, y in points]
-    gain = [len(near) for near in neighbours]
+    covered_before = fixed_cover(buckets, points, radius, fixed)
+    covered = list(covered_before)
+    gain = [sum(1 for j in near if not covered[j]) for near in neighbours]
     heap = [(-gain[i], i) for i in range(len(points))]
     heapq.heapify(heap)
-    covered = [False] * len(points)
-    left, sites = len(points), []
+    left, sites = covered.count(False), []
     while left:
         count, best = heapq.heappop(heap)
         if -count != gain[best]:
@@ -92,7 +124,7 @@ def cover(points, radius):
                     gain[j] -= 1
 
     # Drop groups that the others make redundant, the weakest first
-    cover_count = [0] * len(points)
+    cover_count = [1 if before else 0 for before in covered_before]
     for site in sites:
         for i in neighbours[site]:
             cover_count[i] += 1
@@ -110,6 +142,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="floorplan DEF with rows and blockages")
     parser.add_argument("--settings", required=True, help="the level's layout settings")
+    parser.add_argument("--placed", help="globally placed DEF, for the groups that cover a region's registers")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -125,14 +158,38 @@ def main():
     # it within reach
     rows, blocked = read_free_rows(options.def_file)
     points = sample(rows, blocked, step, 0.27)
-    sites = cover(points, reach - margin)
+
+    # A level with a register region first covers the registers placed
+    # there with whole groups, at the register reach, and then covers the
+    # free rows that those leave with groups of gates alone, since no
+    # register of the level may stand outside the region.
+    region = settings.get("spares(register_region)")
+    register_sites = []
+    if region:
+        for name in ("spares(register_reach)", "spares(gate_cells)"):
+            if name not in settings:
+                sys.exit(f"spare_sites: {name} missing from {options.settings}")
+        if not options.placed:
+            sys.exit(f"spare_sites: spares(register_region) is set, so --placed is needed")
+        register_reach = float(settings["spares(register_reach)"])
+        registers = read_registers(options.placed, region)
+        register_points = sorted(set((round(x / 2) * 2, round(y / 2) * 2) for x, y in registers))
+        register_sites = cover(register_points, register_reach - margin)
+        print(f"spare_sites: {len(registers)} registers in {region}, {len(register_sites)} whole groups "
+              f"within {register_reach - margin} um of each")
+    sites = cover(points, reach - margin, register_sites)
     print(f"spare_sites: {len(points)} row points every {step} um, {len(sites)} groups "
-          f"within {reach - margin} um of each")
+          f"within {reach - margin} um of each" + (" with the whole groups" if region else ""))
     with open(options.out, "w") as out:
         out.write(f"# spare group sites, written by flow/spare_sites.py: reach {reach} um, "
                   f"covered at {reach - margin} um\n")
-        for x, y in sites:
+        if region:
+            out.write(f"# whole groups cover the registers of {region} at "
+                      f"{register_reach - margin} um; groups marked gates hold no register\n")
+        for x, y in register_sites:
             out.write(f"{x:.3f} {y:.3f}\n")
+        for x, y in sites:
+            out.write(f"{x:.3f} {y:.3f}" + (" gates" if region else "") + "\n")
 
 
 if __name__ == "__main__":

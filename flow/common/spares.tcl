@@ -7,12 +7,55 @@
 # repair steps and the threshold swap respect. The registers are left free,
 # since the tree builder stops on a dont_touch register, and their clock pin
 # on the tie net keeps them off the tree. They join no scan chain.
+# A site marked gates takes the gates alone, spares(gate_cells). A group
+# whose site lies in the register region, spares(register_region), joins
+# that region's group, since the legalizer keeps every other cell out of a
+# region. Other regions, such as the slice's word bus fence, keep their
+# own cells alone.
+proc spare_masters {cells} {
+    set masters {}
+    foreach {name count} $cells {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            error "spares: no master $name"
+        }
+        for {set copy 0} {$copy < $count} {incr copy} {
+            lappend masters $master
+        }
+    }
+    return $masters
+}
+proc spare_region_group {x y} {
+    if {![info exists ::spares(register_region)]} {
+        return ""
+    }
+    foreach region [[block] getRegions] {
+        if {[$region getName] ne $::spares(register_region)} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+                set groups [$region getGroups]
+                if {[llength $groups] != 1} {
+                    error "spares: region [$region getName] has [llength $groups] groups"
+                }
+                return [lindex $groups 0]
+            }
+        }
+    }
+    return ""
+}
 proc insert_spares {sites_file} {
     set channel [open $sites_file]
     set sites {}
     foreach line [split [read $channel] "\n"] {
-        if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s*$} $line -> x y]} {
-            lappend sites $x $y
+        if {[regexp {^\s*#} $line] || [string trim $line] eq ""} {
+            continue
+        }
+        if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s*(gates)?\s*$} $line -> x y kind]} {
+            lappend sites $x $y [expr {$kind eq "" ? "whole" : $kind}]
+        } else {
+            error "spares: cannot read '$line' in $sites_file"
         }
     }
     close $channel
@@ -24,21 +67,24 @@ proc insert_spares {sites_file} {
     if {$tie_master eq "NULL"} {
         error "spares: no master $::spares(tie_cell)"
     }
-    set masters {}
-    foreach {name count} $::spares(cells) {
-        set master [[ord::get_db] findMaster $name]
-        if {$master eq "NULL"} {
-            error "spares: no master $name"
-        }
-        for {set copy 0} {$copy < $count} {incr copy} {
-            lappend masters $master
-        }
+    if {[info exists ::spares(register_region)]
+        && [lsearch -exact [lmap region [[block] getRegions] { $region getName }] $::spares(register_region)] < 0} {
+        error "spares: no region $::spares(register_region)"
+    }
+    set kinds [dict create whole [spare_masters $::spares(cells)]]
+    if {[info exists ::spares(gate_cells)]} {
+        dict set kinds gates [spare_masters $::spares(gate_cells)]
     }
 
     set row_height [dbu 0.27]
     set group 0
     set cells 0
-    foreach {x y} $sites {
+    set joined 0
+    foreach {x y kind} $sites {
+        if {![dict exists $kinds $kind]} {
+            error "spares: a site of $sites_file is marked $kind, and spares(gate_cells) is not set"
+        }
+        set masters [dict get $kinds $kind]
         set tie [odb::dbInst_create [block] $tie_master spare_${group}_tie]
         set net [odb::dbNet_create [block] spare_${group}_low]
         foreach iterm [$tie getITerms] {
@@ -58,6 +104,15 @@ proc insert_spares {sites_file} {
             }
             lappend group_cells $inst
             incr index
+        }
+
+        # Join the group of the region that holds the site
+        set region_group [spare_region_group [dbu $x] [dbu $y]]
+        if {$region_group ne ""} {
+            foreach inst $group_cells {
+                $region_group addInst $inst
+            }
+            incr joined
         }
 
         # Lay the group out in two rows from its site
@@ -82,4 +137,7 @@ proc insert_spares {sites_file} {
     }
     global_connect
     flow_log "added $group spare groups, $cells cells with their tie cells"
+    if {[info exists ::spares(register_region)]} {
+        flow_log "$joined spare groups joined the group of region $::spares(register_region)"
+    }
 }

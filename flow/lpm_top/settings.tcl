@@ -103,12 +103,19 @@ set place(setup_margin) 0
 set place(partition_inputs) {upd_* rst_n}
 
 # Spare cells
-# A group holds two scan registers and the gate classes that the Ping ECO
-# used most, tied low by one tie cell: 12 cells in 6.2 um of row. Groups
-# cover the free rows at the reach less the legalize margin.
+# A whole group holds two scan registers and the gate classes that the Ping
+# ECO used most, tied low by one tie cell: 12 cells in 6.2 um of row. Every
+# register of the top stands in the band, so only the band gets whole
+# groups: they cover the band's registers, as global placement puts them,
+# at the register reach less the legalize margin, so that a spare register
+# stands near every clock leaf. Groups of the gates alone (10 cells) then
+# cover the free rows that those leave at the reach less the margin.
 set spares(cells) {SDFHx1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 OA222x2_ASAP7_75t_L 1 AO32x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1}
+set spares(gate_cells) {INVx2_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 OA222x2_ASAP7_75t_L 1 AO32x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1}
 set spares(tie_cell) TIELOx1_ASAP7_75t_L
 set spares(reach) 85
+set spares(register_region) band
+set spares(register_reach) 30
 set spares(legalize_margin) 3
 set spares(sample_step) 4
 set spares(max_share) 2.0
