@@ -6,7 +6,8 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-model test-checks test-bench-faults test-function test-function-slice test-function-top \
         test-flow test-layout-slice test-route-slice test-layout-top test-route-top \
-        test-early test-early-slice test-early-top route-gate-slice route-gate-top test-equiv
+        test-early test-early-slice test-early-top route-gate-slice route-gate-top test-equiv \
+        test-metal-eco
 
 # Run every step of CI
 # Each step is a make call of its own, so that one failure does not hide the
@@ -48,6 +49,7 @@ test:
 	step equiv-slice "route-slice" $(CI_MAKE) equiv-final-slice; \
 	step equiv-top "route-top" $(CI_MAKE) equiv-final-top; \
 	step eco-patch-bad "route-slice" $(CI_MAKE) check-eco-patch-bad; \
+	step metal-eco "route-top" $(CI_MAKE) test-metal-eco; \
 	if [ -n "$$failed_steps" ]; then echo "ci: failed steps:$$failed_steps"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -159,6 +161,15 @@ test-layout-top:
 test-route-top:
 	@echo "ci: top routing and finish"
 	$(MAKE) finish-top
+
+# The metal-only ECO on the routed top, with the test change in
+# tests/metal_eco: the stage and the finish, the base layers against the
+# routed top and the same check on a moved cell, the scan shift through
+# every chain and the equivalence with the patched RTL
+test-metal-eco:
+	@echo "ci: metal-only ECO of the test change in tests/metal_eco"
+	$(MAKE) $(METAL_TOP_DIR)/final.odb check-metal-eco check-metal-eco-bad check-scan-metal-eco equiv-metal-eco \
+	  ECO_PATCH_DIR=tests/metal_eco
 
 # Check the constraints and taps of each placed level
 test-early: test-early-slice test-early-top

@@ -12,7 +12,8 @@
 
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCES := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCH_DIR ?= eco
+ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 
 # Patched copy of the sources
 # The frozen RTL, bench, model and model tests are copied and every patch in
@@ -21,7 +22,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_FROZEN := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py)) tests/test_model.py
 
 $(ECO_SOURCES)/stamp: $(BUILD)/hash/eco_sources
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/, so there is no change to apply"; false; }
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in $(ECO_PATCH_DIR)/, so there is no change to apply"; false; }
 	@echo "eco: patched sources in $(ECO_SOURCES)"
 	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	@tar cf - $(ECO_FROZEN) | tar xf - -C $(ECO_SOURCES)
@@ -40,7 +41,8 @@ ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(TOP_RTL))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/lpm_top.v
 
-$(ECO_SYNTH_NETLIST): $(BUILD)/hash/synth_eco
+$(ECO_SYNTH_NETLIST): private override BUILD := $(ECO_DIR)
+$(ECO_SYNTH_NETLIST): $(BUILD)/hash/synth_eco $(ECO_DIR)/setup.stamp
 	$(call run_synthesis,lpm_top,$(ECO_RTL),$(TOP_FUNC_SDC),$(TOP_BLACKBOXES),$(ECO_SYNTH_DIR))
 
 $(BUILD)/hash/synth_eco: $(ECO_SOURCES)/stamp $(BUILD)/memories/memories.mk $(BUILD)/tech/tech.mk FORCE
@@ -71,7 +73,7 @@ ECO_TOP_DIR := $(ECO_DIR)/lpm_top
 ECO_PICTURES := $(ECO_DIR)/pictures
 ECO_LAYOUT_TARGETS := $(ECO_TOP_DIR)/12_eco.odb $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(ECO_PICTURES)/lpm_top_eco_routed.png
 
-$(ECO_LAYOUT_TARGETS): private BUILD := $(ECO_DIR)
+$(ECO_LAYOUT_TARGETS): private override BUILD := $(ECO_DIR)
 $(ECO_LAYOUT_TARGETS): private THREADS := $(ROUTE_THREADS)
 $(ECO_LAYOUT_TARGETS): export ECO_PATCH := $(ECO_PATCH)
 $(ECO_LAYOUT_TARGETS): export ECO_CHAINS := $(TOP_DIR)/scan_chains.txt
@@ -175,3 +177,141 @@ check-eco-patch-bad: $(SYNTH_TOP_NETLIST)
 	elif grep -q 'removes endpoints' $(ECO_DIR)/bad/patch.log; then \
 	  echo "check: the patch derivation refused a netlist without a register as it should"; \
 	else echo "check: the patch derivation failed for another reason, see $(ECO_DIR)/bad/patch.log"; exit 1; fi
+
+# Metal-only ECO on the routed top
+#
+# A change that fits the spare cells is made in the metal layers alone. The
+# patched RTL is synthesized onto the spare masters only, the netlist patch
+# is derived as for the all-layer ECO, and flow/eco/metal_eco.tcl maps its
+# cells onto the nearest free spares of the routed top and routes the
+# changed nets, without adding, moving or resizing a cell. The finish, the
+# GDS merge and the picture follow as for the all-layer ECO, and
+# check-metal-eco holds the final DEF's cells to the routed top's. The
+# patches come from ECO_PATCH_DIR (eco/ by default); tests/metal_eco holds a
+# test change that is no change of the design:
+#   make metal-eco check-metal-eco equiv-metal-eco ECO_PATCH_DIR=tests/metal_eco
+.PHONY: metal-eco check-metal-eco check-metal-eco-bad equiv-metal-eco
+
+METAL_DIR := $(ECO_DIR)/metal
+METAL_DONT_USE := $(METAL_DIR)/dont_use.txt
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_SYNTH_NETLIST := $(METAL_SYNTH_DIR)/lpm_top.v
+METAL_PATCH := $(METAL_DIR)/patch/patch.tcl
+METAL_TOP_DIR := $(METAL_DIR)/lpm_top
+
+$(METAL_DIR)/setup.stamp:
+	@mkdir -p $(METAL_DIR)
+	@ln -sfn $(abspath $(BUILD))/tech $(METAL_DIR)/tech && ln -sfn $(abspath $(BUILD))/memories $(METAL_DIR)/memories
+	@touch $@
+
+# Cells that the synthesis may not use: all but the spare masters
+$(METAL_DONT_USE): $(BUILD)/hash/metal_dont_use $(BUILD)/tech/tech.mk
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/eco/spare_cells.py $(addprefix --liberty ,$(LIBS_SLOW)) --settings $(TOP_SETTINGS) --out $@
+
+$(BUILD)/hash/metal_dont_use: FORCE
+	$(call content_stamp,$@,flow/eco/spare_cells.py $(TOP_SETTINGS),$(LIBS_SLOW))
+
+$(METAL_SYNTH_NETLIST): private override BUILD := $(METAL_DIR)
+$(METAL_SYNTH_NETLIST): private DONT_USE = $(strip $(file < $(METAL_DONT_USE)))
+$(METAL_SYNTH_NETLIST): $(BUILD)/hash/synth_metal_eco $(METAL_DIR)/setup.stamp
+	$(call run_synthesis,lpm_top,$(ECO_RTL),$(TOP_FUNC_SDC),$(TOP_BLACKBOXES),$(METAL_SYNTH_DIR))
+
+$(BUILD)/hash/synth_metal_eco: $(ECO_SOURCES)/stamp $(METAL_DONT_USE) $(BUILD)/memories/memories.mk FORCE
+	$(call content_stamp,$@,$(ECO_RTL) $(TOP_FUNC_SDC) tools/synth.tcl tools/flow.mk $(METAL_DONT_USE) $(BUILD)/memories/lib.list,$(TOP_BLACKBOXES))
+
+$(METAL_PATCH): $(BUILD)/hash/metal_patch
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/eco/netlist_patch.py --old $(SYNTH_TOP_NETLIST) --new $(METAL_SYNTH_NETLIST) \
+	  $(addprefix --liberty ,$(LIBS_SLOW) $(MEMORY_LIBS)) $(addprefix --macro-lef ,$(MEMORY_LEFS) $(TOP_PARTITION_LEF)) \
+	  --out $@ --report $(METAL_DIR)/patch/report.txt
+
+$(BUILD)/hash/metal_patch: $(METAL_SYNTH_NETLIST) $(SYNTH_TOP_NETLIST) FORCE
+	$(call content_stamp,$@,flow/eco/netlist_patch.py $(METAL_SYNTH_NETLIST) $(SYNTH_TOP_NETLIST) $(TOP_PARTITION_LEF),)
+
+METAL_LAYOUT_TARGETS := $(METAL_TOP_DIR)/12_metal_eco.odb $(METAL_TOP_DIR)/final.odb $(METAL_TOP_DIR)/final.gds \
+  $(METAL_DIR)/pictures/lpm_top_metal_eco_routed.png
+
+$(METAL_LAYOUT_TARGETS): private override BUILD := $(METAL_DIR)
+$(METAL_LAYOUT_TARGETS): private THREADS := $(ROUTE_THREADS)
+$(METAL_LAYOUT_TARGETS): export ECO_PATCH := $(abspath $(METAL_PATCH))
+$(METAL_LAYOUT_TARGETS): export ECO_CHAINS := $(abspath $(TOP_DIR))/scan_chains.txt
+
+$(METAL_TOP_DIR)/12_metal_eco.odb: $(METAL_TOP_DIR)/hash/12_metal_eco $(METAL_DIR)/setup.stamp
+	$(call run_layout,lpm_top,12_metal_eco,flow/eco/metal_eco.tcl,$(TOP_DIR)/final.odb,$(TOP_SDC))
+
+$(METAL_TOP_DIR)/hash/12_metal_eco: $(TOP_DIR)/final.odb $(METAL_PATCH) FORCE
+	$(call content_stamp,$@,flow/eco/metal_eco.tcl flow/eco/settings.tcl $(METAL_PATCH) $(TOP_DIR)/final.odb \
+	  $(TOP_DIR)/scan_chains.txt $(TOP_SDC) $(TOP_ROUTE_SETTINGS) $(LAYOUT_COMMON),$(ROUTE_THREADS))
+
+$(METAL_TOP_DIR)/final.odb: $(METAL_TOP_DIR)/hash/13_finish
+	$(call run_layout,lpm_top,13_finish,flow/common/finish.tcl,$(METAL_TOP_DIR)/12_metal_eco.odb,$(TOP_SDC))
+
+$(METAL_TOP_DIR)/hash/13_finish: $(METAL_TOP_DIR)/12_metal_eco.odb FORCE
+	$(call content_stamp,$@,flow/common/finish.tcl $(METAL_TOP_DIR)/12_metal_eco.odb $(TOP_SDC) $(TOP_ROUTE_SETTINGS) $(LAYOUT_COMMON),$(ROUTE_THREADS))
+
+$(addprefix $(METAL_TOP_DIR)/,$(FINISH_FILES)): $(METAL_TOP_DIR)/final.odb ;
+
+$(METAL_TOP_DIR)/final.gds: $(METAL_TOP_DIR)/final.odb $(SLICE_DIR)/final.gds $(TOP_PARTITION_LEF) flow/gds_merge.py
+	$(call merge_gds,lpm_top,$(TOP_PARTITION_LEF),$(SLICE_DIR)/final.gds)
+
+$(METAL_DIR)/pictures/lpm_top_metal_eco_routed.png: $(METAL_TOP_DIR)/final.odb
+	@mkdir -p $(dir $@)
+	$(call draw_picture,lpm_top,$(METAL_TOP_DIR)/final.def,$@)
+
+metal-eco: $(METAL_TOP_DIR)/final.gds $(METAL_DIR)/pictures/lpm_top_metal_eco_routed.png \
+  $(METAL_DIR)/pictures/lpm_top_metal_eco_cells.png
+
+# Picture of the band with the spares that the patch took highlighted
+$(METAL_DIR)/pictures/lpm_top_metal_eco_cells.png: $(METAL_TOP_DIR)/final.odb flow/eco/picture_eco.tcl
+	@echo "picture: $@"
+	@mkdir -p $(dir $@) $(METAL_TOP_DIR)/pictures $(METAL_TOP_DIR)/logs
+	@rm -f $(METAL_TOP_DIR)/pictures/$(notdir $@)
+	@set -o pipefail; QT_QPA_PLATFORM=offscreen FLOW_LEVEL=lpm_top FLOW_STAGE=picture FLOW_BUILD=$(METAL_DIR) \
+	FLOW_DEF=$(METAL_TOP_DIR)/final.def ECO_ADDED=$(METAL_TOP_DIR)/reports/metal_eco_used.txt \
+	FLOW_IMAGE=$(METAL_TOP_DIR)/pictures/$(notdir $@) FLOW_IMAGE_WIDTH=2400 \
+	timeout 900 $(OPENROAD) -gui -no_init -no_splash -threads $(THREADS) flow/eco/picture_eco.tcl 2>&1 \
+	  | tee $(METAL_TOP_DIR)/logs/picture_eco.log | sed -n -e '/^flow:/p' -e '/^picture:/p'
+	@test -s $(METAL_TOP_DIR)/pictures/$(notdir $@) || { echo "picture: no image written"; false; }
+	convert $(METAL_TOP_DIR)/pictures/$(notdir $@) -resize 1200x $@
+
+# The base layers of the metal-only ECO
+# Every component of the routed top must stand in the ECO's final DEF with
+# the same master, place and orientation, and no other may be added.
+check-metal-eco: $(METAL_TOP_DIR)/final.odb
+	$(PYTHON) checks/metal_eco_check.py --base $(TOP_DIR)/final.def --eco $(METAL_TOP_DIR)/final.def
+
+# The same check on a bad input: the routed top's DEF with spare_0_0 moved
+check-metal-eco-bad: $(TOP_DIR)/final.odb
+	@mkdir -p $(METAL_DIR)/bad
+	@sed -E '0,/^ *- spare_0_0 /s/^( *- spare_0_0 .*PLACED \( )([0-9]+)/\1999999/' $(TOP_DIR)/final.def > $(METAL_DIR)/bad/moved.def
+	@! cmp -s $(TOP_DIR)/final.def $(METAL_DIR)/bad/moved.def || { echo "check: the bad DEF was not changed"; false; }
+	@if $(PYTHON) checks/metal_eco_check.py --base $(TOP_DIR)/final.def --eco $(METAL_DIR)/bad/moved.def \
+	    > $(METAL_DIR)/bad/check.log 2>&1; then \
+	  echo "check: the metal ECO check passed a DEF with a moved cell"; exit 1; \
+	elif grep -q '^FAIL cells:moved' $(METAL_DIR)/bad/check.log; then \
+	  echo "check: the metal ECO check refused a DEF with a moved cell as it should"; grep '^FAIL' $(METAL_DIR)/bad/check.log; \
+	else echo "check: the metal ECO check failed for another reason"; cat $(METAL_DIR)/bad/check.log; exit 1; fi
+
+# Equivalence of the metal-only ECO's netlist with the patched RTL
+# The proof takes its hints from the ordinary synthesis of the patched RTL,
+# whose netlist matches the routed top's outside the change. On the test
+# change it passed so, with the used spare registers renamed by the stage;
+# it stayed undecided with the hints of the spare-only synthesis and of the
+# unpatched synthesis before the stage renamed them, and with these hints
+# on a copy of the netlist whose four registers kept their spare names.
+equiv-metal-eco: $(ECO_SYNTH_NETLIST)
+	$(call run_final_equivalence,lpm_top,$(ECO_RTL),$(METAL_TOP_DIR)/final.v,$(ECO_SYNTH_DIR)/lpm_top/stages,lpm_slice,$(EQUIV_FINAL_DIR)/lpm_top_metal_eco,lookup_clk host_clk,)
+
+# The project's own checks on the metal-only ECO's top
+# They read the ECO's final top beside the slice, with the spare-only
+# synthesis, into a check folder of their own.
+METAL_CHECK := TOP_DIR=$(METAL_TOP_DIR) CHECK_DIR=$(METAL_DIR)/owncheck SYNTH_TOP_NETLIST=$(METAL_SYNTH_NETLIST) \
+  CHECK_STAGE=final CHECK_SLICE_SPEF=$(SLICE_DIR)/final_slow.spef CHECK_TOP_SPEF=$(METAL_TOP_DIR)/final_slow.spef
+
+.PHONY: check-scan-metal-eco check-flat-timing-metal-eco
+check-scan-metal-eco:
+	$(ECO_MAKE) check-scan-top $(METAL_CHECK)
+
+check-flat-timing-metal-eco:
+	$(ECO_MAKE) check-flat-timing $(METAL_CHECK)
