@@ -517,27 +517,48 @@ one-edge glitch, and both resets together.
        leaf, so their registers cannot be clocked within the Ping ECO's
        40 um.
      - medium
-     - None in this release. The plan states the limit and why the groups
-       are kept alike.
-     - Open. ``make spare-clock-reach`` on the release run's databases:
-       the top's 42 spare registers stand 4.1 to 597 um from the nearest
-       clock leaf, 2 of them within 40 um.
+     - Whole groups (with their two registers) cover the band's globally
+       placed flip-flops at a register reach of 30 um and join the band's
+       region group; groups of the gates alone cover the remaining rows at
+       85 um, since no top register may stand outside the band. 6 whole
+       and 19 gate groups, 262 cells (plan, section Spare cells).
+     - The floorplan and scan check's ``spares:register_reach`` (the worst
+       band flip-flop 29.8 um from a whole group) with a bad top case in
+       CI; ``make spare-clock-reach``, now a step of ``make signoff`` with a
+       40 um limit and a bad-input target: the top's 12 spare registers
+       stand 2.0 to 15.3 um from a clock leaf (runs/release_1_3.rst,
+       section Spare registers in the band). Before: 4.1 to 597 um, 2 of
+       42 within 40 um.
    * - R9
      - Capacity: 42 spare registers and 21 buffers at the top against the
        Ping change's 80 registers and 79 repair cells, and no stage maps a
        change onto spares.
      - medium
-     - The plan states each level's capacity, that a change of the Ping
-       command's size needs the all-layer ECO, and that a metal-only ECO
-       stage is still to be written.
-     - Open.
+     - The plan states each level's capacity and that a change of the Ping
+       command's size needs the all-layer ECO. ``make metal-eco`` is the
+       metal-only ECO stage: synthesis onto the spare masters alone, the
+       netlist patch, a mapping of each cell onto a free spare by least
+       wire, the clock, scan enable and chain joins of each new register,
+       and routing of the changed nets, with no cell added, moved or
+       resized (plan, section Metal-only ECO).
+     - A test change (tests/metal_eco: a 4-bit response sequence number in
+       bits 43:40 of each response beat) on the routed top: 23 spares
+       taken, no router violation, setup +9.4 ps and hold +5.8 ps by the
+       flow's timing, the base-layer check, the scan shift and the
+       equivalence with the patched RTL all pass (runs/metal_eco.rst); CI
+       runs it. The capacity stays as stated: the top now holds 12 spare
+       registers and 225 spare gates.
    * - R10
      - No rule for spares in the equivalence and timing checks; a used
        spare register keeps its group's name.
      - medium
-     - The plan records that sign-off's checks passed with the spares and
-       that the proofs pair registers freely.
-     - Sign-off runs of both levels (runs/release_1_3.rst).
+     - The plan records that sign-off's checks passed with the unused
+       spares. The metal-only ECO gives each spare register that it uses
+       the name of the patch's register, since the equivalence proof of
+       the test change stayed undecided while the four registers kept
+       their spare names and passed once they took the patch's names.
+     - Sign-off runs of both levels (runs/release_1_3.rst); the
+       equivalence runs of the test change (runs/metal_eco.rst).
    * - R11
      - The tie net gives only logic 0, and ``SDFHx1`` has only QN.
      - low

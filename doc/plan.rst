@@ -580,26 +580,40 @@ every input. A logic 1 comes from the group's NOR2, whose inputs are low,
 or from one of its inverters. ``SDFHx1`` has only the inverted output QN,
 so a change that needs Q takes one of the group's inverters as well.
 
-The slice holds 28 spare registers and 140 spare gates, the top 42 and
-210. A change as large as the Ping command (80 registers, 139 gates and 79
+The slice holds 28 spare registers and 140 spare gates, the top 12 and
+225. A change as large as the Ping command (80 registers, 139 gates and 79
 repair cells) is beyond them and needs the functional ECO on all layers,
-whose rules stay in flow/eco.mk. The flow has no metal-only ECO stage yet:
-a change that fits the spares needs one that maps its cells onto the
-nearest free spares of each kind, as the netlist patch does onto new
-cells, with bounds of its own.
+whose rules stay in flow/eco.mk. A change that fits the spares goes through
+the metal-only ECO stage (section Metal-only ECO below).
 
 The groups are spread so that every point of the free rows lies within a
 stated reach of a group's centre. The Ping ECO legalized its new cells up
 to 54 um from the place they were wanted and hung its registers within
 40 um of a clock leaf, so the slice's reach is 40 um. The top's rows cover
-78,171 um2 around the partitions, almost all of them empty. At a reach
-of 80 um the cover takes 23 groups (276 cells), over 2% of the 13,602
-cells placed when the groups go in, so the top's reach is 85 um, with 21
-groups. flow/spare_sites.py samples the free rows (2 um apart
+78,171 um2 around the partitions, almost all of them empty, while every
+top register stands in the band (design review R8 of the first review).
+The top therefore has two kinds of group:
+
+- Whole groups, as in the slice, cover the band's flip-flops as global
+  placement puts them, at a register reach of 30 um: every band flip-flop
+  has a spare register within 30 um, so a register that a change adds
+  beside band logic finds one near the clock leaves that serve that logic.
+  They join the band's region group, since the legalizer keeps every other
+  cell out of the band.
+- Groups of the gates alone (the whole group without its two registers,
+  10 cells with the tie cell) cover the free rows that the whole groups
+  leave at the reach of 85 um. No register may stand outside the band, so
+  a spare register there would serve no change.
+
+A register reach of 25 um would take 9 whole groups and 288 cells, over 2%
+of the cells placed with them; 30 um takes 6 whole groups and 19 gate
+groups, 262 cells. flow/spare_sites.py samples the free rows (2 um apart
 in the slice, 4 um at the top) and covers them greedily at the reach less
 a legalization margin (5 um in the slice, where the rows are full, and
-3 um at the top), and then drops every group that the others make
-redundant.
+3 um at the top), with the whole groups' sites counted first at the top,
+and then drops every group that the others make redundant. The top's
+whole groups cover the band's flip-flops from the globally placed DEF of
+the scan stitching stage, on a 2 um grid.
 
 .. list-table::
    :header-rows: 1
@@ -627,16 +641,14 @@ The shares are those of the final databases of the release run recorded in
 runs/release_1_3.rst. At most 2% of a level's placed cells may be spares,
 counted when they are placed.
 
-The top's groups stand all over its rows, while its registers and clock
-leaves stand in the band. In the release run none of its 21 groups stands
-in the band itself: the cover puts them in the channels, the west margin
-and along the band's south edge. ``make spare-clock-reach`` puts the top's
-42 spare registers 4.1 to 597 um from the nearest clock leaf, two of them
-within the Ping ECO's 40 um, and the slice's 28 spare registers 1.2 to
-7.7 um from one. A change that needs registers at the top must so add a
-long clock wire or use the two registers of group 6 (design review R8,
-open). The groups are kept alike, so that the gates of every group can
-serve a change in the channels or the west margin.
+In release 1.3's first layout the top's 21 groups were all alike and none
+stood in the band: its 42 spare registers stood 4.1 to 597 um from the
+nearest clock leaf, two of them within the Ping ECO's 40 um (design review
+R8). With the whole groups in the band, ``make spare-clock-reach`` puts the
+top's 12 spare registers 2.0 to 15.3 um from the nearest clock leaf and
+the slice's 28 spare registers 1.2 to 7.7 um from one, and fails when a
+spare register stands farther than 40 um from every leaf; ``make signoff``
+runs it on the final databases.
 
 The requirements ask that every cell serve the function and that scan be
 full. The spare cells are the written exception to the first: they serve
@@ -649,11 +661,13 @@ neither resizes nor buffers them and the threshold swap of the timing ECO
 leaves them. The registers are not dont_touch, because the tree builder
 stops on a dont_touch register. Their clock pins are on the tie net, so
 they are no sinks of the tree and have no timing paths that repair could
-act on. Spare registers join no scan chain. A later change that uses one
-joins its clock pin to the nearest leaf of its clock or clock gate and its
-scan enable to the nearest leaf of the scan enable tree, as the Ping ECO
-did for its new registers, and puts it into a chain of its clock after the
-chain's nearest register. The floorplan and scan check holds the spares'
+act on; the threshold swap after routing therefore turns them into RVT
+cells, which a change may use like any other. Spare registers join no scan
+chain. A later change that uses one joins its clock pin to the nearest
+leaf of its clock or clock gate and its scan enable to a near leaf of the
+scan enable tree, as the Ping ECO did for its new registers, and puts it
+into a chain of its clock, between two registers of its own clock leaf
+where it can (section Metal-only ECO). The floorplan and scan check holds the spares'
 count, group mix, reach and ties on the placed level, and lists the spare
 registers as off the chains while it holds every other register to one.
 The cell-class count gives spares a class of their own.
@@ -661,9 +675,57 @@ The cell-class count gives spares a class of their own.
 Sign-off reads the spares like other cells. Its structure, equivalence,
 RTL and gate simulation checks passed on both levels with them
 (runs/release_1_3.rst): the unloaded outputs and the registers with a tied
-clock drive nothing that a check compares. The equivalence proofs pair
-registers freely rather than by name, so a spare register that a later
-change uses can keep its name.
+clock drive nothing that a check compares. A spare register that a
+change uses takes the name of the change's register: the equivalence proof
+of the metal-only ECO's test change stayed undecided while its four
+registers kept their spare names, and passed once they took the names of
+the patched RTL (runs/metal_eco.rst).
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A change that fits the spare cells is made in the metal layers alone by
+``make metal-eco`` (rules in flow/eco.mk), on the routed top:
+
+1. The patches in eco/ (or ``ECO_PATCH_DIR``) are applied to a copy of the
+   sources, as for the all-layer ECO.
+2. Synthesis maps the patched top onto the spare masters alone, with the
+   plain flip-flop that a spare scan register stands for and the tie cells;
+   flow/eco/spare_cells.py bars every other cell.
+3. flow/eco/netlist_patch.py derives the patch from that netlist and the
+   top's own synthesis: every endpoint whose function changed, the new
+   registers, and the fan-in cones that feed them.
+4. flow/eco/metal_eco.tcl maps each cell of the patch onto a free spare of
+   its function in any threshold flavour (a spare is free while all its
+   inputs are on its group's tie net and no output is connected). The cost
+   of a spare is the wire it needs to the cell's fixed pins and ports and
+   to its patch neighbours; registers are mapped first, then the logic, and
+   each round maps the cell whose best spare is furthest ahead of its
+   second best. A spare farther than 150 um from the place that its cell is
+   wanted stops the stage. A tie cell of the patch takes the nearest
+   group's tie net; a logic 1 has no spare of its own yet and stops the
+   stage. A rewired output port keeps its port buffer, whose input moves to
+   the patch's driver. Cells that the patch leaves unloaded stay in place.
+   A spare register takes the name of the patch's register.
+5. Each new register hangs on the nearest leaf of its clock and a near leaf
+   of the scan enable tree, and enters a chain of its clock between two
+   registers of its own leaf where it can, so that its scan hops share a
+   leaf and keep their hold.
+6. Only the nets whose pins changed lose their wires and are routed again.
+   The stage adds, removes, moves and resizes no cell, repairs nothing, and
+   fails if a cell of the routed top has changed or the router leaves a
+   violation. Its timing report at both corners says where the patch
+   stands; a miss must be met by a better mapping or the all-layer ECO.
+7. The finish, GDS merge and picture follow as for the all-layer ECO.
+   ``make check-metal-eco`` holds every component of the ECO's final DEF to
+   the routed top's (same master, place and orientation, none added or
+   removed), ``make equiv-metal-eco`` proves the ECO's netlist against the
+   patched RTL, and ``make check-scan-metal-eco`` shifts through every
+   chain.
+
+The bound of 150 um is the spread of one change's spares at the top: a
+test change of 4 registers and 19 gates (runs/metal_eco.rst) took the band's
+seven AO32 spares, the farthest 102 um from its place.
 
 Release 1.2: the Ping command
 -----------------------------
