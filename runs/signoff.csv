@@ -19,20 +19,20 @@ lpm_top,bench_lookup_latency_cycles,25
 lpm_top,bench_lookups_per_cycle,3.875
 lpm_top,bench_table_write_share,0.0312
 lpm_top,bench_write_spacing_cycles,32
-lpm_top,cell_area_um2,3272.92
+lpm_top,cell_area_um2,3269.48
 lpm_top,core_area_um2,201295
 lpm_top,die_area_um2,201295
 lpm_top,excepted_endpoints,752
 lpm_top,exceptions,21
-lpm_top,hold_slack_ns,0.005789
+lpm_top,hold_slack_ns,0.005891
 lpm_top,lookup_latency_spread,0
 lpm_top,max_delays_ns,0.94
 lpm_top,period_ns,0.69
-lpm_top,power_mw,361.357
-lpm_top,setup_slack_ns,0.024321
+lpm_top,power_mw,361.571
+lpm_top,setup_slack_ns,0.02338
 lpm_top,synth_cells,9599
 lpm_top,timed_endpoints,23798
-lpm_top,wire_length_um,214995
+lpm_top,wire_length_um,219200
 lpm_top_eco,bench_lookup_latency_cycles,25
 lpm_top_eco,bench_lookups_per_cycle,3.875
 lpm_top_eco,bench_table_write_share,0.0312
