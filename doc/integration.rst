@@ -78,7 +78,7 @@ Memory macros
 
 The table below is written by checks/macro_table.py from the routed
 databases (``make macro-table``), here those of the release 1.3 run of
-``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean clone of 7512e91,
+``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean clone of 62ca35b,
 read at that commit with a clean tree. Counts and areas come from queries of
 each level's hierarchy. Slacks are at the slow corner in ``func``, with the
 extracted parasitics and 5% OCV of the sign-off constraints. Every slack

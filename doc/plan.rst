@@ -631,11 +631,11 @@ the scan stitching stage, on a 2 um grid.
      - 0.64% (of 26,179)
      - 0.30%
    * - ``lpm_top``
-     - 85 um
-     - 21
-     - 252
-     - 1.59% (of 15,820)
-     - 0.05%
+     - 85 um; registers 30 um
+     - 25 (6 whole, 19 of gates)
+     - 262
+     - 1.64% (of 15,974)
+     - 0.04%
 
 The shares are those of the final databases of the release run recorded in
 runs/release_1_3.rst. At most 2% of a level's placed cells may be spares,
@@ -667,8 +667,9 @@ chain. A later change that uses one joins its clock pin to the nearest
 leaf of its clock or clock gate and its scan enable to a near leaf of the
 scan enable tree, as the Ping ECO did for its new registers, and puts it
 into a chain of its clock, between two registers of its own clock leaf
-where it can (section Metal-only ECO). The floorplan and scan check holds the spares'
-count, group mix, reach and ties on the placed level, and lists the spare
+where it can (section Metal-only ECO). The floorplan and scan check
+holds the spares' count, the mix of each kind of group, the reach, the
+top's register reach and the ties on the placed level, and lists the spare
 registers as off the chains while it holds every other register to one.
 The cell-class count gives spares a class of their own.
 

@@ -87,8 +87,8 @@ Each step was a run of the stage on the same database and patch.
 3. Spare gates are dont_touch, which stopped the first run at the first
    disconnected pin; the stage clears the mark on the spares that it takes
    and restores it on the tie nets.
-4. The equivalence proof stayed undecided (no relation found between the
-   registers) with the hints of the spare-only synthesis, and then with
+4. The equivalence proof stayed undecided, with no registers related, with
+   the hints of the spare-only synthesis, and then with
    those of the unpatched ordinary synthesis. With the hints of the
    ordinary synthesis of the patched RTL and the four spare registers
    renamed after the patch's registers it passed; on a copy of that

@@ -4,13 +4,115 @@ Release 1.3
 Release 1.3 is a new base of both levels, built from RTL at all layers. It
 has the Ping command in its RTL, model and bench, takes no key at the edge
 at which a lookup reset reaches the slice (design review P9), and places
-spare cell groups in both levels (the plan, section Release 1.3).
+spare cell groups in both levels (the plan, section Release 1.3), with the
+top's spare registers among its band registers (design review R8). A
+metal-only ECO stage maps the next change onto the spares (design review
+R9, runs/metal_eco.rst).
 
 Release run
 -----------
 
 One ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean clone of
-commit 7512e91, with an empty build folder, ran from 22:32 to 00:08
+commit 62ca35b (the layout of 6417381 with the record of its clean run,
+section Spare registers in the band, and the metal-only ECO stage, which
+the layout does not read), with an empty build folder, ran from 02:49 to
+04:14 (85 minutes at 8 threads) and gave SIGNOFF PASS for both levels,
+with every own check passing. Each level's sign-off in it was a
+``signoff run --release``, with the release bars applied and no item
+allowed to stay open; the ``record`` check of each compared its figures
+with runs/signoff.csv, which holds those of the clean run of 6417381, and
+found each within its tolerance.
+
+.. code-block:: text
+
+   signoff: PASS routed, 260 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: PASS signoff-slice, 831 s
+   PASS  slack        36 of 36 items passed, 3029 s
+   PASS  clocks       13 of 13 items passed, 3642 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: PASS signoff-top, 3845 s
+   signoff: PASS floorplan, 9 s
+   signoff: PASS spare-clock-reach, 7 s
+   signoff: PASS scan-shift, 24 s
+   signoff: PASS flat-timing, 50 s
+   signoff: PASS targets, 43 s
+   signoff: PASS cell-classes, 26 s
+   signoff: PASS xcheck, 1 s
+   signoff: 11 passed, 0 failed
+
+The lock check compared the locked limits with the reference copy beside
+the clone. The final DEFs of both levels have the same checksums as those
+of the clean run of 6417381 and of the scratch build on which the
+metal-only ECO's test change ran (runs/metal_eco.rst); the slice's are
+also those of the first release layout. The pictures of the routed levels
+and of the spare groups (``make routed``) are the run's. ``make handoff``
+in the same clone wrote both levels' views, and its view check passed, 7
+of 7; ``make macro-table`` with the tree clean again wrote the memory
+macro table of the integration notes.
+
+Spare registers in the band
+---------------------------
+
+The first release layout (commit 7512e91, below) covered the top's free
+rows with 21 alike groups at a reach of 85 um. None stood in the band,
+where every top register and clock leaf stands, and its 42 spare
+registers stood 4.1 to 597 um from the nearest clock leaf, 2 of them
+within the Ping ECO's 40 um (design review R8). Commit 6417381 gives the
+top two kinds of group (the plan, section Spare cells): 6 whole groups
+cover the band's globally placed flip-flops at a register reach of 30 um
+and join the band's region group, and 19 groups of the gates alone cover
+the remaining rows at 85 um. The slice is unchanged, file for file.
+
+``make signoff`` from a clean clone of 6417381, with an empty build folder,
+ran from 01:16 to 02:44 (88 minutes at 8 threads) and passed 11 of 11
+steps, the new ``spare-clock-reach`` step among them. It recorded its
+figures in runs/signoff.csv (commit 62ca35b):
+
+.. code-block:: text
+
+   signoff: PASS routed, 246 s
+   SIGNOFF PASS lpm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: PASS signoff-slice, 643 s
+   SIGNOFF PASS lpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: PASS signoff-top, 4204 s
+   PASS spares:count: 262 spare cells in 25 groups, 1.93% of 13594 placed standard cells, at most 2%
+   PASS spares:groups: 6 whole groups of 11 cells, 19 gates groups of 9 cells, each with a TIELOx1_ASAP7_75t_L, no stray spare instance
+   PASS spares:reach: 72587 row points every 4 um, the worst at (24.0, 317.12) um is 82.6 um from group 8, at most 85
+   PASS spares:register_reach: 5248 flip-flops in band, the worst, u_command_fifo.packet_start[3]$_DFFE_PP_, is 29.8 um from a whole group's centre, at most 30
+   flow: lpm_top spare_clock_reach: 12 spare registers, 305 leaves: nearest leaf 2.0 to 15.3 um, 12 within 40 um
+   signoff: PASS spare-clock-reach, 9 s
+   signoff: 11 passed, 0 failed
+
+The top's 12 spare registers now stand 2.0 to 15.3 um from the nearest
+clock leaf, and the slice's 28 stay 1.2 to 7.7 um from one. The top has
+fewer spare registers (12, against 42) and more spare gates (225, against
+210): no register may stand outside the band, so the groups there hold the
+gates alone. The table below gives the top's figures of both layouts. The
+spare groups in the band moved the band's cells, and with them its tree:
+band skew rose from 13.1 to 19.9 ps at the slow corner (section Band clock
+skew).
+
+.. image:: lpm_top_spares.png
+   :width: 600
+
+.. image:: lpm_slice_spares.png
+   :width: 600
+
+The pictures (``make spare-pictures``, flow/spare_picture.py) mark each
+spare group of the placed level: red with registers, orange with the gates
+alone, each within a circle of its reach (the top's whole groups within
+the register reach of 30 um, drawn darker), over the placed cells in grey
+and the macros and partitions in blue.
+
+The first release layout
+------------------------
+
+Release 1.3's first layout was signed off as a release before design
+review R8's fix. One ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a
+clean clone of commit 7512e91, with an empty build folder, ran from 22:32 to 00:08
 (96 minutes at 8 threads) and gave SIGNOFF PASS for both levels, with
 every own check passing. Each level's sign-off in it was a ``signoff run
 --release``, with the release bars applied and no item allowed to stay
@@ -38,31 +140,18 @@ runs/signoff.csv, which holds those that the clean run of d123ec2 recorded
    signoff: 10 passed, 0 failed
 
 The lock check compared the locked limits with the reference copy beside
-the clone. The pictures of the routed levels and of the spare groups
-(``make routed``) are the run's. ``make handoff`` in the same clone, with
-a clean tree, wrote both levels' views and the memory macro table of the
-integration notes, and its view check passed, 7 of 7.
+the clone. ``make handoff`` in the same clone, with a clean tree, wrote
+both levels' views and a memory macro table, and its view check passed, 7
+of 7. The pictures and the macro table of that run have since been
+replaced by those of the release run above.
 
 The layout is the same, file for file, as that of commit d123ec2, whose
 clean-clone ``make signoff`` (86 minutes) is the second run below: the
 final DEFs of both levels have the same checksum in both build folders.
 
-.. image:: lpm_top_spares.png
-   :width: 600
-
-.. image:: lpm_slice_spares.png
-   :width: 600
-
-The pictures (``make spare-pictures``, flow/spare_picture.py) mark each
-spare group of the placed level in red, with a circle of the level's reach
-around it: 21 groups at the top within 85 um and 14 in the slice within
-40 um, over the placed cells in grey and the macros and partitions in
-blue. None of the top's groups stands in the band itself: they cover the
-channels, the west margin and the band's south edge. ``make
-spare-clock-reach`` on the release databases puts the slice's 28 spare
-registers 1.2 to 7.7 um from the nearest clock leaf and the top's 42
-4.1 to 597.2 um, 2 of them within the Ping ECO's 40 um; design review R8
-stays open on it.
+``make spare-clock-reach`` on those databases put the top's 42 spare
+registers 4.1 to 597.2 um from the nearest clock leaf, 2 of them within
+the Ping ECO's 40 um.
 
 Earlier runs of the release
 ---------------------------
@@ -155,12 +244,15 @@ Releases 1.1, 1.2 and 1.3
 
 Release 1.2's slice is release 1.1's, so the slice has two columns.
 Release 1.1's and 1.2's figures are those of their release runs
-(runs/release_1_1.rst, runs/release_1_2.rst), and 1.3's those of the
-release run above. Cell classes come from ``checks/cell_classes.py`` on
-the final DEFs, band skew from the project's target check, cell leakage
-from ``make leakage`` (on the run of d123ec2, whose databases are the
-release run's), and the rest from the sign-off command. Power and leakage
-rest on the memories' Liberty and are estimates.
+(runs/release_1_1.rst, runs/release_1_2.rst). The top's 1.3 figures are
+those of the clean run of 6417381 (the release layout) and, for the first
+layout, of the release run of 7512e91; the slice's are the same in both.
+Cell classes come from ``checks/cell_classes.py`` on the final DEFs, band
+skew from the project's target check, cell leakage from ``make leakage``
+(on a scratch build of 6417381 whose final DEFs have the clean run's
+checksums, and for the first layout on the run of d123ec2, whose databases
+are its release run's), and the rest from the sign-off command. Power and
+leakage rest on the memories' Liberty and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +262,7 @@ rest on the memories' Liberty and are estimates.
      - Slice 1.3
      - Top 1.1
      - Top 1.2
+     - Top 1.3, first layout
      - Top 1.3
    * - Sign-off
      - PASS
@@ -177,23 +270,27 @@ rest on the memories' Liberty and are estimates.
      - PASS
      - PASS
      - PASS (release bars)
+     - PASS (release bars)
    * - Setup slack, slow corner (ps)
      - +16.9
      - +17.5
      - +23.8
      - +22.8
      - +24.3
+     - +23.4
    * - Hold slack, fast corner (ps)
      - +11.0
      - +9.3
      - +6.1
      - +3.7
      - +5.8
+     - +5.9
    * - Flat timing, setup / hold (ps)
      - \-
      - \-
      - +10.6 / +6.4
      - +10.6 / +3.8
+     - +10.2 / +5.8
      - +10.2 / +5.8
    * - Band clock skew, slow corner (ps)
      -
@@ -201,33 +298,39 @@ rest on the memories' Liberty and are estimates.
      - 10.6
      - 23.0
      - 13.1
+     - 19.9
    * - Placed cells, spares left out
      - 25,230
      - 26,011
      - 15,873
      - 16,162
      - 15,568
+     - 15,712
    * - Spare cells (share of placed cells)
      - none
      - 168 (0.64%)
      - none
      - none
      - 252 (1.59%)
+     - 262 (1.64%)
    * - Hold-fixing cells (share, spares left out)
      - 4,719 (18.7%)
      - 5,640 (21.7%)
      - 1,609 (10.1%)
      - 10.2%
      - 1,474 (9.5%)
+     - 1,450 (9.2%)
    * - SLVT cells
      - 248 (1.0%)
      - 487 (1.9%)
      - 1,439 (9.1%)
      - not recorded
      - 1,963 (12.4%)
+     - 1,605 (10.0%)
    * - Slice register clock arrival, slow (ps)
      - 348.9
      - 343.4
+     -
      -
      -
      -
@@ -237,31 +340,37 @@ rest on the memories' Liberty and are estimates.
      - not recorded
      - not recorded
      - 45.5
+     - 41.7
    * - Power outside the macros (mW, estimate)
      - 11.02
      - 10.74
      - 6.67
      - not recorded
      - 6.12
+     - 6.34
    * - Leakage, whole level (mW, estimate)
      - 2.60
      - 2.60
      - 0.58
      - 0.58
      - 0.59
+     - 0.57
    * - Cell leakage, typical corner (uW)
      - 14.8
      - 16.8
      - 57.2
      - not recorded
      - 70.5
+     - 55.5
    * - Static IR drop (estimate)
      - 0.55%
      - 0.28%
      - 1.37%
      - 1.37%
      - 1.37%
+     - 1.37%
    * - Mutants caught
+     - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
@@ -280,15 +389,16 @@ spares left out, or have a recorded cause:
   gives where the ends lie now.
 * Slice cell leakage, +13.5%: the 487 SLVT cells leak 5.0 of the 16.8 uW
   (release 1.1: 248 SLVT cells).
-* Top placed cells, -1.9%, hold-fixing cells, -8.4%, and power outside
-  the macros, -8.2%: within, or better.
-* Top cell leakage, +23%: the 1,963 SLVT cells leak 44.1 of the 70.5 uW
-  (release 1.1: 1,439). Timing repair before detailed routing chose them;
-  the ECO's threshold recovery swaps back only cells with 25 ps or more in
-  hand.
+* Top placed cells, -1.0%, hold-fixing cells, -9.9%, power outside the
+  macros, -4.9%, and cell leakage, -3.0%: within, or better. The first
+  layout's top cell leakage was 23% over release 1.1's, from 1,963 SLVT
+  cells that leaked 44.1 of its 70.5 uW; the release layout's 1,605 SLVT
+  cells leak 27.7 of 55.5 uW. Timing repair before detailed routing
+  chooses them, and the ECO's threshold recovery swaps back only cells
+  with 25 ps or more in hand, so the count follows the layout.
 
 The spares are in the whole level's leakage and power, whose other cells
-dwarf them: 252 and 168 low-Vt cells of a few nanowatts each.
+dwarf them: 262 and 168 low-Vt cells of a few nanowatts each.
 
 Band clock skew
 ---------------
@@ -342,10 +452,19 @@ those of a response FIFO gate's leaf and the latest those of an ungated
 leaf; the leaf balance added no buffer, since no gate came a whole delay
 buffer early. The slices' clock pins stand within 2.8 ps of each other.
 
+In the release layout, with six whole spare groups and two groups of gates
+in the band, the band skew is 19.9 ps at the slow corner, 18.0 ps at the
+typical and 16.9 ps at the fast one (841 registers, late insertion 487.7
+to 507.6 ps at the slow corner), still under the target of 30 ps and
+below release 1.2's 23.0 ps, but 9.3 ps above release 1.1's. The groups
+take 92 cells among the band's registers, and the tree builder clusters
+the leaves anew around them; no run of its own isolated which leaves
+moved.
+
 Hold paths by class
 -------------------
 
-``make hold-picture`` on the release databases (one corner a session,
+``make hold-picture`` on the first layout's release databases (one corner a session,
 extracted parasitics), ends with up to 50 ps of hold slack, by class, and
 the worst slack:
 
@@ -391,6 +510,34 @@ now ``g_entry[0]`` to ``g_entry[4]``, +18.9 ps at the slow corner and
 input, ``key_data[34]`` to ``index_key_s1[82]`` (+5.6 ps in the picture,
 +9.3 ps in sign-off, whose port budget differs).
 
+The top of the release layout, on a scratch build of 6417381 whose final
+DEFs have the clean run's checksums (the slice is unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Scan hop
+     - Data input
+     - Macro pin
+     - Port input
+   * - Top, fast
+     - 5,230, worst +5.8 ps
+     - 1,306, +19.8 ps
+     - 140, +21.1 ps
+     - 346, +17.9 ps
+   * - Top, slow
+     - 4,275, +18.4 ps
+     - 5, +47.0 ps
+     - none
+     - 2, +44.9 ps
+
+No end is under 0 ps; 26 scan hops are under 8 ps at the fast corner. The
+worst is again a scan hop inside one response FIFO entry,
+``g_entry[4].entry_value[11]`` to ``entry_value[27]`` on the same gate's
+leaf (launch 275.5 ps, capture 318.7 ps, 41.9 ps of common path
+pessimism removed), and release 1.2's hop between two entries is not back.
+
 SLVT share
 ----------
 
@@ -400,7 +547,8 @@ together once any end fails before detailed routing, and after one
 failing end in global route it swapped about 1,900 cells to SLVT. The top's
 global route stage now sizes only the cells of failing paths (the hook
 listed in tools/README.rst), which gave the first run's top 15.5% SLVT
-cells at the same slack, and the release run's 12.4%.
+cells at the same slack, the first release layout's 12.4% and the release
+layout's 10.0%.
 
 Failures on the way
 -------------------
@@ -440,4 +588,5 @@ Other runs
   caught, the same survivors as release 1.1.
 * The design review of the changes is in doc/design_review.rst, section
   Release 1.3 review; R8 (spare registers far from the top's clock leaves)
-  and R9 (no metal-only ECO stage) stay open.
+  is fixed by the release layout and R9 (no metal-only ECO stage) by
+  ``make metal-eco`` (runs/metal_eco.rst).

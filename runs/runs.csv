@@ -64,6 +64,9 @@ release_1_2_eco,lpm_top,signoff (make signoff from a clean clone; ECO configurat
 release_1_3_first_slice,lpm_slice,signoff (make signoff from a clean clone; SIGNOFF PASS; 168 spare cells),17.5,0.0,9.3,0,0,4779.3,26179,b7ef137,release_1_3.rst
 release_1_3_first_top,lpm_top,signoff (make signoff from a clean clone; SIGNOFF FAIL on clocks: 82 clock pins at 70.7 ps against 60 ps at TT; band skew 18.5 ps; 252 spare cells),23.6,0.0,5.7,0,0,3350.6,16971,b7ef137,release_1_3.rst
 release_1_3_second_top,lpm_top,signoff (make signoff from a clean clone; band fence released before the tree; SIGNOFF FAIL only on the pending row of clock edges that nothing failed under; band skew 13.1 ps),24.3,0.0,5.8,0,0,3272.9,15820,d123ec2,release_1_3.rst
-release_1_3_slice,lpm_slice,signoff (make signoff SIGNOFF_RUN_FLAGS=--release from a clean clone; SIGNOFF PASS with the release bars; 168 spare cells),17.5,0.0,9.3,0,0,4779.3,26179,7512e91,release_1_3.rst
-release_1_3_top,lpm_top,signoff (make signoff SIGNOFF_RUN_FLAGS=--release from a clean clone; SIGNOFF PASS with the release bars; band fence released before the tree; band skew 13.1 ps; 252 spare cells),24.3,0.0,5.8,0,0,3272.9,15820,7512e91,release_1_3.rst
+release_1_3_first_layout_slice,lpm_slice,signoff (make signoff SIGNOFF_RUN_FLAGS=--release from a clean clone; SIGNOFF PASS with the release bars; 168 spare cells),17.5,0.0,9.3,0,0,4779.3,26179,7512e91,release_1_3.rst
+release_1_3_first_layout_top,lpm_top,signoff (make signoff SIGNOFF_RUN_FLAGS=--release from a clean clone; SIGNOFF PASS with the release bars; band fence released before the tree; band skew 13.1 ps; 252 spare cells),24.3,0.0,5.8,0,0,3272.9,15820,7512e91,release_1_3.rst
 metal_eco_test_change,lpm_top,12_metal_eco (test change in tests/metal_eco on the layout of 6417381),9.4,0.0,5.8,0,0,3269.5,15974,6417381+,metal_eco.rst
+release_1_3_band_spares_top,lpm_top,signoff (make signoff from a clean clone; SIGNOFF PASS; 6 whole spare groups in the band and 19 of gates; 262 spare cells; band skew 19.9 ps),23.4,0.0,5.9,0,0,3269.5,15974,6417381,release_1_3.rst
+release_1_3_slice,lpm_slice,signoff (make signoff SIGNOFF_RUN_FLAGS=--release from a clean clone; SIGNOFF PASS with the release bars; 168 spare cells),17.5,0.0,9.3,0,0,4779.3,26179,62ca35b,release_1_3.rst
+release_1_3_top,lpm_top,signoff (make signoff SIGNOFF_RUN_FLAGS=--release from a clean clone; SIGNOFF PASS with the release bars; spare registers in the band; band skew 19.9 ps; 262 spare cells),23.4,0.0,5.9,0,0,3269.5,15974,62ca35b,release_1_3.rst
