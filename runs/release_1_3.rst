@@ -578,6 +578,10 @@ Failures on the way
 Other runs
 ----------
 
+* CI from a clean clone of commit 62ca35b, the release run's commit: 17 of
+  17 steps in 18.9 minutes, the metal-only ECO of the test change among
+  them; and of commit 61b2b16, with the release records: 17 of 17 in
+  15.7 minutes.
 * CI from a clean clone of commit 621b79e, the release run's flow but for
   the signoff target's release switch: 16 of 16 steps in 14.7 minutes;
   and of commit 69587fd, with the release records: 16 of 16 in
