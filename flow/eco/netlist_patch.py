@@ -10,7 +10,7 @@ from collections import defaultdict
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
 CLOCK_PINS = {"CLK"}
-PATTERN_BITS = 256
+PATTERN_BITS = 1024
 MASK = (1 << PATTERN_BITS) - 1
 
 
@@ -179,6 +179,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a macro, for its pin directions")
     parser.add_argument("--prefix", default="eco_", help="prefix of the patch's new cells and nets")
+    parser.add_argument("--layout", help="netlist of the routed level, whose nets the patch may reuse")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -222,12 +223,38 @@ def main():
             changed.append(endpoint)
     log(f"{len(changed)} endpoints changed, {len(added)} added, of {len(new_endpoints)}")
 
+    # Index the routed level's nets by their function
+    # A net of the patched synthesis whose value equals that of a net of the
+    # routed level, over every random pattern, is taken from the layout
+    # rather than copied, so the cone stops there. Spare cells, tie cells and
+    # constant nets are left out. The equivalence proof of the final netlist
+    # confirms each reuse.
+    reusable = {}
+    if arguments.layout:
+        layout = Design(arguments.layout, cells)
+        log(f"{arguments.layout}: {len(layout.instances)} instances")
+        for net, (instance, pin) in layout.driver.items():
+            if instance == "" or instance.startswith("spare_") or layout.sequential(instance):
+                continue
+            master = layout.instances[instance][0]
+            if master.startswith("TIE"):
+                continue
+            signature = layout.value(net, boundary)
+            if signature in (0, MASK):
+                continue
+            # Prefer a net that no buffer delays
+            known = reusable.get(signature)
+            if known is None or (known[2].startswith(("BUF", "HB")) and not master.startswith(("BUF", "HB"))):
+                reusable[signature] = (instance, pin, master)
+        log(f"{len(reusable)} functions of the routed level indexed for reuse")
+
     # Collect the fan-in cones of the changed and added endpoints
     new_registers = sorted({endpoint.split("/")[0] for endpoint in added})
     for instance in new_registers:
         if instance not in new.instances or not new.sequential(instance):
             raise SystemExit(f"netlist_patch: added endpoint of {instance}, which is not a new register")
     cone = set()
+    reused = {}
     stack = [new_endpoints[endpoint] for endpoint in changed + added]
     seen = set()
     while stack:
@@ -237,6 +264,10 @@ def main():
         seen.add(net)
         source = new.driver.get(net)
         if source is None or source[0] == "" or new.sequential(source[0]):
+            continue
+        match = reusable.get(new.value(net, boundary))
+        if match is not None:
+            reused[net] = match[:2]
             continue
         cone.add(source[0])
         master, pins = new.instances[source[0]]
@@ -248,6 +279,8 @@ def main():
         if source is None:
             raise SystemExit(f"netlist_patch: net {net} of the patch has no driver")
         instance, pin = source
+        if net in reused:
+            return ["pin", *reused[net]]
         if instance == "":
             return ["port", pin]
         if instance in cone or instance in new_registers:
@@ -303,10 +336,14 @@ def main():
         handle.write(f"registers added {len(new_registers)}\n")
         for instance in new_registers:
             handle.write(f"  added {instance}\n")
+        handle.write(f"nets reused from the layout {len(reused)}\n")
+        for net in sorted(reused):
+            handle.write(f"  reused {net} at {reused[net][0]}/{reused[net][1]}\n")
         handle.write(f"cone cells added {len(cone)}\n")
         for master in sorted(masters):
             handle.write(f"  {masters[master]:4d} {master}\n")
-    log(f"{len(cone)} cone cells and {len(new_registers)} registers to add, {len(changed)} endpoints to rewire")
+    log(f"{len(cone)} cone cells and {len(new_registers)} registers to add, {len(reused)} nets reused, "
+        f"{len(changed)} endpoints to rewire")
     log(f"wrote {arguments.out} and {arguments.report}")
 
 
