@@ -207,10 +207,11 @@ $(METAL_DIR)/setup.stamp:
 # Cells that the synthesis may not use: all but the spare masters
 $(METAL_DONT_USE): $(BUILD)/hash/metal_dont_use $(BUILD)/tech/tech.mk
 	@mkdir -p $(dir $@)
-	$(PYTHON) flow/eco/spare_cells.py $(addprefix --liberty ,$(LIBS_SLOW)) --settings $(TOP_SETTINGS) --out $@
+	$(PYTHON) flow/eco/spare_cells.py $(addprefix --liberty ,$(LIBS_SLOW)) --settings $(TOP_SETTINGS) \
+	  $(addprefix --change-settings ,$(wildcard $(ECO_PATCH_DIR)/settings.tcl)) --out $@
 
 $(BUILD)/hash/metal_dont_use: FORCE
-	$(call content_stamp,$@,flow/eco/spare_cells.py $(TOP_SETTINGS),$(LIBS_SLOW))
+	$(call content_stamp,$@,flow/eco/spare_cells.py $(TOP_SETTINGS) $(wildcard $(ECO_PATCH_DIR)/settings.tcl),$(LIBS_SLOW))
 
 $(METAL_SYNTH_NETLIST): private override BUILD := $(METAL_DIR)
 $(METAL_SYNTH_NETLIST): private DONT_USE = $(strip $(file < $(METAL_DONT_USE)))
@@ -220,14 +221,16 @@ $(METAL_SYNTH_NETLIST): $(BUILD)/hash/synth_metal_eco $(METAL_DIR)/setup.stamp
 $(BUILD)/hash/synth_metal_eco: $(ECO_SOURCES)/stamp $(METAL_DONT_USE) $(BUILD)/memories/memories.mk FORCE
 	$(call content_stamp,$@,$(ECO_RTL) $(TOP_FUNC_SDC) tools/synth.tcl tools/flow.mk $(METAL_DONT_USE) $(BUILD)/memories/lib.list,$(TOP_BLACKBOXES))
 
+# The patch reuses every net of the routed top that computes a function
+# that the patch needs, so that only the new logic takes spares.
 $(METAL_PATCH): $(BUILD)/hash/metal_patch
 	@mkdir -p $(dir $@)
 	$(PYTHON) flow/eco/netlist_patch.py --old $(SYNTH_TOP_NETLIST) --new $(METAL_SYNTH_NETLIST) \
 	  $(addprefix --liberty ,$(LIBS_SLOW) $(MEMORY_LIBS)) $(addprefix --macro-lef ,$(MEMORY_LEFS) $(TOP_PARTITION_LEF)) \
-	  --out $@ --report $(METAL_DIR)/patch/report.txt
+	  --layout $(TOP_DIR)/final.v --out $@ --report $(METAL_DIR)/patch/report.txt
 
-$(BUILD)/hash/metal_patch: $(METAL_SYNTH_NETLIST) $(SYNTH_TOP_NETLIST) FORCE
-	$(call content_stamp,$@,flow/eco/netlist_patch.py $(METAL_SYNTH_NETLIST) $(SYNTH_TOP_NETLIST) $(TOP_PARTITION_LEF),)
+$(BUILD)/hash/metal_patch: $(METAL_SYNTH_NETLIST) $(SYNTH_TOP_NETLIST) $(TOP_DIR)/final.odb FORCE
+	$(call content_stamp,$@,flow/eco/netlist_patch.py $(METAL_SYNTH_NETLIST) $(SYNTH_TOP_NETLIST) $(TOP_DIR)/final.v $(TOP_PARTITION_LEF),)
 
 METAL_LAYOUT_TARGETS := $(METAL_TOP_DIR)/12_metal_eco.odb $(METAL_TOP_DIR)/final.odb $(METAL_TOP_DIR)/final.gds \
   $(METAL_DIR)/pictures/lpm_top_metal_eco_routed.png
@@ -236,12 +239,13 @@ $(METAL_LAYOUT_TARGETS): private override BUILD := $(METAL_DIR)
 $(METAL_LAYOUT_TARGETS): private THREADS := $(ROUTE_THREADS)
 $(METAL_LAYOUT_TARGETS): export ECO_PATCH := $(abspath $(METAL_PATCH))
 $(METAL_LAYOUT_TARGETS): export ECO_CHAINS := $(abspath $(TOP_DIR))/scan_chains.txt
+$(METAL_LAYOUT_TARGETS): export ECO_CHANGE_SETTINGS := $(wildcard $(abspath $(ECO_PATCH_DIR))/settings.tcl)
 
 $(METAL_TOP_DIR)/12_metal_eco.odb: $(METAL_TOP_DIR)/hash/12_metal_eco $(METAL_DIR)/setup.stamp
 	$(call run_layout,lpm_top,12_metal_eco,flow/eco/metal_eco.tcl,$(TOP_DIR)/final.odb,$(TOP_SDC))
 
 $(METAL_TOP_DIR)/hash/12_metal_eco: $(TOP_DIR)/final.odb $(METAL_PATCH) FORCE
-	$(call content_stamp,$@,flow/eco/metal_eco.tcl flow/eco/settings.tcl $(METAL_PATCH) $(TOP_DIR)/final.odb \
+	$(call content_stamp,$@,flow/eco/metal_eco.tcl flow/eco/settings.tcl $(wildcard $(ECO_PATCH_DIR)/settings.tcl) $(METAL_PATCH) $(TOP_DIR)/final.odb \
 	  $(TOP_DIR)/scan_chains.txt $(TOP_SDC) $(TOP_ROUTE_SETTINGS) $(LAYOUT_COMMON),$(ROUTE_THREADS))
 
 $(METAL_TOP_DIR)/final.odb: $(METAL_TOP_DIR)/hash/13_finish

@@ -1,36 +1,15 @@
 # Metal-only ECO on the routed top
-#
-# The stage maps a netlist patch onto the spare cells that the routed top
-# already holds, and changes only wires and vias: no cell is added, removed,
-# moved or resized, so the base layers stay as they were taped out. The
-# patch comes from flow/eco/netlist_patch.py, run on a synthesis of the
-# patched RTL that may use only the spare masters (flow/eco/spare_cells.py).
-#
-# - Each patch cell takes a free spare of its function, in any threshold
-#   flavour, at the least wire to the cells, ports and patch neighbours
-#   that it joins (details below). A spare is free while every input is on
-#   its group's tie net and no output is connected. A register of the
-#   patch takes a spare scan register (the scan twin of its flip-flop) and
-#   the register's name.
-# - A tie cell of the patch takes the tie net of the nearest group.
-# - A rewired output port keeps its port buffer: the buffer's input moves
-#   to the patch's driver.
-# - Cells whose outputs the patch leaves unloaded stay in place.
-# - A new register joins the nearest leaf of its clock, a near leaf of the
-#   scan enable tree and a chain of its clock beside registers of its own
-#   leaf.
-# - The stage fails when a spare is missing or farther than
-#   eco_metal(spare_distance) from its place, when a cell of the routed
-#   top changes, or when the router leaves violations. It repairs nothing,
-#   since repair would add or resize cells; its timing report says where
-#   the patch stands.
 
 source flow/common/session.tcl
 source flow/$flow_level/route_settings.tcl
 source flow/eco/settings.tcl
+if {[info exists ::env(ECO_CHANGE_SETTINGS)] && $::env(ECO_CHANGE_SETTINGS) ne ""} {
+    source $::env(ECO_CHANGE_SETTINGS)
+}
 open_design {slow fast}
 read_constraints 1
-set_layers
+set_routing_layers -signal $eco_metal(signal_layers) -clock $eco_metal(signal_layers)
+flow_log "routing held to $eco_metal(signal_layers)"
 
 # Note every cell's master and place, which the stage must keep
 set before {}
@@ -89,10 +68,7 @@ foreach operation $operations {
         cell - flop {
             lassign [lrange $operation 1 2] name master
             if {[regexp {^TIE(LO|HI)} $master -> level]} {
-                if {$level eq "HI"} {
-                    error "metal eco: $name is a $master, and no spare gives a logic 1 by itself"
-                }
-                dict set tie_cells $name $master
+                dict set tie_cells $name $level
                 continue
             }
             if {$kind eq "flop"} {
@@ -123,15 +99,17 @@ foreach operation $operations {
 }
 flow_log "[dict size $patch_cells] cells, [llength $flops] of them registers, [dict size $tie_cells] tie cells, [llength $rewires] pins rewired, [llength $outputs] output ports"
 
-# Free spares by function
+# Find the free spares by function
 # A spare is free while all its inputs sit on its group's tie net and none
-# of its outputs is connected. A patch cell takes a spare of its master in
-# any threshold flavour, since the flavour is fixed in the base layers: the
-# threshold swap after routing turns spare registers, which have no timing
-# paths, into RVT cells.
+# of its outputs is connected. Its threshold flavour is fixed in the base
+# layers, so any flavour serves.
 proc cell_function {master} {
     regsub {_ASAP7_75t_\w+$} $master {} function
     return $function
+}
+proc spare_group {inst} {
+    regexp {^spare_(\d+)_} [$inst getName] -> group
+    return $group
 }
 set free {}
 foreach inst [[block] getInsts] {
@@ -166,6 +144,10 @@ flow_log "$free_count free spares of [dict size $free] masters"
 # A new net lies where the patch cells on it are; other references lie at
 # the existing pin or port that they name.
 set net_cells {}
+set cell_references {}
+foreach pin_operation $pins {
+    dict set cell_references [lindex $pin_operation 0] [lindex $pin_operation 1] [lrange $pin_operation 2 end]
+}
 foreach pin_operation $pins {
     lassign $pin_operation name pin kind
     if {$kind eq "new"} {
@@ -276,6 +258,7 @@ relax 8 [dict keys $patch_cells]
 # gets it before another cell takes it.
 set mapping {}
 set distances {}
+set stand_ins {}
 proc spare_cost {name inst} {
     global anchors neighbours places
     lassign [inst_center $inst] x y
@@ -293,23 +276,67 @@ proc spare_cost {name inst} {
     }
     return $cost
 }
+# A stand-in that joins several of the cell's pins onto one of its own
+# fits only where those pins share a net
+proc stand_in_fits {name pin_map} {
+    set joined {}
+    dict for {pin spare_pin} $pin_map {
+        set reference [dict get $::cell_references $name $pin]
+        if {[dict exists $joined $spare_pin] && [dict get $joined $spare_pin] ne $reference} {
+            return 0
+        }
+        dict set joined $spare_pin $reference
+    }
+    return 1
+}
+proc spare_candidates {name} {
+    global patch_cells free eco_metal
+    set function [cell_function [dict get $patch_cells $name]]
+    set candidates {}
+    if {[dict exists $free $function]} {
+        foreach inst [dict get $free $function] {
+            lappend candidates [list $inst {}]
+        }
+    }
+    if {[dict exists $eco_metal(stand_ins) $function]} {
+        foreach {spare_function pin_map high} [dict get $eco_metal(stand_ins) $function] {
+            if {![stand_in_fits $name $pin_map]} {
+                continue
+            }
+            if {[dict exists $free $spare_function]} {
+                foreach inst [dict get $free $spare_function] {
+                    lappend candidates [list $inst [list $spare_function $pin_map $high]]
+                }
+            }
+        }
+    }
+    if {![llength $candidates]} {
+        error "metal eco: no free spare $function, nor one to stand in, for $name"
+    }
+    return $candidates
+}
 proc map_cells {names} {
-    global patch_cells free places mapping distances eco_metal
+    global patch_cells free places mapping distances stand_ins eco_metal
     while {[llength $names]} {
         set pick ""
         foreach name $names {
-            set master [cell_function [dict get $patch_cells $name]]
-            if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
-                error "metal eco: no free spare $master for $name"
+            set costs {}
+            foreach candidate [spare_candidates $name] {
+                lassign $candidate inst stand_in
+                set cost [spare_cost $name $inst]
+                if {$stand_in ne ""} {
+                    set cost [expr {$cost + [dbu $eco_metal(stand_in_cost)]}]
+                }
+                lappend costs [list $cost $inst $stand_in]
             }
-            set costs [lsort -real -index 0 [lmap inst [dict get $free $master] { list [spare_cost $name $inst] $inst }]]
+            set costs [lsort -real -index 0 $costs]
             set best [lindex $costs 0]
             set regret [expr {[llength $costs] > 1 ? [lindex $costs 1 0] - [lindex $best 0] : 1e12}]
             if {$pick eq "" || $regret > [lindex $pick 0]} {
-                set pick [list $regret $name [lindex $best 1]]
+                set pick [list $regret $name [lindex $best 1] [lindex $best 2]]
             }
         }
-        lassign $pick regret name inst
+        lassign $pick regret name inst stand_in
         set master [cell_function [dict get $patch_cells $name]]
         lassign [dict get $places $name] x y
         lassign [inst_center $inst] spare_x spare_y
@@ -318,10 +345,14 @@ proc map_cells {names} {
             error [format "metal eco: the free spare %s for %s, %s, is %.1f um from its place, over %g um" \
                 $master $name [$inst getName] $distance $eco_metal(spare_distance)]
         }
-        dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
+        set spare_function [cell_function [[$inst getMaster] getName]]
+        dict set free $spare_function [lsearch -all -inline -not -exact [dict get $free $spare_function] $inst]
         dict set mapping $name $inst
         dict set distances $name $distance
         dict set places $name [inst_center $inst]
+        if {$stand_in ne ""} {
+            dict set stand_ins $name $stand_in
+        }
         set names [lsearch -all -inline -not -exact $names $name]
     }
 }
@@ -334,16 +365,9 @@ foreach name [dict keys $patch_cells] {
 }
 relax 8 $logic
 map_cells $logic
-set report $level_dir/reports/metal_eco_spares.txt
-set channel [open $report w]
-puts $channel "# patch cell, spare, master, distance from its wanted place (um)"
-dict for {name inst} $mapping {
-    puts $channel [format "%s %s %s %.1f" $name [$inst getName] [[$inst getMaster] getName] [dict get $distances $name]]
-}
-close $channel
 if {[dict size $mapping]} {
-    flow_log [format "%d patch cells on spares, the farthest %.1f um from its place; list in %s" [dict size $mapping] \
-        [tcl::mathfunc::max {*}[dict values $distances]] $report]
+    flow_log [format "%d patch cells on spares, %d of them on a stand-in, the farthest %.1f um from its place" \
+        [dict size $mapping] [dict size $stand_ins] [tcl::mathfunc::max {*}[dict values $distances]]]
 }
 
 # A spare register takes the name of the patch's register
@@ -361,11 +385,6 @@ foreach name $flops {
         error "metal eco: $spare_name cannot take the name $name"
     }
     puts $channel "$spare_name [$inst getName]"
-}
-close $channel
-set channel [open $level_dir/reports/metal_eco_used.txt w]
-dict for {name inst} $mapping {
-    puts $channel "[$inst getName] [[$inst getMaster] getName]"
 }
 close $channel
 
@@ -397,6 +416,59 @@ proc spare_pin {name pin} {
         $iterm disconnect
     }
     return $iterm
+}
+
+# Take a logic 1 from a group's free inverter or NOR2
+# Their inputs sit on the group's tie-low net, so the output is high. The
+# group of the cell that needs it serves first, then the nearest group.
+set logic_ones {}
+proc logic_one_net {group x y} {
+    global logic_ones free touched_nets
+    if {[dict exists $logic_ones $group]} {
+        return [lindex [dict get $logic_ones $group] 0]
+    }
+    set driver ""
+    foreach function {INVx2 NOR2x1} {
+        if {![dict exists $free $function]} {
+            continue
+        }
+        foreach inst [dict get $free $function] {
+            if {[spare_group $inst] == $group} {
+                set driver $inst
+                break
+            }
+        }
+        if {$driver ne ""} {
+            break
+        }
+    }
+    if {$driver eq ""} {
+        set best ""
+        foreach function {INVx2 NOR2x1} {
+            if {![dict exists $free $function]} {
+                continue
+            }
+            foreach inst [dict get $free $function] {
+                lassign [inst_center $inst] spare_x spare_y
+                set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $inst]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "metal eco: no free inverter or NOR2 left for a logic 1 near group $group"
+        }
+        set driver [lindex $best 1]
+    }
+    set function [cell_function [[$driver getMaster] getName]]
+    dict set free $function [lsearch -all -inline -not -exact [dict get $free $function] $driver]
+    $driver setDoNotTouch 0
+    set net [odb::dbNet_create [block] "[$driver getName]_high"]
+    [$driver findITerm Y] connect $net
+    dict set touched_nets [$net getName] 1
+    dict set logic_ones $group [list $net $driver]
+    return $net
 }
 
 # Output ports keep their buffers: each buffer's input goes to a new net,
@@ -432,8 +504,8 @@ foreach output $outputs {
     }
 }
 
-# Tie cells of the patch take the tie net of the group nearest to the
-# loads of their output net
+# Tie cells of the patch take the tie net, or the logic 1, of the group
+# nearest to the loads of their output net
 set tie_nets {}
 foreach pin_operation $pins {
     lassign $pin_operation name pin kind
@@ -447,14 +519,19 @@ foreach pin_operation $pins {
                 lassign [inst_center $inst] tie_x tie_y
                 set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
                 if {$best eq "" || $distance < [lindex $best 0]} {
-                    set best [list $distance "spare_${group}_low"]
+                    set best [list $distance $group]
                 }
             }
         }
         if {$best eq ""} {
             error "metal eco: no spare tie net for $name"
         }
-        dict set tie_nets $net_name [[block] findNet [lindex $best 1]]
+        set group [lindex $best 1]
+        if {[dict get $tie_cells $name] eq "HI"} {
+            dict set tie_nets $net_name [logic_one_net $group $x $y]
+        } else {
+            dict set tie_nets $net_name [[block] findNet "spare_${group}_low"]
+        }
     }
 }
 
@@ -528,11 +605,55 @@ foreach pin_operation $pins {
     if {![dict exists $mapping $name]} {
         error "metal eco: pin of $name, which is no cell of the patch"
     }
+    if {[dict exists $stand_ins $name]} {
+        set pin_map [lindex [dict get $stand_ins $name] 1]
+        if {[dict exists $pin_map $pin]} {
+            set pin [dict get $pin_map $pin]
+        } elseif {$pin ne "Y"} {
+            error "metal eco: the stand-in for $name has no pin for $pin"
+        }
+    }
     set iterm [spare_pin $name $pin]
     set net [reference_net [lrange $pin_operation 2 end]]
     $iterm connect $net
     dict set touched_nets [$net getName] 1
 }
+
+# Hold the stand-ins' extra pins at a logic 1
+dict for {name stand_in} $stand_ins {
+    set inst [dict get $mapping $name]
+    foreach pin [lindex $stand_in 2] {
+        lassign [inst_center $inst] x y
+        [spare_pin $name $pin] connect [logic_one_net [spare_group $inst] $x $y]
+    }
+}
+
+# Write the mapping table and the spares left free
+set channel [open $level_dir/reports/metal_eco_spares.txt w]
+puts $channel "# patch cell, spare, group, master, stand-in for, distance from its wanted place (um)"
+dict for {name inst} $mapping {
+    set stand_in [expr {[dict exists $stand_ins $name] ? [cell_function [dict get $patch_cells $name]] : "-"}]
+    puts $channel [format "cell %s %s %s %s %s %.1f" $name [$inst getName] [spare_group $inst] \
+        [[$inst getMaster] getName] $stand_in [dict get $distances $name]]
+}
+dict for {group one} $logic_ones {
+    lassign $one net driver
+    puts $channel [format "logic_one %s %s %s %s" [$net getName] [$driver getName] $group [[$driver getMaster] getName]]
+}
+dict for {function insts} $free {
+    puts $channel "free $function [llength $insts]"
+}
+close $channel
+flow_log "[dict size $logic_ones] logic 1 nets; table in $level_dir/reports/metal_eco_spares.txt"
+set channel [open $level_dir/reports/metal_eco_used.txt w]
+dict for {name inst} $mapping {
+    puts $channel "[$inst getName] [[$inst getMaster] getName]"
+}
+dict for {group one} $logic_ones {
+    set driver [lindex $one 1]
+    puts $channel "[$driver getName] [[$driver getMaster] getName]"
+}
+close $channel
 
 # Clock, scan enable and chain of each new register
 proc tree_leaves {net sink_pin} {
@@ -810,12 +931,85 @@ foreach name [dict keys $touched_nets] {
     }
 }
 flow_log "$rerouted nets to route, $destroyed of them had wires"
+
+# Hold the nets on frozen layers as special wires
+# The router moves the wires of neighbouring nets, whatever their wire type
+# or dont_touch mark, and it stops on a routed database whose top layer is
+# lowered. Every net that the patch left alone and that has a shape above
+# the change's top layer is therefore made special for the routing, with its
+# shapes copied into special wires, and gets its own wire back afterwards.
+# The router may move the other nets on the change's layers alone.
+set top_level [[[[block] getTech] findLayer [lindex [split $eco_metal(signal_layers) -] end]] getRoutingLevel]
+proc shape_level {shape} {
+    if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+            set via [$shape getVia]
+        }
+        return [[$via getTopLayer] getRoutingLevel]
+    }
+    return [[$shape getTechLayer] getRoutingLevel]
+}
+set held {}
+set shape [odb::new_dbShape]
+set shape_iterator [odb::new_dbWireShapeItr]
+set held_shapes 0
+foreach net [[block] getNets] {
+    if {[$net isSpecial] || [dict exists $touched_nets [$net getName]]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set above 0
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+        if {[shape_level $shape] > $top_level} {
+            set above 1
+            break
+        }
+    }
+    if {!$above} {
+        continue
+    }
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lassign [$shape getViaXY] x y
+            odb::dbSBox_create $special_wire $via $x $y NONE
+        } else {
+            odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr held_shapes
+    }
+    $wire detach
+    $net setSpecial
+    dict set held $net [list $wire $special_wire]
+}
+flow_log "[dict size $held] nets on frozen layers held as special wires, $held_shapes shapes"
+
+# Route the touched nets on the change's layers
 global_route -end_incremental
-set top_layer [lindex [split $route(signal_layers) -] end]
+set top_layer [lindex [split $eco_metal(signal_layers) -] end]
 set violations_report $level_dir/reports/$flow_stage.drc.rpt
 detailed_route -output_drc $violations_report -top_routing_layer $top_layer -verbose 1
 set violations [detailed_route_num_drvs]
 flow_log "router violations $violations, report in $violations_report"
+
+# Give the held nets their wires back
+dict for {net pair} $held {
+    lassign $pair wire special_wire
+    odb::dbSWire_destroy $special_wire
+    $net clearSpecial
+    $wire attach $net
+}
+flow_log "[dict size $held] held nets have their own wires again"
 set antennas [check_antennas -report_file $level_dir/reports/$flow_stage.antenna.rpt]
 flow_log "antenna violations $antennas"
 
@@ -832,6 +1026,8 @@ unset_case_analysis [get_ports $scan(enable_port)]
 set hold_shift [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set_case_analysis 0 [get_ports $scan(enable_port)]
 flow_log [format "after the patch: setup %.1f ps, hold %.1f ps, hold with scan enable free %.1f ps" $setup $hold $hold_shift]
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} > $level_dir/reports/$flow_stage.setup.rpt
+report_checks -path_delay min -group_path_count 3 -fields {fanout capacitance slew} > $level_dir/reports/$flow_stage.hold.rpt
 
 # The base layers: every cell of the routed top keeps its master and place,
 # and no cell is added or removed

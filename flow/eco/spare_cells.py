@@ -42,6 +42,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--settings", required=True, help="the level's layout settings")
+    parser.add_argument("--change-settings", help="a change's own settings, which may bar spare masters")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -55,6 +56,13 @@ def main():
         if match:
             edge, drive, suffix = match.groups()
             allowed.add(f"DFF{edge}QNx{drive}{suffix}")
+    if options.change_settings:
+        change = read_settings(options.change_settings)
+        barred_masters = change.get("eco_metal(synthesis_barred)", "").split()
+        unknown = sorted(set(barred_masters) - allowed)
+        if unknown:
+            sys.exit(f"spare_cells: {', '.join(unknown)} barred by {options.change_settings}, but no spare master")
+        allowed -= set(barred_masters)
     tie = settings["spares(tie_cell)"]
     allowed.add(tie)
     allowed.add(tie.replace("TIELO", "TIEHI"))
