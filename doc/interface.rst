@@ -362,12 +362,45 @@ Response beat:
    * - 31:24
      - Status
    * - 39:32
-     - Commit count, in a ping's response with status OK or halted
+     - Commit count, in a ping's response with status OK or halted, and
+       from release 1.4 in a commit's response with status OK
    * - 23:20, 63:40
      - Zero
 
 Bits 39:32 are zero in every other response, so bits 63:32 of any response
-that is not a ping's stay zero.
+that is neither a ping's nor, from release 1.4, an executed commit's stay
+zero. Release 1.3 and earlier answer every commit with bits 39:32 zero.
+
+From release 1.4, a commit's response with status OK carries the commit
+count with that commit included, which is the count that a ping right after
+it reports (see `Ping`_). The host can therefore read the new count from
+the commit itself. The count wraps modulo 256, so the response of the
+256th commit after a lookup reset carries zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (release 1.4)
+     - Response of the commit
+   * - Commit executed
+     - Status OK, bits 39:32 the count with this commit included
+   * - Commit while the lookup side is halted
+     - Status halted, bits 63:32 zero. The commit is refused and does not
+       count
+   * - Commit that fails a check (bad length)
+     - Status bad length, bits 63:32 zero, nothing executed
+   * - Commit cut by a lookup reset while its packet is open
+     - Status aborted, bits 63:32 zero. A commit that waits in the command
+       FIFO or runs in the engine when the flush starts is dropped without
+       response, as every queued command
+   * - Commit whose response a host reset drops
+     - No response. The commit still counts, so the next ping or commit
+       shows it
+   * - The 256th commit after a lookup reset
+     - Status OK, bits 39:32 zero
+   * - Commit with the response FIFO full
+     - The engine waits for room before it starts the commit, so the count
+       in the response is the one at the time that the commit completes
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +508,8 @@ ran to its end. The count is cleared by a lookup reset only.
      - Status OK (or halted if the lookup side is halted), with the count
        that the lookup side kept through the host reset
    * - Ping right after a commit
-     - Reports the count with that commit included
+     - Reports the count with that commit included. From release 1.4 this
+       equals bits 39:32 of that commit's response
    * - Ping behind a move or a stage of 16 beats
      - Waits in the command FIFO until the move or stage is complete, and
        then answers at once

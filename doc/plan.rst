@@ -576,8 +576,8 @@ A group takes 6.2 um of row. Every input of its 11 cells is on the
 group's own tie-low net, and no output is connected. A change cuts an
 input from the tie net and joins it to its signal in the metal layers, and
 joins an output to its loads, so that the tie cell stays within reach of
-every input. A logic 1 comes from the group's NOR2, whose inputs are low,
-or from one of its inverters. ``SDFHx1`` has only the inverted output QN,
+every input. A logic 1 comes from one of the group's inverters, whose
+input is low, or from its NOR2 once both inverters are taken. ``SDFHx1`` has only the inverted output QN,
 so a change that needs Q takes one of the group's inverters as well.
 
 The slice holds 28 spare registers and 140 spare gates, the top 12 and
@@ -658,11 +658,18 @@ design, are listed apart by the floorplan and scan check.
 
 The gates, the tie cells and the tie nets are dont_touch, so that repair
 neither resizes nor buffers them and the threshold swap of the timing ECO
-leaves them. The registers are not dont_touch, because the tree builder
-stops on a dont_touch register. Their clock pins are on the tie net, so
-they are no sinks of the tree and have no timing paths that repair could
-act on; the threshold swap after routing therefore turns them into RVT
-cells, which a change may use like any other. Spare registers join no scan
+leaves them. The gates therefore keep the LVT flavour in which they are
+placed. The registers are not dont_touch, because the tree builder stops on
+a dont_touch register. Their clock pins are on the tie net, so they are no
+sinks of the tree and have no timing paths that repair could act on. The
+threshold swap after routing, which turns every cell with 25 ps or more in
+hand into RVT, therefore turns every unused spare register into
+``SDFHx1_ASAP7_75t_R``. That costs a change nothing in leakage and little in
+speed, because a spare register that a change takes starts a path of its
+own at the next clock edge. The mapping of the metal-only ECO takes a spare
+of the wanted function in whatever flavour it has and assumes nothing of
+its timing: the stage times the patched top with the spares' own flavours,
+and a miss must be met by a better mapping or the all-layer ECO. Spare registers join no scan
 chain. A later change that uses one joins its clock pin to the nearest
 leaf of its clock or clock gate and its scan enable to a near leaf of the
 scan enable tree, as the Ping ECO did for its new registers, and puts it
@@ -695,28 +702,48 @@ A change that fits the spare cells is made in the metal layers alone by
    flow/eco/spare_cells.py bars every other cell.
 3. flow/eco/netlist_patch.py derives the patch from that netlist and the
    top's own synthesis: every endpoint whose function changed, the new
-   registers, and the fan-in cones that feed them.
+   registers, and the fan-in cones that feed them. A net of the cone whose
+   function over 1,024 random patterns equals that of a net of the routed
+   top is taken from the layout, and the cone stops there. The equivalence
+   proof confirms every such reuse. A patched RTL may keep (``keep``) the
+   nets that it wants reused, since synthesis otherwise merges them into
+   new logic.
 4. flow/eco/metal_eco.tcl maps each cell of the patch onto a free spare of
    its function in any threshold flavour (a spare is free while all its
    inputs are on its group's tie net and no output is connected). The cost
    of a spare is the wire it needs to the cell's fixed pins and ports and
    to its patch neighbours; registers are mapped first, then the logic, and
    each round maps the cell whose best spare is furthest ahead of its
-   second best. A spare farther than 150 um from the place that its cell is
-   wanted stops the stage. A tie cell of the patch takes the nearest
-   group's tie net; a logic 1 has no spare of its own yet and stops the
-   stage. A rewired output port keeps its port buffer, whose input moves to
-   the patch's driver. Cells that the patch leaves unloaded stay in place.
-   A spare register takes the name of the patch's register.
+   second best. A spare of another class may stand in for a cell, at a
+   cost of 10 um of wire: an AO32 with A3 held at a logic 1 for an AO22, an
+   AO22 for an AO32 whose three A inputs share a net, an AO22 or AO32 for
+   an AND2, and a NOR2 or NAND2 for an inverter
+   (``eco_metal(stand_ins)``). A spare farther than 150 um from the place
+   that its cell is wanted stops the stage. A tie-low cell of the patch
+   takes the nearest group's tie net, and a logic 1 (a tie-high cell, or
+   a stand-in's held pin) takes the output of a free inverter or NOR2 of
+   the group. A rewired output port keeps its port buffer, whose input
+   moves to the patch's driver. Cells that the patch leaves unloaded stay
+   in place. A spare register takes the name of the patch's register.
+   reports/metal_eco_spares.txt tables each patch cell with its spare,
+   group, stand-in and distance, and the spares left free by class.
 5. Each new register hangs on the nearest leaf of its clock and a near leaf
    of the scan enable tree, and enters a chain of its clock between two
    registers of its own leaf where it can, so that its scan hops share a
    leaf and keep their hold.
-6. Only the nets whose pins changed lose their wires and are routed again.
-   The stage adds, removes, moves and resizes no cell, repairs nothing, and
-   fails if a cell of the routed top has changed or the router leaves a
-   violation. Its timing report at both corners says where the patch
-   stands; a miss must be met by a better mapping or the all-layer ECO.
+6. Only the nets whose pins changed lose their wires and are routed again,
+   on the layers that the change's settings name (``eco_metal(signal_layers)``
+   in settings.tcl beside its patches). The router moves the wires of
+   neighbouring nets whatever their marks, and a routed top whose top
+   routing layer is lowered left it with 38,976 violations. Every untouched
+   net with a wire above the change's top layer is therefore made special
+   for the routing, with its shapes as special wires, and gets its own wire
+   back afterwards. The router may still move other nets, on the change's
+   layers alone. The stage adds, removes, moves and resizes no cell,
+   repairs nothing, and fails if a cell of the routed top has changed or
+   the router leaves a violation. Its timing report at both corners says
+   where the patch stands; a miss must be met by a better mapping, more
+   layers or the all-layer ECO.
 7. The finish, GDS merge and picture follow as for the all-layer ECO.
    ``make check-metal-eco`` holds every component of the ECO's final DEF to
    the routed top's (same master, place and orientation, none added or
@@ -727,6 +754,78 @@ A change that fits the spare cells is made in the metal layers alone by
 The bound of 150 um is the spread of one change's spares at the top: a
 test change of 4 registers and 19 gates (runs/metal_eco.rst) took the band's
 seven AO32 spares, the farthest 102 um from its place.
+
+Release 1.4: the commit count in a commit's response
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4 is the first change on release 1.3's routed top, made in the
+metal layers alone. A commit's response with status OK carries in bits
+39:32 the commit count with that commit included, as the interface gives
+it under Checks and responses. Release 1.3's RTL, constraints and flow
+scripts stay, so ``make signoff`` still rebuilds release 1.3. The RTL, model
+and bench changes are patches in eco/, and eco/settings.tcl holds the
+change's layers.
+
+The update engine already holds both values that the response needs. The
+ping's count (the count gated by the ping's opcode and status) feeds the
+response FIFO, and the count register's next value, which in the answer
+cycle of an executed commit is the count with that commit included, feeds
+the register. The patched RTL names both as kept nets and gives
+
+.. code-block:: text
+
+   response_count = ping_count | (commit_response ? count_next : 0)
+
+where ``commit_response`` is the commit's opcode with ``executing``. The next
+value is zero in a cycle of lookup reset, but a lookup reset also raises the
+flush, which stops every push into the response FIFO, so no pushed response
+differs. The patch is then eight cells, one for each count bit, each an
+AO32 whose A inputs share the ping's count bit and whose B inputs take the
+commit decode and the next value. It reuses 17 nets of the routed top and
+moves the 64 data inputs of the FIFO's count bits (eight entries of eight
+bits) to the new nets. It adds no register, so the clock tree and the scan
+chains stay.
+
+The eight cells take the AO32 and AO22 spares of the four groups nearest to
+the response FIFO, the AO22 spares standing in for AO32 cells whose A
+inputs share a net. The farthest stands 41 um from where it is wanted,
+against the bound of 150 um. The decode net (an AND3 of the routed top)
+gains eight loads, which is the change's longest net.
+
+The change routes on M1 to M6 and the vias V1 to V5. Its wires join cells
+up to 50 um apart in the band, where M2 and M3 are full and resistive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers of the change
+     - Setup after routing, slow corner (flow's timing)
+     - Router violations
+   * - M2 to M4
+     - -57.7 ps
+     - 3
+   * - M2 to M5
+     - -85.6 ps
+     - 3
+   * - M2 to M6
+     - +20.3 ps
+     - 0
+
+The three violations of the first two runs came from nets held whole as
+special wires, before the stage held only the nets with wires above the
+change's top layer. M2 to M6 is therefore the fewest layers that route the
+change and meet timing. M1 changes too, because the router reaches the
+cells' pins on it. The masks that change are M1 to M6 and V1 to V5. The
+sign-off configuration lpm_top_metal_eco lists every other layer as frozen:
+V0, V6, M7, V7, M8, V8, M9, V9 and Pad.
+
+The change's new cone runs from the engine's opcode and ``executing``
+registers through the decode AND3 and the spare AO cell to the FIFO entries,
+and from the count register through the next value's gates. Both start at
+a band register and end at a FIFO entry on a gated clock, within one cycle
+of 690 ps. The worst path of the first clean run has 20.3 ps of setup slack
+by the flow's timing, with the decode net's eight new loads its largest
+delay.
 
 Release 1.2: the Ping command
 -----------------------------
