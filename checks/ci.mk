@@ -7,7 +7,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 .PHONY: test test-model test-checks test-bench-faults test-function test-function-slice test-function-top \
         test-flow test-layout-slice test-route-slice test-layout-top test-route-top \
         test-early test-early-slice test-early-top route-gate-slice route-gate-top test-equiv \
-        test-metal-eco
+        test-metal-eco test-function-metal-eco test-release-metal-eco
 
 # Run every step of CI
 # Each step is a make call of its own, so that one failure does not hide the
@@ -49,7 +49,9 @@ test:
 	step equiv-slice "route-slice" $(CI_MAKE) equiv-final-slice; \
 	step equiv-top "route-top" $(CI_MAKE) equiv-final-top; \
 	step eco-patch-bad "route-slice" $(CI_MAKE) check-eco-patch-bad; \
+	step function-metal-eco "" $(CI_MAKE) test-function-metal-eco; \
 	step metal-eco "route-top" $(CI_MAKE) test-metal-eco; \
+	step release-metal-eco "route-top" $(CI_MAKE) test-release-metal-eco; \
 	if [ -n "$$failed_steps" ]; then echo "ci: failed steps:$$failed_steps"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -142,6 +144,12 @@ test-function-top:
 	@echo "ci: sign-off function checks of lpm_top ($(CI_FUNCTION))"
 	$(SIGNOFF) run signoff/lpm_top.toml --only $(CI_FUNCTION) --out $(CI_DIR)/lpm_top_function
 
+# The release's metal-only ECO reads the patched copy of the sources
+test-function-metal-eco:
+	@echo "ci: sign-off function checks of lpm_top_metal_eco ($(CI_FUNCTION))"
+	$(MAKE) eco-sources ECO_PATCH_DIR=eco
+	$(SIGNOFF) run signoff/lpm_top_metal_eco.toml --only $(CI_FUNCTION) --out $(CI_DIR)/lpm_top_metal_eco_function
+
 # Build both levels at full size through detailed routing and the finish
 # The top reads the views of the routed slice, so the slice goes first.
 test-flow: test-layout-slice test-route-slice test-layout-top test-route-top
@@ -170,6 +178,14 @@ test-metal-eco:
 	@echo "ci: metal-only ECO of the test change in tests/metal_eco"
 	$(MAKE) $(METAL_TOP_DIR)/final.odb check-metal-eco check-metal-eco-bad check-scan-metal-eco equiv-metal-eco \
 	  ECO_PATCH_DIR=tests/metal_eco
+
+# The release's own metal-only ECO (eco/) with its checks: the route gate on
+# its violations and slack, the base layers, the scan shift, the equivalence
+# with the patched RTL and its sign-off configuration's frozen check
+test-release-metal-eco:
+	@echo "ci: metal-only ECO of the release in eco/"
+	$(MAKE) metal-eco route-gate-metal-eco check-metal-eco check-scan-metal-eco equiv-metal-eco ECO_PATCH_DIR=eco
+	$(SIGNOFF) run signoff/lpm_top_metal_eco.toml --only frozen,goals --out $(CI_DIR)/lpm_top_metal_eco_frozen
 
 # Check the constraints and taps of each placed level
 test-early: test-early-slice test-early-top

@@ -138,7 +138,7 @@ check-targets-eco:
 check-own-eco: check-scan-eco check-flat-timing-eco check-targets-eco
 
 # Simulations of the patched RTL and bench
-ECO_DESIGN ?= designs/lpm_top_eco.json
+ECO_DESIGN ?= designs/lpm_top_metal_eco.json
 ECO_SIM := SIM_DESIGN=$(ECO_DESIGN) SIM_DIR=$(ECO_DIR)/tb XCHECK_FILES=$(ECO_SOURCES)/tb/lpm_xcheck_tb.sv
 
 xcheck-eco: eco-sources
@@ -313,9 +313,19 @@ equiv-metal-eco: $(ECO_SYNTH_NETLIST)
 METAL_CHECK := TOP_DIR=$(METAL_TOP_DIR) CHECK_DIR=$(METAL_DIR)/owncheck SYNTH_TOP_NETLIST=$(METAL_SYNTH_NETLIST) \
   CHECK_STAGE=final CHECK_SLICE_SPEF=$(SLICE_DIR)/final_slow.spef CHECK_TOP_SPEF=$(METAL_TOP_DIR)/final_slow.spef
 
-.PHONY: check-scan-metal-eco check-flat-timing-metal-eco
+.PHONY: check-scan-metal-eco check-flat-timing-metal-eco check-targets-metal-eco route-gate-metal-eco
 check-scan-metal-eco:
 	$(ECO_MAKE) check-scan-top $(METAL_CHECK)
 
 check-flat-timing-metal-eco:
 	$(ECO_MAKE) check-flat-timing $(METAL_CHECK)
+
+check-targets-metal-eco:
+	$(ECO_MAKE) check-targets $(METAL_CHECK)
+
+# Hold the ECO's router violations and slack to the pending list, as the
+# route gate holds the levels'
+route-gate-metal-eco:
+	$(PYTHON) checks/route_gate.py lpm_top --route-stage 12_metal_eco --finish-stage 13_finish \
+	  --route-log $(METAL_TOP_DIR)/logs/12_metal_eco.log --finish-log $(METAL_TOP_DIR)/logs/13_finish.log \
+	  --pending signoff/pending

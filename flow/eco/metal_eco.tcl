@@ -257,6 +257,7 @@ relax 8 [dict keys $patch_cells]
 # regret (second best cost less best), so that a cell with one good spare
 # gets it before another cell takes it.
 set mapping {}
+set groups {}
 set distances {}
 set stand_ins {}
 proc spare_cost {name inst} {
@@ -316,7 +317,7 @@ proc spare_candidates {name} {
     return $candidates
 }
 proc map_cells {names} {
-    global patch_cells free places mapping distances stand_ins eco_metal
+    global patch_cells free places mapping groups distances stand_ins eco_metal
     while {[llength $names]} {
         set pick ""
         foreach name $names {
@@ -348,6 +349,7 @@ proc map_cells {names} {
         set spare_function [cell_function [[$inst getMaster] getName]]
         dict set free $spare_function [lsearch -all -inline -not -exact [dict get $free $spare_function] $inst]
         dict set mapping $name $inst
+        dict set groups $name [spare_group $inst]
         dict set distances $name $distance
         dict set places $name [inst_center $inst]
         if {$stand_in ne ""} {
@@ -511,8 +513,25 @@ foreach pin_operation $pins {
     lassign $pin_operation name pin kind
     if {[dict exists $tie_cells $name] && $kind eq "new"} {
         set net_name [lindex $pin_operation 3]
-        set loads [expr {[dict exists $net_cells $net_name] ? [dict get $net_cells $net_name] : {}}]
-        lassign [expr {[llength $loads] ? [dict get $places [lindex $loads 0]] : $core_center}] x y
+        set loads {}
+        if {[dict exists $net_cells $net_name]} {
+            foreach load [dict get $net_cells $net_name] {
+                if {[dict exists $places $load]} {
+                    lappend loads $load
+                }
+            }
+        }
+        set point $core_center
+        if {[llength $loads]} {
+            set point [dict get $places [lindex $loads 0]]
+        } else {
+            foreach output $outputs {
+                if {[lrange $output 1 end] eq [list new $net_name]} {
+                    set point [bterm_center [[block] findBTerm [lindex $output 0]]]
+                }
+            }
+        }
+        lassign $point x y
         set best ""
         foreach inst [[block] getInsts] {
             if {[regexp {^spare_(\d+)_tie$} [$inst getName] -> group]} {
@@ -624,7 +643,7 @@ dict for {name stand_in} $stand_ins {
     set inst [dict get $mapping $name]
     foreach pin [lindex $stand_in 2] {
         lassign [inst_center $inst] x y
-        [spare_pin $name $pin] connect [logic_one_net [spare_group $inst] $x $y]
+        [spare_pin $name $pin] connect [logic_one_net [dict get $groups $name] $x $y]
     }
 }
 
@@ -633,12 +652,12 @@ set channel [open $level_dir/reports/metal_eco_spares.txt w]
 puts $channel "# patch cell, spare, group, master, stand-in for, distance from its wanted place (um)"
 dict for {name inst} $mapping {
     set stand_in [expr {[dict exists $stand_ins $name] ? [cell_function [dict get $patch_cells $name]] : "-"}]
-    puts $channel [format "cell %s %s %s %s %s %.1f" $name [$inst getName] [spare_group $inst] \
+    puts $channel [format "cell %s %s %s %s %s %.1f" $name [$inst getName] [dict get $groups $name] \
         [[$inst getMaster] getName] $stand_in [dict get $distances $name]]
 }
 dict for {group one} $logic_ones {
     lassign $one net driver
-    puts $channel [format "logic_one %s %s %s %s" [$net getName] [$driver getName] $group [[$driver getMaster] getName]]
+    puts $channel [format "logic_one %s %s %s %s" [$net getName] [$driver getName] [spare_group $driver] [[$driver getMaster] getName]]
 }
 dict for {function insts} $free {
     puts $channel "free $function [llength $insts]"
