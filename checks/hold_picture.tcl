@@ -1,20 +1,4 @@
 # Hold picture of one level at one corner, by endpoint class
-#
-# Reads a layout database with the session's libraries of one corner, the
-# functional constraints behind the clock tree, and either a SPEF of that
-# corner (HOLD_SPEF) or the placement estimate with clock wires on the
-# tree's layer, as the clock tree stage times them. It writes, for each
-# class of hold endpoint, the endpoints timed, those under 0 and under the
-# flow's margins, the worst and median slack, and for a sample of each
-# class the launch and capture clock arrivals, the part of their clock
-# paths that they share, the pessimism that the timer removes on it, and
-# the library hold time.
-#
-# Classes: scan hop (a scan input fed by a register), data input (a
-# register's data input fed by a register), clock gate enable, macro pin,
-# partition input (a hardened partition's input pin), port input (a path
-# from an input port, scan heads included), partition output (a path that
-# starts in a hardened partition) and output port.
 
 source flow/common/session.tcl
 set corner $::env(HOLD_CORNER)
@@ -53,6 +37,9 @@ say "crpr_enabled [sta::crpr_enabled]"
 say "flow hold margins (ps): $margins"
 
 # Class of an endpoint, by its pin and its path's startpoint
+# The classes are scan hop, data input, clock gate enable, macro pin,
+# partition input, port input (scan heads included), partition output and
+# output port.
 proc partition_master {} {
     return [expr {[info exists ::partition(master)] ? $::partition(master) : ""}]
 }

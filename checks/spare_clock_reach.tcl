@@ -1,12 +1,4 @@
 # Distance from each spare register to the nearest clock leaf
-#
-# A spare register that a later change uses takes its clock from a leaf of
-# the tree, so its distance to the nearest leaf driver bounds the clock
-# wire that the change must add. A leaf driver is the driver of a net that
-# clocks a functional register. The distance is the Manhattan distance
-# between the cells' origins. The check fails when a spare register stands
-# farther than SPARE_CLOCK_REACH um from every leaf driver, and when it
-# finds no spare register, no leaf or no limit.
 
 if {![info exists ::env(SPARE_CLOCK_REACH)] || ![string is double -strict $::env(SPARE_CLOCK_REACH)]} {
     error "spare clock reach: no limit in SPARE_CLOCK_REACH"

@@ -124,6 +124,16 @@ of the slice and 3 ps at the top, and 4 ps (slice) or 3 ps (top) in the
 ECO on the extracted wires. Sign-off read the worst hold 0.4 to 2.1 ps below
 the flow's own timing on the same databases.
 
+``make hold-picture`` (checks/hold_picture.tcl) shows where hold repair acts
+at one corner, on a database with its SPEF or with the placement estimate
+that the clock tree stage times. It sorts every hold endpoint within 50 ps
+of slack into a class: scan hop, data input, clock gate enable, macro pin,
+partition input, port input (scan heads included), partition output and
+output port. For each class it gives the endpoints under 0 and under the
+flow's margins with the worst and median slack, and for a sample of each
+the launch and capture clock arrivals, their shared clock path, the
+pessimism removed on it and the library hold time.
+
 Lookup slice
 ------------
 
@@ -648,7 +658,9 @@ R8). With the whole groups in the band, ``make spare-clock-reach`` puts the
 top's 12 spare registers 2.0 to 15.3 um from the nearest clock leaf and
 the slice's 28 spare registers 1.2 to 7.7 um from one, and fails when a
 spare register stands farther than 40 um from every leaf; ``make signoff``
-runs it on the final databases.
+runs it on the final databases. A leaf is the driver of a net that clocks a
+functional register, and the distance is the Manhattan distance between the
+cells' origins, which bounds the clock wire that a change must add.
 
 The requirements ask that every cell serve the function and that scan be
 full. The spare cells are the written exception to the first: they serve
