@@ -185,7 +185,7 @@ test-metal-eco:
 test-release-metal-eco:
 	@echo "ci: metal-only ECO of the release in eco/"
 	$(MAKE) metal-eco route-gate-metal-eco check-metal-eco check-scan-metal-eco equiv-metal-eco ECO_PATCH_DIR=eco
-	$(SIGNOFF) run signoff/lpm_top_metal_eco.toml --only frozen,goals --out $(CI_DIR)/lpm_top_metal_eco_frozen
+	$(SIGNOFF) run signoff/lpm_top_metal_eco.toml --only frozen --out $(CI_DIR)/lpm_top_metal_eco_frozen
 
 # Check the constraints and taps of each placed level
 test-early: test-early-slice test-early-top

@@ -935,8 +935,23 @@ global_connect
 read_constraints 1
 
 # Route the touched nets
+# A touched net loses its whole wire, so the stage stops when that wire
+# reaches a layer above the change's own, which must stay as it was.
+set top_level [[[[block] getTech] findLayer [lindex [split $eco_metal(signal_layers) -] end]] getRoutingLevel]
+proc shape_level {shape} {
+    if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+            set via [$shape getVia]
+        }
+        return [[$via getTopLayer] getRoutingLevel]
+    }
+    return [[$shape getTechLayer] getRoutingLevel]
+}
 set destroyed 0
 set rerouted 0
+set shape [odb::new_dbShape]
+set shape_iterator [odb::new_dbWireShapeItr]
 foreach name [dict keys $touched_nets] {
     set net [[block] findNet $name]
     if {$net eq "NULL"} {
@@ -945,6 +960,12 @@ foreach name [dict keys $touched_nets] {
     incr rerouted
     set wire [$net getWire]
     if {$wire ne "NULL"} {
+        $shape_iterator begin $wire
+        while {[$shape_iterator next $shape]} {
+            if {[shape_level $shape] > $top_level} {
+                error "metal eco: the touched net $name has a wire above $eco_metal(signal_layers), whose removal would change a frozen layer"
+            }
+        }
         odb::dbWire_destroy $wire
         incr destroyed
     }
@@ -958,20 +979,7 @@ flow_log "$rerouted nets to route, $destroyed of them had wires"
 # the change's top layer is therefore made special for the routing, with its
 # shapes copied into special wires, and gets its own wire back afterwards.
 # The router may move the other nets on the change's layers alone.
-set top_level [[[[block] getTech] findLayer [lindex [split $eco_metal(signal_layers) -] end]] getRoutingLevel]
-proc shape_level {shape} {
-    if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-            set via [$shape getVia]
-        }
-        return [[$via getTopLayer] getRoutingLevel]
-    }
-    return [[$shape getTechLayer] getRoutingLevel]
-}
 set held {}
-set shape [odb::new_dbShape]
-set shape_iterator [odb::new_dbWireShapeItr]
 set held_shapes 0
 foreach net [[block] getNets] {
     if {[$net isSpecial] || [dict exists $touched_nets [$net getName]]} {
