@@ -399,8 +399,9 @@ the commit itself. The count wraps modulo 256, so the response of the
    * - The 256th commit after a lookup reset
      - Status OK, bits 39:32 zero
    * - Commit with the response FIFO full
-     - The engine waits for room before it starts the commit, so the count
-       in the response is the one at the time that the commit completes
+     - The engine waits for room before it starts the commit. The response
+       carries the count with the commit included, and a ping queued behind
+       it reports the same count
 
 .. list-table::
    :header-rows: 1
@@ -473,8 +474,9 @@ ahead of it.
 
 The commit count is the number of commits completed since the last lookup
 reset, modulo 256. A commit counts when it is complete as defined under
-`Command execution`_, that is when its swap is done in every slice and the
-engine answers it, whether its response is sent or dropped by a host reset.
+`Command execution`_, that is when its swap is done in every slice, every
+key accepted before the swap has returned its result and the engine
+answers it, whether its response is sent or dropped by a host reset.
 The count steps in that cycle, before the engine can take the next command,
 so a ping right after a commit reports the new count. A
 commit that is refused (halted) or that fails a check does not count. A
@@ -644,7 +646,10 @@ A host reset alone:
 - flushes both FIFOs, drops queued commands and responses, and withdraws an
   offered response;
 - does not stop a command already in the update engine. It runs to its end
-  and its response is dropped;
+  and its response is dropped. The lookup side learns of the host reset
+  through a synchronizer, up to 6 ``lookup_clk`` edges after
+  ``host_rst_n`` is sampled low, so a queued command that the engine takes
+  in those edges also runs to its end without a response;
 - leaves the lookups running: keys are accepted and answered as before, and
   the tables, the halted state and the commit count are unchanged. A
   command whose ``tlast`` is taken in the last edges before the host reset
@@ -788,6 +793,7 @@ seen at the ports:
      - Set by a lookup reset, cleared by restart
      - Set
    * - Commit count (release 1.2)
-     - 8 bits, read by a ping
+     - 8 bits, read by a ping, and from release 1.4 in an executed
+       commit's response
      - Stepped by every completed commit
      - Zero after a lookup reset, kept through a host reset

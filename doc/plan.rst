@@ -506,7 +506,8 @@ RTL, the reference model and the bench, so the base no longer depends on a
 netlist patch. Its registers are placed with the rest of the band and
 clocked by the tree that the flow builds, and the cones that the netlist
 patch duplicated are gone. The functional ECO's rules stay in
-flow/eco.mk and flow/eco for the next change, with no patch in ``eco/``.
+flow/eco.mk and flow/eco for the next change. Release 1.3 left ``eco/``
+empty, and release 1.4's change stands there now.
 
 Lookup reset edge
 ~~~~~~~~~~~~~~~~~
@@ -590,8 +591,8 @@ every input. A logic 1 comes from one of the group's inverters, whose
 input is low, or from its NOR2 once both inverters are taken. ``SDFHx1`` has only the inverted output QN,
 so a change that needs Q takes one of the group's inverters as well.
 
-The slice holds 28 spare registers and 140 spare gates, the top 12 and
-225. A change as large as the Ping command (80 registers, 139 gates and 79
+The slice holds 28 spare registers, 126 spare gates and 14 tie cells, the
+top 12 registers, 225 gates and 25 tie cells. A change as large as the Ping command (80 registers, 139 gates and 79
 repair cells) is beyond them and needs the functional ECO on all layers,
 whose rules stay in flow/eco.mk. A change that fits the spares goes through
 the metal-only ECO stage (section Metal-only ECO below).
@@ -717,9 +718,12 @@ A change that fits the spare cells is made in the metal layers alone by
    registers, and the fan-in cones that feed them. A net of the cone whose
    function over 1,024 random patterns equals that of a net of the routed
    top is taken from the layout, and the cone stops there. The equivalence
-   proof confirms every such reuse. A patched RTL may keep (``keep``) the
-   nets that it wants reused, since synthesis otherwise merges them into
-   new logic.
+   proof confirms every such reuse. Constant nets, spare cells and tie
+   cells are never reused. A net that is rarely true can still match
+   another over the patterns, and the proof then fails; the patch is then
+   derived again without the routed netlist (``--layout``), at the cost of
+   copying the whole cone. A patched RTL may keep (``keep``) the nets that
+   it wants reused, since synthesis otherwise merges them into new logic.
 4. flow/eco/metal_eco.tcl maps each cell of the patch onto a free spare of
    its function in any threshold flavour (a spare is free while all its
    inputs are on its group's tie net and no output is connected). The cost
@@ -727,18 +731,57 @@ A change that fits the spare cells is made in the metal layers alone by
    to its patch neighbours; registers are mapped first, then the logic, and
    each round maps the cell whose best spare is furthest ahead of its
    second best. A spare of another class may stand in for a cell, at a
-   cost of 10 um of wire: an AO32 with A3 held at a logic 1 for an AO22, an
-   AO22 for an AO32 whose three A inputs share a net, an AO22 or AO32 for
-   an AND2, and a NOR2 or NAND2 for an inverter
-   (``eco_metal(stand_ins)``). A spare farther than 150 um from the place
-   that its cell is wanted stops the stage. A tie-low cell of the patch
-   takes the nearest group's tie net, and a logic 1 (a tie-high cell, or
-   a stand-in's held pin) takes the output of a free inverter or NOR2 of
-   the group. A rewired output port keeps its port buffer, whose input
+   cost of 10 um of wire (``eco_metal(stand_ins)``, table below). A spare
+   farther than 150 um from the place that its cell is wanted stops the
+   stage. A tie-low cell of the patch takes the nearest group's tie net.
+   A logic 1 (a tie-high cell, or a stand-in's pin held high) takes the
+   output of a free inverter of the stand-in's group, else of its NOR2,
+   else of the nearest group that has one free, and the stage stops when
+   none is left. A rewired output port keeps its port buffer, whose input
    moves to the patch's driver. Cells that the patch leaves unloaded stay
    in place. A spare register takes the name of the patch's register.
    reports/metal_eco_spares.txt tables each patch cell with its spare,
    group, stand-in and distance, and the spares left free by class.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Cell
+        - Stand-in
+        - Pins held high
+        - Pins left on the tie-low net
+        - Condition
+      * - AO22
+        - AO32
+        - A3
+        - none
+        - none
+      * - AO32
+        - AO22
+        - none
+        - none
+        - the cell's A1, A2 and A3 share a net, which takes A1
+      * - AND2
+        - AO22
+        - none
+        - B1, B2
+        - none
+      * - AND2
+        - AO32
+        - A3
+        - B1, B2
+        - none
+      * - Inverter
+        - NOR2
+        - none
+        - B
+        - none
+      * - Inverter
+        - NAND2
+        - B
+        - none
+        - none
+
 5. Each new register hangs on the nearest leaf of its clock and a near leaf
    of the scan enable tree, and enters a chain of its clock between two
    registers of its own leaf where it can, so that its scan hops share a
@@ -751,11 +794,15 @@ A change that fits the spare cells is made in the metal layers alone by
    net with a wire above the change's top layer is therefore made special
    for the routing, with its shapes as special wires, and gets its own wire
    back afterwards. The router may still move other nets, on the change's
-   layers alone. The stage adds, removes, moves and resizes no cell,
-   repairs nothing, and fails if a cell of the routed top has changed or
-   the router leaves a violation. Its timing report at both corners says
-   where the patch stands; a miss must be met by a better mapping, more
-   layers or the all-layer ECO.
+   layers alone. A touched net loses its whole wire, so the stage stops
+   when a touched net has a wire above the change's top layer. The stage
+   adds, removes, moves and resizes no cell, repairs nothing, and fails if
+   a cell of the routed top has changed or the router leaves a violation.
+   Its timing report at both corners says where the patch stands, and
+   ``make route-gate-metal-eco`` (a step of ``make signoff`` and of CI for
+   the release's change) fails on a router violation or a negative slack
+   that signoff/pending does not list. A miss must be met by a better
+   mapping, more layers or the all-layer ECO.
 7. The finish, GDS merge and picture follow as for the all-layer ECO.
    ``make check-metal-eco`` holds every component of the ECO's final DEF to
    the routed top's (same master, place and orientation, none added or
@@ -764,8 +811,11 @@ A change that fits the spare cells is made in the metal layers alone by
    chain.
 
 The bound of 150 um is the spread of one change's spares at the top: a
-test change of 4 registers and 19 gates (runs/metal_eco.rst) took the band's
-seven AO32 spares, the farthest 102 um from its place.
+test change of 4 registers and 19 gates (the run record Metal-only ECO: the
+test change) took seven AO32 spares, the six of the band's whole groups and
+one of a gate group below the band, the farthest 102 um from its place. The
+bound stops a mapping that would cross the die. It does not make timing,
+which the stage's report and the route gate judge.
 
 Release 1.4: the commit count in a commit's response
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -788,10 +838,18 @@ the register. The patched RTL names both as kept nets and gives
 
    response_count = ping_count | (commit_response ? count_next : 0)
 
-where ``commit_response`` is the commit's opcode with ``executing``. The next
-value is zero in a cycle of lookup reset, but a lookup reset also raises the
-flush, which stops every push into the response FIFO, so no pushed response
-differs. The patch is then eight cells, one for each count bit, each an
+where ``commit_response`` is the commit's opcode with ``executing``, the
+engine's flag that the command passed the decoder's checks and was not
+refused while halted. A commit that failed a check reaches the engine as a
+no-op with its status, and a commit refused while halted has the halted
+status, so ``executing`` is low for both and their bits 39:32 stay zero. The
+next value is zero in a cycle of lookup reset. The engine's reset, the
+count's clear and the flush that stops every push into the response FIFO
+all come from one register, the band's synchronized lookup reset, so no
+pushed response differs. The engine also marks a command during which the
+flush is raised, by either reset, and drops that command's response at its
+end, so a commit that outlasts a host reset's flush still counts and is not
+answered. The patch is then eight cells, one for each count bit, each an
 AO32 whose A inputs share the ping's count bit and whose B inputs take the
 commit decode and the next value. It reuses 17 nets of the routed top and
 moves the 64 data inputs of the FIFO's count bits (eight entries of eight
@@ -805,7 +863,9 @@ against the bound of 150 um. The decode net (an AND3 of the routed top)
 gains eight loads, which is the change's longest net.
 
 The change routes on M1 to M6 and the vias V1 to V5. Its wires join cells
-up to 50 um apart in the band, where M2 and M3 are full and resistive:
+up to 50 um apart in the band, where M2 and M3 are full and resistive. With
+the stage's rule of holding the nets that reach above the change's top
+layer:
 
 .. list-table::
    :header-rows: 1
@@ -814,20 +874,20 @@ up to 50 um apart in the band, where M2 and M3 are full and resistive:
      - Setup after routing, slow corner (flow's timing)
      - Router violations
    * - M2 to M4
-     - -57.7 ps
-     - 3
+     - -51.5 ps
+     - 0
    * - M2 to M5
-     - -85.6 ps
-     - 3
+     - -71.3 ps
+     - 0
    * - M2 to M6
      - +20.3 ps
      - 0
 
-The three violations of the first two runs came from nets held whole as
-special wires, before the stage held only the nets with wires above the
-change's top layer. M2 to M6 is therefore the fewest layers that route the
-change and meet timing. M1 changes too, because the router reaches the
-cells' pins on it. The masks that change are M1 to M6 and V1 to V5. The
+The M2 to M4 run predates the stage's check of the touched nets' old
+wires, which now stops it: the net ``_09253_``, one of the count's next
+values, reaches M5 in release 1.3, so its removal alone changes M5. M2 to
+M6 is therefore the fewest layers that route the change and meet timing.
+M1 changes too, because the router reaches the cells' pins on it. The masks that change are M1 to M6 and V1 to V5. The
 sign-off configuration lpm_top_metal_eco lists every other layer as frozen:
 V0, V6, M7, V7, M8, V8, M9, V9 and Pad.
 
@@ -837,7 +897,9 @@ and from the count register through the next value's gates. Both start at
 a band register and end at a FIFO entry on a gated clock, within one cycle
 of 690 ps. The worst path of the first clean run has 20.3 ps of setup slack
 by the flow's timing, with the decode net's eight new loads its largest
-delay.
+delay. The margin belongs to this mapping: a later change that moves these
+nets, or takes the band's last AO22 and AO32 spares, must be timed again,
+which the route gate does.
 
 Release 1.2: the Ping command
 -----------------------------

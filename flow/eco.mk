@@ -3,10 +3,10 @@
 # A change to the top's function after tape-out is written as patches in
 # eco/ (RTL, model and bench), which make applies to a copy under build/eco.
 # The netlist patch is derived from the two syntheses, and a scripted stage
-# applies it to the routed top. Release 1.2 added the Ping command so; the
-# release that made it part of the sources keeps these rules for the next
-# change, and eco/ holds no patch until then. A change brings its own design
-# file (ECO_DESIGN) and sign-off configuration.
+# applies it to the routed top. Release 1.2 added the Ping command so, and
+# release 1.3 made it part of the sources. eco/ now holds release 1.4's
+# change, which the metal-only ECO below makes. A change brings its own
+# design file (ECO_DESIGN) and sign-off configuration.
 
 .PHONY: eco-sources synth-eco eco-patch functional-eco
 
