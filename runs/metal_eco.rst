@@ -97,6 +97,48 @@ Each step was a run of the stage on the same database and patch.
    it uses (design review R10), and the proof takes the ordinary synthesis
    of the patched RTL as its hints.
 
+The stage for release 1.4
+-------------------------
+
+Release 1.4's change (the plan, section Release 1.4: the commit count in a
+commit's response) needed five more steps, each a run of the stage on
+release 1.3's routed top (the release build of 62ca35b):
+
+1. The patch of the spare-only synthesis copied the whole new cone, 44
+   cells (15 AND2, 15 AO32, 14 inverters), and stopped at the sixteenth
+   AO32: ``spare_17_6`` stood 169.3 um from its place, over 150 um. The
+   patch derivation now reuses every routed net of the wanted function, and
+   the patched RTL keeps the ping's count and the count's next value as
+   nets: 8 AO32 cells, 17 nets reused.
+2. Eight AO32 cells still reached a spare 104 um away. A spare of another
+   class may now stand in (the plan, section Metal-only ECO): the four
+   AO22 spares of the nearest groups took four of the cells, the farthest
+   41.3 um from its place, and setup was +9.8 ps on M2 to M7.
+3. With the router's top layer lowered to M4 on the routed top, the router
+   left 38,976 violations (M2 and M4 with M1 barred, 40,626). The stage now
+   holds the nets on frozen layers as special wires. Holding every untouched
+   net left 3 end-of-line violations against the held copies; holding only
+   those that reach above the change's top layer (2,129 nets and 121,041
+   shapes on M2 to M6) routed clean.
+4. Layers: M2 to M4 gave -51.5 ps and M2 to M5 -71.3 ps of setup, M2 to M6
+   +20.3 ps, each with no router violation. M7 to M9 and V6 to V9 stayed
+   unchanged in sign-off's frozen check of the M2 to M6 run, which counted
+   31 nets rerouted (29 touched and 2 neighbours).
+5. The stage now stops on a touched net whose old wire reaches above the
+   change's top layer: on M2 to M4 it names ``_09253_``, which reaches M5.
+
+The test change was run again with the new stage, and bit 44 of every
+response set to one so that it needs a logic 1: 21 patch cells (4 of them
+registers) and a tie-high cell, which took the output of ``spare_5_3``, an
+inverter of group 5. Two cells took stand-ins, the farthest cell stood
+101.8 um from its place, 41 nets were routed with no violation, the base
+layers stayed with 4 spare registers renamed, the proof found the netlist
+equivalent and all 18 chains shifted. Its setup slack by the flow's timing
+is -28.5 ps, on the host port path from ``response_sequence[0]`` (a spare
+RVT register driving five loads) through a NOR2 that stands in for an
+inverter: the test change misses timing with this mapping, and no run
+tried another, since it is no release.
+
 Not run, and limits
 -------------------
 
@@ -107,8 +149,8 @@ Not run, and limits
   not compared shape by shape.
 - No bench runs the test change; the equivalence proof against the patched
   RTL stands for its function.
-- A logic 1 has no spare of its own: a patch that needs a tie-high cell
-  stops the stage. The band holds one spare of most gate classes a group,
-  so a change with many cells of one class spreads over several groups.
+- The band holds one spare of most gate classes a group, so a change with
+  many cells of one class spreads over several groups, which the stand-ins
+  only partly relieve.
 - The stage repairs nothing. A change whose timing the mapping cannot
   meet needs the all-layer ECO.
