@@ -760,7 +760,7 @@ A change that fits the spare cells is made in the metal layers alone by
         - AO22
         - none
         - none
-        - the cell's A1, A2 and A3 share a net, which takes A1
+        - the cell's A2 and A3 share a net, which takes A2
       * - AND2
         - AO22
         - none

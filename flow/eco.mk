@@ -264,7 +264,7 @@ $(METAL_DIR)/pictures/lpm_top_metal_eco_routed.png: $(METAL_TOP_DIR)/final.odb
 	$(call draw_picture,lpm_top,$(METAL_TOP_DIR)/final.def,$@)
 
 metal-eco: $(METAL_TOP_DIR)/final.gds $(METAL_DIR)/pictures/lpm_top_metal_eco_routed.png \
-  $(METAL_DIR)/pictures/lpm_top_metal_eco_cells.png
+  $(METAL_DIR)/pictures/lpm_top_metal_eco_cells.png $(ECO_SYNTH_NETLIST)
 
 # Picture of the band with the spares that the patch took highlighted
 $(METAL_DIR)/pictures/lpm_top_metal_eco_cells.png: $(METAL_TOP_DIR)/final.odb flow/eco/picture_eco.tcl

@@ -28,9 +28,9 @@ set eco_metal(spare_distance) 150.0
 # classes, so a change that needs many cells of one class would otherwise
 # spread far: the commit count of release 1.4 needs eight AO32 cells whose
 # A inputs share a net, and the eighth nearest AO32 spare stands 104 um
-# from its loads.
+# from its loads. An AO22 stands in for such a cell with A3 joined to A2.
 set eco_metal(stand_ins) {
-    AO32x1 {AO22x1 {A1 A1 A2 A1 A3 A1 B1 B1 B2 B2} {}}
+    AO32x1 {AO22x1 {A1 A1 A2 A2 A3 A2 B1 B1 B2 B2} {}}
     AO22x1 {AO32x1 {A1 A1 A2 A2 B1 B1 B2 B2} {A3}}
     AND2x2 {AO22x1 {A A1 B A2} {} AO32x1 {A A1 B A2} {A3}}
     INVx2 {NOR2x1 {A A} {} NAND2x1 {A A} {B}}
