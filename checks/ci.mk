@@ -7,7 +7,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 .PHONY: test test-model test-checks test-bench-faults test-function test-function-slice test-function-top \
         test-flow test-layout-slice test-route-slice test-layout-top test-route-top \
         test-early test-early-slice test-early-top route-gate-slice route-gate-top test-equiv \
-        test-metal-eco test-function-metal-eco test-release-metal-eco
+        test-metal-eco test-function-metal-eco test-release-metal-eco test-eco-faults
 
 # Run every step of CI
 # Each step is a make call of its own, so that one failure does not hide the
@@ -36,6 +36,7 @@ test:
 	step model "" $(CI_MAKE) test-model; \
 	step checks "" $(CI_MAKE) test-checks; \
 	step bench-faults "" $(CI_MAKE) test-bench-faults; \
+	step eco-faults "" $(CI_MAKE) test-eco-faults; \
 	step function-slice "" $(CI_MAKE) test-function-slice; \
 	step function-top "" $(CI_MAKE) test-function-top; \
 	step layout-slice "" $(CI_MAKE) test-layout-slice; \
@@ -133,6 +134,18 @@ test-bench-faults:
 	  grep -h -e 'caught' -e 'NOT CAUGHT' $(CI_DIR)/bench_fault_$$fault.log | tail -1; \
 	done; exit $$status
 
+# Broken copies of the release's patched sources, each of which must fail
+# the patched bench
+ECO_FAULTS := $(basename $(notdir $(wildcard tests/eco_faults/*.patch)))
+
+test-eco-faults:
+	@test -n "$(ECO_FAULTS)" || { echo "ci: no broken copy in tests/eco_faults"; false; }
+	@status=0; for fault in $(ECO_FAULTS); do \
+	  OUT=$(CI_DIR)/eco_faults tests/eco_faults/run_fault.sh $$fault > $(CI_DIR)/eco_fault_$$fault.log 2>&1 \
+	    || { echo "ci: FAIL eco fault $$fault, see $(CI_DIR)/eco_fault_$$fault.log"; tail -3 $(CI_DIR)/eco_fault_$$fault.log; status=1; }; \
+	  grep -h -e 'caught' -e 'NOT CAUGHT' $(CI_DIR)/eco_fault_$$fault.log | tail -1; \
+	done; exit $$status
+
 # Check bench, coverage, mutants and the locked limits at each level
 test-function: test-function-slice test-function-top
 
@@ -148,6 +161,7 @@ test-function-top:
 test-function-metal-eco:
 	@echo "ci: sign-off function checks of lpm_top_metal_eco ($(CI_FUNCTION))"
 	$(MAKE) eco-sources ECO_PATCH_DIR=eco
+	cd $(ECO_SOURCES) && $(PYTHON) -m pytest -q -p no:cacheprovider tests
 	$(SIGNOFF) run signoff/lpm_top_metal_eco.toml --only $(CI_FUNCTION) --out $(CI_DIR)/lpm_top_metal_eco_function
 
 # Build both levels at full size through detailed routing and the finish
