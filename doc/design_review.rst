@@ -577,3 +577,140 @@ one-edge glitch, and both resets together.
      - low
      - The plan says the slice distribution runs alongside the handshake.
      - None needed.
+
+Release 1.4 review
+------------------
+
+Release 1.4 changes what the host sees in a commit's response and makes the
+change in the metal layers alone, so the changed plan and interface were
+reviewed by one reviewer who had no part in the change and read only the
+requirements, the plan and the interface. The reviewer found these cases
+to hold as written: a commit refused while halted answers zero, the 256th
+commit and the ping after it answer zero, a ping right after a commit
+reports the commit's count, a full response FIFO leaves the commit and a
+ping behind it with the same count, and a commit after the restart that
+ends the halted state answers one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A commit that fails the length check reaches the engine with opcode
+       0x5. The plan gated the commit's count by opcode and ``executing``,
+       which it did not define, so the count could show on a failed
+       commit.
+     - high
+     - The plan defines ``executing``: low for a no-op of a failed check
+       and for a command refused while halted. No RTL change: the RTL
+       already gates by it.
+     - Bench run ``test=commit_count``, a bad-length commit with a count
+       that would show; the broken copy ``count_on_failed_commit`` fails
+       it.
+   * - R2
+     - A command that outlasts a host reset's flush: the plan named the
+       flush as the only way a response is dropped, so the commit's
+       response would reach a host that has just been reset.
+     - high
+     - The plan states the engine's drop mark, set while the flush is
+       raised during a command and cleared at the next command's start,
+       which drops that command's response at its end. No RTL change.
+     - Bench run ``test=commit_count``: the offered response of a commit
+       withdrawn by a host reset, and a commit queued behind a held
+       response when the host reset comes, which the next commit settles.
+   * - R3
+     - Commits answered at the edges around a lookup reset: neither
+       document said that the count's clear and the push block share one
+       register.
+     - medium
+     - The plan states that the engine's reset, the count's clear and the
+       flush that blocks the push all come from the band's synchronized
+       lookup reset.
+     - Bench run ``test=commit_count``: commits taken at and around the
+       edge where a lookup reset comes (dropped, answered OK with the
+       count, or halted with none).
+   * - R4
+     - A queued command that the engine takes in the edges before the
+       lookup side sees a host reset runs and counts without a response,
+       which "queued commands are dropped" did not allow.
+     - medium
+     - The interface gives the window, up to 6 ``lookup_clk`` edges after
+       ``host_rst_n`` is sampled low, in which such a command runs to its
+       end without a response.
+     - Bench run ``test=commit_count`` (a commit queued behind a held
+       response at a host reset).
+   * - R5
+     - The layer choice rested on runs made under an earlier holding rule
+       whose violations decided them.
+     - medium
+     - M2 to M4 and M2 to M5 were run again under the stage's rule: no
+       router violation, setup -51.5 and -71.3 ps. The stage now also
+       stops when a touched net's old wire reaches above the change's top
+       layer, which rules out M2 to M4 (``_09253_`` reaches M5).
+     - Runs in the run record Release 1.4 and the run record Metal-only
+       ECO: the test change.
+   * - R6
+     - The 20.3 ps of setup slack belongs to one mapping, and the stage
+       does not fail on a timing miss.
+     - medium
+     - ``make route-gate-metal-eco`` fails on a router violation or a
+       negative slack that signoff/pending does not list; it is a step of
+       ``make signoff`` and of CI. The plan says that a later change that
+       moves these nets must be timed again.
+     - The route gate in CI and ``make signoff``; sign-off's slack check
+       of ``lpm_top_metal_eco``.
+   * - R7
+     - "The band's seven AO32 spares": the band holds six.
+     - medium
+     - The plan says seven AO32 spares, six of the band's whole groups and
+       one below the band, and that the 150 um bound stops a mapping
+       across the die without making timing.
+     - None needed.
+   * - R8
+     - The plan read as if every stand-in's extra pin were held high,
+       which would make a NOR2 for an inverter a constant.
+     - medium
+     - The plan tables each stand-in's pins held high and those left on
+       the tie-low net, and the order in which a logic 1 is found, with
+       the stage stopping when none is left.
+     - The test change's logic 1 (run record Metal-only ECO: the test
+       change). The ECO's own sign-off run found a stand-in fault of
+       another kind (an AO22 for an AO32 with A2 left low), since fixed.
+   * - R9
+     - Reuse by random patterns can match a rarely true net with another.
+     - medium
+     - Constant, spare and tie nets are never reused, and the equivalence
+       proof confirms every reuse. A failed proof sends the patch back to
+       derivation without the routed netlist.
+     - ``make equiv-metal-eco`` and sign-off's equiv and rtl checks of
+       ``lpm_top_metal_eco``.
+   * - R10
+     - A touched net loses its whole wire, so an old wire on a frozen
+       layer would be removed.
+     - medium
+     - The stage stops and names such a net before it removes any wire.
+     - The stage on M2 to M4 stops at ``_09253_``; sign-off's frozen check
+       of the M2 to M6 run: M7 to M9 and V6 to V9 unchanged.
+   * - R11
+     - The slice's "140 spare gates" counted tie cells and the top's 225
+       did not.
+     - low
+     - Both counts now give registers, gates and tie cells apart.
+     - None needed.
+   * - R12
+     - Text left behind: the register table, the full FIFO row, the
+       Ping section's completion rule and "no patch in eco/".
+     - low
+     - Each passage is updated.
+     - None needed.
+   * - R13
+     - Both documents cite other files by their names.
+     - low
+     - The new text cites run records by title. The older citations of
+       runs/ and doc/ files stay.
+     - None needed.
