@@ -887,15 +887,18 @@ The M2 to M4 run predates the stage's check of the touched nets' old
 wires, which now stops it: the net ``_09253_``, one of the count's next
 values, reaches M5 in release 1.3, so its removal alone changes M5. M2 to
 M6 is therefore the fewest layers that route the change and meet timing.
-M1 changes too, because the router reaches the cells' pins on it. The masks that change are M1 to M6 and V1 to V5. The
-sign-off configuration lpm_top_metal_eco lists every other layer as frozen:
-V0, V6, M7, V7, M8, V8, M9, V9 and Pad.
+The three runs took the same spares, before a fault of the AO22 stand-in
+(its A2 pin left on the tie net) was fixed; the release layout on M2 to M6
+gives +20.1 ps. M1 changes too, because the router reaches the cells' pins
+on it. The masks that change are M1 to M6 and V1 to V5. The sign-off
+configuration lpm_top_metal_eco lists every other layer as frozen: V0, V6,
+M7, V7, M8, V8, M9, V9 and Pad.
 
 The change's new cone runs from the engine's opcode and ``executing``
 registers through the decode AND3 and the spare AO cell to the FIFO entries,
 and from the count register through the next value's gates. Both start at
 a band register and end at a FIFO entry on a gated clock, within one cycle
-of 690 ps. The worst path of the first clean run has 20.3 ps of setup slack
+of 690 ps. The worst path of the release layout has 20.1 ps of setup slack
 by the flow's timing, with the decode net's eight new loads its largest
 delay. The margin belongs to this mapping: a later change that moves these
 nets, or takes the band's last AO22 and AO32 spares, must be timed again,
