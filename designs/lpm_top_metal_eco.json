@@ -69,8 +69,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=resets +seed=3",
-      "+test=ping",
-      "+test=commit_count"
+      "+test=ping"
     ]
   },
   "spec": "doc/plan.rst",

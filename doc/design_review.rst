@@ -609,7 +609,7 @@ ends the halted state answers one.
      - The plan defines ``executing``: low for a no-op of a failed check
        and for a command refused while halted. No RTL change: the RTL
        already gates by it.
-     - Bench run ``test=commit_count``, a bad-length commit with a count
+     - The commit count part of bench run ``test=ping``, a bad-length commit with a count
        that would show; the broken copy ``count_on_failed_commit`` fails
        it.
    * - R2
@@ -620,7 +620,7 @@ ends the halted state answers one.
      - The plan states the engine's drop mark, set while the flush is
        raised during a command and cleared at the next command's start,
        which drops that command's response at its end. No RTL change.
-     - Bench run ``test=commit_count``: the offered response of a commit
+     - The commit count part of bench run ``test=ping``: the offered response of a commit
        withdrawn by a host reset, and a commit queued behind a held
        response when the host reset comes, which the next commit settles.
    * - R3
@@ -631,7 +631,7 @@ ends the halted state answers one.
      - The plan states that the engine's reset, the count's clear and the
        flush that blocks the push all come from the band's synchronized
        lookup reset.
-     - Bench run ``test=commit_count``: commits taken at and around the
+     - The commit count part of bench run ``test=ping``: commits taken at and around the
        edge where a lookup reset comes (dropped, answered OK with the
        count, or halted with none).
    * - R4
@@ -642,7 +642,7 @@ ends the halted state answers one.
      - The interface gives the window, up to 6 ``lookup_clk`` edges after
        ``host_rst_n`` is sampled low, in which such a command runs to its
        end without a response.
-     - Bench run ``test=commit_count`` (a commit queued behind a held
+     - The commit count part of bench run ``test=ping`` (a commit queued behind a held
        response at a host reset).
    * - R5
      - The layer choice rested on runs made under an earlier holding rule

@@ -353,7 +353,25 @@
    // run control
  
    // checks at the end of a test, with the figures only at the end of the run
-@@ -3623,6 +3876,7 @@
+@@ -3597,7 +3850,7 @@
+     note($sformatf("next test at %0.3f ns, %0d errors so far", $realtime, errors));
+   endtask
+ 
+-  // the four ping tests in one run
++  // the four ping tests and the commit count test in one run
+   task automatic run_ping_tests();
+     test_ping();
+     next_test("ping_commits");
+@@ -3606,6 +3859,8 @@
+     test_ping_reset();
+     next_test("ping_workload");
+     test_ping_workload();
++    next_test("commit_count");
++    test_commit_count();
+   endtask
+ 
+   task automatic run_test();
+@@ -3623,6 +3878,7 @@
        "ping_commits": test_ping_commits();
        "ping_reset": test_ping_reset();
        "ping_workload": test_ping_workload();
