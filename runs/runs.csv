@@ -70,3 +70,16 @@ metal_eco_test_change,lpm_top,12_metal_eco (test change in tests/metal_eco on th
 release_1_3_band_spares_top,lpm_top,signoff (make signoff from a clean clone; SIGNOFF PASS; 6 whole spare groups in the band and 19 of gates; 262 spare cells; band skew 19.9 ps),23.4,0.0,5.9,0,0,3269.5,15974,6417381,release_1_3.rst
 release_1_3_slice,lpm_slice,signoff (make signoff SIGNOFF_RUN_FLAGS=--release from a clean clone; SIGNOFF PASS with the release bars; 168 spare cells),17.5,0.0,9.3,0,0,4779.3,26179,62ca35b,release_1_3.rst
 release_1_3_top,lpm_top,signoff (make signoff SIGNOFF_RUN_FLAGS=--release from a clean clone; SIGNOFF PASS with the release bars; spare registers in the band; band skew 19.9 ps; 262 spare cells),23.4,0.0,5.9,0,0,3269.5,15974,62ca35b,release_1_3.rst
+release_1_4_eco_first,lpm_top,12_metal_eco (release 1.4 change; reused nets and stand-ins; routed on M2 to M7 without held nets),9.8,0.0,5.8,0,0,3269.5,15974,0d3b941+,metal_eco.rst
+release_1_4_eco_m2m4,lpm_top,12_metal_eco (release 1.4 change on M2 to M4; nets above M4 held as special wires),-51.5,,5.8,0,0,3269.5,15974,e15fb95+,metal_eco.rst
+release_1_4_eco_m2m5,lpm_top,12_metal_eco (release 1.4 change on M2 to M5; nets above M5 held as special wires),-71.3,,5.8,0,0,3269.5,15974,e15fb95+,metal_eco.rst
+release_1_4_eco_m2m6_first,lpm_top,12_metal_eco (release 1.4 change on M2 to M6; AO22 stand-ins with A2 left low; frozen check PASS; 31 nets rerouted),20.3,0.0,5.8,0,0,3269.5,15974,0d3b941+,metal_eco.rst
+release_1_4_eco_m2m6,lpm_top,13_finish (release 1.4 change on M2 to M6; stand-ins fixed; equivalent to the patched RTL),20.1,0.0,5.8,0,0,3269.5,15974,fe95ffa,release_1_4.rst
+metal_eco_test_change_logic_one,lpm_top,13_finish (test change with a logic 1 in tests/metal_eco; 21 patch cells and a tie-high on spare_5_3),-28.5,,5.8,0,0,3269.5,15974,e281359,metal_eco.rst
+slice_hold_control,lpm_slice,11_finish (scratch rebuild of 6417381; final DEF equal to release 1.3's; 5640 hold cells),10.2,,10.4,0,0,,26011,51060c8,slice_hold_cells.rst
+slice_hold_gates_as_1_1,lpm_slice,11_finish (launching gates placed as in release 1.1; 5475 hold cells),10.1,,9.9,0,0,,25730,51060c8+,slice_hold_cells.rst
+slice_hold_no_spares,lpm_slice,11_finish (spare groups left out; 5144 hold cells),11.1,,7.8,0,0,,25594,51060c8+,slice_hold_cells.rst
+slice_hold_all_back,lpm_slice,11_finish (gate rule and spares and key_ready as in release 1.1; 4959 hold cells),10.6,,11.0,0,0,,25470,51060c8+,slice_hold_cells.rst
+band_skew_control,lpm_top,11_finish (scratch rebuild of 6417381; band skew 19.9 ps),,,,0,0,,,51060c8,band_skew_spares.rst
+band_skew_no_spare_registers,lpm_top,11_finish (spare registers out of the band's groups; band skew 9.8 ps),,,,0,0,,,51060c8+,band_skew_spares.rst
+band_skew_no_band_groups,lpm_top,11_finish (no spare group in the band; band skew 14.5 ps),,,,0,0,,,51060c8+,band_skew_spares.rst
