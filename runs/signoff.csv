@@ -51,3 +51,21 @@ lpm_top_eco,setup_slack_ns,0.022785
 lpm_top_eco,synth_cells,9599
 lpm_top_eco,timed_endpoints,23798
 lpm_top_eco,wire_length_um,231232
+lpm_top_metal_eco,bench_lookup_latency_cycles,25
+lpm_top_metal_eco,bench_lookups_per_cycle,3.875
+lpm_top_metal_eco,bench_table_write_share,0.0312
+lpm_top_metal_eco,bench_write_spacing_cycles,32
+lpm_top_metal_eco,cell_area_um2,3269.48
+lpm_top_metal_eco,core_area_um2,201295
+lpm_top_metal_eco,die_area_um2,201295
+lpm_top_metal_eco,excepted_endpoints,752
+lpm_top_metal_eco,exceptions,21
+lpm_top_metal_eco,hold_slack_ns,0.005889
+lpm_top_metal_eco,lookup_latency_spread,0
+lpm_top_metal_eco,max_delays_ns,0.94
+lpm_top_metal_eco,period_ns,0.69
+lpm_top_metal_eco,power_mw,361.572
+lpm_top_metal_eco,setup_slack_ns,0.02303
+lpm_top_metal_eco,synth_cells,9648
+lpm_top_metal_eco,timed_endpoints,23798
+lpm_top_metal_eco,wire_length_um,219838
