@@ -40,6 +40,16 @@ README. No view is committed, because the Makefile rebuilds them.
    * - Macro table
      - ``macro_table.rst`` (top only), see below
 
+Release 1.4 changes the top in the metal layers alone. The masks M1 to M6
+and V1 to V5 of ``lpm_top`` change, and every other layer, the base layers
+included, is release 1.3's, as sign-off's frozen check of the
+``lpm_top_metal_eco`` configuration shows. ``make handoff`` writes the
+top's views from the ECO's database (build/eco/metal/lpm_top), so its
+layout, netlist, parasitics, timing views and database replace release
+1.3's, and so does its abstract, which is byte for byte release 1.3's, since no pin or obstruction moved. The timing views differ from release 1.3's in their last digits The slice's views, the
+constraints and the memory list are release 1.3's. ``make handoff
+HANDOFF_BUILD=build HANDOFF_TOP_CONFIG=lpm_top`` writes release 1.3's top.
+
 The view check passes only when the sums match, the top's abstract leaves
 M1 to M5 open over the monitor's keep-out, every top pin lies on the edge
 that the floorplan gives it, the slice's LEF and Liberty are byte for byte
@@ -77,9 +87,9 @@ Memory macros
 -------------
 
 The table below is written by checks/macro_table.py from the routed
-databases (``make macro-table``), here those of the release 1.3 run of
-``make signoff SIGNOFF_RUN_FLAGS=--release`` from a clean clone of 62ca35b,
-read at that commit with a clean tree. Counts and areas come from queries of
+databases (``make macro-table``), here those of the release 1.4 run of
+``make signoff`` from a clean clone of 55f1c50, with the ECO's top, read at
+commit 54213d4 with a clean tree. Counts and areas come from queries of
 each level's hierarchy. Slacks are at the slow corner in ``func``, with the
 extracted parasitics and 5% OCV of the sign-off constraints. Every slack
 passes through the typical-only SRAM view and so is an estimate.

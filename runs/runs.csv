@@ -83,3 +83,7 @@ slice_hold_all_back,lpm_slice,11_finish (gate rule and spares and key_ready as i
 band_skew_control,lpm_top,11_finish (scratch rebuild of 6417381; band skew 19.9 ps),,,,0,0,,,51060c8,band_skew_spares.rst
 band_skew_no_spare_registers,lpm_top,11_finish (spare registers out of the band's groups; band skew 9.8 ps),,,,0,0,,,51060c8+,band_skew_spares.rst
 band_skew_no_band_groups,lpm_top,11_finish (no spare group in the band; band skew 14.5 ps),,,,0,0,,,51060c8+,band_skew_spares.rst
+release_1_4_clean_slice,lpm_slice,signoff (make signoff from a clean clone; SIGNOFF PASS; final DEF equal to release 1.3's),17.5,0.0,9.3,0,0,4779.3,26179,55f1c50,release_1_4.rst
+release_1_4_clean_top,lpm_top,signoff (make signoff from a clean clone; SIGNOFF PASS; release 1.3's top rebuilt with its checksums),23.4,0.0,5.9,0,0,3269.5,15974,55f1c50,release_1_4.rst
+release_1_4_clean_eco,lpm_top,signoff lpm_top_metal_eco (make signoff from a clean clone; SIGNOFF PASS; 0 cells changed; 31 nets rerouted; frozen layers unchanged; band skew 19.8 ps),23.0,0.0,5.9,0,0,3269.5,15974,55f1c50,release_1_4.rst
+release_1_4_release_eco,lpm_top,signoff lpm_top_metal_eco --release (on the clean run's build; SIGNOFF PASS with the release bars; record 20 of 20),23.0,0.0,5.9,0,0,3269.5,15974,54213d4,release_1_4.rst
