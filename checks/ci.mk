@@ -7,7 +7,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 .PHONY: test test-model test-checks test-bench-faults test-function test-function-slice test-function-top \
         test-flow test-layout-slice test-route-slice test-layout-top test-route-top \
         test-early test-early-slice test-early-top route-gate-slice route-gate-top test-equiv \
-        test-metal-eco test-function-metal-eco test-release-metal-eco test-eco-faults
+        test-metal-eco
 
 # Run every step of CI
 # Each step is a make call of its own, so that one failure does not hide the
@@ -36,7 +36,6 @@ test:
 	step model "" $(CI_MAKE) test-model; \
 	step checks "" $(CI_MAKE) test-checks; \
 	step bench-faults "" $(CI_MAKE) test-bench-faults; \
-	step eco-faults "" $(CI_MAKE) test-eco-faults; \
 	step function-slice "" $(CI_MAKE) test-function-slice; \
 	step function-top "" $(CI_MAKE) test-function-top; \
 	step layout-slice "" $(CI_MAKE) test-layout-slice; \
@@ -50,9 +49,7 @@ test:
 	step equiv-slice "route-slice" $(CI_MAKE) equiv-final-slice; \
 	step equiv-top "route-top" $(CI_MAKE) equiv-final-top; \
 	step eco-patch-bad "route-slice" $(CI_MAKE) check-eco-patch-bad; \
-	step function-metal-eco "" $(CI_MAKE) test-function-metal-eco; \
 	step metal-eco "route-top" $(CI_MAKE) test-metal-eco; \
-	step release-metal-eco "route-top" $(CI_MAKE) test-release-metal-eco; \
 	if [ -n "$$failed_steps" ]; then echo "ci: failed steps:$$failed_steps"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -134,18 +131,6 @@ test-bench-faults:
 	  grep -h -e 'caught' -e 'NOT CAUGHT' $(CI_DIR)/bench_fault_$$fault.log | tail -1; \
 	done; exit $$status
 
-# Broken copies of the release's patched sources, each of which must fail
-# the patched bench
-ECO_FAULTS := $(basename $(notdir $(wildcard tests/eco_faults/*.patch)))
-
-test-eco-faults:
-	@test -n "$(ECO_FAULTS)" || { echo "ci: no broken copy in tests/eco_faults"; false; }
-	@status=0; for fault in $(ECO_FAULTS); do \
-	  OUT=$(CI_DIR)/eco_faults tests/eco_faults/run_fault.sh $$fault > $(CI_DIR)/eco_fault_$$fault.log 2>&1 \
-	    || { echo "ci: FAIL eco fault $$fault, see $(CI_DIR)/eco_fault_$$fault.log"; tail -3 $(CI_DIR)/eco_fault_$$fault.log; status=1; }; \
-	  grep -h -e 'caught' -e 'NOT CAUGHT' $(CI_DIR)/eco_fault_$$fault.log | tail -1; \
-	done; exit $$status
-
 # Check bench, coverage, mutants and the locked limits at each level
 test-function: test-function-slice test-function-top
 
@@ -156,13 +141,6 @@ test-function-slice:
 test-function-top:
 	@echo "ci: sign-off function checks of lpm_top ($(CI_FUNCTION))"
 	$(SIGNOFF) run signoff/lpm_top.toml --only $(CI_FUNCTION) --out $(CI_DIR)/lpm_top_function
-
-# The release's metal-only ECO reads the patched copy of the sources
-test-function-metal-eco:
-	@echo "ci: sign-off function checks of lpm_top_metal_eco ($(CI_FUNCTION))"
-	$(MAKE) eco-sources ECO_PATCH_DIR=eco
-	cd $(ECO_SOURCES) && $(PYTHON) -m pytest -q -p no:cacheprovider tests
-	$(SIGNOFF) run signoff/lpm_top_metal_eco.toml --only $(CI_FUNCTION) --out $(CI_DIR)/lpm_top_metal_eco_function
 
 # Build both levels at full size through detailed routing and the finish
 # The top reads the views of the routed slice, so the slice goes first.
@@ -192,14 +170,6 @@ test-metal-eco:
 	@echo "ci: metal-only ECO of the test change in tests/metal_eco"
 	$(MAKE) $(METAL_TOP_DIR)/final.odb check-metal-eco check-metal-eco-bad check-scan-metal-eco equiv-metal-eco \
 	  ECO_PATCH_DIR=tests/metal_eco
-
-# The release's own metal-only ECO (eco/) with its checks: the route gate on
-# its violations and slack, the base layers, the scan shift, the equivalence
-# with the patched RTL and its sign-off configuration's frozen check
-test-release-metal-eco:
-	@echo "ci: metal-only ECO of the release in eco/"
-	$(MAKE) metal-eco route-gate-metal-eco check-metal-eco check-scan-metal-eco equiv-metal-eco ECO_PATCH_DIR=eco
-	$(SIGNOFF) run signoff/lpm_top_metal_eco.toml --only frozen --out $(CI_DIR)/lpm_top_metal_eco_frozen
 
 # Check the constraints and taps of each placed level
 test-early: test-early-slice test-early-top

@@ -48,14 +48,6 @@ signoff:
 	step targets $(SIGNOFF_MAKE) check-targets $(SIGNOFF_OWN_CHECK); \
 	step cell-classes $(SIGNOFF_MAKE) cell-classes; \
 	step xcheck $(SIGNOFF_MAKE) -f tools/sim.mk xcheck; \
-	step metal-eco $(SIGNOFF_MAKE) metal-eco route-gate-metal-eco; \
-	step signoff-metal-eco $(SIGNOFF_MAKE) signoff-metal-eco SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)"; \
-	step metal-eco-base-layers $(SIGNOFF_MAKE) check-metal-eco check-metal-eco-bad; \
-	step metal-eco-equiv $(SIGNOFF_MAKE) equiv-metal-eco; \
-	step metal-eco-scan-shift $(SIGNOFF_MAKE) check-scan-metal-eco; \
-	step metal-eco-flat-timing $(SIGNOFF_MAKE) check-flat-timing-metal-eco; \
-	step metal-eco-targets $(SIGNOFF_MAKE) check-targets-metal-eco; \
-	step metal-eco-xcheck $(SIGNOFF_MAKE) xcheck-eco; \
 	if [ -n "$$failed_steps" ]; then echo "signoff: failed steps:$$failed_steps"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -87,20 +79,13 @@ signoff-slice:
 signoff-top:
 	$(call signoff_level,lpm_top)
 
-# The metal-only ECO of the current release, on the routed top
-.PHONY: signoff-metal-eco
-signoff-metal-eco:
-	$(call signoff_level,lpm_top_metal_eco)
-
 # Release handed off
 # The top's build folder, its sign-off configuration and the layout stages
 # that write its views follow HANDOFF_BUILD, so that a top changed by a
 # functional ECO (flow/eco.mk) can be handed off with
 # HANDOFF_BUILD=$(ECO_DIR) and its own configuration.
-# Release 1.4 is the metal-only ECO of eco/ on release 1.3's routed top, so
-# its top is handed off from the ECO's build folder.
-HANDOFF_BUILD ?= $(METAL_DIR)
-HANDOFF_TOP_CONFIG ?= lpm_top_metal_eco
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_TOP_CONFIG ?= lpm_top
 HANDOFF_TOP_DIR := $(HANDOFF_BUILD)/lpm_top
 
 # Write the views of the top

@@ -138,13 +138,16 @@ check-targets-eco:
 check-own-eco: check-scan-eco check-flat-timing-eco check-targets-eco
 
 # Simulations of the patched RTL and bench
-ECO_DESIGN ?= designs/lpm_top_metal_eco.json
+# A change brings its own design file, which names the patched copy's files.
+ECO_DESIGN ?=
 ECO_SIM := SIM_DESIGN=$(ECO_DESIGN) SIM_DIR=$(ECO_DIR)/tb XCHECK_FILES=$(ECO_SOURCES)/tb/lpm_xcheck_tb.sv
 
 xcheck-eco: eco-sources
+	@test -f "$(ECO_DESIGN)" || { echo "eco: name the change's design file in ECO_DESIGN"; false; }
 	$(ECO_MAKE) -f tools/sim.mk xcheck $(ECO_SIM)
 
 sim-eco: eco-sources
+	@test -f "$(ECO_DESIGN)" || { echo "eco: name the change's design file in ECO_DESIGN"; false; }
 	$(ECO_MAKE) -f tools/sim.mk sim-verilator $(ECO_SIM)
 
 # Picture of the band with the ECO's cells highlighted

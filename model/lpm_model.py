@@ -531,7 +531,11 @@ class Block:
             status = ST_OK
             self.execute(head, beats[1:])
 
+        # a ping answers the count, and from release 1.4 an executed commit
+        # the count with itself included
         if opcode == OP_PING and status in (ST_OK, ST_HALTED):
+            return response(seq, opcode, status, self.commits)
+        if opcode == OP_COMMIT and status == ST_OK:
             return response(seq, opcode, status, self.commits)
         return response(seq, opcode, status)
 

@@ -240,11 +240,16 @@ module lpm_update_engine
 
   // A ping's response carries the count when it is OK or halted. Both
   // statuses have bits 1:0 clear, and every failed status sets one of them.
+  // A commit that ran answers OK with the count that includes it, which is
+  // the count register's value after its response cycle.
   logic       ping_response;
+  logic       commit_response;
   logic [7:0] response_count;
 
   assign ping_response = opcode == OP_PING && status[1:0] == 2'b00;
-  assign response_count = ping_response ? commit_count : 8'd0;
+  assign commit_response = opcode == OP_COMMIT && executing;
+  assign response_count = ping_response ? commit_count :
+                          commit_response ? commit_count + 8'd1 : 8'd0;
   assign response_entry = {response_count, status, opcode, sequence_number};
 
   // command sequence

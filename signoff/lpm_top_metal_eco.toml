@@ -1,106 +1,0 @@
-include = "signoff/lpm_top.limits.toml"
-name = "lpm_top_metal_eco"
-design = "designs/lpm_top_metal_eco.json"
-
-# The synthesis is the ordinary one of the patched RTL, whose netlist
-# matches the routed top outside the change
-[files]
-synth = "build/eco/synth/lpm_top.v"
-def = "build/eco/metal/lpm_top/final.def"
-gds = "build/eco/metal/lpm_top/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lpm_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lpm_top_shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "lpm_slice"
-lef = "build/lpm_slice/views/lpm_slice.lef"
-gds = "build/lpm_slice/final.gds"
-lib = { slow = "build/lpm_slice/views/lpm_slice_slow.lib", typical = "build/lpm_slice/views/lpm_slice_typical.lib", fast = "build/lpm_slice/views/lpm_slice_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched after the first global placement, and the RTL ties the host chains' outputs low"
-
-[[crossing]]
-scheme = "reset"
-from = ["lookup_rst_n", "host_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets, each sampled by a two-flop synchronizer on its own clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_command_fifo.publish_gray", "u_command_fifo.read_gray", "u_response_fifo.read_gray", "u_response_fifo.write_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per step, each bit into a two-flop lpm_sync of the other clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_host_reset_sync.stage2", "u_lookup_reset_sync.stage2"]
-reason = "each side's synchronized reset level enters a two-flop lpm_sync of the other clock for the flush handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_command_fifo.g_entry[*].entry_value"]
-to = ["u_command_fifo.head_entry"]
-reason = "FIFO words, read only below the synchronized write pointer, which lags the write by two cycles or more"
-
-# the response entries are 36 bits wide, the commit count in bits 35:28; the
-# new bits are written and read with the old ones, under the same pointers
-[[crossing]]
-scheme = "qualified"
-from = ["u_response_fifo.g_entry[*].entry_value"]
-to = ["u_response_fifo.out_entry"]
-reason = "FIFO words, read only below the synchronized write pointer, which lags the write by two cycles or more"
-
-# scan inputs in func: every chain head keeps a check in both modes; the
-# ports stand on the south edge, and chains 16 and 17 climb to the band
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 0.300]
-
-[[allow]]
-what = "constant_output"
-names = ["host_tx_tdata[23]", "host_tx_tdata[22]", "host_tx_tdata[21]", "host_tx_tdata[20]", "host_tx_tdata[63]", "host_tx_tdata[62]", "host_tx_tdata[61]", "host_tx_tdata[60]", "host_tx_tdata[59]", "host_tx_tdata[58]", "host_tx_tdata[57]", "host_tx_tdata[56]", "host_tx_tdata[55]", "host_tx_tdata[54]", "host_tx_tdata[53]", "host_tx_tdata[52]", "host_tx_tdata[51]", "host_tx_tdata[50]", "host_tx_tdata[49]", "host_tx_tdata[48]", "host_tx_tdata[47]", "host_tx_tdata[46]", "host_tx_tdata[45]", "host_tx_tdata[44]", "host_tx_tdata[43]", "host_tx_tdata[42]", "host_tx_tdata[41]", "host_tx_tdata[40]", "host_tx_tlast"]
-reason = "the response beat's bits 23:20 and 63:40 are zero, and every response is one beat, so tlast is high with each (the interface, sections Host stream and Checks and responses)"
-
-# The metal-only ECO of release 1.4 starts from release 1.3's routed top and
-# adds no register, so every cell, the clock tree and the pins stay. The
-# change routes on M1 to M6 and their vias (the plan, section Release 1.4
-# metal-only ECO), and every other layer is frozen.
-[frozen]
-start = "build/lpm_top/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# the stage routes 29 nets, and the router may move a few neighbours on the
-# change's layers (2 in the first run): a margin of 6
-[[goal]]
-figure = "nets_rerouted"
-max = 35
