@@ -30,3 +30,16 @@ $(HOLD_REPORTS): $(BUILD)/lpm_slice/final.odb $(BUILD)/lpm_top/final.odb checks/
 hold-picture-one:
 	$(call run_layout,$(HOLD_ONE_LEVEL),$(HOLD_ONE_STAGE),checks/hold_picture.tcl,$(HOLD_ONE_DB),$(call hold_sdc,$(HOLD_ONE_LEVEL)))
 	@test -s $(HOLD_TARGET) || { echo "hold picture: $(HOLD_TARGET) not written"; exit 1; }
+
+# Worst setup paths by pipeline stage, slow corner
+# make stage-paths STAGE_LEVEL=lpm_slice STAGE_DB=build/lpm_slice/06_place.odb
+# STAGE_LABEL=place [STAGE_SPEF=...] [STAGE_TREE_BUILT=1] writes
+# build/LEVEL/reports/stage_paths_LABEL.rpt.
+.PHONY: stage-paths
+stage-paths: export STAGE_LABEL := $(STAGE_LABEL)
+stage-paths: export STAGE_SPEF := $(STAGE_SPEF)
+stage-paths: export STAGE_TREE_BUILT := $(STAGE_TREE_BUILT)
+stage-paths:
+	@test -n "$(STAGE_LEVEL)" -a -n "$(STAGE_DB)" -a -n "$(STAGE_LABEL)" || { echo "stage paths: set STAGE_LEVEL, STAGE_DB and STAGE_LABEL"; exit 1; }
+	$(call run_layout,$(STAGE_LEVEL),stage_paths_$(STAGE_LABEL),checks/stage_paths.tcl,$(STAGE_DB),constraints/$(STAGE_LEVEL)_func.sdc)
+	@test -s $(BUILD)/$(STAGE_LEVEL)/reports/stage_paths_$(STAGE_LABEL).rpt || { echo "stage paths: no report"; exit 1; }

@@ -3,7 +3,7 @@
 set_units -time ps -capacitance fF
 
 # Lookup clock
-create_clock -name lookup_clk -period 690 [get_ports lookup_clk]
+create_clock -name lookup_clk -period 625 [get_ports lookup_clk]
 set_clock_uncertainty -setup 20 [get_clocks lookup_clk]
 set_clock_uncertainty -hold 8 [get_clocks lookup_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

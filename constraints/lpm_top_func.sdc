@@ -3,7 +3,7 @@
 set_units -time ps -capacitance fF
 
 # Lookup clock
-create_clock -name lookup_clk -period 690 [get_ports lookup_clk]
+create_clock -name lookup_clk -period 625 [get_ports lookup_clk]
 set_clock_uncertainty -setup 20 [get_clocks lookup_clk]
 set_clock_uncertainty -hold 8 [get_clocks lookup_clk]
 
@@ -83,7 +83,7 @@ set_case_analysis 0 [get_pins {u_slice*/scan_out[*]}]
 # Both raw resets are asynchronous and enter two-flop synchronizers in the
 # north band. They are bounded to one lookup period, so that the route from
 # the pin does not add a cycle to the reset lengths of the specification.
-set_max_delay 690 -from [get_ports {lookup_rst_n host_rst_n}]
+set_max_delay 625 -from [get_ports {lookup_rst_n host_rst_n}]
 
 # Clock crossings
 # The Gray pointers and the reset levels of each side enter the first stage

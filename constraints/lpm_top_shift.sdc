@@ -78,7 +78,7 @@ set_output_delay {*}$host_outside -min 0 $host_scan_out
 # Both raw resets are asynchronous and enter two-flop synchronizers in the
 # north band. They keep the functional bound of one lookup period in shift,
 # because the route is the same.
-set_max_delay 690 -from [get_ports {lookup_rst_n host_rst_n}]
+set_max_delay 625 -from [get_ports {lookup_rst_n host_rst_n}]
 
 # Clock crossings
 # The Gray pointers and the reset levels of each side enter the first stage

@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "lookup_clk",
-      "period_ns": 0.69,
-      "target_ns": 0.69
+      "period_ns": 0.625,
+      "target_ns": 0.625
     }
   ],
   "reset": {

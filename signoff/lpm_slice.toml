@@ -57,3 +57,9 @@ output_ns = [0.0, 1.5]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
+
+# the 1.6 GHz speed grade of release 1.5: the lookup clock's period in the
+# func mode, so that a run at a slower clock fails
+[[goal]]
+figure = "period_lookup_clk_ns"
+max = 0.625

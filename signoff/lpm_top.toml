@@ -70,3 +70,9 @@ input_ns = [0.0, 0.300]
 what = "constant_output"
 names = ["host_tx_tdata[23]", "host_tx_tdata[22]", "host_tx_tdata[21]", "host_tx_tdata[20]", "host_tx_tdata[63]", "host_tx_tdata[62]", "host_tx_tdata[61]", "host_tx_tdata[60]", "host_tx_tdata[59]", "host_tx_tdata[58]", "host_tx_tdata[57]", "host_tx_tdata[56]", "host_tx_tdata[55]", "host_tx_tdata[54]", "host_tx_tdata[53]", "host_tx_tdata[52]", "host_tx_tdata[51]", "host_tx_tdata[50]", "host_tx_tdata[49]", "host_tx_tdata[48]", "host_tx_tdata[47]", "host_tx_tdata[46]", "host_tx_tdata[45]", "host_tx_tdata[44]", "host_tx_tdata[43]", "host_tx_tdata[42]", "host_tx_tdata[41]", "host_tx_tdata[40]", "host_tx_tlast"]
 reason = "the response beat's bits 23:20 and 63:40 are zero, and every response is one beat, so tlast is high with each (the interface, sections Host stream and Checks and responses)"
+
+# the 1.6 GHz speed grade of release 1.5: the lookup clock's period in the
+# func mode, so that a run at a slower clock fails
+[[goal]]
+figure = "period_lookup_clk_ns"
+max = 0.625
