@@ -6,7 +6,7 @@ SIM_DIR := $(BUILD)/tb
 SIM_THREADS ?= 3
 SIM_DESIGN ?= designs/lpm_top.json
 SIM_TIMESCALE := 1ns/1ps
-SIM_PERIOD := +period_ns=0.69
+SIM_PERIOD := +period_ns=0.625
 SIM_MODELS ?= tb/models/fakeram_256x64.v tb/models/asap7_icg.v
 
 # files and runs as the design file lists them; a run's plusargs are joined
