@@ -714,3 +714,242 @@ ends the halted state answers one.
      - The new text cites run records by title. The older citations of
        runs/ and doc/ files stay.
      - None needed.
+
+Release 1.5 review
+------------------
+
+Release 1.5 moves the lookup clock from 690 ps to 625 ps and so changes the
+plan's budgets. The changed plan (section Release 1.5 and the sections
+Clocks and modes, Pipeline and Budgets) and the interface were reviewed
+before the RTL, constraints and flow changed, by one reviewer who had no
+part in the change and read only the requirements, the plan and the
+interface. The reviewer found these to hold as written: the port budgets
+add to 625 ps with the uncertainty counted once, the ``host_rx_tready``
+bound keeps n = 2, the write spacing, latency, throughput and the lookup
+reset's edge rule are counted in cycles and do not change, and release
+1.4's spare mapping would miss 625 ps by about 45 ps, as the plan says.
+"First build" below is the first full build of the new base, and the
+release run is the clean ``make signoff`` of the release record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The SRAM access stage misses by the plan's own numbers: the worst
+       macro input had +27.4 ps at 690 ps behind its hold cells, less
+       65 ps is -37.6 ps, and the trial's +60.3 ps came before hold
+       repair.
+     - high
+     - The plan judges the access stage on the new base's routed paths
+       after hold repair, names the paths that bind (the word copies'
+       write address and the write token's select) and keeps the RTL,
+       since the routed figures meet 625 ps.
+     - First build: macro inputs +12.1 to +80.8 ps at the slow corner,
+       extracted. Release run: the memory macro table and sign-off's slack
+       check.
+   * - G2
+     - The requirement counts a macro at 3 mW read every cycle at
+       1.45 GHz; at 1.6 GHz that is 3.31 mW, and the top's 1.37% of drop
+       could reach 1.49 to 1.51%.
+     - high
+     - The plan gives the macros' power at both clocks and takes the drop
+       at 3.31 mW a macro as the figure that decides the grid. Sign-off
+       keeps the locked 3 mW.
+     - The release record's IR section: sign-off's drop at 3 mW and a run
+       of the same analysis with every macro at 3.31 mW, both levels.
+   * - G3
+     - The SRAM window leaves out the 8 ps hold uncertainty, uses the slow
+       corner's 30 ps lead at the fast corner, and the read stage ignores
+       the early macro clock.
+     - medium
+     - The plan writes the window with the slow and fast leads apart and
+       the hold uncertainty, gives the measured leads of the 20 macros at
+       both corners, and the read stage 395 ps after clock to data.
+     - First build: leads of 23 ps before to 12 ps after the registers'
+       mean (slow) and 20 ps before to 5 ps after (fast).
+   * - G4
+     - The trial's key figures (-27.3 ps, 66 ps, about 90 ps) fit no one
+       delay of the top's key path.
+     - medium
+     - The plan takes the top's key delay from one routed database and
+       says where the trial's figure came from (release 1.3's view and the
+       tree stage's estimate of the wire).
+     - First build: 53 ps for the top's key path at the slow corner, the
+       slice's view 229 ps, +7.0 ps on a key in flat timing.
+   * - G5
+     - The minimum key input delay of 10 ps rests on an unbounded
+       band-to-slice offset and an undefined reference.
+     - medium
+     - The plan states both minimums (0 at the top's ports, 10 ps at the
+       slice's) and their reference, the level's mean clock arrival, and
+       makes flat timing the check of the budget.
+     - First build: the top's key path 47.5 ps at the fast corner, key
+       hold +38.2 ps at the slices' pins; flat timing's hold at every
+       corner in the release run.
+   * - G6
+     - The update bus counts the band-to-slice offset with two signs and
+       gives the slice no minimum input delay.
+     - medium
+     - The plan gives the top's part as measured setup and hold slack to
+       the farthest and nearest slice, with the slice's minimum of 0.
+     - First build: +71.1 ps of setup to ``u_slice3`` (slow) and +106.1 ps
+       of hold to ``u_slice0`` (fast); the targets check's update rows in
+       the release run.
+   * - G7
+     - The compare fix was shown with ideal clocks only, and a key copy
+       feeds 20 comparators, not 16.
+     - medium
+     - The plan gives the routed figure with the tree's skew. The RTL has
+       five copies of 16 comparators (``COPY_FANOUT`` 16), which the
+       pipeline table now says; its "four copies" was wrong.
+     - First build: index compare +10.2 ps routed at the slow corner.
+   * - G8
+     - The shadow gates' lag moves hold onto the paths into the shadow
+       registers, and the plan does not say what happens below 8 ps.
+     - medium
+     - The plan names those paths, says that a gate outside the window
+       keeps the nearest place and that the hold repair and sign-off time
+       every such path.
+     - The release record counts the hold cells by the ends that they
+       feed; sign-off's hold slack at the fast corner.
+   * - G9
+     - The interface's 16 ns reset is "23 ``lookup_clk`` cycles", 14.4 ns
+       at 625 ps (and 15.9 ns at 690 ps).
+     - medium
+     - 26 cycles at 625 ps, and 24 at 690 ps.
+     - None needed.
+   * - G10
+     - "Up to 6 ``lookup_clk`` edges" for the lookup side to learn of a
+       host reset is the 690 ps count.
+     - medium
+     - The interface gives it as two host periods and three lookup
+       periods, up to 7 edges at 625 ps.
+     - The host reset cases of bench runs ``test=resets`` and
+       ``test=ping`` at 625 ps.
+   * - G11
+     - "A faster clock changes no clock arrival" does not hold for a new
+       base with a new clustering rule.
+     - medium
+     - The plan drops the inherited margin and holds the band's skew to
+       30 ps on each build, measured.
+     - First build: 8.6, 11.3 and 12.5 ps (slow, typical, fast); the
+       release run's targets check.
+   * - G12
+     - The reset table gives 2.8 ns for four ``lookup_clk`` cycles, and
+       "3 ns" for three cycles of either clock.
+     - low
+     - 2.5 ns, each step in cycles of its own clock, and the handshake's
+       chain as 7.5 or 7.1 ns.
+     - None needed.
+   * - G13
+     - The pipeline section still calls stage 3 the tightest logic stage.
+     - low
+     - The next-address stage is named.
+     - None needed.
+
+Findings from reading release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 55
+
+   * - Id
+     - Finding
+     - Fix, record or test
+   * - 1
+     - The settings of release 1.4's change say that it routes on M2 to M5
+       and set M2 to M6.
+     - M2 to M6 is the value that routed and met timing (the run record
+       Release 1.4). The settings left main with release 1.4's patches and
+       stay as they were at release 1.4's commits, where the comment is
+       wrong; the run record Release 1.4 says so.
+   * - 2
+     - The interface gave no bound on how close to a lookup reset a commit
+       can still complete.
+     - Derived from the RTL's register stages and confirmed on 2,850
+       simulated commits across phases and reset times: answered from
+       35 ns before the fall of ``lookup_rst_n``, order free from 32.5 to
+       35 ns, no response below 32.5 ns, for an idle engine (the
+       interface, section Lookup reset). The sweep's 33 to 39 host edges
+       were the gap between its samples, which step by 8 cycles. The
+       locked bench does not check the bound, which stands open in
+       signoff/pending.
+   * - 3
+     - The run record Release 1.4 does not say why M2 to M5 missed setup
+       by more than M2 to M4.
+     - The stage's path reports of those two runs were written to a
+       scratch build folder that was not kept; their logs hold the summary
+       lines alone (-51.5 and -71.3 ps, totals -675.3 and -823.8 ps, 5,120
+       and 3,667 nets held). The record now says that the cause cannot be
+       given from what was kept.
+   * - 4
+     - The bench's commit count cases were last changed after their author
+       read the patched update engine.
+     - A reader who had not read the RTL checked them against the
+       interface alone and found six wrong outcomes that the bench
+       accepts (table below). Their fixes wait for the bench's lock to be
+       lifted, and each stands in signoff/pending.
+   * - 5
+     - The band's skew varied from 9.8 to 19.9 ps between builds.
+     - The top's tree settings now fix the leaf clusters (36 registers
+       within 60 um), and the release record gives the band skew of each
+       build that it names.
+
+The commit count cases, read against the interface alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 10 40
+
+   * - Id
+     - Wrong outcome that the bench accepts
+     - Severity
+     - Runs that reach it
+   * - B1
+     - Responses queued behind an offered one come out after a lookup
+       reset with their old counts; the interface drops all but the
+       offered one.
+     - high
+     - ``test=ping`` (six commits and six pings behind a held response)
+       and ``test=lookup_reset``; nothing checks it.
+   * - B2
+     - Status codes, opcodes and limits come from the design's package, so
+       a misnumbered code passes.
+     - medium
+     - Every run.
+   * - B3
+     - A ping or commit answered OK between the fall of ``lookup_rst_n``
+       and the bench's flush mark may carry too low a count.
+     - medium
+     - None sends a ping there; the commits there are held exactly by
+       another check.
+   * - B4
+     - After a host reset, a second count-bearing packet sent before the
+       first is answered keeps a wide range, so a count may go back.
+     - medium
+     - None.
+   * - B5
+     - Aborted is accepted for a one-beat packet and halted for a restart
+       in a reset window.
+     - low
+     - None sends them there.
+   * - B6
+     - A host reset widens the count over a commit whose OK response was
+       already offered.
+     - low
+     - ``test=resets``; exact checks of ``test=ping`` catch the same wrong
+       count.
+
+The reader also found that the bench's lookup clock runs at 626 ps, since
+a 1 ps time precision rounds its half period, and that the interface leaves
+open the response FIFO's depth and when the engine takes a queued command,
+where the bench rightly keeps ranges. Sign-off's bench runs add the design
+file's period of 0.625 ns to every run, so the runs do simulate the new
+clock.

@@ -18,7 +18,8 @@ Clocks and resets
      - Description
    * - ``lookup_clk``
      - in
-     - Lookup clock, 690 ps. Keys, results, tables and the update engine.
+     - Lookup clock, 625 ps (690 ps up to release 1.4). Keys, results, tables
+       and the update engine.
    * - ``host_clk``
      - in
      - Host stream clock, 1.0 ns, asynchronous to ``lookup_clk``.
@@ -32,7 +33,8 @@ Clocks and resets
        synchronizer on ``host_clk``.
 
 Both clocks must run while either reset is low. Hold each reset low for at
-least 16 ns, which is 16 ``host_clk`` cycles and 23 ``lookup_clk`` cycles.
+least 16 ns, which is 16 ``host_clk`` cycles and 26 ``lookup_clk`` cycles at
+625 ps (24 at 690 ps up to release 1.4).
 That length covers the synchronizers, the reset distribution to the slices
 and the flush handshake of both FIFOs described under `Resets`_. You can
 assert and release the two resets independently, in any order and at any
@@ -622,8 +624,9 @@ A lookup reset alone:
   ``tlast`` and then answers it with the aborted status. At the host port
   the flush starts at the first edge at which ``host_rx_tready`` is sampled
   low for it. A packet whose ``tlast`` is taken before that edge is queued,
-  and the flush drops it without response unless the engine has already
-  taken it;
+  and the flush drops it without response. A command that the engine has
+  taken runs to its end, but its response is dropped unless it reaches
+  ``host_tx`` first;
 - halts the engine. Every later command is answered with the halted status
   and not executed, until a restart command. A packet that fails a check
   still returns its own status. After the restart, you must reload the node
@@ -631,6 +634,38 @@ A lookup reset alone:
 
 The staging buffer keeps its words through a lookup reset, but a stage that
 was in progress may be incomplete, so restage before you move.
+
+A commit whose ``tlast`` is taken shortly before a lookup reset is answered
+or dropped by how long before the reset its ``tlast`` is taken. Measure that
+time from the rising edge of ``host_clk`` at which the commit's ``tlast`` is
+taken to the fall of ``lookup_rst_n``, at 1.0 ns and 625 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time to the fall of ``lookup_rst_n``
+     - Outcome
+   * - 35 ns or more (56 ``lookup_clk`` cycles)
+     - Answered with status OK and the commit count with the commit
+       included. The response stays offered on ``host_tx`` until you take
+       it, and the reset then clears the count.
+   * - From 32.5 ns to 35 ns
+     - The order is free. The commit has run to its end, and its response
+       is sent or dropped by the phase between the clocks and by how the
+       synchronizers resolve.
+   * - Less than 32.5 ns (52 ``lookup_clk`` cycles)
+     - No response. The commit may have run, in part or to its end, before
+       the reset.
+
+In every case the reset clears the commit count and both index sets, so a
+later ping cannot tell whether the commit ran, and keys whose results
+return before the reset may already have used the new index set. These
+times hold when the commit finds the update engine idle with no command
+ahead of it, when no node write or move has used a write slot in the 32
+``lookup_clk`` cycles before it, and when you take each response as it is
+offered. A commit that waits behind other commands or a write slot moves
+the window later by that wait, and a response that waits behind one that
+you have not taken is dropped by the reset however early its commit ran.
 
 Host reset
 ~~~~~~~~~~
@@ -647,9 +682,11 @@ A host reset alone:
   offered response;
 - does not stop a command already in the update engine. It runs to its end
   and its response is dropped. The lookup side learns of the host reset
-  through a synchronizer, up to 6 ``lookup_clk`` edges after
-  ``host_rst_n`` is sampled low, so a queued command that the engine takes
-  in those edges also runs to its end without a response;
+  through a synchronizer, within two ``host_clk`` periods and three
+  ``lookup_clk`` periods after ``host_rst_n`` is sampled low, which is up
+  to 7 ``lookup_clk`` edges at 625 ps (6 at 690 ps up to release 1.4), so
+  a queued command that the engine takes in those edges also runs to its
+  end without a response;
 - leaves the lookups running: keys are accepted and answered as before, and
   the tables, the halted state and the commit count are unchanged. A
   command whose ``tlast`` is taken in the last edges before the host reset
@@ -673,8 +710,8 @@ low until the flush is complete. Counted in rising edges of ``host_clk``,
 with n the lookup period doubled, divided by the host period and rounded
 up, it is low when sampled at edge n + 3 after ``lookup_rst_n`` falls and
 at every later edge of the reset, and after the later reset is released it
-is low at edges 1 to 6 and high from edge n + 7 at the latest. At 690 ps and
-1.0 ns, n is 2 and the bound holds for any phase between the clocks, so
+is low at edges 1 to 6 and high from edge n + 7 at the latest. At 625 ps
+(and at 690 ps up to release 1.4) and 1.0 ns, n is 2 and the bound holds for any phase between the clocks, so
 ``host_rx_tready`` is low from the fifth edge after the fall and is first
 sampled high at the seventh, eighth or ninth edge after the release.
 

@@ -3,7 +3,7 @@ Quintanar-LPM plan
 
 Quintanar-LPM is the longest-prefix-match engine of a router line card. It
 looks up four 48-bit keys a cycle (16-bit VRF and 32-bit IPv4 destination)
-at 1.45 GHz on ASAP7 and returns an 18-bit next-hop index or a miss for
+at 1.6 GHz on ASAP7 (release 1.5; releases 1.0 to 1.4 ran at 1.45 GHz) and returns an 18-bit next-hop index or a miss for
 each. The block has two levels: ``lpm_top`` holds the host configuration
 path and places four copies of the hardened partition ``lpm_slice``
 (``u_slice0`` to ``u_slice3``, north to south). Every node memory is built
@@ -25,7 +25,7 @@ Clocks and modes
      - Uncertainty (setup, hold)
      - Domain
    * - ``lookup_clk``
-     - 690 ps
+     - 625 ps (690 ps up to release 1.4)
      - 20 ps, 8 ps
      - Slices, update engine, staging buffer, FIFO read and write ends
    * - ``host_clk``
@@ -149,8 +149,8 @@ later. The pipeline has 25 register stages and never stalls.
    * - Stage
      - Work
    * - 1
-     - Input registers at the west edge, with four copies of the 24 index
-       key bits, each feeding a quarter of the comparators
+     - Input registers at the west edge, with five copies of the 24 index
+       key bits, each feeding 16 of the 80 comparators
    * - 2
      - ``RANGE_COUNT`` comparisons of the index key against the active
        boundaries, registered as a vector
@@ -170,11 +170,14 @@ later. The pipeline has 25 register stages and never stalls.
      - Result select, transport to the east edge, output registers
 
 The SRAM read stage gets 218 ps of clock to data, 240 ps with the derate.
-Of the 670 ps left after uncertainty, the bank mux, the wire to the node
-register and its setup get the remaining 430 ps. The next-address stage holds
-a 16-bit popcount and a 9-bit add. The tightest logic stage is stage 3, a
-priority select over ``RANGE_COUNT`` bits, which is built as a prefix OR so
-that its depth grows with the logarithm of the entry count.
+The macro's clock comes 30 ps before the node register's, so of the 635 ps
+from the macro's clock to the capture, less uncertainty, the bank mux, the
+wire to the node register and its setup get the remaining 395 ps. The
+next-address stage holds a 16-bit popcount and a 9-bit add, and it is the
+tightest logic stage at 625 ps. The priority select over ``RANGE_COUNT``
+bits (stage 3) is built as a prefix OR, so that its depth grows with the
+logarithm of the entry count, and each compare of stage 2 as a tree of
+4-bit compares (section Release 1.5).
 
 Index
 ~~~~~
@@ -296,19 +299,20 @@ reset must clear, the flush handshake:
    * - Step
      - Time
    * - Own synchronizer
-     - 2 cycles of the own clock (2 ns on ``host_clk``)
+     - 2 cycles of the own clock
    * - Peer synchronizer of the reset level
-     - 3 cycles of the peer clock (3 ns)
+     - 3 cycles of the peer clock
    * - Peer clears its pointers
-     - 1 cycle of the peer clock (1 ns)
+     - 1 cycle of the peer clock
    * - Cleared pointers cross back
-     - 3 cycles of the own clock (3 ns)
+     - 3 cycles of the own clock
    * - Slice reset distribution
-     - 4 ``lookup_clk`` cycles (2.8 ns)
+     - 4 ``lookup_clk`` cycles (2.5 ns)
 
-The slice reset distribution runs alongside the handshake, so the
-handshake's chain of 9 ns is the longest, and 16 ns leaves a margin of
-7 ns. The
+With ``host_clk`` as the own clock the handshake's chain is 2 + 3 x 0.625
++ 0.625 + 3 = 7.5 ns, and with ``lookup_clk`` as the own clock 7.1 ns. The
+slice reset distribution runs alongside it, so the handshake is the longest
+chain, and 16 ns leaves a margin of 8.5 ns. The
 slice pipeline clears in one cycle once its reset register is low, because
 every stage's valid bit resets synchronously.
 
@@ -348,20 +352,20 @@ Budgets
      - Slice SDC
    * - ``key_*`` in
      - 275 ps
-     - 315 ps to the input registers
-     - input delay 375 ps
+     - 250 ps to the input registers
+     - input delay 375 ps, minimum 10 ps
    * - ``key_ready`` out
      - 275 ps
-     - 315 ps from the register
+     - 250 ps from the register
      - output delay 375 ps
    * - ``result_*`` out
      - 345 ps
-     - 325 ps from the output registers
+     - 260 ps from the output registers
      - output delay 365 ps
    * - ``upd_*``, ``rst_n`` in
      - band register, one cycle
-     - 290 ps to the input registers
-     - input delay 400 ps
+     - 265 ps to the input registers
+     - input delay 360 ps
    * - ``host_rx_*``, ``host_tx_*``
      - 500 ps
      - 470 ps (top only)
@@ -371,19 +375,15 @@ Budgets
      - 3.5 ns
      - 1.5 ns
 
-The top's key and result paths are port buffers and wire only. The strips
-stand against the die's east edge, so the result paths keep 20 ps for the
-5 um margin and a buffer at each port, and the key paths get 100 ps for the
-104 um west margin, its wire and its repeaters (about 90 ps as routed). The
-minimum input delay of the keys at the slice is 0, because that path adds
-more than 25 ps even at the fast corner, which covers the skew between the
-trunk's branches to the band and to the slice. The band-to-slice hop of the update bus is about
-210 um on M7 to ``u_slice3``, with repeaters in the channels. The band
-register's clock to output (about 50 ps at SS), three repeated segments of
-about 70 um (about 35 ps each) and the clock skew between band and slice
-(about 30 ps) add to about 185 ps. The top is given 400 ps, which keeps
-margin for its routing around the keep-out, and the slice's input registers
-stand at its pins with the remaining 290 ps less uncertainty.
+The table gives release 1.5's budgets at 625 ps, and the section Release
+1.5 derives them. Times inside the slice are before the 20 ps of
+uncertainty. The top's key and result paths are port buffers and wire only.
+The strips stand against the die's east edge, so the result paths keep
+20 ps for the 5 um margin and a buffer at each port, and the key paths get
+100 ps for the 104 um west margin, its wire and its repeaters (about 90 ps
+as routed). The band-to-slice hop of the update bus is about 210 um on M7
+to ``u_slice3``, with repeaters in the channels, and the top gets 360 ps
+for it.
 
 Every input is driven by ``BUFx4_ASAP7_75t_L``, clocks included, and every
 output sees 10 fF.
@@ -492,6 +492,264 @@ list without the 256x128 shape. The flow takes macro views only from that
 list, and a check fails if any netlist holds an instance that the list does
 not have.
 
+Release 1.5: the 1.6 GHz speed grade
+------------------------------------
+
+Release 1.5 runs ``lookup_clk`` at 625 ps (1.6 GHz) at the same slow corner
+(SS, 0.63 V, 100 C, 5% OCV, extracted), in the same outline, with the same
+25 stages and 3.875 lookups per cycle, as a new base of both levels built
+from RTL at all layers. It carries release 1.4's function (the commit count
+in a commit's response) in the RTL, the model and the bench. The host clock,
+the scan clock, the uncertainties, the port budgets outside the block, the
+84 macros, the cell ceilings, the SLVT share and the IR drop limit stay.
+Each level's sign-off configuration holds the lookup clock's period in the
+func mode to 0.625 ns by a goal, so that a run at a slower clock fails.
+
+Trial
+~~~~~
+
+Release 1.4's function at 625 ps was placed at both levels with release
+1.3's floorplan, Vt plan and clock plan, the top on release 1.3's slice
+views, and both were carried through the clock tree. ``make stage-paths``
+tabled the worst setup slack of each stage on those databases, with the
+estimated wires and the built tree (runs/release_1_5.rst, section Trial).
+At placement, with ideal clocks, every stage of both levels met 625 ps.
+After the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or path, slow corner, trial tree stage
+     - Worst slack (ps)
+     - What binds
+   * - Slice stage 1, input registers
+     - +1.3
+     - the key wire across the index to five key copies
+   * - Slice stage 2, index compare
+     - +11.0
+     - a chain of 12 gates for each 24-bit compare
+   * - Slice next address, levels 1 to 6
+     - +14.9 to +25.9
+     - popcount and add
+   * - Slice result ports
+     - +18.4
+     - the output register's clock to output and the port buffer
+   * - Slice SRAM inputs, levels 1 to 6
+     - +60.3 to +141.3
+     - the word copies' write address and the write token's select, before
+       hold repair
+   * - Slice SRAM reads, levels 1 to 6
+     - +97.2 or more
+     - clock to data, bank mux and wire
+   * - Top, key port to a slice's input registers
+     - -28.2
+     - release 1.3's slice view, whose key inputs were allowed 295 ps
+   * - Top, scan input to a slice's first scan register (func mode)
+     - -9.6
+     - the same view's scan inputs, allowed 270 ps
+   * - Top, update bus to ``u_slice3``
+     - +86.3
+     - band register, 210 um of M7 and repeaters
+   * - Top, result ports
+     - +16.7
+     - the slice's output view and the port buffer
+
+The trial's slice then missed setup by 7.4 ps at the global route on an
+update input register behind the delay cells that its hold needs, and its
+ECO ran out of hold buffers. The first build with the budgets below, which
+kept the RTL, read -45.0 ps on the index compare at the tree stage, with
+the key copy that launched it clocked 80 ps after the compare's register.
+The compare's 12 gates (about 470 ps at the slow corner) leave no room for
+such a skew, so the compare is the one RTL change. Every other stage keeps
+margin once the ports' budgets are split again, so the grade needs no other
+RTL change, no new register and no change of the floorplan.
+
+Budgets at 625 ps
+~~~~~~~~~~~~~~~~~
+
+A stage has 605 ps after the 20 ps of setup uncertainty. The port budgets
+count from the mean clock arrival at the level's registers, as the
+constraints set them.
+
+*SRAM access (stages 5 + 3(L-1)).* The macro's clock gate is hung where
+the macro's clock comes 30 ps before its registers' mean by the tree's
+estimate at the slow corner. The macro wants 50 ps of setup and 50 ps of
+hold at its pins by its typical view, derated by 10%. With a lead of t_s
+at the slow corner and t_f at the fast corner, an access path has at most
+605 - t_s - 55 ps at the slow corner and must take at least 55 + 8 - t_f ps
+at the fast corner, the 8 ps being the hold uncertainty. At the aim of
+30 ps that is 520 ps. On the routed wires of the first build of the new
+base the 20 macros' clocks came from 23 ps before to 12 ps after the
+registers' mean at the slow corner, and from 20 ps before to 5 ps after it
+at the fast corner, so the window lies differently for each macro and the
+tightest is a macro clocked late. The window is about 487 ps wide wherever
+the macro's clock stands, so moving it trades setup for hold cells and
+gains nothing. The address registers stand at the pin channels, and the
+paths that bind are the write address of each level's word copy and the
+write token's select, which reaches all 64 address and data pins of a
+level. Release 1.3's worst macro input had +27.4 ps at 690 ps, which would
+be -37.6 ps if the same path lost the whole 65 ps. The new base is judged
+on its own routed paths instead: in its first routed build the macro
+inputs had +12.1 ps (level 1) to +80.8 ps (level 2) at the slow corner
+with the extracted wires, after hold repair. The release record gives the
+figures of the release run, and the integration notes' memory macro table
+gives them per trie level.
+
+*SRAM read (stages 6 + 3(L-1)).* Clock to data is 218 ps, 240 ps derated.
+At the aim of a 30 ps lead, the bank mux, the wire to the node register
+and its setup get 625 + 30 - 20 - 240 = 395 ps, and 30 ps less where a
+macro's clock comes at the registers' mean. The trial read
++97.2 ps or more at the tree stage, and release 1.3 +167.1 to +247.1 ps
+routed at 690 ps.
+
+*Next address (stages 7 + 3(L-1)).* A 16-bit popcount and a 9-bit add, with
+the leaf select beside them, read +14.9 to +25.9 ps at the trial's tree
+stage. It is the tightest logic stage once the compare is a tree, and gets
+no change: the flow's repair and the Vt plan close it.
+
+*Index compare and priority select (stages 2 and 3).* At ``RANGE_COUNT``
+80, five key copies of 24 bits each feed 16 of the 80 comparators.
+Written as one compare, synthesis built each as a chain of 12 gates, about
+470 ps at the slow corner. The compare is now a tree of six 4-bit compares
+that combine in three levels, the more significant group of each pair
+deciding first, which halves the depth: at placement the stage went from
++33.9 to +94.3 ps, and in the first routed build it kept +10.2 ps at the
+slow corner with the tree's skew and the extracted wires. The priority
+select, a prefix OR over 80 bits in seven levels, read +70.7 ps at the
+trial's tree stage.
+
+*Keys.* Outside the block the keys take 275 ps. The plan gives the top's
+port buffer and 104 um of repeated wire 100 ps, and the slice's input
+registers 250 ps, 230 ps after uncertainty (input delay 375 ps). In the
+first routed build the top's key path took 53 ps at the slow corner (a
+port buffer and three repeaters), the slice's view 229 ps, and the worst
+key path across the partition boundary kept +7.0 ps in flat timing. The
+trial's -28.2 ps came from release 1.3's view, which let the slice use
+295 ps, and from the tree stage's estimate of the top's wire (139 ps for
+the same four cells). The minimum input delay at the slice is 10 ps, against
+the top's minimum of 0 ps at its key ports, both counted from the level's
+mean clock arrival. With a minimum of 0 at the slice, an input register
+that the tree clocked late stood 1.4 ps short of hold with no setup margin
+for a delay cell, and the ECO's hold repair ran out of buffers. In the
+first routed build the top's key path took 47.5 ps at the fast corner, and
+the worst key hold at the slices' pins, timed with their views, kept
++38.2 ps. Flat timing across both levels holds these paths at every corner
+and is the check of this budget.
+
+*Results.* Outside 345 ps; the channel and the port buffer 20 ps; the
+slice's output registers 260 ps, 240 ps after uncertainty (output delay
+365 ps, unchanged).
+
+*Update bus and slice reset.* The band's register, 210 um of M7 with a
+repeater in each channel, and the offset between the band's clock and the
+slices' take the top's part of the hop. The slice's input registers were
+left 205 ps after uncertainty and missed setup by 7.4 ps at the trial's
+global route, behind the delay cells that their hold at the fast corner
+needs. The top now gets 360 ps and the slice 265 ps, 245 ps after
+uncertainty, with a minimum input delay of 0 at the slice. In the first
+routed build the update bus kept +71.1 ps of setup to ``u_slice3`` at the
+slow corner, and +106.1 ps of hold to ``u_slice0``, the nearest, at the
+fast corner, both with the slices' views. The slice's scan inputs keep the
+same budget in the func mode.
+
+Clock plan
+~~~~~~~~~~
+
+The trunk, the taps' delay buffers and the macro gates' rule (30 ps early)
+stay. Two rules change:
+
+* The index's 80 shadow-entry gates are hung so that their registers
+  launch 8 to 12 ps after the active registers' mean arrival, by the
+  tree's estimate at the slow corner, rather than at it. The commit copy's
+  hold margin then comes from the clock rather than from delay cells
+  (runs/slice_hold_cells.rst, where aims of 6 and 12 ps gave a mean of 9.4
+  and 18.4 ps on the routed wires at the fast corner). A gate that finds
+  no buffer in the window keeps the place nearest to it, earlier or later.
+  The lag moves hold onto the paths that end at a shadow register (the
+  index write data from the update input registers, the entry gates'
+  enables and the scan hops into the shadow set), whose delay cells the
+  hold repair adds, and costs the copy's own setup no more than the lag
+  over a path of a few cells. Every one of these paths is timed, at every
+  corner, by the flow's repair and by sign-off; the release record counts
+  the hold cells by the ends that they feed.
+* The top's tree builder clusters leaves of at most 36 registers within
+  60 um, the clustering that it chose for the band by default, so that the
+  band's tree keeps its clustering from build to build. The release record
+  gives the band skew of every build that it names, at each corner.
+
+The band's skew stays held to 30 ps at each corner, measured on each build.
+
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+A scan enable buffer joins the fence of its sinks where they all stand in
+one. In the first build of the new base, synthesis left ``scan_en``
+unbuffered at the top, the scan stitching built 186 enable buffers among
+the band's registers, and the legalizer pushed them out of the band's
+fence by up to 540 um, into the channels and margins, where they displaced
+17 of the 19 spare gate groups that stand there. The floorplan check then
+found a row point 178.5 um from the nearest group, against a reach of
+85 um.
+
+Vt plan
+~~~~~~~
+
+Synthesis maps with LVT first and SLVT where the clock needs it; layout
+repairs with both and swaps cells to RVT afterwards where setup slack
+allows. Release 1.3 ended with 1.9% SLVT in the slice and 10.0% at the
+top, against 28% at each level, and the first routed build of release 1.5
+with 2.4% and 10.8%. SLVT cells are about 15% faster than LVT and leak
+about ten times more. A faster cell on a short path needs more delay at the
+fast corner, so the record gives the hold cells of both levels against
+release 1.3's.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Sign-off counts each macro at the specification's 3 mW, read every cycle,
+whatever the clock, so its figures scale only the standard cells' power
+with the clock. A macro read every cycle draws more at 1.6 GHz: 3 mW
+scaled by 690/625 is 3.31 mW, and its Liberty gives 2.69 pJ of clock
+energy a cycle and 0.13 mW of leakage, which is 4.03 mW at 1.45 GHz and
+4.43 mW at 1.6 GHz (typical only, an estimate). Release 1.3's top read
+1.37% of static drop against 1.5%, nearly all of it from the macros, so
+the drop at 3.31 mW a macro is the figure that decides whether the grid is
+planned again. The release record gives the sign-off figure at 3 mW and
+the same analysis with every macro at 3.31 mW, at both levels.
+
+Spare cells at 625 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups stay in both levels with the same content, reach and
+share (section Spare cells). A change mapped onto them may assume only
+what the layout fixes: each spare gate is the LVT cell placed in its group,
+each unused spare register has become ``SDFHx1_ASAP7_75t_R`` by the
+threshold swap, and every spare input sits on its group's tie net. It may
+assume no timing margin. Release 1.4's cone (a decode net with eight new
+loads and AO32 spares up to 41 um away) met 690 ps with 20.1 ps to spare by
+the flow's timing, so the same mapping would miss 625 ps by about 45 ps.
+The metal-only ECO stage times each mapping at 625 ps and the route gate
+fails a negative slack, so a change that the spares cannot meet goes to the
+all-layer ECO. CI runs the stage's test change on the new base, and the
+release record gives its slack.
+
+RTL changes for release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Stage
+     - Report at 625 ps
+   * - Each index compare is a tree of 4-bit compares
+     - 2
+     - First build of the new base, tree stage: ``index_key_s1[49]`` to
+       ``u_index.at_or_below_q[32]``, -45.0 ps through 12 gates; with the
+       tree, +94.3 ps at placement and +10.2 ps routed
+
+The work of each stage, the latency and the registers stay.
+
 Release 1.3
 -----------
 
@@ -507,7 +765,8 @@ netlist patch. Its registers are placed with the rest of the band and
 clocked by the tree that the flow builds, and the cones that the netlist
 patch duplicated are gone. The functional ECO's rules stay in
 flow/eco.mk and flow/eco for the next change. Release 1.3 left ``eco/``
-empty, and release 1.4's change stands there now.
+empty, release 1.4's change stood there at its own commit, and release
+1.5 carries that change in the sources.
 
 Lookup reset edge
 ~~~~~~~~~~~~~~~~~

@@ -181,7 +181,14 @@ The change routes on M2 to M6 (eco/settings.tcl), the fewest layers that
 routed it and met timing (the plan, section Release 1.4): M2 to M4 and M2
 to M5 missed setup by 51.5 and 71.3 ps at the flow's timing, and the stage
 now stops M2 to M4 at once, because the touched net ``_09253_`` reaches M5
-in release 1.3. The stage held the 2,129 untouched nets that reach above M6
+in release 1.3. Why M2 to M5 missed by more than M2 to M4 cannot be said
+from what was kept: the stage's path reports of those two runs were
+written to a scratch build folder that is gone, and their logs hold only
+the summary lines (setup -51.5 and -71.3 ps, total negative slack -675.3
+and -823.8 ps, 5,120 and 3,667 nets held as special wires). The comment
+in eco/settings.tcl at this release's commits says M2 to M5 above the
+value M2 to M6; the value is the one that routed. The settings left main
+with release 1.5, which carries the change in the sources. The stage held the 2,129 untouched nets that reach above M6
 as special wires (121,041 shapes) and routed 29 nets, 21 of which had
 wires, with no router or antenna violation.
 
