@@ -114,12 +114,40 @@ module lpm_index
   end
 
   // stage 2: compare
+  // Each compare is a tree of 4-bit compares, the more significant group of
+  // each pair deciding first. Written as one 24-bit compare, it became a
+  // chain of 12 gates, which missed 625 ps.
+  localparam int GROUP_BITS = 4;
+  localparam int GROUPS = (INDEX_KEY_BITS + GROUP_BITS - 1) / GROUP_BITS;
+
+  function automatic logic boundary_at_or_below(input logic [INDEX_KEY_BITS-1:0] boundary,
+                                                input logic [INDEX_KEY_BITS-1:0] key);
+    logic [GROUPS*GROUP_BITS-1:0] wide_boundary;
+    logic [GROUPS*GROUP_BITS-1:0] wide_key;
+    logic [GROUPS-1:0]            below;
+    logic [GROUPS-1:0]            equal;
+
+    wide_boundary = (GROUPS*GROUP_BITS)'(boundary);
+    wide_key = (GROUPS*GROUP_BITS)'(key);
+    for (int group = 0; group < GROUPS; group++) begin
+      below[group] = wide_boundary[group*GROUP_BITS +: GROUP_BITS] < wide_key[group*GROUP_BITS +: GROUP_BITS];
+      equal[group] = wide_boundary[group*GROUP_BITS +: GROUP_BITS] == wide_key[group*GROUP_BITS +: GROUP_BITS];
+    end
+    for (int span = 1; span < GROUPS; span *= 2) begin
+      for (int group = 0; group + span < GROUPS; group += 2 * span) begin
+        below[group] = below[group + span] || (equal[group + span] && below[group]);
+        equal[group] = equal[group + span] && equal[group];
+      end
+    end
+    return below[0] || equal[0];
+  endfunction
+
   logic [RANGE_COUNT-1:0] at_or_below;
   logic [RANGE_COUNT-1:0] at_or_below_q;
 
   always_comb begin
     for (int i = 0; i < RANGE_COUNT; i++) begin
-      at_or_below[i] = active_valid[i] && active_boundary[i] <= index_key[i / COPY_FANOUT];
+      at_or_below[i] = active_valid[i] && boundary_at_or_below(active_boundary[i], index_key[i / COPY_FANOUT]);
     end
   end
 
