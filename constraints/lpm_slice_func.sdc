@@ -36,7 +36,7 @@ set outside [at_mean_arrival lookup_clk]
 # The parser takes 275 ps of the period at the top. The strips stand against
 # the die's east edge, so the top's port buffer and 104 um of wire from the
 # west edge, with repeaters, take up to 100 ps more (about 90 ps as routed),
-# and the slice's input registers get 315 ps. key_ready leaves the slice
+# and the slice's input registers get 250 ps. key_ready leaves the slice
 # with the same 375 ps outside.
 set key_inputs [get_ports {key_valid key_data[*] key_tag[*]}]
 set_input_delay {*}$outside -max 375 $key_inputs
@@ -45,33 +45,38 @@ set_input_delay {*}$outside -max 375 $key_inputs
 # than 25 ps even at the fast corner, which covers the skew and the derates
 # between the band's branch of the trunk and this slice's. A minimum of
 # -25 ps here put four delay cells on every key input, 240 ps at the slow
-# corner, so the minimum is 0. Flat timing across both levels checks the
-# hold of these paths.
-set_input_delay {*}$outside -min 0 $key_inputs
+# corner. At 625 ps a minimum of 0 left an input register that the tree
+# clocks late 1.4 ps short of hold with no setup margin for a delay cell,
+# and the hold repair then ran out of buffers. In the placed trial of the
+# top the key path added 37 ps at the fast corner and the slices' registers
+# came 24 ps after the band's, so a key reaches the slice at least 13 ps
+# after its registers' mean arrival, and the minimum is 10 ps. Flat timing
+# across both levels checks the hold of these paths.
+set_input_delay {*}$outside -min 10 $key_inputs
 set_output_delay {*}$outside -max 375 [get_ports key_ready]
 set_output_delay {*}$outside -min 0 [get_ports key_ready]
 
 # Result interface, east edge
 # The next-hop block takes 345 ps at the top, and the channel and the top's
-# port buffer 20 ps more. That leaves 325 ps from the output registers.
+# port buffer 20 ps more. That leaves 260 ps from the output registers.
 set result_outputs [get_ports {result_valid result_hit result_next_hop[*] result_tag[*]}]
 set_output_delay {*}$outside -max 365 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
 # Update interface and reset, north edge
 # The top launches upd_* and rst_n from one register stage in its north band
-# and reaches u_slice3 in one cycle over about 210 um of M7. Its clock to
-# output takes about 50 ps at SS, three repeated segments of about 70 um take
-# about 35 ps each, and the skew between the band and the slice about 30 ps,
-# which adds to about 185 ps. The top is given 400 ps to keep margin for its
-# routing around the keep-out. The slice keeps 270 ps after uncertainty, and
-# its upd_* and rst_n registers stand at the pins.
+# and reaches u_slice3 in one cycle over about 210 um of M7. At 625 ps the
+# top's placed trial used 314 ps of its 400 to u_slice3, while the slice's
+# input registers, which stand at the pins, were left 205 ps and missed
+# setup by 7.4 ps behind the delay cells that their hold at the fast corner
+# needs. The top now gets 360 ps and the slice 265 ps, 245 ps after
+# uncertainty.
 set update_inputs [get_ports {upd_valid upd_op[*] upd_level[*] upd_addr[*] upd_data[*] rst_n}]
-set_input_delay {*}$outside -max 400 $update_inputs
+set_input_delay {*}$outside -max 360 $update_inputs
 set_input_delay {*}$outside -min 0 $update_inputs
 
 # Scan inputs, north edge
 # scan_in comes from the top's band like upd_*, and keeps that budget here
 # so that every chain head is timed in both modes.
-set_input_delay {*}$outside -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 360 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]

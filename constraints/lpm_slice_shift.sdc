@@ -41,7 +41,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # Functional ports keep their functional budgets in shift mode
 set key_inputs [get_ports {key_valid key_data[*] key_tag[*]}]
 set_input_delay {*}$outside -max 375 $key_inputs
-set_input_delay {*}$outside -min 0 $key_inputs
+set_input_delay {*}$outside -min 10 $key_inputs
 set_output_delay {*}$outside -max 375 [get_ports key_ready]
 set_output_delay {*}$outside -min 0 [get_ports key_ready]
 
@@ -50,5 +50,5 @@ set_output_delay {*}$outside -max 365 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
 set update_inputs [get_ports {upd_valid upd_op[*] upd_level[*] upd_addr[*] upd_data[*] rst_n}]
-set_input_delay {*}$outside -max 400 $update_inputs
+set_input_delay {*}$outside -max 360 $update_inputs
 set_input_delay {*}$outside -min 0 $update_inputs

@@ -32,7 +32,7 @@ load_ff = 10
 [[timing.port]]
 name = ["key_*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.375]
+input_ns = [0.010, 0.375]
 output_ns = [0.0, 0.375]
 
 [[timing.port]]
@@ -43,7 +43,7 @@ output_ns = [0.0, 0.365]
 [[timing.port]]
 name = ["upd_*", "rst_n"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.360]
 
 [[timing.port]]
 name = ["scan_*"]
@@ -56,7 +56,7 @@ output_ns = [0.0, 1.5]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.360]
 
 # the 1.6 GHz speed grade of release 1.5: the lookup clock's period in the
 # func mode, so that a run at a slower clock fails
