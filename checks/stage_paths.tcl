@@ -20,6 +20,10 @@ if {$spef ne ""} {
     set parasitics "placement estimate"
 }
 
+# Read the constraints again, so that the port delays count from the mean
+# clock arrival with these parasitics
+read_sdc [lindex $::env(FLOW_SDC) 0]
+
 # Endpoint groups, first match wins
 # Each row is a group name and a regular expression on the endpoint's full
 # pin name. A macro pin counts as the access stage of its level.

@@ -280,9 +280,21 @@ if {[info exists cts(leaf_balance_clock)]} {
 # registers behind their large gates up to 40 ps after the launching ones,
 # so that thousands of these ends needed hold buffers. Each launching gate
 # is hung on the ungated tree buffer within reach whose output brings its
-# registers nearest the capturing registers' mean arrival, and its own
-# tree's delay is measured again in each round.
+# registers into the lag window after the capturing registers' mean
+# arrival, or nearest it, and its own tree's delay is measured again in
+# each round. A launch a little after the capture is the copy's hold
+# margin.
 if {[info exists cts(late_gates)]} {
+    lassign [expr {[info exists cts(late_gate_lag)] ? $cts(late_gate_lag) : {0 0}}] lag_low lag_high
+    proc lag_distance {miss low high} {
+        if {$miss < $low} {
+            return [expr {$low - $miss}]
+        }
+        if {$miss > $high} {
+            return [expr {$miss - $high}]
+        }
+        return 0.0
+    }
     set capture_pins {}
     foreach name $cts(late_gate_reference) {
         lappend capture_pins {*}[gated_registers [[[[block] findInst $name] findITerm GCLK] getNet]]
@@ -330,8 +342,10 @@ if {[info exists cts(late_gates)]} {
                     continue
                 }
                 set miss [expr {$arrival + $internal - $capture_aim}]
-                if {$best eq "" || abs($miss) < abs([lindex $best 0])} {
-                    set best [list $miss $buffer]
+                set distance [lag_distance $miss $lag_low $lag_high]
+                if {$best eq "" || $distance < [lindex $best 2]
+                    || ($distance == [lindex $best 2] && abs($miss - ($lag_low + $lag_high) / 2.0) < abs([lindex $best 0] - ($lag_low + $lag_high) / 2.0))} {
+                    set best [list $miss $buffer $distance]
                 }
             }
             if {$best eq ""} {
@@ -343,8 +357,9 @@ if {[info exists cts(late_gates)]} {
         estimate_parasitics -placement
         set misses [late_gate_misses $late_gates $capture_pins]
         foreach gate $late_gates miss $misses {
-            if {$kept($gate) eq {} || abs($miss) < abs([lindex $kept($gate) 0])} {
-                set kept($gate) [list $miss $tried($gate)]
+            set distance [lag_distance $miss $lag_low $lag_high]
+            if {$kept($gate) eq {} || $distance < [lindex $kept($gate) 2]} {
+                set kept($gate) [list $miss $tried($gate) $distance]
             }
         }
         flow_log [format "round %d: %d launching gates hung for capture at %.1f ps, missed by %.1f to %.1f ps" \
@@ -355,8 +370,10 @@ if {[info exists cts(late_gates)]} {
     }
     estimate_parasitics -placement
     set misses [late_gate_misses $late_gates $capture_pins]
-    flow_log [format "%d launching gates kept where they came nearest: missed by %.1f to %.1f ps" \
-        [llength $late_gates] [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
+    set inside [llength [lmap miss $misses { expr {[lag_distance $miss $lag_low $lag_high] == 0 ? 1 : [continue]} }]]
+    flow_log [format "%d launching gates kept where they came nearest %s to %s ps after capture: launch %.1f to %.1f ps after it, mean %.1f, %d inside" \
+        [llength $late_gates] $lag_low $lag_high [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses] \
+        [expr {[tcl::mathop::+ {*}$misses] / [llength $misses]}] $inside]
 }
 
 # Count the port delays from the mean clock arrival of the finished tree

@@ -358,6 +358,15 @@ while {1} {
         set count [llength $group]
         $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
         $buffer setPlacementStatus PLACED
+
+        # Join the fence of the sinks where they all stand in one, since the
+        # legalizer moves every other cell out of a fence. Left out, the
+        # top's 186 enable buffers in the band were pushed up to 540 um
+        # away, and the spare groups outside the band with them.
+        set fences [lsort -unique [lmap inst $group { $inst getGroup }]]
+        if {!$last && [llength $fences] == 1 && [lindex $fences 0] ne "NULL"} {
+            [lindex $fences 0] addInst $buffer
+        }
         lappend next [$buffer findITerm A]
         incr group_index
         incr buffers

@@ -126,6 +126,13 @@ set cts(cluster_diameter) 60
 set cts(late_gates) {u_index.shadow*}
 set cts(late_gate_reference) {u_index.u_boundary_gate.u_icg u_index.u_root_gate.u_icg}
 set cts(late_gate_reach) 80
+
+# The shadow registers launch 8 to 12 ps after the active registers'
+# mean arrival, by the tree's estimate at the slow corner, which came to
+# about 10 to 18 ps on the routed wires at the fast corner in scratch builds
+# of release 1.3 (aims of 6 and 12 ps). With no lag they launched 2.9 ps
+# after the capture on average and the commit copy took 1,970 hold cells.
+set cts(late_gate_lag) {8 12}
 set cts(macro_clock) lookup_clk
 set cts(macro_gate_delay) 60
 set cts(macro_early) 30

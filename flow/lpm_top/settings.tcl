@@ -133,6 +133,14 @@ set cts(wire_layer) M5
 set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(buffers) {BUFx12f_ASAP7_75t_L}
 set cts(max_skew) 25
+
+# Leaf clusters are set rather than left to the builder's defaults, so that
+# the band's tree keeps its clustering from build to build. Five builds of
+# release 1.3's band with the defaults gave 9.8 to 19.9 ps of skew as the
+# builder clustered its 841 registers anew each time, mostly into leaves of
+# 36 registers.
+set cts(cluster_size) 36
+set cts(cluster_diameter) 60
 set cts(buffer_distance) 100
 set cts(trunk_script) flow/lpm_top/clock_trunk.tcl
 set cts(trunk_clock) lookup_clk
