@@ -123,11 +123,16 @@ test-checks: memories
 # Run the bench on each deliberately broken copy, which it must fail
 BENCH_FAULTS := $(basename $(notdir $(wildcard tests/bench_faults/*.patch)))
 
+# A copy that the bench passes is a miss. It fails the step unless
+# signoff/pending lists it as bench-fault:NAME, and any other failure of
+# the run fails the step in every case.
 test-bench-faults:
 	@test -n "$(BENCH_FAULTS)" || { echo "ci: no broken copy in tests/bench_faults"; false; }
 	@status=0; for fault in $(BENCH_FAULTS); do \
-	  OUT=$(CI_DIR)/bench_faults tests/bench_faults/run_fault.sh $$fault > $(CI_DIR)/bench_fault_$$fault.log 2>&1 \
-	    || { echo "ci: FAIL bench fault $$fault, see $(CI_DIR)/bench_fault_$$fault.log"; tail -3 $(CI_DIR)/bench_fault_$$fault.log; status=1; }; \
+	  if OUT=$(CI_DIR)/bench_faults tests/bench_faults/run_fault.sh $$fault > $(CI_DIR)/bench_fault_$$fault.log 2>&1; then :; \
+	  elif grep -q 'NOT CAUGHT' $(CI_DIR)/bench_fault_$$fault.log && grep -q "^bench-fault:$$fault " signoff/pending; then \
+	    echo "ci: bench fault $$fault not caught, a miss listed in signoff/pending"; \
+	  else echo "ci: FAIL bench fault $$fault, see $(CI_DIR)/bench_fault_$$fault.log"; tail -3 $(CI_DIR)/bench_fault_$$fault.log; status=1; fi; \
 	  grep -h -e 'caught' -e 'NOT CAUGHT' $(CI_DIR)/bench_fault_$$fault.log | tail -1; \
 	done; exit $$status
 

@@ -87,3 +87,13 @@ release_1_4_clean_slice,lpm_slice,signoff (make signoff from a clean clone; SIGN
 release_1_4_clean_top,lpm_top,signoff (make signoff from a clean clone; SIGNOFF PASS; release 1.3's top rebuilt with its checksums),23.4,0.0,5.9,0,0,3269.5,15974,55f1c50,release_1_4.rst
 release_1_4_clean_eco,lpm_top,signoff lpm_top_metal_eco (make signoff from a clean clone; SIGNOFF PASS; 0 cells changed; 31 nets rerouted; frozen layers unchanged; band skew 19.8 ps),23.0,0.0,5.9,0,0,3269.5,15974,55f1c50,release_1_4.rst
 release_1_4_release_eco,lpm_top,signoff lpm_top_metal_eco --release (on the clean run's build; SIGNOFF PASS with the release bars; record 20 of 20),23.0,0.0,5.9,0,0,3269.5,15974,54213d4,release_1_4.rst
+trial_1_5_slice_place,lpm_slice,06_place (625 ps; release 1.4's function with release 1.3's rules),18.2,0.0,not timed (ideal clocks),not routed,not routed,4219.4,20288,f8a51b0+,release_1_5.rst
+trial_1_5_slice_tree,lpm_slice,07_cts (625 ps trial),0.1,0.0,1.4,not routed,not routed,4683.0,24614,f8a51b0+,release_1_5.rst
+trial_1_5_slice_grt,lpm_slice,08_global_route (625 ps trial; the ECO then ran out of hold buffers),-7.4,-17.8,0.3,0,not routed,4766.7,25870,f8a51b0+,release_1_5.rst
+trial_1_5_top_place,lpm_top,06_place (625 ps trial on release 1.3's slice views),29.8,0.0,not timed (ideal clocks),not routed,not routed,3003.1,13672,f8a51b0+,release_1_5.rst
+trial_1_5_top_tree,lpm_top,07_cts (625 ps trial on release 1.3's slice views),-26.4,-416.0,3.2,not routed,not routed,3199.2,14383,f8a51b0+,release_1_5.rst
+build1_1_5_slice_tree,lpm_slice,07_cts (new budgets and clock rules; index compare -45.0 ps),-45.0,-619.9,0.8,not routed,not routed,4701.0,25045,3a5c296+,release_1_5.rst
+build2_1_5_slice,lpm_slice,11_finish (index compare tree; keys' minimum 10 ps),10.2,0.0,9.0,0,0,4933.8,27666,3a5c296+,release_1_5.rst
+build2_1_5_top_place,lpm_top,06_place (enable buffers outside the band's fence; spare groups displaced),-898.1,-9669.5,not timed (ideal clocks),not routed,not routed,2988.1,13461,3a5c296+,release_1_5.rst
+build2_1_5_top,lpm_top,11_finish (floorplan check failed on the spares' reach),11.4,0.0,9.9,0,0,3240.2,15760,3a5c296+,release_1_5.rst
+build3_1_5_top,lpm_top,11_finish (enable buffers in their sinks' fence; floorplan check passed),12.2,0.0,6.1,0,0,3225.5,16107,3a5c296+,release_1_5.rst
