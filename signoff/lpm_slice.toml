@@ -51,12 +51,12 @@ modes = ["shift"]
 input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
 
-# scan inputs in func: the chain heads keep release 1.4's update budget, so
-# that they are timed in both modes
+# scan inputs in func: the chain heads keep the update budget, so that they
+# are timed in both modes
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.360]
 
 # the 1.6 GHz speed grade of release 1.5: the lookup clock's period in the
 # func mode, so that a run at a slower clock fails

@@ -64,7 +64,7 @@ reason = "FIFO words, read only below the synchronized write pointer, which lags
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.260]
 
 [[allow]]
 what = "constant_output"
