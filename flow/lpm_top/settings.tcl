@@ -64,13 +64,14 @@ set pdn(rail_width) 0.018
 set pdn(strap_layer) M5
 set pdn(strap_width) 0.12
 
-# The band's M5 straps stand 5.4 um apart. At 10.8 um, with each staging
+# The band's M5 straps stand 7.2 um apart. At 10.8 um, with each staging
 # macro at 3.31 mW (3 mW read every cycle at 1.45 GHz, scaled to 1.6 GHz),
-# the drop reached 1.51% at u_staging.u_bank0_low against 1.5%. Straps at
-# 2.976 um over the staging macros alone moved the same drop onto the 8 um
-# rows between them, which met a strap only every 10.8 um, and left the
-# global route one track short between the macros.
-set pdn(strap_pitch) 5.4
+# the drop reached 1.51% at u_staging.u_bank0_low against 1.5%, and at
+# 5.4 um 0.68%, but the repair's global route then left one or two tracks
+# of overflow on M3 or M4 in the 8 um channel between two staging macros.
+# Straps at 2.976 um over the staging macros alone moved the drop onto the
+# rows between them, which met a strap only every 10.8 um.
+set pdn(strap_pitch) 7.2
 set pdn(mesh_width) 1.6
 set pdn(mesh_pitch) 10.8
 set pdn(stack_cut_pitch) 0.078
