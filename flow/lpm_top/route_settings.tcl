@@ -8,9 +8,10 @@
 # They keep their full capacity. M2 and M4 are cut by 0.15, because the
 # band's rows beside the staging macros carry the host path east and west,
 # and the repair's route left one M4 track of overflow there at 0.25. M3 is
-# cut by 0.15 too since the band's M5 straps stand 5.4 um apart: their via
-# stacks down to the rails took enough M3 between the staging macros that
-# the repair's route left one M3 track of overflow there at 0.25.
+# cut by 0.15 too since the band's M5 straps stand closer than 10.8 um: at
+# 5.4 um their via stacks down to the rails took enough M3 between the
+# staging macros that the repair's route left one M3 track of overflow there
+# at 0.25.
 set route(adjustments) {M2 0.15 M3 0.15 M4 0.15 M5 0.25 M6 0 M7 0}
 set route(congestion_iterations) 100
 
