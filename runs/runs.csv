@@ -97,3 +97,5 @@ build2_1_5_slice,lpm_slice,11_finish (index compare tree; keys' minimum 10 ps),1
 build2_1_5_top_place,lpm_top,06_place (enable buffers outside the band's fence; spare groups displaced),-898.1,-9669.5,not timed (ideal clocks),not routed,not routed,2988.1,13461,3a5c296+,release_1_5.rst
 build2_1_5_top,lpm_top,11_finish (floorplan check failed on the spares' reach),11.4,0.0,9.9,0,0,3240.2,15760,3a5c296+,release_1_5.rst
 build3_1_5_top,lpm_top,11_finish (enable buffers in their sinks' fence; floorplan check passed),12.2,0.0,6.1,0,0,3225.5,16107,3a5c296+,release_1_5.rst
+release_1_5_clean_slice,lpm_slice,signoff (make signoff from a clean clone; SIGNOFF PASS at 625 ps),4.6,0.0,8.8,0,0,4933.8,27666,06687e8,release_1_5.rst
+release_1_5_clean_top,lpm_top,signoff (make signoff from a clean clone; SIGNOFF PASS at 625 ps; band straps 7.2 um; flat +10.2 / +5.7 ps),18.2,0.0,5.7,0,0,3262.4,15638,06687e8,release_1_5.rst

@@ -3,36 +3,36 @@ lpm_slice,bench_lookup_latency_cycles,25
 lpm_slice,bench_lookups_per_cycle,3.875
 lpm_slice,bench_table_write_share,0.0312
 lpm_slice,bench_write_spacing_cycles,32
-lpm_slice,cell_area_um2,4779.31
+lpm_slice,cell_area_um2,4933.76
 lpm_slice,core_area_um2,28358.1
 lpm_slice,die_area_um2,28360.8
 lpm_slice,excepted_endpoints,0
 lpm_slice,exceptions,2
-lpm_slice,hold_slack_ns,0.009267
-lpm_slice,period_ns,0.69
-lpm_slice,power_mw,85.5834
-lpm_slice,setup_slack_ns,0.017493
-lpm_slice,synth_cells,18467
+lpm_slice,hold_slack_ns,0.008774
+lpm_slice,period_ns,0.625
+lpm_slice,power_mw,87.8837
+lpm_slice,setup_slack_ns,0.004611
+lpm_slice,synth_cells,20479
 lpm_slice,timed_endpoints,38596
-lpm_slice,wire_length_um,229567
+lpm_slice,wire_length_um,240016
 lpm_top,bench_lookup_latency_cycles,25
 lpm_top,bench_lookups_per_cycle,3.875
 lpm_top,bench_table_write_share,0.0312
 lpm_top,bench_write_spacing_cycles,32
-lpm_top,cell_area_um2,3269.48
+lpm_top,cell_area_um2,3262.36
 lpm_top,core_area_um2,201295
 lpm_top,die_area_um2,201295
 lpm_top,excepted_endpoints,752
 lpm_top,exceptions,21
-lpm_top,hold_slack_ns,0.005891
+lpm_top,hold_slack_ns,0.005709
 lpm_top,lookup_latency_spread,0
-lpm_top,max_delays_ns,0.94
-lpm_top,period_ns,0.69
-lpm_top,power_mw,361.571
-lpm_top,setup_slack_ns,0.02338
-lpm_top,synth_cells,9599
+lpm_top,max_delays_ns,0.875
+lpm_top,period_ns,0.625
+lpm_top,power_mw,371.157
+lpm_top,setup_slack_ns,0.01818
+lpm_top,synth_cells,9681
 lpm_top,timed_endpoints,23798
-lpm_top,wire_length_um,219200
+lpm_top,wire_length_um,221736
 lpm_top_eco,bench_lookup_latency_cycles,25
 lpm_top_eco,bench_lookups_per_cycle,3.875
 lpm_top_eco,bench_table_write_share,0.0312
