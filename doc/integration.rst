@@ -40,15 +40,15 @@ README. No view is committed, because the Makefile rebuilds them.
    * - Macro table
      - ``macro_table.rst`` (top only), see below
 
-Release 1.4 changes the top in the metal layers alone. The masks M1 to M6
-and V1 to V5 of ``lpm_top`` change, and every other layer, the base layers
-included, is release 1.3's, as sign-off's frozen check of the
-``lpm_top_metal_eco`` configuration shows. ``make handoff`` writes the
-top's views from the ECO's database (build/eco/metal/lpm_top), so its
-layout, netlist, parasitics, timing views and database replace release
-1.3's, and so does its abstract, which is byte for byte release 1.3's, since no pin or obstruction moved. The timing views differ from release 1.3's in their last digits The slice's views, the
-constraints and the memory list are release 1.3's. ``make handoff
-HANDOFF_BUILD=build HANDOFF_TOP_CONFIG=lpm_top`` writes release 1.3's top.
+Release 1.5 is a new base of both levels at the 1.6 GHz grade: the chip
+must run ``lookup_clk`` at 625 ps, and every view changes. The outline,
+the pins and their edges, the port budgets outside the block, the scan
+chains' order, the memory list and the keep-out are release 1.4's, and the
+function is release 1.4's (the commit count in a commit's response). The
+staging macros get denser M5 straps (section Power). The slice's input budget for the update bus and the keys' minimum input delay
+changed inside the block (the plan, section Release 1.5) and do not reach
+the chip. ``make handoff`` writes both levels from the new base; release
+1.4's top is handed off at its own commits.
 
 The view check passes only when the sums match, the top's abstract leaves
 M1 to M5 open over the monitor's keep-out, every top pin lies on the edge
@@ -87,10 +87,11 @@ Memory macros
 -------------
 
 The table below is written by checks/macro_table.py from the routed
-databases (``make macro-table``), here those of the release 1.4 run of
-``make signoff`` from a clean clone of 55f1c50, with the ECO's top, read at
-commit 54213d4 with a clean tree. Counts and areas come from queries of
-each level's hierarchy. Slacks are at the slow corner in ``func``, with the
+databases (``make macro-table``), here those of the release 1.5 run of
+``make signoff`` from a clean clone of 06687e8, read at commit
+016ac24 with a clean tree. Counts and areas come from queries of
+each level's hierarchy. Slacks are at the slow corner in ``func`` at
+625 ps, with the
 extracted parasitics and 5% OCV of the sign-off constraints. Every slack
 passes through the typical-only SRAM view and so is an estimate.
 
@@ -105,8 +106,9 @@ Clocks and resets
    * - Port
      - What the chip provides
    * - ``lookup_clk``
-     - 690 ps in ``func``, 5 ns in ``shift``, at the middle of the south
-       edge. The trunk inside runs north along the die's centre line.
+     - 625 ps in ``func`` (690 ps up to release 1.4), 5 ns in ``shift``, at
+       the middle of the south edge. The trunk inside runs north along the
+       die's centre line.
    * - ``host_clk``
      - 1.0 ns in ``func``, 5 ns in ``shift``, on the north edge.
        Asynchronous to ``lookup_clk``.
@@ -174,10 +176,13 @@ Power
 -----
 
 Supplies are VDD and VSS on the M8 and M9 mesh, 1.6 um straps at a 10.8 um
-pitch. The static IR drop of the closure run is 1.37% (VSS, at a staging
-macro) and 1.01% (VDD) in the top and 0.31% in the slice, each against
-1.5%. These figures feed the mesh at every top strap and the slice at every
-pin of its grid, with each macro's power as its Liberty states it, so they
-are estimates and show less drop than the chip's bumps will. Check the drop
-again with the chip's bump map and the memory compiler's power figures,
-against the 1.5% that the top may use of the 3% per rail.
+pitch, with M5 straps 7.2 um apart in the band and the channels (10.8 um up
+to release 1.4). The static IR drop of release 1.5's sign-off run is
+1.31% in the top and 0.33% in the slice, each against 1.5%, with each
+macro at the specification's 3 mW. With each macro at 3.31 mW, its 3 mW
+read every cycle scaled from 1.45 to 1.6 GHz, the same check reads
+1.31% in the top. These figures feed the mesh at every top
+strap and the slice at every pin of its grid, so they are estimates and
+show less drop than the chip's bumps will. Check the drop again with the
+chip's bump map and the memory compiler's power figures, against the 1.5%
+that the top may use of the 3% per rail.

@@ -374,6 +374,10 @@ Budgets
      - 1.5 ns
      - 3.5 ns
      - 1.5 ns
+   * - ``scan_in`` in ``func``
+     - 260 ps
+     - 265 ps to the chain heads
+     - input delay 360 ps
 
 The table gives release 1.5's budgets at 625 ps, and the section Release
 1.5 derives them. Times inside the slice are before the 20 ps of
@@ -649,8 +653,14 @@ needs. The top now gets 360 ps and the slice 265 ps, 245 ps after
 uncertainty, with a minimum input delay of 0 at the slice. In the first
 routed build the update bus kept +71.1 ps of setup to ``u_slice3`` at the
 slow corner, and +106.1 ps of hold to ``u_slice0``, the nearest, at the
-fast corner, both with the slices' views. The slice's scan inputs keep the
-same budget in the func mode.
+fast corner, both with the slices' views. The slice's scan inputs, the
+chain heads, keep the same 360 ps in the func mode, since at 400 ps a head
+on a shadow gate that the tree clocks late needed more hold delay than its
+setup allowed and ran the ECO out of hold buffers. The top's scan inputs
+then get 260 ps outside in the func mode, in place of 300 ps, which the
+first clean run missed by 5.5 ps in flat timing from a south scan port to
+``u_slice3``. In the func mode ``scan_en`` holds the scan muxes to their
+data inputs, and the locked limits time the scan ports in shift alone.
 
 Clock plan
 ~~~~~~~~~~
@@ -706,16 +716,30 @@ release 1.3's.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Sign-off counts each macro at the specification's 3 mW, read every cycle,
-whatever the clock, so its figures scale only the standard cells' power
-with the clock. A macro read every cycle draws more at 1.6 GHz: 3 mW
-scaled by 690/625 is 3.31 mW, and its Liberty gives 2.69 pJ of clock
-energy a cycle and 0.13 mW of leakage, which is 4.03 mW at 1.45 GHz and
-4.43 mW at 1.6 GHz (typical only, an estimate). Release 1.3's top read
-1.37% of static drop against 1.5%, nearly all of it from the macros, so
-the drop at 3.31 mW a macro is the figure that decides whether the grid is
-planned again. The release record gives the sign-off figure at 3 mW and
-the same analysis with every macro at 3.31 mW, at both levels.
+The specification counts each 256x64 macro at 3 mW read every cycle, a
+figure set at 1.45 GHz, and the sign-off configuration keeps it. Read every
+cycle at 1.6 GHz a macro draws 3 mW x 690/625 = 3.31 mW. Its Liberty gives
+2.69 pJ of clock energy a cycle and 0.13 mW of leakage, which is 4.03 mW at
+1.45 GHz and 4.43 mW at 1.6 GHz with the clock never gated (typical only,
+an estimate). Sign-off adds each macro's pin power from the activity to the
+3 mW, and the top counts each slice by its own grid, so at the top the
+staging macros set the drop. Release 1.3's top read 1.37% against 1.5%.
+The same analysis with every macro at 3.31 mW on the first routed build of
+the new base read 1.51% on VSS at ``u_staging.u_bank0_low``, whose M4 pins
+met the band's M5 straps only every 10.8 um.
+
+The band's grid is therefore planned again: its M5 straps, which serve the
+band and the channels, stand 7.2 um apart instead of 10.8 um. Straps at
+the slice's 2.976 um over the staging macros alone were tried first; they
+moved the drop onto the 8 um rows between the macros (1.51% on VDD),
+which the band's straps still reached only every 10.8 um, and left the
+global route one track short there. At 5.4 um across the band the drop
+fell to 0.68%, but the repair's global route left one or two tracks of
+overflow on M3 or M4 in the channel between two staging macros, where the
+straps' via stacks to the rails meet the host path's wires. The M8 and M9
+mesh and the slice's grid stay, and the top's global route cuts M3 by 0.15
+like M2 and M4. The release record gives sign-off's drop at 3 mW and the
+drop with every macro at 3.31 mW at both levels.
 
 Spare cells at 625 ps
 ~~~~~~~~~~~~~~~~~~~~~
