@@ -189,7 +189,7 @@ the run's record:
 .. code-block:: text
 
    SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   @@TOP_RELEASE@@
+   SIGNOFF PASS lpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 A picture target run after the sign-off at four threads in place of eight
 rebuilt the slice and the top's placement stages in that build. The
@@ -328,8 +328,9 @@ configuration whose limits differ in that figure alone:
 In the release run the worst point has moved from the staging macros to
 the supply pins of ``u_slice0`` (VSS, 9.19 mV) and ``u_slice3`` (VDD,
 7.26 mV), where the drop does not follow the macros' figure, so both
-analyses read 1.31%. The slice's drop is 0.33% with the macros at either
-figure. The macros'
+analyses read 1.31%. The slice's drop is 0.33% in its sign-off run, and
+0.33% again with the macros at 3.31 mW on a scratch build of the same
+sources at six threads. The macros'
 own power from their Liberty (typical only) is 2.69 pJ of clock energy a
 cycle and 0.13 mW of leakage: 4.03 mW at 1.45 GHz and 4.43 mW at 1.6 GHz,
 clocked every cycle.

@@ -99,3 +99,5 @@ build2_1_5_top,lpm_top,11_finish (floorplan check failed on the spares' reach),1
 build3_1_5_top,lpm_top,11_finish (enable buffers in their sinks' fence; floorplan check passed),12.2,0.0,6.1,0,0,3225.5,16107,3a5c296+,release_1_5.rst
 release_1_5_clean_slice,lpm_slice,signoff (make signoff from a clean clone; SIGNOFF PASS at 625 ps),4.6,0.0,8.8,0,0,4933.8,27666,06687e8,release_1_5.rst
 release_1_5_clean_top,lpm_top,signoff (make signoff from a clean clone; SIGNOFF PASS at 625 ps; band straps 7.2 um; flat +10.2 / +5.7 ps),18.2,0.0,5.7,0,0,3262.4,15638,06687e8,release_1_5.rst
+release_1_5_release_slice,lpm_slice,signoff --release (on the clean run's build; SIGNOFF PASS with the release bars; 29 passed),4.6,0.0,8.8,0,0,4933.8,27666,016ac24,release_1_5.rst
+release_1_5_release_top,lpm_top,signoff --release (on the clean run's build; SIGNOFF PASS with the release bars; 30 passed),18.2,0.0,5.7,0,0,3262.4,15638,016ac24,release_1_5.rst
