@@ -40,15 +40,17 @@ README. No view is committed, because the Makefile rebuilds them.
    * - Macro table
      - ``macro_table.rst`` (top only), see below
 
-Release 1.5 is a new base of both levels at the 1.6 GHz grade: the chip
-must run ``lookup_clk`` at 625 ps, and every view changes. The outline,
-the pins and their edges, the port budgets outside the block, the scan
-chains' order, the memory list and the keep-out are release 1.4's, and the
-function is release 1.4's (the commit count in a commit's response). The
-staging macros get denser M5 straps (section Power). The slice's input budget for the update bus and the keys' minimum input delay
-changed inside the block (the plan, section Release 1.5) and do not reach
-the chip. ``make handoff`` writes both levels from the new base; release
-1.4's top is handed off at its own commits.
+Release 1.5 is a new base of both levels, timed with ``lookup_clk`` at 625
+ps (the 1.6 GHz grade), and every view changes. The block runs with
+``lookup_clk`` anywhere from 625 to 690 ps. The outline, the pins and their
+edges, the port budgets outside the block, the scan chains' order, the
+memory list and the keep-out are release 1.4's, and the function is release
+1.4's (the commit count in a commit's response). The staging macros get
+denser M5 straps (section Power). The slice's input budget for the update
+bus and the keys' minimum input delay changed inside the block (the plan,
+section Release 1.5) and do not reach the chip. ``make handoff`` writes both
+levels from the new base; release 1.4's top is handed off at its own
+commits.
 
 The view check passes only when the sums match, the top's abstract leaves
 M1 to M5 open over the monitor's keep-out, every top pin lies on the edge
@@ -106,8 +108,8 @@ Clocks and resets
    * - Port
      - What the chip provides
    * - ``lookup_clk``
-     - 625 ps in ``func`` (690 ps up to release 1.4), 5 ns in ``shift``, at
-       the middle of the south edge. The trunk inside runs north along the
+     - 625 to 690 ps in ``func``, 5 ns in ``shift``, at the middle of the
+       south edge. The trunk inside runs north along the
        die's centre line.
    * - ``host_clk``
      - 1.0 ns in ``func``, 5 ns in ``shift``, on the north edge.

@@ -18,8 +18,8 @@ Clocks and resets
      - Description
    * - ``lookup_clk``
      - in
-     - Lookup clock, 625 ps (690 ps up to release 1.4). Keys, results, tables
-       and the update engine.
+     - Lookup clock, 625 to 690 ps. Keys, results, tables and the update
+       engine.
    * - ``host_clk``
      - in
      - Host stream clock, 1.0 ns, asynchronous to ``lookup_clk``.
@@ -32,13 +32,13 @@ Clocks and resets
      - Host reset, active low, asynchronous. Sampled by a two-flop
        synchronizer on ``host_clk``.
 
-Both clocks must run while either reset is low. Hold each reset low for at
-least 16 ns, which is 16 ``host_clk`` cycles and 26 ``lookup_clk`` cycles at
-625 ps (24 at 690 ps up to release 1.4).
-That length covers the synchronizers, the reset distribution to the slices
-and the flush handshake of both FIFOs described under `Resets`_. You can
-assert and release the two resets independently, in any order and at any
-time.
+Both clocks must run while either reset is low. Either clock may stop while
+both resets are high. Hold each reset low for at least 16 ns (16
+``host_clk`` cycles, 25.6 ``lookup_clk`` cycles at 625 ps and 23.2 at
+690 ps). That length covers the synchronizers, the reset distribution to
+the slices and the flush handshake of both FIFOs described under `Resets`_.
+You can assert and release the two resets independently, in any order and
+at any time.
 
 In the text below, "the edge at which a reset is sampled" is the rising
 edge of its own clock at which the first synchronizer flop captures the new
@@ -241,6 +241,12 @@ rising edge where ``tvalid`` and ``tready`` are both high. Once
 until the beat is taken, through a lookup reset too. Only a host reset
 withdraws it. ``host_rx_tready`` is low while either domain is in reset or
 the FIFO flush is under way, and while the command FIFO has no free entry.
+It is also low at the edge after each edge that takes a beat with
+``tlast``, so that the packet closes before the next beat is stored. With
+the FIFO empty, one-beat packets offered back to back are therefore taken at
+every second edge. When a packet leaves exactly one free entry,
+``host_rx_tready`` is low at the third edge after its ``tlast`` as well,
+because the decoder counts a closing packet as one more entry.
 
 Request packets
 ~~~~~~~~~~~~~~~
@@ -299,7 +305,7 @@ Every other header bit is ignored. A data beat carries one 128-bit word.
      - Data beats
      - Range checks
    * - 0x0
-     - Ping: executes nothing and returns the commit count (release 1.2)
+     - Ping: executes nothing and returns the commit count
      - 0
      - none
    * - 0x1
@@ -365,15 +371,14 @@ Response beat:
      - Status
    * - 39:32
      - Commit count, in a ping's response with status OK or halted, and
-       from release 1.4 in a commit's response with status OK
+       in a commit's response with status OK
    * - 23:20, 63:40
      - Zero
 
 Bits 39:32 are zero in every other response, so bits 63:32 of any response
-that is neither a ping's nor, from release 1.4, an executed commit's stay
-zero. Release 1.3 and earlier answer every commit with bits 39:32 zero.
+that is neither a ping's nor an executed commit's stay zero.
 
-From release 1.4, a commit's response with status OK carries the commit
+A commit's response with status OK carries the commit
 count with that commit included, which is the count that a ping right after
 it reports (see `Ping`_). The host can therefore read the new count from
 the commit itself. The count wraps modulo 256, so the response of the
@@ -382,7 +387,7 @@ the commit itself. The count wraps modulo 256, so the response of the
 .. list-table::
    :header-rows: 1
 
-   * - Case (release 1.4)
+   * - Case
      - Response of the commit
    * - Commit executed
      - Status OK, bits 39:32 the count with this commit included
@@ -460,6 +465,29 @@ is complete. A response is sent when its command is complete:
    * - Ping
      - At once, when the engine takes it from the command FIFO.
 
+With the engine idle and the command FIFO empty, the engine takes a command
+from the FIFO within 3 + b ``host_clk`` cycles and 6 ``lookup_clk`` cycles
+after the edge that takes its ``tlast``, for a packet with b data beats. Once
+a command is complete, its response is offered on ``host_tx`` within one
+``lookup_clk`` cycle and 5 ``host_clk`` cycles, provided that you have taken
+every earlier response. An idle commit is complete 41 ``lookup_clk`` cycles
+after the engine takes it, unless a write slot was sent in the 32 cycles
+before. Counted in rising edges of ``host_clk`` after the edge that takes
+the ``tlast``, ``host_tx_tvalid`` is first sampled high at the latest at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command, engine idle
+     - At 625 ps
+     - At 690 ps
+   * - Ping
+     - Edge 12
+     - Edge 12
+   * - Commit
+     - Edge 38
+     - Edge 41
+
 The engine waits for room in the response FIFO before it starts a command.
 A host that does not take responses therefore stops the engine, and then the
 command FIFO fills and ``host_rx_tready`` falls.
@@ -512,8 +540,8 @@ ran to its end. The count is cleared by a lookup reset only.
      - Status OK (or halted if the lookup side is halted), with the count
        that the lookup side kept through the host reset
    * - Ping right after a commit
-     - Reports the count with that commit included. From release 1.4 this
-       equals bits 39:32 of that commit's response
+     - Reports the count with that commit included, which equals bits
+       39:32 of that commit's response
    * - Ping behind a move or a stage of 16 beats
      - Waits in the command FIFO until the move or stage is complete, and
        then answers at once
@@ -522,8 +550,6 @@ ran to its end. The count is cleared by a lookup reset only.
        answered once the host takes a response, with the count at that time
    * - Ping queued behind commits
      - Reports every commit ahead of it, and none behind it
-
-Release 1.1 and earlier answer opcode 0x0 with bad opcode.
 
 Updates seen at the lookup ports
 --------------------------------
@@ -622,11 +648,15 @@ A lookup reset alone:
 - does not reset the host-side decoder. If a request packet is open when the
   flush starts, the decoder reads and drops its remaining beats through
   ``tlast`` and then answers it with the aborted status. At the host port
-  the flush starts at the first edge at which ``host_rx_tready`` is sampled
-  low for it. A packet whose ``tlast`` is taken before that edge is queued,
-  and the flush drops it without response. A command that the engine has
-  taken runs to its end, but its response is dropped unless it reaches
-  ``host_tx`` first;
+  the flush starts at the third, fourth or fifth rising edge of
+  ``host_clk`` after the fall of ``lookup_rst_n``, whether or not
+  ``host_rx_tready`` is already low then, and ``host_rx_tready`` stays low
+  from that edge until the flush is complete (see `Flush handshake`_). A
+  response that ``host_tx_tvalid`` offers by that edge stays offered, and
+  the responses queued behind it are dropped. A packet whose ``tlast`` is
+  taken before that edge is queued, and the flush drops it without
+  response. A command that the engine has taken runs to its end, but its
+  response is dropped unless it reaches ``host_tx`` first;
 - halts the engine. Every later command is answered with the halted status
   and not executed, until a restart command. A packet that fails a check
   still returns its own status. After the restart, you must reload the node
@@ -638,22 +668,26 @@ was in progress may be incomplete, so restage before you move.
 A commit whose ``tlast`` is taken shortly before a lookup reset is answered
 or dropped by how long before the reset its ``tlast`` is taken. Measure that
 time from the rising edge of ``host_clk`` at which the commit's ``tlast`` is
-taken to the fall of ``lookup_rst_n``, at 1.0 ns and 625 ps:
+taken to the fall of ``lookup_rst_n``. With ``host_clk`` at 1.0 ns:
 
 .. list-table::
    :header-rows: 1
 
-   * - Time to the fall of ``lookup_rst_n``
+   * - Time to the fall, at 625 ps
+     - At 690 ps
      - Outcome
    * - 35 ns or more (56 ``lookup_clk`` cycles)
+     - 37.95 ns or more (55 cycles)
      - Answered with status OK and the commit count with the commit
        included. The response stays offered on ``host_tx`` until you take
        it, and the reset then clears the count.
    * - From 32.5 ns to 35 ns
+     - From 35.19 ns to 37.95 ns
      - The order is free. The commit has run to its end, and its response
        is sent or dropped by the phase between the clocks and by how the
        synchronizers resolve.
    * - Less than 32.5 ns (52 ``lookup_clk`` cycles)
+     - Less than 35.19 ns (51 cycles)
      - No response. The commit may have run, in part or to its end, before
        the reset.
 
@@ -684,7 +718,7 @@ A host reset alone:
   and its response is dropped. The lookup side learns of the host reset
   through a synchronizer, within two ``host_clk`` periods and three
   ``lookup_clk`` periods after ``host_rst_n`` is sampled low, which is up
-  to 7 ``lookup_clk`` edges at 625 ps (6 at 690 ps up to release 1.4), so
+  to 7 ``lookup_clk`` edges at 625 ps and 6 at 690 ps, so
   a queued command that the engine takes in those edges also runs to its
   end without a response;
 - leaves the lookups running: keys are accepted and answered as before, and
@@ -708,12 +742,14 @@ neither side acts on a pointer from the other until both sides have cleared
 their pointers and the cleared values have crossed. ``host_rx_tready`` stays
 low until the flush is complete. Counted in rising edges of ``host_clk``,
 with n the lookup period doubled, divided by the host period and rounded
-up, it is low when sampled at edge n + 3 after ``lookup_rst_n`` falls and
-at every later edge of the reset, and after the later reset is released it
-is low at edges 1 to 6 and high from edge n + 7 at the latest. At 625 ps
-(and at 690 ps up to release 1.4) and 1.0 ns, n is 2 and the bound holds for any phase between the clocks, so
-``host_rx_tready`` is low from the fifth edge after the fall and is first
-sampled high at the seventh, eighth or ninth edge after the release.
+up, it is sampled low from an edge between 3 and n + 3 after
+``lookup_rst_n`` falls (the flush start under `Lookup reset`_) and at every
+later edge of the reset. After the later reset is released it is low at
+edges 1 to 6 and first sampled high by edge n + 7. With ``host_clk`` at
+1.0 ns, n is 2 at 625 ps and at 690 ps, and the bounds hold for any phase
+between the clocks, so ``host_rx_tready`` is low from the fifth edge after
+the fall at the latest and is first sampled high at the seventh, eighth or
+ninth edge after the release.
 
 Scan
 ----
@@ -829,8 +865,7 @@ seen at the ports:
      - 1 bit
      - Set by a lookup reset, cleared by restart
      - Set
-   * - Commit count (release 1.2)
-     - 8 bits, read by a ping, and from release 1.4 in an executed
-       commit's response
+   * - Commit count
+     - 8 bits, read by a ping and in an executed commit's response
      - Stepped by every completed commit
      - Zero after a lookup reset, kept through a host reset
