@@ -75,8 +75,9 @@ set update_inputs [get_ports {upd_valid upd_op[*] upd_level[*] upd_addr[*] upd_d
 set_input_delay {*}$outside -max 360 $update_inputs
 set_input_delay {*}$outside -min 0 $update_inputs
 
-# Scan inputs, north edge
-# scan_in comes from the top's band like upd_*, and keeps that budget here
-# so that every chain head is timed in both modes.
+# Scan inputs
+# The chains enter u_slice3 from the top's south scan ports and every other
+# slice from the slice south of it. The heads keep the update bus budget so
+# that each is timed in both modes.
 set_input_delay {*}$outside -max 360 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
